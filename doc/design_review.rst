@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work (rows R1
 to R9). A second reading of the plan found five further cases (rows S1 to
-S5). Each row gives the failing case, its severity, the fix as it now stands
+S5), and the first trial routes of the top found row S6. Each row gives the failing case, its severity, the fix as it now stands
 in *Specification*, the bench run or sign-off run that covers it, and its
 state.
 
@@ -187,13 +187,25 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        face each other across one column channel of at most 12 um. The
        slices block M1-M6 and the top routes only M7 above them, so those
        nets must run in the channel's vertical tracks, which are too few.
+       Moving the groups to the north edge, so that no channel ends two
+       groups, leaves the route as far from converging: the bands between
+       the slices cannot carry about 1,870 nets past the east edge of
+       column a, and the nets cross the notch and the slices instead.
      - high
-     - Open. Pin groups move to the edges that face the row channels, or
-       column b stops being mirrored, so that no channel ends two pin groups.
-     - trial global route of the placed top (``runs/wce_top_grt_channels.rst``,
-       ``runs/wce_top_pin_layer_trial.rst``)
-     - open: overflow 221,273 to 253,902 on the trial route; pins on M6
-       alone gain 0.3%
+     - Open. The write data and read request reach the slices on buses
+       shared by all eight, each slice with its own valid and ready, as the
+       configuration nets already are; a shared net runs on M7 over a column
+       of slices and crosses a band once. About 110 of each slice's 274 own
+       nets become shared. RTL change at the top and in the slice's port
+       list, citing ``runs/wce_top_north_pins_trial.rst``.
+     - trial global routes of the placed top (``runs/wce_top_grt_channels.rst``,
+       ``runs/wce_top_pin_layer_trial.rst``,
+       ``runs/wce_top_north_pins_trial.rst``)
+     - open: overflow 221,273 to 253,902 with east-end pins, 215,333 with
+       north-edge pins (trial 2026-12-22 20:49), 84,114 with no routing
+       reserve. Apart from the bands, the router lays vertical runs over the
+       slices on M3, which they block, while M7 stays 98% free; that is not
+       yet explained. The shared buses are not yet built.
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

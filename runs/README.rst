@@ -13,6 +13,10 @@ Run records (``*.rst``)
   the tool's own lines, the diagnosis, the fix that followed, and the figures
   before and after.
 
+Trial patches (``*.patch``)
+  The changes of a trial that the flow did not keep, beside the trial's
+  record, to apply with ``git apply`` on the commit that the record names.
+
 Table
 -----
 
