@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work (rows R1
 to R9). A second reading of the plan found five further cases (rows S1 to
-S5), and the first trial routes of the top found row S6. Each row gives the failing case, its severity, the fix as it now stands
+S5), and the first trial routes and clock tree of the top found rows S6 and S7. Each row gives the failing case, its severity, the fix as it now stands
 in *Specification*, the bench run or sign-off run that covers it, and its
 state.
 
@@ -206,6 +206,26 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        reserve. Apart from the bands, the router lays vertical runs over the
        slices on M3, which they block, while M7 stays 98% free; that is not
        yet explained. The shared buses are not yet built.
+
+   * - S7
+     - The slice's port budgets (*Specification*, section Slice ports)
+       give the outside of each port only the top flop's needs, 160 ps in
+       and 130 ps out, on the ground that a top flop stands across one
+       channel of at most 12 um. The top logic sits at the inner corner, up
+       to some 400 um of wire from slices 2 and 5, and nothing in the
+       slice's constraints holds its port registers at their pins: the arc
+       from the slice's clock to ``rr_data[7]`` takes 872 ps, and the top's
+       wire from slice 2 another 592 ps.
+     - high
+     - Open. The slice's input and output delays reserve the top's
+       longest wire at SS as well (some 600 ps, from the top's clock-tree
+       run), so that the slice's port registers come to their pins and the
+       arcs shrink to their registers' clock-to-output.
+     - top ``make top-cts`` (``runs/wce_top_cts_tree.rst``, section
+       Balanced with the slices' insertion delay); flat timing
+       (``reports/flat_timing.txt``)
+     - open: top setup -278.2 ps after its tree at SS on estimated wires
+       (2026-12-22 22:29), worst paths from slices 2 and 5
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

@@ -88,3 +88,59 @@ flops, every path out of a slice carries the slice's whole insertion delay, so t
 the placed views does not hold on the final ones. The next run balances with the slices' insertion
 delay (the builder's default, as the plan asks), which puts each slice pin about 400 ps ahead of
 the top's flops, and needs the setup arcs into the slices read again at that skew. Not run yet.
+
+Balanced with the slices' insertion delay
+-----------------------------------------
+
+Runs: ``make top-cts`` at 22:20 and 22:25 UTC on 2026-12-22, on the final slice abstract of 22:16
+UTC (the slice rebuilt from commit ``2f69353``'s flow, with the same results to the last figure:
+final WNS -5.7 ps, hold +0.8 ps, 0 router violations). The top's floorplan and placement of 17:07
+stand, since the slice's views came out identical. The tree script now reads the slice's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at SS (214.5 and 436.2 ps) and balances the
+mean arrival at the top's flops with the slices' pins plus the middle of that range, 325.3 ps, the
+mean of the slice's registers as its own port budgets take it.
+
+First run, with the chain's length counted from an assumed 18 ps a buffer::
+
+  cts: slice insertion 325.3 ps; slices' flops 356.4 ps after the top's, 20 delay buffers on the top side
+  cts: mean clock arrival 372.7 ps at the slices' pins (698.0 ps at their flops), 904.7 ps at the top's flops
+  cts       12-22 22:23  WNS  -302.2 ps  TNS  -19010.2 ps  hold    5.0 ps
+
+Each BUFx4 of the chain came to some 28 ps, so the top's flops ended 207 ps late. The script now
+grows the chain one buffer at a time, measuring each step on the estimated wires::
+
+  cts: 13 delay buffers on the top side, last step 27.1 ps, gap left -7.5 ps
+  cts: mean clock arrival 371.9 ps at the slices' pins (697.2 ps at their flops), 709.4 ps at the top's flops
+  [INFO RSZ-0032] Inserted 2672 hold buffers.
+  cts       12-22 22:29  WNS  -278.2 ps  TNS  -45434.1 ps  hold   14.9 ps
+
+====================================  ====================  ====================
+figure (SS, estimated wires)          17:10 (pins balanced)  22:29 (flops balanced)
+====================================  ====================  ====================
+setup WNS                             -582.1 ps              -278.2 ps
+setup TNS                             -323,403.9 ps          -45,434.1 ps
+hold buffers                          8,905                  2,672
+hold WNS after repair                 +14.9 ps               +14.9 ps
+====================================  ====================  ====================
+
+What is left
+~~~~~~~~~~~~
+
+The worst paths now leave slices 2 and 5, the two farthest from the top logic, and end in the read
+return arbiter or at ``scan_out``::
+
+  375.5  375.5   clock network delay (propagated)
+  872.0 1247.5 v u_slice2/rr_data[7] (wce_slice)
+  ...    24 repeaters over the wire to the top logic, 1,247.5 to 1,839.1 ps
+  1971.8         data arrival time
+  1699.6         data required time
+  -272.3         slack (VIOLATED)
+
+The slice's arc from its clock pin to ``rr_data[7]`` takes 872 ps: its own insertion, its register
+and the way from that register to the pin. The slice's output budget allows that, since it
+reserves only the top flop's setup time and 5% of the period for skew, 130 ps (*Specification*,
+section Slice ports): the specification holds every port register at its pin group, but nothing in
+the slice's constraints keeps it there. The top's wire from slice 2 to the top logic then takes
+592 ps through 24 repeaters; the specification's estimate for that route was some 280 um. Design
+review S7 records the fault and its fix: the slice's port budgets reserve the top's longest wire,
+so that the slice's port registers come to their pins. Not run yet.

@@ -154,8 +154,29 @@ estimate_parasitics -placement
 size_clock_drivers 40
 estimate_parasitics -placement
 
+# slice_insertion CORNER: the middle of a slice's clock insertion delay in ps, from its Liberty's
+# min_clock_tree_path and max_clock_tree_path arcs (rising edge) at that corner
+proc slice_insertion {corner} {
+  global abstract
+  set channel [open $abstract/wce_slice_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> delay]} {
+      error "cts: no ${kind}_clock_tree_path arc in the slice's $corner Liberty"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
 # The earlier side waits for the other: a chain of BUFx4 at the pin delays its whole tree until
-# the mean arrival at the top's flops meets that at the slices' pins.
+# the mean arrival at the top's flops meets the slices' own flops behind their pins. A slice's port
+# arcs carry its insertion delay, so the slice pins must lead the top's flops by that delay for
+# paths both ways to see the skew of one flat tree; the middle of the slice's range stands for
+# the mean of its registers, as in the slice's own port budgets.
 set slice_pin_names {}
 foreach pin $slice_pins {
   lappend slice_pin_names "[[$pin getInst] getName]/clk"
@@ -172,19 +193,41 @@ equalize_slices $slice_pin_names $step_delay
 clear_slices
 detailed_placement
 estimate_parasitics -placement
-set gap [expr {[clock_arrival $slice_pin_names] - [clock_arrival $flop_pins]}]
-set count [expr {int(round(abs($gap) / $step_delay))}]
+set insertion [slice_insertion SS]
+
+# slice_flop_gap: ps by which the slices' own flops, their pins' arrival plus the insertion delay,
+# follow the top's flops
+proc slice_flop_gap {} {
+  global slice_pin_names flop_pins insertion
+  return [expr {[clock_arrival $slice_pin_names] + $insertion - [clock_arrival $flop_pins]}]
+}
+
+# The chain grows one buffer at a time, each step measured on the estimated wires, until the gap
+# lies within half a step. Counting the buffers from an assumed 18 ps step overshot by 207 ps:
+# each BUFx4 of the chain came to some 28 ps at SS.
+set gap [slice_flop_gap]
 set side [expr {$gap > 0 ? "top" : "slices"}]
-puts [format "cts: slices %.1f ps after the top's flops, %d delay buffers on the %s side" $gap $count $side]
-delay_chain clk $count clkdelay $side
+puts [format "cts: slice insertion %.1f ps; slices' flops %.1f ps after the top's; the chain goes on the %s side" \
+  $insertion $gap $side]
+set step $step_delay
+set count 0
+while {abs($gap) > $step / 2 && $count < 60} {
+  delay_chain clk 1 clkdelay $side
+  estimate_parasitics -placement
+  set next [slice_flop_gap]
+  set step [expr {abs($gap - $next)}]
+  set gap $next
+  incr count
+}
+puts [format "cts: %d delay buffers on the %s side, last step %.1f ps, gap left %.1f ps" $count $side $step $gap]
 
 # The port's driver sees one small buffer, not the roots of both trees: with the roots alone, the
 # slew at their inputs came to 49 ps against the 45 ps limit.
 delay_chain clk 1 clkport all
 detailed_placement
 estimate_parasitics -placement
-puts [format "cts: mean clock arrival %.1f ps at the slices, %.1f ps at the top's flops" \
-  [clock_arrival $slice_pin_names] [clock_arrival $flop_pins]]
+puts [format "cts: mean clock arrival %.1f ps at the slices' pins (%.1f ps at their flops), %.1f ps at the top's flops" \
+  [clock_arrival $slice_pin_names] [expr {[clock_arrival $slice_pin_names] + $insertion}] [clock_arrival $flop_pins]]
 lassign [worst_clock_slew] slew pin
 puts [format "cts: worst clock slew %.1f ps at %s" $slew $pin]
 

@@ -17,17 +17,20 @@ inner corner. The routed slice is in `doc/images/wce_slice_routed.png`.*
 
 ## Targets and results
 
-Figures from the databases built on 2026-12-22 from the flow and RTL of commit `2f69353`. Each figure names the run that made it; all runs are of 2026-12-22 on
-this repository. "Open" gives the reason. Figures that rest on the SRAMs' typical-only model, or
+Figures from the databases built on 2026-12-22 from the flow and RTL of commit `2f69353`, except
+the top's clock-tree and flat-timing figures of 22:29 and later, which come from the flow of the
+commit that adds runs/wce_top_cts_tree.rst's section "Balanced with the slices' insertion delay".
+The slice was rebuilt at 22:15 from the flow of `2f69353` with the same figures to the last digit.
+Each figure names the run that made it; all runs are of 2026-12-22 on this repository. "Open" gives the reason. Figures that rest on the SRAMs' typical-only model, or
 on a level's abstract, are estimates.
 
 | Target | Result | Run |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: -5.7 ps on 3 of 9,414 endpoints (func); shift +8.8 ns. Top: not routed; placed -0.2 ps on the placed slice views, -118 ps on the final views with ideal clocks, -582 ps after its clock tree | slice: `signoff run signoff/wce_slice.toml --record` 17:07; top: `build/wce_top/runs.txt` 15:38, 17:07, 17:10 |
+| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: -5.7 ps on 3 of 9,414 endpoints (func); shift +8.8 ns. Top: not routed; placed -0.2 ps on the placed slice views, -118 ps on the final views with ideal clocks; after its clock tree -582 ps with the slices' pins balanced to its flops, -278.2 ps with the slices' own flops balanced to them (estimated wires; worst paths leave slices 2 and 5, Design review S7) | slice: `signoff run signoff/wce_slice.toml --record` 17:07; top: `build/wce_top/runs.txt` 15:38, 17:07, 17:10, 22:29 |
 | Hold at SS and FF | slice: +22.3 ps at SS, +0.8 ps at FF; top: not routed | slice sign-off 17:07 |
 | Max transition at SS: 75 ps data, 45 ps clock | slice: 280 data pins over at SS (worst 180 ps); clock pins 61.8 ps at TT on 32 of 4,281 pins. Open | slice sign-off 17:07 |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: trunk 3,895 um on M5-M6 and 423 um off (pin-access jogs, the clk port); leaf 7,493 um on M2-M4 and 260 um on M5-M6. Fails. Top: not routed | `scripts/checks/clock_layers.tcl` on slice `final.odb`, 17:18 |
-| Clock insertion and skew at each corner | slice register arrivals 225.5-512.7 ps SS, 167.1-384.1 ps TT, 134.3-313.5 ps FF; sign-off's skew 118 ps, mean latency 412 ps at SS; port skew 64.5 ps against 58.8 ps. Top: not built on final views | `scripts/checks/clock_figures.tcl` 17:24, slice sign-off 17:07 |
+| Clock insertion and skew at each corner | slice register arrivals 225.5-512.7 ps SS, 167.1-384.1 ps TT, 134.3-313.5 ps FF; sign-off's skew 118 ps, mean latency 412 ps at SS; port skew 64.5 ps against 58.8 ps. Top tree at SS (estimated wires): mean arrival 709.4 ps at its flops, 371.9 ps at the slices' pins (697.2 ps with their insertion); not routed | `scripts/checks/clock_figures.tcl` 17:24, slice sign-off 17:07; top `make top-cts` 22:29 |
 | SLVT at most 25% of cells | slice 0.0% of 33,105 cells; top 0.0% of 48,117 cells (placed) | `scripts/checks/slvt_share.tcl` 17:24; top place 15:38 |
 | Static IR drop: 0.8% slice, 1.7% top | slice VDD 0.828% (fails), VSS 0.511%; top: not routed | slice sign-off 17:07, `scripts/checks/ir_drop.py` |
 | At most 2 mW per SRAM at full rate | worst 1.523 mW (assembly banks), log banks 0.482-0.493 mW; estimate, typical-only SRAM model | `scripts/checks/sram_power.py` on the slice sign-off's power report |
@@ -38,10 +41,10 @@ on a level's abstract, are estimates.
 | About 16,000 instances at the top | 17,030 cells at synthesis; 48,117 after placement, most of them channel repeaters | top synthesis 12:47, place 15:38 |
 | Slice starting utilization 53% | 52.9%, 240 x 80.2 um | `make check-floorplan` |
 | Channels between slices at most 12 um | 11.33-11.45 um (columns), 11.77-11.82 um (rows) | `make top-check` on top place 15:38 |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: routed to M6, 0 router violations, sign-off drc and lvs PASS; top: global route overflows in the column channels (283,043 on a trial). Open | slice sign-off 17:07; `runs/wce_top_grt_channels.rst` |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: routed to M6, 0 router violations, sign-off drc and lvs PASS; top: global route does not converge: 221,273-253,902 overflow with the slice pins at the east end, 215,333 with them on the north edge, 84,114 on that trial with no routing reserve. Open (Design review S6) | slice sign-off 17:07; `runs/wce_top_grt_channels.rst`, `runs/wce_top_pin_layer_trial.rst`, `runs/wce_top_north_pins_trial.rst` |
 | Every scan chain shifts | slice final netlist: 4 chains of 1,070-1,071 flops PASS; top (placed top with slice netlist): 8 chains of 5,039-5,040 flops PASS | `scripts/checks/scan_flush.py` 17:27 and 14:38 |
 | No control output unknown after reset | PASS at both levels (18 slice, 43 top control outputs) | `make check-xcheck` |
-| Flat timing across both levels | estimate only (top not routed): see `reports/flat_timing.txt` | `make check-flat-timing` variants |
+| Flat timing across both levels | estimate only (top not routed, its wires estimated): func setup at SS -276.9 ps, hold +22.3 ps at SS and -6.0 ps at FF; shift hold -80.8 ps at SS and -74.9 ps at FF (`reports/flat_timing.txt`) | `make check-flat-timing` on the top's cts.odb of 22:29 and the slice's final netlist and SPEF of 22:15 |
 | Coverage and mutants | slice 99.3% lines, 99.1% branches, mutants 30/30; top 99.0%, 98.5%, 28/30 | `signoff run --only ...coverage,mutants` |
 
 ## Build
@@ -114,14 +117,19 @@ Open:
   its detailed route did not converge (runs/wce_slice_signoff.rst).
 - Slice clock layers: 423 um of trunk wire lies on M2-M4 and 260 um of leaf wire on M5-M6; the
   layer report fails.
-- The top is not routed. Its global route overflows in the column channels, where two slices'
-  east-end pin groups (376 nets each, on M4) face each other (runs/wce_top_grt_channels.rst). The
-  plan places slice pins on M6; the next floorplan moves them there.
-- The top's clock tree does not yet allow for the slices' own insertion delay (436 ps at SS in
-  their Liberty views): paths out of the slices miss by up to 582 ps after the tree
-  (runs/wce_top_cts_tree.rst).
+- The top is not routed (Design review S6). Its global route does not converge with the slice
+  pins at the east end, where two pin groups face each other across a column channel, nor with
+  them on the slices' north edges, where each group ends in its own band: the bands at column a
+  cannot carry the some 1,870 nets that pass its east edge, and the router lays vertical runs over
+  the slices on M3, which they block, while M7 stays 98% free (runs/wce_top_north_pins_trial.rst).
+  The fix that the review names, shared write and read-request buses, is an RTL change not yet
+  made; the cause of the M3 runs is not yet found.
+- The top's clock tree now balances its flops with the slices' own flops (the slices' pins lead by
+  325 ps, the middle of their insertion delay at SS): setup after the tree improves from -582 ps
+  to -278 ps on estimated wires (runs/wce_top_cts_tree.rst). The rest is Design review S7: the
+  slice's port budgets leave the top no time for its wires, which reach 592 ps from slice 2.
 - Flat timing of the routed design waits for the routed top; the committed flat report is an
-  estimate on the top's clock-tree database.
+  estimate on the top's clock-tree database of 22:29.
 
 ## RTL freeze
 
