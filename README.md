@@ -18,8 +18,8 @@ inner corner. The routed slice is in `doc/images/wce_slice_routed.png`.*
 ## Targets and results
 
 Figures from the databases built on 2026-12-22 from the flow and RTL of commit `2f69353`, except
-the top's clock-tree and flat-timing figures of 22:29 and later, which come from the flow of the
-commit that adds runs/wce_top_cts_tree.rst's section "Balanced with the slices' insertion delay".
+the top's clock-tree and flat-timing figures of 22:29 and later, which come from the flow of
+commit `0757b49`.
 The slice was rebuilt at 22:15 from the flow of `2f69353` with the same figures to the last digit.
 Each figure names the run that made it; all runs are of 2026-12-22 on this repository. "Open" gives the reason. Figures that rest on the SRAMs' typical-only model, or
 on a level's abstract, are estimates.
