@@ -92,8 +92,12 @@ Diagnosis
 
   A fourth trial route (21:37-21:42) removed the grid's 2,700 M6-M7 landings over the slices first
   and ended with the same figures to the last digit (total 84,114, M3 68,039): the landings do not
-  hold these nets off M7. The router's layer assignment is the next suspect; it is not yet
-  examined.
+  hold these nets off M7. The router's layer assignment is the next suspect. Its maintainers
+  describe it (OpenROAD pull request 6232, "grt: MakeWireParasitics consider segments out of range
+  when the design is congested") as assigning a segment to a layer without capacity when every
+  layer at that edge is congested. That is not the case here: of the third trial's guides that
+  cross y = 135 um over slice 4 (x 251-371 um, 210 gcell columns), 10 lie on M7 and 176 on M3 or
+  M5. M7 is free there and the router leaves it unused; the cause is not yet found.
 - East of the top logic the same holds for the band under the notch and row 1's channel: slices
   2 and 5 (2 x 274 nets) pass x = 371 um westward while the 152 fill nets of column b pass it
   eastward.

@@ -123,7 +123,7 @@ Open:
   cannot carry the some 1,870 nets that pass its east edge, and the router lays vertical runs over
   the slices on M3, which they block, while M7 stays 98% free (runs/wce_top_north_pins_trial.rst).
   The fix that the review names, shared write and read-request buses, is an RTL change not yet
-  made; the cause of the M3 runs is not yet found.
+  made; why the router leaves M7 free over the slices and lays those runs on M3 is not yet found.
 - The top's clock tree now balances its flops with the slices' own flops (the slices' pins lead by
   325 ps, the middle of their insertion delay at SS): setup after the tree improves from -582 ps
   to -278 ps on estimated wires (runs/wce_top_cts_tree.rst). The rest is Design review S7: the
