@@ -19,8 +19,9 @@ folders of their own (the trial's patch is ``runs/wce_top_north_pins_trial.patch
   database (channels 11.33-11.82 um).
 - Top trial global route: the first route of ``flow/top/grt.tcl`` (M2-M7, adjustment 0.25) with 30
   extra iterations and no clock tree, on the trial ``place.odb``, 19:26-20:49; the same without
-  the adjustment and with 10 extra iterations, 21:00-21:05, again at 21:20-21:24 to write its
-  route guides, and at 21:37-21:42 with the grid's M6-M7 landings over the slices removed.
+  the adjustment and with 10 extra iterations, 21:00-21:03, again at 21:20-21:24 to write its
+  route guides, at 21:25-21:29 with the grid's M6-M7 landings over the slices removed, and twice more, without
+  the slice's obstructions, for the router's resource table.
 
 Floorplan of the trial
 ----------------------
@@ -75,7 +76,7 @@ Diagnosis
   M6 give 27.8, 20.8 and 15.6 tracks per um (pitches 0.036, 0.048 and 0.064 um in the kit's
   technology LEF), 64 tracks per um before the cell rails, the M6 straps, the repeaters' pins and
   the router's 25% reserve.
-- A second trial route without the reserve (adjustment 0, 10 extra iterations, 21:00-21:05) left a
+- A second trial route without the reserve (adjustment 0, 10 extra iterations, 21:00-21:03) left a
   total overflow of 84,114, of which 68,039 on M3; 13,155 of its 14,882 overflowing gcells have no
   capacity. Of the horizontal ones, most lie over and between the slices of column a (a-row 1
   1,213, a-row 2 897, a-channel 1-2 646, a-row 0 641 gcells): the bands at column a stay short
@@ -90,14 +91,23 @@ Diagnosis
     359100 94050 359670 176700 M3
     359100 94050 359670 94620 M2
 
-  A fourth trial route (21:37-21:42) removed the grid's 2,700 M6-M7 landings over the slices first
+  A fourth trial route (21:25-21:29) removed the grid's 2,700 M6-M7 landings over the slices first
   and ended with the same figures to the last digit (total 84,114, M3 68,039): the landings do not
   hold these nets off M7. The router's layer assignment is the next suspect. Its maintainers
   describe it (OpenROAD pull request 6232, "grt: MakeWireParasitics consider segments out of range
   when the design is congested") as assigning a segment to a layer without capacity when every
   layer at that edge is congested. That is not the case here: of the third trial's guides that
   cross y = 135 um over slice 4 (x 251-371 um, 210 gcell columns), 10 lie on M7 and 176 on M3 or
-  M5. M7 is free there and the router leaves it unused; the cause is not yet found.
+  M5. M7 is free there and the router leaves it unused.
+- The router's resource table explains that. At adjustment 0 it gives M7 1,415,781 tracks, some
+  19% of what the die's 0.57 um gcells hold on M7 (0.57 / 0.064 tracks on about 1,303 x 651
+  vertical edges); M3 shows 18.5% and M2 16%. The share of the die outside the slices and the
+  notch is 19.2% (53,057 of 276,054 um2). A fifth and a sixth trial (22:52-22:54, 23:06-23:08)
+  removed the slice's M6 obstruction, then all its obstructions on M1-M6, from the trial
+  database before the route: the table did not change by one track. The router therefore counts
+  every layer, M7 included, as blocked over the slices, and not from the abstract's obstructions;
+  the only obstructions in the top's database are the notch's. Why it does so is not yet found.
+  Until the router sees M7 over the slices, no floorplan or pin side can route the top.
 - East of the top logic the same holds for the band under the notch and row 1's channel: slices
   2 and 5 (2 x 274 nets) pass x = 371 um westward while the 152 fill nets of column b pass it
   eastward.
@@ -109,9 +119,10 @@ Decision
 --------
 
 The slice keeps its pins at the east end and the top its floorplan, as built at commit
-``2f69353``; the trial's changes stay in the patch named above. Design review S6 now names the
-fix: the write data and read request reach the slices on buses shared by all eight, with a valid
-and a ready for each slice, as the configuration nets already are. A shared net runs on M7 over a
-column of slices, where the top has tracks to spare, and crosses a band once instead of once per
-slice: about 110 of each slice's 274 nets. That is an RTL change at the top and in the slice's
-port list, and it cites this record.
+``2f69353``; the trial's changes stay in the patch named above. The next step is to find why the
+global router counts M7 as blocked over the slices, since the plan's top routes depend on that
+layer there. Design review S6 also names a fix for the bands: the write data and read request
+reach the slices on buses shared by all eight, with a valid and a ready for each slice, as the
+configuration nets already are. A shared net runs on M7 over a column of slices and crosses a
+band once instead of once per slice: about 110 of each slice's 274 nets. That is an RTL change at
+the top and in the slice's port list, and it cites this record.
