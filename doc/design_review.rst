@@ -205,9 +205,10 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        north-edge pins (trial 2026-12-22 20:49), 84,114 with no routing
        reserve. Apart from the bands, the router lays vertical runs over the
        slices on M3, which they block, while M7 stays free there (10 M7 and
-       176 M3 or M5 guides across slice 4's middle): the router's resource
-       table counts every layer as blocked over the slices, M7 included,
-       with or without the abstract's obstructions; why is not yet found. The shared buses are not yet built.
+       176 M3 or M5 guides across slice 4's middle): the installed global router
+       blocks every layer over an instance of a CLASS BLOCK master, M7
+       included, whatever its obstructions say (trials 23:12-23:17 in
+       ``runs/wce_top_north_pins_trial.rst``). The shared buses are not yet built.
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)

@@ -106,8 +106,13 @@ Diagnosis
   removed the slice's M6 obstruction, then all its obstructions on M1-M6, from the trial
   database before the route: the table did not change by one track. The router therefore counts
   every layer, M7 included, as blocked over the slices, and not from the abstract's obstructions;
-  the only obstructions in the top's database are the notch's. Why it does so is not yet found.
-  Until the router sees M7 over the slices, no floorplan or pin side can route the top.
+  the only obstructions in the top's database are the notch's. Two more trials (23:12-23:17)
+  found the cause: with the slice instances taken out, M7 comes to 5,569,073 tracks; with the
+  slice master's class changed from BLOCK to CORE in the trial database, M7 comes to the same
+  5,569,073 while M2-M6 stay blocked by the obstructions (M3 2,490,673). The global router of
+  the installed OpenROAD (26Q2) blocks every routing layer over an instance of a CLASS BLOCK
+  master, whatever its obstructions say. Until the top's route sees M7 over the slices, no
+  floorplan or pin side can route the top.
 - East of the top logic the same holds for the band under the notch and row 1's channel: slices
   2 and 5 (2 x 274 nets) pass x = 371 um westward while the 152 fill nets of column b pass it
   eastward.
@@ -119,9 +124,9 @@ Decision
 --------
 
 The slice keeps its pins at the east end and the top its floorplan, as built at commit
-``2f69353``; the trial's changes stay in the patch named above. The next step is to find why the
-global router counts M7 as blocked over the slices, since the plan's top routes depend on that
-layer there. Design review S6 also names a fix for the bands: the write data and read request
+``2f69353``; the trial's changes stay in the patch named above. The next step is to let the top's
+global route see M7 over the slices, since the plan's top routes depend on that layer there; the
+trials below show the slice master as CORE to the router for that. Design review S6 also names a fix for the bands: the write data and read request
 reach the slices on buses shared by all eight, with a valid and a ready for each slice, as the
 configuration nets already are. A shared net runs on M7 over a column of slices and crosses a
 band once instead of once per slice: about 110 of each slice's 274 nets. That is an RTL change at

@@ -123,9 +123,9 @@ Open:
   cannot carry the some 1,870 nets that pass its east edge, and the router lays vertical runs over
   the slices on M3, which they block, while M7 stays 98% free (runs/wce_top_north_pins_trial.rst).
   The fix that the review names, shared write and read-request buses, is an RTL change not yet
-  made; the router's resource table counts every layer as blocked over the slices, M7 included,
-  with or without the abstract's obstructions, and why is not yet found. Until the router sees M7
-  there, no floorplan can route the top.
+  made; and the installed global router blocks every layer over an instance of a CLASS BLOCK master,
+  M7 included, whatever the abstract's obstructions say: until the top's route sees M7 over the
+  slices, no floorplan can route the top.
 - The top's clock tree now balances its flops with the slices' own flops (the slices' pins lead by
   325 ps, the middle of their insertion delay at SS): setup after the tree improves from -582 ps
   to -278 ps on estimated wires (runs/wce_top_cts_tree.rst). The rest is Design review S7: the
