@@ -131,3 +131,14 @@ reach the slices on buses shared by all eight, with a valid and a ready for each
 configuration nets already are. A shared net runs on M7 over a column of slices and crosses a
 band once instead of once per slice: about 110 of each slice's 274 nets. That is an RTL change at
 the top and in the slice's port list, and it cites this record.
+
+Routing with M7 open over the slices
+------------------------------------
+
+Two trials (23:19-00:05) ran the first route of ``flow/top/grt.tcl`` (adjustment 0.25, 30 extra
+iterations, no clock tree) with the slice master shown to the router as CORE: one on the top's
+own ``place.odb`` of 17:07 (east-end pins, final slice views), one on this trial's ``place.odb``
+(north-edge pins). Both still needed extra iterations, and each iteration grew from about 1.4 to
+about 10 minutes; both were stopped after 20 of the 30 at 00:05. The router prints no overflow
+before its end, so neither gave a figure. Whether the top routes with M7 open over the slices is
+therefore not known; a run with fewer iterations, read at its end, comes next.
