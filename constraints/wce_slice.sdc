@@ -75,12 +75,16 @@ set_load $port_load [all_outputs]
 
 # port budgets
 # Both sides of every slice port are registered. An input leaves a top flop, an output ends on one,
-# and the top flops are held within 5% of the period of the slice's mean clock arrival.
+# and the top flops are held within 5% of the period of the slice's mean clock arrival. Each budget
+# also keeps the top's longest route between a slice port and the top logic: slice 2's pins lie some
+# 400 um of repeated wire from the inner corner, 592 ps at SS in the top's clock-tree run, so the
+# slice's port registers must stand at their pins.
 set boundary_skew [expr {0.05 * 1176}]
+set top_route 600
 set launch [expr {$::kit(port_flop_clock_to_output) * $::kit(derate_late_cell)}]
 set capture [expr {$::kit(port_flop_setup) * $::kit(derate_late_cell)}]
-set input_budget [expr {10 * ceil(($launch + $boundary_skew) / 10.0)}]
-set output_budget [expr {10 * ceil(($capture + $boundary_skew) / 10.0)}]
+set input_budget [expr {10 * ceil(($launch + $boundary_skew + $top_route) / 10.0)}]
+set output_budget [expr {10 * ceil(($capture + $boundary_skew + $top_route) / 10.0)}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]

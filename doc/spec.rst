@@ -907,11 +907,15 @@ Slice ports
 
 Every slice port is registered inside the slice, at its pin group. Most
 slice inputs are driven by a register of the top logic and most slice
-outputs end on one, across one channel of at most 12 um. The slice's own
-constraints therefore give the outside of each port only what that top
-register needs, and leave the rest of the cycle to the route and to the
-slice. The figures come from the kit by ``scripts/kit/derive_kit.tcl``, at
-SS before derates, with the top's port flop ``SDFHx1_ASAP7_75t_R``.
+outputs end on one. The top logic sits at the inner corner of the L, so the
+route between a slice's pins and that register is long: from slice 2, in
+column c under the notch, it takes some 400 um of repeated wire, 592 ps at SS
+in the top's clock-tree run (Design review S7). The slice's own constraints
+therefore give the outside of each port what the top register needs plus
+600 ps for that route, and leave the rest of the cycle to the slice, whose
+port registers must then stand at their pins. The register figures come from
+the kit by ``scripts/kit/derive_kit.tcl``, at SS before derates, with the
+top's port flop ``SDFHx1_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
@@ -920,29 +924,27 @@ SS before derates, with the top's port flop ``SDFHx1_ASAP7_75t_R``.
      - Value
      - Derivation
    * - input delay, every data input
-     - 160 ps
+     - 760 ps
      - clock-to-output 90.4 ps × 1.113 = 100.6 ps, plus 5% of the period
        (58.8 ps) for the skew between the top flop and the slice's mean
-       clock arrival, rounded up to 10 ps
+       clock arrival, plus 600 ps of top route, rounded up to 10 ps
    * - output delay, every output
-     - 130 ps
-     - setup 58.1 ps × 1.113 = 64.7 ps, plus 58.8 ps, rounded up to 10 ps
+     - 730 ps
+     - setup 58.1 ps × 1.113 = 64.7 ps, plus 58.8 ps, plus 600 ps,
+       rounded up to 10 ps
    * - time inside the slice, pin to register
-     - 981 ps
-     - 1,176 − 35 − 160 ps
+     - 381 ps
+     - 1,176 − 35 − 760 ps
    * - time inside the slice, register to pin
-     - 1,011 ps
-     - 1,176 − 35 − 130 ps
+     - 411 ps
+     - 1,176 − 35 − 730 ps
    * - driver at inputs, load at outputs
      - BUFx2_ASAP7_75t_R, 2.8 fF
      - 12 um of channel wire (2.27 fF) and the flop's data pin (0.50 fF)
 
-The slice's port registers sit at its pin groups, so it needs only a small
-part of its 981 ps and 1,011 ps. The abstract's pin arcs carry what it does
-use, and the top's own timing then checks each whole path from register to
-register. The longest such route runs from the top logic to the pin group of
-slice 2, in column c under the notch, about 130 um across and 150 um down
-(an estimate from the floorplan).
+The abstract's pin arcs carry what the slice uses of its 381 ps and
+411 ps, and the top's own timing then checks each whole path from register
+to register.
 
 Three kinds of slice port end on a top port, not a top register, and are
 timed by the top against its port budgets: ``fill_*`` inputs have 721 ps

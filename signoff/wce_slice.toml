@@ -20,11 +20,11 @@ sdc = ["constraints/wce_slice.sdc"]
 vars = { MODE = "shift" }
 
 # Port budgets, derived from the top in the slice SDC: every slice port is registered on both
-# sides, and the top's port flops sit across a channel of at most 12 um.
+# sides, and each budget keeps the top's port flop and its longest route to a slice (600 ps).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.16]
-output_ns = [0.0, 0.13]
+input_ns = [0.0, 0.76]
+output_ns = [0.0, 0.73]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.7
 
