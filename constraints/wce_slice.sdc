@@ -92,5 +92,17 @@ set outside [at_mean_arrival $clock_name]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay -max $input_budget {*}$outside $data_inputs
 set_input_delay -min 0 {*}$outside $data_inputs
+
+# The top places each slice's reset register beside the slice's pins, so the reset has no top
+# route to allow for and keeps the time to reach every register of the slice.
+set register_budget [expr {10 * ceil(($launch + $boundary_skew) / 10.0)}]
+set_input_delay -max $register_budget {*}$outside [get_ports rst_n]
+
+# The flow leaves the test controls free only so that shift paths get hold repair. They switch in
+# shift mode alone, whose period is 10 ns, so at the func clock they keep the top flop's own budget
+# and setup repair does not buffer their fan-out for a route that they never need in one cycle.
+if {$mode eq "flow"} {
+  set_input_delay -max $register_budget {*}$outside [get_ports {scan_en test_mode}]
+}
 set_output_delay -max $output_budget {*}$outside [all_outputs]
 set_output_delay -min 0 {*}$outside [all_outputs]

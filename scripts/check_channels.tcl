@@ -197,9 +197,47 @@ if {$channels != 9} {
 # Cells: only repeaters, port ties, taps and fill outside the top logic, and none in the notch.
 # Legalisation may push a cell of the top logic across its edge, so the area counts 1 um wider on
 # every side.
+# A slice's reset register and the inverter behind it stand beside the slice's reset pin.
+proc driver_of {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+set reset_room 10.0
+set reset_cells {}
+dict for {number slice} $slices {
+  set pin [$slice findITerm rst_n]
+  set inst [driver_of $pin]
+  set depth 0
+  while {$inst ne "" && $depth < 4} {
+    dict set reset_cells $inst $pin
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    set inst ""
+    if {[llength $inputs] == 1} {
+      set inst [driver_of [lindex $inputs 0]]
+    }
+    incr depth
+  }
+  if {$inst eq "" || ![[$inst getMaster] isSequential]} {
+    miss "the reset pin of slice $number is not driven by a register through a buffer or inverter"
+  }
+}
+
 set outside 0
 set repeaters 0
 set port_ties 0
+set reset_placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -220,6 +258,15 @@ foreach inst [$block getInsts] {
   if {[$master isFiller] || [string match *WELLTAP $type] || [string match ENDCAP* $type]} {
     continue
   }
+  if {[dict exists $reset_cells $inst]} {
+    set pin_box [[dict get $reset_cells $inst] getBBox]
+    set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin_box xMin]) + abs(([$box yMin] + [$box yMax]) / 2 - [$pin_box yMin])}]]
+    if {$distance > $reset_room} {
+      miss [format "%s lies %.1f um from its slice's reset pin, over %.1f um" [$inst getName] $distance $reset_room]
+    }
+    incr reset_placed
+    continue
+  }
   if {[repeater [$master getName]]} {
     incr repeaters
     continue
@@ -238,7 +285,7 @@ foreach inst [$block getInsts] {
 if {$outside > 10} {
   miss "[expr {$outside - 10}] more cells outside the top logic"
 }
-puts "check_channels: $repeaters repeaters and $port_ties port ties outside the top logic"
+puts "check_channels: $repeaters repeaters, $port_ties port ties and $reset_placed reset cells outside the top logic"
 
 # Ports: host and control on the west edge, program on the south edge under their column, fill
 # on the notch edges by column, clocks at the inner corner.

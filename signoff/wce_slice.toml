@@ -20,13 +20,38 @@ sdc = ["constraints/wce_slice.sdc"]
 vars = { MODE = "shift" }
 
 # Port budgets, derived from the top in the slice SDC: every slice port is registered on both
-# sides, and each budget keeps the top's port flop and its longest route to a slice (600 ps).
+# sides. The reset register stands beside the slice, so the reset keeps the top flop's needs alone;
+# every interface port also keeps the top's longest route to a slice (600 ps).
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.76]
+input_ns = [0.0, 0.16]
 output_ns = [0.0, 0.73]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.7
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "rq_*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "rr_ready"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.76]
+
+[[timing.port]]
+name = "prog_ready"
+input_ns = [0.0, 0.76]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,7 +4,7 @@ source flow/top/setup.tcl
 open_top_stage grt
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+detailed_route \
   -output_drc $build/reports/drt_violations.rpt -droute_end_iter 64 -verbose 1
 
 # violations left by the router, one marker a line in its report

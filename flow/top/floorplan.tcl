@@ -45,9 +45,11 @@ set channel_target [expr {$channel_limit - 0.2}]
 set height_by_columns [expr {(3 * $slice_width + 2 * $channel_target) / 2}]
 
 # A slot taller than a slice and a channel leaves rows to spare. Each row then sits lower in its
-# slot than the row above by that spare, which holds every row channel at the target and gives the
-# spare to the south edge and the top edge, where the port buffers stand. That works while three
-# steps fit in one slot's spare.
+# slot than the row above by that spare, which holds every row channel at the target, and row 3
+# sits at the bottom of its slot. The band under the notch's south edge, which every net between
+# column c and the top logic crosses, then takes a slot's spare less row 1's offset (10.8 um
+# against 6.0 um with the spare split between the south and north edges), and the south edge keeps
+# three steps for its port buffers. That works while three steps fit in one slot's spare.
 set height_by_rows [expr {4 * ($slice_height + 1.5 * $channel_target)}]
 set row_grid [expr {4 * $row_height}]
 set die_height [expr {$row_grid * floor(min($height_by_rows, $height_by_columns) / $row_grid + 1e-9)}]
@@ -57,7 +59,6 @@ set column_pitch [expr {$die_width / 3}]
 set row_spare [expr {$row_pitch - $slice_height}]
 set row_step [expr {max(0.0, $row_spare - $channel_target)}]
 set row_channel [expr {$row_spare - $row_step}]
-set top_offset [expr {($row_spare - 3 * $row_step) / 2}]
 set column_channel [expr {($die_width - 3 * $slice_width) / 2}]
 puts [format "floorplan: H %.3f um, W %.3f um, row channel %.3f um, column channel %.3f um" \
   $die_height $die_width $row_channel $column_channel]
@@ -68,9 +69,12 @@ foreach channel [list $row_channel $column_channel] {
 }
 
 # row_offset ROW: the height of row ROW's slices above the bottom of their slot, in um
+# Each slice is asked for a point 0.1 um short of its corner and moves up onto its pins' tracks,
+# so the offsets keep that room above the slot's bottom.
+set track_room 0.1
 proc row_offset {row} {
-  global top_offset row_step
-  return [expr {$top_offset + (3 - $row) * $row_step}]
+  global row_step track_room
+  return [expr {$track_room + (3 - $row) * $row_step}]
 }
 
 # row_mouth LOWER: the middle of the channel above row LOWER, in um
@@ -143,7 +147,6 @@ if {[dict size $slices] != 8} {
 # lies midway. place_macro moves each slice up or right onto the tracks of its
 # pins, by less than one track pitch, so it is asked for a point 0.1 um short of its corner, and
 # column c for one 0.3 um short of the east edge.
-set track_room 0.1
 set east_room 0.3
 set column_x [list 0.0 [expr {$slice_width + $column_channel - $track_room}] \
   [expr {$die_width - $slice_width - $east_room}]]

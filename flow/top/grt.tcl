@@ -1,6 +1,6 @@
 # Global routing of wce_top on M2 to M7, with M7 alone over the slices, whose abstracts block M1 to
-# M6. Clock trunks take M6 and M7, clock leaves M2 to M4. Repair then runs on the routed estimates.
-# The congestion reports count the overflowing gcells.
+# M6. Clock trunks take M6 and M7, clock leaves M2 to M4. The congestion report counts the
+# overflowing gcells.
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
@@ -9,10 +9,20 @@ open_top_stage cts
 # The router takes the clock range for every clock net above the leaves; leaves take the signal
 # range in this first route.
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.10
 
+# The installed global router blocks every layer over an instance of a CLASS BLOCK master, whatever
+# the master's obstructions say, and so leaves M7 over the slices unused. The slice master is
+# shown to it as CORE for this stage: the abstract's obstructions still block M1 to M6, and M7
+# comes to 5,569,073 tracks from 1,415,781. The class goes back to BLOCK once the router has built
+# its grid, since placement, repair and the detailed router treat the slice as a block.
+set slice_master [[ord::get_db] findMaster wce_slice]
+$slice_master setType CORE
+
+# The bands between the slices carry more nets than their tracks, so the router ends with overflow
+# whatever it is given. A few extra iterations take most of the gain; each later one takes minutes.
 set congestion $build/reports/grt_congestion.rpt
-global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion -verbose
 
 # overflowing gcells, one marker a line in the report
 proc overflow_count {file} {
@@ -25,31 +35,15 @@ proc overflow_count {file} {
   return $count
 }
 puts "grt: [overflow_count $congestion] overflowing gcells after the first route"
+$slice_master setType BLOCK
 
-# Leaf clock nets go again on M2-M4 before repair, so that repair sees the wires that the
-# detailed router will follow.
-reroute_leaf_nets $::kit(clock_leaf_layers) $::kit(top_signal_layers) $::kit(top_clock_trunk_layers) \
-  $build/reports/grt_congestion_leaf.rpt
-estimate_parasitics -global_routing
+# No repair follows the route here. Each repeater that repair adds makes the incremental router
+# rip up the congested nets near it, and with the bands overflowing a first trial had not finished
+# one pass of repair_design after 20 minutes. The tree stage's repair on estimated wires stands.
+set overflow [overflow_count $congestion]
 
-# Repair on routed wires, incremental so that only changed nets are routed again. Repair's
-# repeaters over the slices move into the channels before the route is finished.
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -setup_margin 0
-clear_slices
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt -allow_congestion
-puts "grt: [overflow_count $build/reports/grt_congestion_repair.rpt] overflowing gcells after repair"
-
-# Legalisation moved flops, and the repair route took their clock leaves up again.
-reroute_leaf_nets $::kit(clock_leaf_layers) $::kit(top_signal_layers) $::kit(top_clock_trunk_layers) \
-  $build/reports/grt_congestion_final.rpt
-
-# Each incremental route reports the congestion of the whole grid, so the last report counts.
-set overflow [overflow_count $build/reports/grt_congestion_final.rpt]
-puts "grt: $overflow overflowing gcells after the second leaf route"
+# Leaf clock nets took the signal range; those that reach M5 to M7 move to M3 and M4.
+lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}
 estimate_parasitics -global_routing
 
 save_stage $build grt

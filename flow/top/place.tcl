@@ -35,6 +35,63 @@ set region [$group getRegion]
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# driver_of TERM: the instance that drives the net of TERM
+proc driver_of {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "place: [[$term getNet] getName] has no driver"
+}
+
+# reset_cells SLICE: the slice's reset register and the inverter behind it (the scan flops have
+# only QN), walking back from the slice's reset pin through single-input cells
+proc reset_cells {slice} {
+  set cells {}
+  set inst [driver_of [$slice findITerm rst_n]]
+  while {![[$inst getMaster] isSequential]} {
+    lappend cells $inst
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $cells] > 2} {
+      error "place: the reset pin of [$slice getName] is not driven by a register through a buffer or inverter"
+    }
+    set inst [driver_of [lindex $inputs 0]]
+  }
+  lappend cells $inst
+  return $cells
+}
+
+# place_reset_registers: each slice's reset register moves beside the slice's reset pin, into the
+# channel. The slice's reset budget leaves no time for a top route, so the long route from the
+# synchroniser lies ahead of the register, which has the whole cycle for it.
+proc place_reset_registers {} {
+  set block [ord::get_db_block]
+  set gap [expr {[$block getDbUnitsPerMicron] * 3 / 2}]
+  foreach slice [$block getInsts] {
+    if {![[$slice getMaster] isBlock]} {
+      continue
+    }
+    set pin_box [[$slice findITerm rst_n] getBBox]
+    set slice_box [$slice getBBox]
+    foreach cell [reset_cells $slice] {
+      if {[$pin_box xMin] - [$slice_box xMin] > [$slice_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$slice_box xMax] + $gap}]
+      } else {
+        set x [expr {[$slice_box xMin] - $gap - [[$cell getMaster] getWidth]}]
+      }
+      $cell setLocation $x [$pin_box yMin]
+      puts "place: [$cell getName] beside the reset pin of [$slice getName]"
+    }
+  }
+}
+place_reset_registers
+
 # port_ties: tie cells whose every load is a port buffer held at its pin
 proc port_ties {pinned} {
   set ties {}
