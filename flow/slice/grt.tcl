@@ -12,6 +12,18 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
+# The tree builder gives its root nets a double-spacing rule. With it, the incremental route in
+# setup repair stopped with GRT-0228 (an edge usage of 65535, an underflow) on 2026-12-23, so the
+# clock nets route at the normal spacing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "grt: spacing rule taken off $cleared clock nets"
+
 set congestion $build/reports/grt_congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
 
@@ -42,12 +54,13 @@ estimate_parasitics -global_routing
 # the first trial), so their slew is repaired once more on the new routes, then setup.
 # Clock drivers are sized again on the routed clock wires, with 3 ps left for detailed routing.
 # Any repair command after the resizing in the same session stops with EST-0104, so it comes last.
-global_route -start_incremental
+# This round routes again from scratch: its incremental route stopped with GRT-0229 (an edge usage
+# of 65535, an underflow) on 2026-12-23, and a whole route of the slice takes about a minute.
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 size_clock_drivers 42
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_final.rpt -allow_congestion
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/grt_congestion_final.rpt -allow_congestion
 
 # Each incremental route reports the congestion of the whole grid, so the last report counts.
 set overflow [overflow_count $build/reports/grt_congestion_final.rpt]
