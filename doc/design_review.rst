@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work (rows R1
 to R9). A second reading of the plan found five further cases (rows S1 to
-S5), and the first trial routes and clock tree of the top found rows S6 and S7. Each row gives the failing case, its severity, the fix as it now stands
-in *Specification*, the bench run or sign-off run that covers it, and its
+S5). The first trial routes and clock tree of the top found rows S6 and S7,
+and the slice routed on the budgets of S7 found row S8. Each row gives the
+failing case, its severity, the fix as it now stands in *Specification*, the bench run or sign-off run that covers it, and its
 state.
 
 Slice bench runs are named by their plusargs on ``wce_slice_tb`` and top
@@ -192,23 +193,25 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        the slices cannot carry about 1,870 nets past the east edge of
        column a, and the nets cross the notch and the slices instead.
      - high
-     - Open. The write data and read request reach the slices on buses
-       shared by all eight, each slice with its own valid and ready, as the
-       configuration nets already are; a shared net runs on M7 over a column
-       of slices and crosses a band once. About 110 of each slice's 274 own
-       nets become shared. RTL change at the top and in the slice's port
-       list, citing ``runs/wce_top_north_pins_trial.rst``.
+     - Open. The read request already reaches the slices on one bus
+       (``rq_unit``, ``rq_offset``, ``rq_tag``), as the configuration does.
+       The write data must follow: ``in_data`` and ``in_hdr`` on one bus to
+       all eight slices, each slice with its own valid and ready. That
+       takes 260 of the some 800 nets in channel a-b, which has about 730
+       tracks, but lets only one beat a cycle enter the slices in all, so
+       sectors to different slices no longer overlap at the full host rate;
+       the requirements' rates must be checked against that first. RTL
+       change at the top, citing ``runs/wce_top_route_m7.rst``.
      - trial global routes of the placed top (``runs/wce_top_grt_channels.rst``,
        ``runs/wce_top_pin_layer_trial.rst``,
-       ``runs/wce_top_north_pins_trial.rst``)
-     - open: overflow 221,273 to 253,902 with east-end pins, 215,333 with
-       north-edge pins (trial 2026-12-22 20:49), 84,114 with no routing
-       reserve. Apart from the bands, the router lays vertical runs over the
-       slices on M3, which they block, while M7 stays free there (10 M7 and
-       176 M3 or M5 guides across slice 4's middle): the installed global router
-       blocks every layer over an instance of a CLASS BLOCK master, M7
-       included, whatever its obstructions say (trials 23:12-23:17 in
-       ``runs/wce_top_north_pins_trial.rst``). The shared buses are not yet built.
+       ``runs/wce_top_north_pins_trial.rst``, ``runs/wce_top_route_m7.rst``)
+     - open: the installed global router blocks every layer over an
+       instance of a CLASS BLOCK master, M7 included, so the routing stage
+       shows the slice master to it as CORE. With M7 open the overflow
+       falls from 84,114 to 61,376, and to 44,188 with the band under the
+       notch widened to 10.9 um (2026-12-23 02:13); what remains lies in
+       channel a-b, where four pin groups end. The shared write-data bus is
+       not yet built.
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)
@@ -227,8 +230,26 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
      - top ``make top-cts`` (``runs/wce_top_cts_tree.rst``, section
        Balanced with the slices' insertion delay); flat timing
        (``reports/flat_timing.txt``)
-     - open: top setup -278.2 ps after its tree at SS on estimated wires
-       (2026-12-22 22:29), worst paths from slices 2 and 5
+     - constraints changed (input 760 ps, output 730 ps; the reset keeps
+       160 ps, since the top places each slice's reset register beside the
+       slice); the slice routed on them shows row S8
+   * - S8
+     - With the top's route in the slice's budgets (row S7), ``rr_ready``
+       has 381 ps inside the slice, but it enters the read path's clock
+       gates and data enables without a register, and those clock gates
+       take the clock 226 ps before the slice's mean arrival: the slice's
+       global route of 2026-12-23 02:36 misses setup by 109.3 ps from
+       ``rr_ready`` (logic 197 ps, setup 67 ps). The ready is a register of
+       the top's arbiter, but its next value depends on ``rr_valid`` from
+       the slice, so the round trip crosses the die twice in one cycle and
+       no placement of that register removes it.
+     - high
+     - Open. A two-entry output buffer at the slice's read-return port,
+       whose state alone ``rr_ready`` changes, at the pin group; the read
+       path then fills the buffer from a registered count of free entries.
+       RTL change in the slice, citing this row.
+     - slice ``make slice-grt`` and sign-off ``slack`` on the slice
+     - open
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

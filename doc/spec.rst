@@ -1009,8 +1009,14 @@ slice moves onto its pins' routing tracks:
 * columns: W = 2H ≤ 3 × slice width + 2 × 11.8 um.
 
 It stops with an error if a channel comes out above 11.8 um or below 6 um
-(fix R9). With the 240 × 80.2 um slice this gives the following (top
-floorplan run of 2026-12-22 12:54).
+(fix R9). A slot is taller than a slice and a channel by a spare of
+0.88 um, so each row sits that much lower in its slot than the row above,
+and row 4 sits at the bottom of its slot. Every channel between rows then
+stays at 11.8 um, and the band under the notch's south edge, which every net
+between column c and the top logic crosses, takes 10.9 um (it was 6.0 um
+when the spare went to the south and north edges; ``runs/wce_top_route_m7.rst``).
+With the 240 × 80.2 um slice this gives the following (top floorplan of
+2026-12-23 01:48, trial B of that record).
 
 .. list-table::
    :header-rows: 1
@@ -1018,41 +1024,46 @@ floorplan run of 2026-12-22 12:54).
    * - Item
      - Value
    * - H, W
-     - 367.2 um, 734.4 um
+     - 371.52 um, 743.04 um
    * - area of the L
-     - 734.4 × 367.2 − 367.2 × 183.6 = 202,254 um²
-   * - row pitch, row channel
-     - 91.8 um, 11.6 um between rows and 5.8 um at the outer edges
-   * - column channel
-     - 7.2 um, columns a and c flush with the west and east edges
+     - 743.04 × 371.52 − 371.52 × 185.76 = 207,040 um²
+   * - row pitch, row channels
+     - 92.88 um; 11.77 to 11.82 um between rows, 10.90 um under the notch,
+       2.64 um at the south edge and 12.68 um at the north edge
+   * - column channels
+     - 11.45 and 11.33 um, columns a and c flush with the west and east edges
    * - slices
-     - 8 × 19,248 um² = 153,984 um², 76% of the L
+     - 8 × 19,248 um² = 153,984 um², 74% of the L
    * - top logic fence
-     - x 244.8 to 367.2 um, y 183.6 to 367.2 um, 22,473 um²
+     - x 247.68 to 371.52 um, y 185.76 to 371.52 um, 23,005 um²
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Column a (x 0 to 240 um)
-     - Column b (x 247 to 487 um)
-     - Column c (x 494 to 734 um)
-   * - 4 (y 275.4 to 367.2)
+     - Column b (x 251.4 to 491.4 um)
+     - Column c (x 502.8 to 742.8 um)
+   * - 4 (y 278.64 to 371.52)
      - slice 7
-     - top logic (to x 367.2), then the notch
+     - top logic (to x 371.52), then the notch
      - notch
-   * - 3 (y 183.6 to 275.4)
+   * - 3 (y 185.76 to 278.64)
      - slice 6
-     - top logic (to x 367.2), then the notch
+     - top logic (to x 371.52), then the notch
      - notch
-   * - 2 (y 91.8 to 183.6)
+   * - 2 (y 92.88 to 185.76)
      - slice 3
      - slice 4
      - slice 5
-   * - 1 (y 0 to 91.8)
+   * - 1 (y 0 to 92.88)
      - slice 0
      - slice 1
      - slice 2
+
+Each slice's reset register stands in the channel beside the slice's reset
+pin, not in the fence, so that the long route from the reset synchroniser
+lies ahead of that register and the slice's reset keeps the register budget.
 
 The top logic sits at the inner corner of the L, next to every column and to
 the notch's west edge. Its 17,022 cells at floorplan (top run of 2026-12-22

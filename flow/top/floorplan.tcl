@@ -47,7 +47,7 @@ set height_by_columns [expr {(3 * $slice_width + 2 * $channel_target) / 2}]
 # A slot taller than a slice and a channel leaves rows to spare. Each row then sits lower in its
 # slot than the row above by that spare, which holds every row channel at the target, and row 3
 # sits at the bottom of its slot. The band under the notch's south edge, which every net between
-# column c and the top logic crosses, then takes a slot's spare less row 1's offset (10.8 um
+# column c and the top logic crosses, then takes a slot's spare less row 1's offset (10.9 um
 # against 6.0 um with the spare split between the south and north edges), and the south edge keeps
 # three steps for its port buffers. That works while three steps fit in one slot's spare.
 set height_by_rows [expr {4 * ($slice_height + 1.5 * $channel_target)}]
