@@ -7,9 +7,10 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_t
 
 # The global route leaves overflow in the bands between the slices (Design review S6), and the
 # router's first pass over such guides had reached 80% after 25 minutes on 2026-12-23, with over
-# 700,000 violations. Later passes cannot clear a short of wires that have no tracks, so this first
-# full pass stops after the first one and reports what it leaves.
-detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter 1 -verbose 1
+# 700,000 violations, and a second pass began with more. Later passes cannot clear a short of
+# wires that have no tracks, so this first full pass runs the router's first pass alone (its
+# iteration 0; an end of 1 runs two) and reports what it leaves.
+detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter 0 -verbose 1
 
 # violations left by the router, one marker a line in its report
 set markers 0
