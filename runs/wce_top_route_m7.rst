@@ -94,3 +94,14 @@ Open
 
 - Channel a-b carries more nets than its tracks; the route does not converge and the detailed
   route leaves shorts. The fix is Design review S6.
+
+Reset registers beside the slices
+---------------------------------
+
+The slice's reset keeps the register budget (``runs/wce_slice_port_budgets.rst``), so
+``flow/top/place.tcl`` moves each slice's reset register and the inverter behind it (the scan flops
+have only QN) beside the slice's reset pin after global placement. ``make top-check`` now requires
+every cell between a slice's reset pin and its register to lie within 10 um of the pin: it passes
+on the top placed on 2026-12-23 03:29 (17 reset cells outside the top logic), and fails on trial
+A's placed database, where the registers stand in the fence and repair has strung four repeaters
+on each reset net ("wire8391 lies 132.4 um from its slice's reset pin, over 10.0 um").

@@ -234,6 +234,17 @@ dict for {number slice} $slices {
   }
 }
 
+dict for {inst pin} $reset_cells {
+  set box [$inst getBBox]
+  set pin_box [$pin getBBox]
+  set dx [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin_box xMin])}]
+  set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - [$pin_box yMin])}]
+  set distance [microns [expr {$dx + $dy}]]
+  if {$distance > $reset_room} {
+    miss [format "%s lies %.1f um from its slice's reset pin, over %.1f um" [$inst getName] $distance $reset_room]
+  }
+}
+
 set outside 0
 set repeaters 0
 set port_ties 0
@@ -259,11 +270,6 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict exists $reset_cells $inst]} {
-    set pin_box [[dict get $reset_cells $inst] getBBox]
-    set distance [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin_box xMin]) + abs(([$box yMin] + [$box yMax]) / 2 - [$pin_box yMin])}]]
-    if {$distance > $reset_room} {
-      miss [format "%s lies %.1f um from its slice's reset pin, over %.1f um" [$inst getName] $distance $reset_room]
-    }
     incr reset_placed
     continue
   }
