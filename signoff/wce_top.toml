@@ -2,6 +2,9 @@
 include = "signoff/wce_top.limits.toml"
 design = "design.json"
 
+# The top holds eight slices flat in its GDS and parasitics, so every tool gets three times its time-out.
+patience = 3
+
 # axil_clk is a divide-by-two of the chip clock with coinciding rising edges
 related_clocks = [["core_clk", "axil_clk"]]
 

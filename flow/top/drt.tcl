@@ -12,13 +12,9 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_t
 # iteration 0; an end of 1 runs two) and reports what it leaves.
 detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter 0 -verbose 1
 
-# violations left by the router, one marker a line in its report
-set markers 0
-if {[file exists $build/reports/drt_violations.rpt]} {
-  set channel [open $build/reports/drt_violations.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
+# Violations left by the router, as it counts them: its report lists at most 10,000 markers of each
+# type, which gave 58,991 of the 675,155 that the router counted on 2026-12-23.
+set markers [detailed_route_num_drvs]
 puts "drt: $markers violations left"
 
 save_stage $build drt
