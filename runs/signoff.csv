@@ -16,3 +16,21 @@ wce_slice,setup_slack_ns,-0.080555
 wce_slice,synth_cells,21007
 wce_slice,timed_endpoints,19274
 wce_slice,wire_length_um,262104
+wce_top,bench_cycles,10373
+wce_top,bench_merge_cycles,797
+wce_top,bench_power_from_ns,33
+wce_top,bench_power_to_ns,8227
+wce_top,bench_read_latency_cycles,11
+wce_top,cell_area_um2,7255.36
+wce_top,core_area_um2,276054
+wce_top,die_area_um2,276054
+wce_top,excepted_endpoints,8
+wce_top,exceptions,4
+wce_top,hold_slack_ns,-0.046055
+wce_top,max_delays_ns,1.176
+wce_top,period_ns,1.176
+wce_top,power_mw,110.599
+wce_top,setup_slack_ns,-0.337234
+wce_top,synth_cells,17022
+wce_top,timed_endpoints,29381
+wce_top,wire_length_um,940107

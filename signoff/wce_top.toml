@@ -105,6 +105,15 @@ ports = ["scan_in*"]
 stage = "layout"
 reason = "the scan stage swaps the top's flops to scan flops, joins scan_en to them and to the clock gates, and stitches them between each scan_in port and its slice after synthesis"
 
+# The chip reset is asynchronous and enters a two-stage synchroniser in each clock domain; test modes
+# hold the synchronised resets inactive.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rstsync.u_axil_sync.meta", "u_rstsync.u_core_sync.meta"]
+modes = ["func"]
+reason = "asynchronous chip reset into the core_clk and axil_clk reset synchronisers"
+
 # Each fault patch undoes one review fix; the named bench run must fail on it.
 [[fault]]
 patch = "tests/bench_faults/r2_no_append_wait.patch"
