@@ -6,46 +6,47 @@ the newest version of every sector of a 4 KiB unit into one full-unit PROGRAM to
 
 The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs each) and a top
 (`wce_top`), 80 SRAM macros in all, built for ASAP7 at 850 MHz (1.176 ns) with end-of-life aging.
-**It is not signed off.** The state of each target is in the table below.
+**It is not signed off.** Both levels are routed to GDS and signed off whole, and both fail. The
+state of each target is in the table below.
 
-![wce_top after placement](doc/images/wce_top_place.png)
+![wce_top after detailed routing](doc/images/wce_top_route.png)
 
-*`wce_top` after placement on the placed slice views (top place run of 2026-12-22 15:38, picture
+*`wce_top` after its first detailed-routing pass (top final database of 2026-12-23 04:32, picture
 by `flow/top/picture.tcl`): the L outline with the notch for the LDPC decoder cluster at the upper
-right, eight slices in four rows with the channels between them, and the top logic fenced at the
-inner corner. The routed slice is in `doc/images/wce_slice_routed.png`.*
+right, eight slices in four rows, the top logic at the inner corner, and the top's M7 routes over
+the slices. The global route's overflow map is `doc/images/wce_top_grt_congestion.png`; the routed
+slice is in `doc/images/wce_slice_routed.png`.*
 
 ## Targets and results
 
-Figures from the databases built on 2026-12-22 from the flow and RTL of commit `2f69353`, except
-the top's clock-tree and flat-timing figures of 22:29 and later, which come from the flow of
-commit `0757b49`.
-The slice was rebuilt at 22:15 from the flow of `2f69353` with the same figures to the last digit.
-Each figure names the run that made it; all runs are of 2026-12-22 on this repository. "Open" gives the reason. Figures that rest on the SRAMs' typical-only model, or
-on a level's abstract, are estimates.
+Figures from the databases built on 2026-12-23 from the RTL of tag `rtl-freeze` and the flow of
+commit `9a08b8f`: the slice from synthesis (01:15) to its final database (03:04), then the top from
+its floorplan (03:14) to GDS (04:32). Later commits change documents, sign-off configuration,
+checks and the way `flow/top/drt.tcl` counts violations, not the design. Each figure names the run
+that made it; all runs are of 2026-12-23 on this repository. Figures that rest on the SRAMs'
+typical-only model are estimates.
 
 | Target | Result | Run |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: -5.7 ps on 3 of 9,414 endpoints (func); shift +8.8 ns. Top: not routed; placed -0.2 ps on the placed slice views, -118 ps on the final views with ideal clocks; after its clock tree -582 ps with the slices' pins balanced to its flops, -278.2 ps with the slices' own flops balanced to them (estimated wires; worst paths leave slices 2 and 5, Design review S7) | slice: `signoff run signoff/wce_slice.toml --record` 17:07; top: `build/wce_top/runs.txt` 15:38, 17:07, 17:10, 22:29 |
-| Hold at SS and FF | slice: +22.3 ps at SS, +0.8 ps at FF; top: not routed | slice sign-off 17:07 |
-| Max transition at SS: 75 ps data, 45 ps clock | slice: 280 data pins over at SS (worst 180 ps); clock pins 61.8 ps at TT on 32 of 4,281 pins. Open | slice sign-off 17:07 |
-| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: trunk 3,895 um on M5-M6 and 423 um off (pin-access jogs, the clk port); leaf 7,493 um on M2-M4 and 260 um on M5-M6. Fails. Top: not routed | `scripts/checks/clock_layers.tcl` on slice `final.odb`, 17:18 |
-| Clock insertion and skew at each corner | slice register arrivals 225.5-512.7 ps SS, 167.1-384.1 ps TT, 134.3-313.5 ps FF; sign-off's skew 118 ps, mean latency 412 ps at SS; port skew 64.5 ps against 58.8 ps. Top tree at SS (estimated wires): mean arrival 709.4 ps at its flops, 371.9 ps at the slices' pins (697.2 ps with their insertion); not routed | `scripts/checks/clock_figures.tcl` 17:24, slice sign-off 17:07; top `make top-cts` 22:29 |
-| SLVT at most 25% of cells | slice 0.0% of 33,105 cells; top 0.0% of 48,117 cells (placed) | `scripts/checks/slvt_share.tcl` 17:24; top place 15:38 |
-| Static IR drop: 0.8% slice, 1.7% top | slice VDD 0.828% (fails), VSS 0.511%; top: not routed | slice sign-off 17:07, `scripts/checks/ir_drop.py` |
-| At most 2 mW per SRAM at full rate | worst 1.523 mW (assembly banks), log banks 0.482-0.493 mW; estimate, typical-only SRAM model | `scripts/checks/sram_power.py` on the slice sign-off's power report |
-| Merge of a unit without fill within 900 cycles | 795 cycles (slice), 797 cycles (top) | `signoff run --only design,bench,coverage,mutants`, both levels |
+| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: -80.6 ps on 103 of 9,414 endpoints, all from `rr_ready` (Design review S8); shift +8.74 ns. Top: -337.2 ps on 777 of 13,970 endpoints (a slice's `in_ready` to its gearbox), output setup -335.5 ps on slice 7's program data; shift +0.89 ns. Fail | slice sign-off 03:14-03:39, top sign-off 04:40-05:16 (`signoff run ... --record`) |
+| Hold at SS and FF | slice: -19.2 ps at SS, -12.3 ps at FF (`in_data` into the skid registers at the pins). Top: +14.6 ps at SS, -44.0 ps at FF (`prog0_ready`); shift -30.6 ps at SS, -46.1 ps at FF (`s_axil_irq`). Fail | same runs |
+| Max transition at SS: 75 ps data, 45 ps clock | slice: 435 data pins over at SS (worst 230 ps); clock 75.8 ps at TT on 15 of 4,281 pins. Top: 2,022 data pins over at SS (worst 336 ps); clock 57.0 ps at TT on 1 of 6,073 pins. Fail | same runs |
+| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: trunk 4,018 um on M5-M6 and 690 um off; leaf 7,527 um on M2-M4 and 365 um off. Top: trunk 5,969 um on M6-M7 and 405 um off; leaf 8,763 um on M2-M4 and 14 um off. Fails at both levels | `make check-clock-layers` 03:49 (slice), `scripts/checks/clock_layers.tcl` on top `final.odb` 05:19 |
+| Clock insertion and skew at each corner | slice register arrivals 241.8-565.0 ps SS, 180.1-418.1 ps TT, 145.0-336.0 ps FF; sign-off's skew 157 ps, mean latency 428 ps at SS; port skew 47.5 ps (passes). Top: mean `core_clk` arrival 659.1 ps SS, 486.0 ps TT, 384.6 ps FF; port skew 284.4 ps at SS on the slices' reset registers (fails) | `make check-clock-figures` 03:54; sign-off runs |
+| SLVT at most 25% of cells | slice 0.0% of 32,707 cells; top 0.0% of 52,898 cells | `make check-slvt` 05:18 |
+| Static IR drop: 0.8% slice, 1.7% top | slice VDD 0.499%, VSS 0.525% (passes); top VDD 17.1% at a west-edge port buffer, VSS not in one piece (923 pins cut off). Fail at the top | `make check-ir`, sign-off runs |
+| At most 2 mW per SRAM at full rate | worst 1.523 mW (assembly banks), log banks 0.482-0.491 mW; estimate, typical-only SRAM model | `make check-sram-power` on the slice sign-off's power report |
+| Merge of a unit without fill within 900 cycles | 795 cycles (slice), 797 cycles (top) | sign-off bench, both levels |
 | No append stall caused by a merge | 0 cycles | slice bench |
 | First read beat within 11 cycles, plus one per version skipped | 11 cycles | top bench `test=latency` |
-| About 25,000 instances per slice | 21,007 cells, 19,588 logic cells at `CHAIN_ENTRIES` = 32 at synthesis; 33,105 after scan, tree and repair | slice synthesis 12:34; slice sign-off `size` PASS |
-| About 16,000 instances at the top | 17,030 cells at synthesis; 48,117 after placement, most of them channel repeaters | top synthesis 12:47, place 15:38 |
-| Slice starting utilization 53% | 52.9%, 240 x 80.2 um | `make check-floorplan` |
-| Channels between slices at most 12 um | 11.33-11.45 um (columns), 11.77-11.82 um (rows) | `make top-check` on top place 15:38 |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: routed to M6, 0 router violations, sign-off drc and lvs PASS; top: global route does not converge: 221,273-253,902 overflow with the slice pins at the east end, 215,333 with them on the north edge, 84,114 on that trial with no routing reserve. Open (Design review S6) | slice sign-off 17:07; `runs/wce_top_grt_channels.rst`, `runs/wce_top_pin_layer_trial.rst`, `runs/wce_top_north_pins_trial.rst` |
-| Every scan chain shifts | slice final netlist: 4 chains of 1,070-1,071 flops PASS; top (placed top with slice netlist): 8 chains of 5,039-5,040 flops PASS | `scripts/checks/scan_flush.py` 17:27 and 14:38 |
-| No control output unknown after reset | PASS at both levels (18 slice, 43 top control outputs) | `make check-xcheck` |
-| Flat timing across both levels | estimate only (top not routed, its wires estimated): func setup at SS -276.9 ps, hold +22.3 ps at SS and -6.0 ps at FF; shift hold -80.8 ps at SS and -74.9 ps at FF (`reports/flat_timing.txt`) | `make check-flat-timing` on the top's cts.odb of 22:29 and the slice's final netlist and SPEF of 22:15 |
-| Coverage and mutants | slice 99.3% lines, 99.1% branches, mutants 30/30; top 99.0%, 98.5%, 28/30 | `signoff run --only ...coverage,mutants` |
+| About 216,000 instances in all | 172,594 cells at both levels (sign-off's figure); slice 21,007 at synthesis, 32,707 after scan, tree and repair; top 17,022 at synthesis, 52,898 after placement, most of them channel repeaters | sign-off runs |
+| Slice starting utilization 53% | 52.9%, 240 x 80.2 um | `make check-floorplan-figures` |
+| Channels between slices at most 12 um | 11.33-11.45 um (columns), 11.77-11.82 um (rows); band under the notch 10.90 um | `make check-floorplan-figures`, `make top-check` on top place 03:29 |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, sign-off drc and lvs pass. Top: global route overflows by 44,759 (15,913 gcells) in channel a-b; the router's first pass leaves 675,155 violations; sign-off drc fails 32 of 35 rules, lvs finds 1,903 shorts. Fail (Design review S6) | `make top-grt` 03:41, `make top-drt` 04:30, top sign-off |
+| Every scan chain shifts | slice: 4 chains of 1,070-1,071 flops PASS; top: 8 chains through the slices, 40,319 flops, PASS | `make check-scan` 03:51, `make check-scan-top` 05:18, on the final netlists |
+| No control output unknown after reset | PASS at both levels (18 slice, 43 top control outputs) | `make check-xcheck` (2026-12-22; RTL unchanged) |
+| Flat timing across both levels | func setup -346.4 ps at SS, hold -15.7 ps at SS and -21.9 ps at FF; shift hold -144.2 ps at SS and -121.1 ps at FF (`reports/flat_timing.txt`) | `make check-flat-timing` on both final databases, 04:41-04:57 |
+| Coverage and mutants | slice 99.3% lines, 99.1% branches, mutants 100%; top 99.0%, 98.5%, 93.3% | sign-off runs |
 
 ## Build
 
@@ -62,7 +63,7 @@ content of its inputs changes. `FLOW_HOME` must name the OpenROAD-flow-scripts i
 | `make top-check` | the placed top against its slots, channels and port edges |
 | `make checks` | the project's own checks beside sign-off (reset, scan, clock layers, SLVT, SRAM power, IR, flat timing) |
 | `make model`, `make model-faults` | the protocol models, outside CI |
-| `make signoff` | both levels from synthesis to GDS, then `signoff run` at each (the top stops at global route today: see Open) |
+| `make signoff` | both levels from synthesis to GDS, then `signoff run` at each |
 | `make slice-eco` | the scripted ECO on the routed slice (off the main chain; its detailed route does not converge yet) |
 | `make slice-pictures` | the slice's layout pictures in `doc/images/` |
 | `make check-cases` | each project check on its committed bad input, where it must fail |
@@ -96,49 +97,55 @@ prints SIGNOFF PASS. Open items stand in `signoff/pending`, one row each, with t
 
 Closed:
 
-- RTL, benches and models at both levels: `signoff run --only design,bench,coverage,mutants` passes
-  at both levels; `make model` passes 4 of 4 runs and `make model-faults` finds 13 of 13 errors;
-  sign-off's `faults` check catches 14 of 14 slice and 5 of 5 top fault patches, one for each
-  review fix (*Design review*).
-- The slice from synthesis to GDS: routed to M6 with 0 router violations; the whole sign-off run
-  passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  placement, macros, grid, routing, power, drc, lvs, corners, parasitics, sdc, constrained,
-  exceptions, goals and faults. Its abstract (LEF, SS, TT and FF Liberty, one session a corner,
-  without port drivers) is in `build/wce_slice/abstract/`.
-- Both levels placed within 5% of the period at SS: slice +19.7 ps, top -0.2 ps on the placed slice
-  views (runs/table.rst).
-- Scan: four chains a slice and eight top chains through the slices shift in simulation.
+- RTL, benches and models at both levels: sign-off's design, bench, coverage and mutant checks
+  pass at both levels in the whole runs of 2026-12-23; `make model` passes 4 of 4 runs and
+  `make model-faults` finds 13 of 13 errors; sign-off's `faults` check catches 14 of 14 slice and
+  5 of 5 top fault patches, one for each review fix (*Design review*).
+- The slice from synthesis to GDS on the port budgets of Design review S7: routed to M6 with 0
+  router violations; its whole sign-off run is OPEN (every failure under a pending row) and passes
+  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained,
+  exceptions, goals and faults (runs/wce_slice_port_budgets.rst). Its abstract (LEF, SS, TT and FF
+  Liberty, one session a corner, without port drivers) is in `build/wce_slice/abstract/`.
+- The top from floorplan to GDS, on that abstract, with the slice master shown to the global router
+  as CORE so that M7 over the slices is open (runs/wce_top_route_m7.rst). Its whole sign-off run
+  passes lock, design, bench, coverage, mutants, gatesim, size, placement, macros, antenna, power,
+  corners, parasitics, sdc, constrained, exceptions, goals and faults; crossings passes on the
+  configuration as committed (`--only crossings`, 05:20).
+- Scan: four chains a slice and eight top chains through the slices shift in simulation of the
+  final netlists.
+- Flat timing of both routed levels (`reports/flat_timing.txt`).
 
-Open:
+Open (`signoff/pending` gives each row's measured reason):
 
-- Slice sign-off fails on four checks (`signoff/pending`): setup -5.7 ps on three endpoints, data
-  slew on 280 pins at SS, clock slew 61.8 ps at TT and port skew 64.5 ps from wide gated leaves,
-  and IR drop 0.828% on VDD. An ECO stage (`make slice-eco`) repairs the first two on estimates but
-  its detailed route did not converge (runs/wce_slice_signoff.rst).
-- Slice clock layers: 423 um of trunk wire lies on M2-M4 and 260 um of leaf wire on M5-M6; the
-  layer report fails.
-- The top is not routed (Design review S6). Its global route does not converge with the slice
-  pins at the east end, where two pin groups face each other across a column channel, nor with
-  them on the slices' north edges, where each group ends in its own band: the bands at column a
-  cannot carry the some 1,870 nets that pass its east edge, and the router lays vertical runs over
-  the slices on M3, which they block, while M7 stays 98% free (runs/wce_top_north_pins_trial.rst).
-  The fix that the review names, shared write and read-request buses, is an RTL change not yet
-  made; and the installed global router blocks every layer over an instance of a CLASS BLOCK master,
-  M7 included, whatever the abstract's obstructions say: until the top's route sees M7 over the
-  slices, no floorplan can route the top.
-- The top's clock tree now balances its flops with the slices' own flops (the slices' pins lead by
-  325 ps, the middle of their insertion delay at SS): setup after the tree improves from -582 ps
-  to -278 ps on estimated wires (runs/wce_top_cts_tree.rst). The rest is Design review S7: the
-  slice's port budgets leave the top no time for its wires, which reach 592 ps from slice 2.
-- Flat timing of the routed design waits for the routed top; the committed flat report is an
-  estimate on the top's clock-tree database of 22:29.
+- The top's route (Design review S6). With M7 open the global route overflows by 44,759 in
+  channel a-b, where the pin groups of slices 0, 1, 3 and 4 end; the band under the notch no
+  longer overflows since it widened to 10.9 um. The detailed router ran its first pass alone and
+  left 675,155 violations, so the top fails drc, lvs, routing, grid and ir. The fix the review
+  names is a shared write-data bus, an RTL change at the top not yet made.
+- Timing: the slice misses setup by 80.6 ps from `rr_ready` (Design review S8: a two-entry output
+  buffer at the read-return port, an RTL change not yet made), and its input ports miss hold by up
+  to 19.2 ps. The top misses setup by 337.2 ps and hold by 44.0 ps; flat timing reads -346.4 ps
+  for setup and -21.9 ps for hold at FF. No repair follows the top's global route, since its incremental repair does not finish
+  while the bands overflow.
+- Slew at both levels (435 and 2,022 data pins at SS), clock slew at TT at both levels, and the
+  top's port skew on the slices' reset registers (284.4 ps).
+- Clock layers at both levels: the layer report fails (slice 690 um of trunk wire on M2-M4, top
+  405 um on M2-M5).
+- Top sign-off configuration: the slices' scan inputs are not yet listed as inserted (equiv, rtl),
+  and the register file's constant outputs and unread inputs not yet under [[allow]] (structure).
+  The rtl check also finds 3,080 of 5,464 registers' next states different from the RTL, while the
+  bench on the final netlist passes; not yet diagnosed.
+- `scripts/checks/clock_figures.tcl` reports only `axil_clk` at the top and passes; it does not yet
+  report `core_clk` there. The top's `core_clk` figures above are sign-off's.
 
 ## RTL freeze
 
-The RTL is frozen at commit `2f69353`, tagged `rtl-freeze`. The runs of 2026-12-22 call for no RTL change: the
-slice's setup miss is 5.7 ps on a routed database, and the top's open items are its floorplan and
-clock tree. Both levels exceed 90% line and branch coverage. Each later RTL change cites a report,
-a review finding or a failing test.
+The RTL is frozen at commit `2f69353`, tagged `rtl-freeze`. Both levels exceed 90% line and branch
+coverage. The routed runs of 2026-12-23 call for two RTL changes, neither yet made: a shared
+write-data bus at the top (Design review S6) and a two-entry output buffer at the slice's
+read-return port (Design review S8). Each later RTL change cites a report, a review finding or a
+failing test.
 
 ## Documents
 
