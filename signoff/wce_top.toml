@@ -105,6 +105,19 @@ ports = ["scan_in*"]
 stage = "layout"
 reason = "the scan stage swaps the top's flops to scan flops, joins scan_en to them and to the clock gates, and stitches them between each scan_in port and its slice after synthesis"
 
+# AXI4-Lite: responses are always OKAY, and read-data bits 31:16 come only from the ID register, so
+# its zero bits there are constant. Writes take data bits 15:0 and byte strobes 1:0, and both
+# address channels ignore the byte offset (bits 1:0).
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp", "s_axil_rdata[16]", "s_axil_rdata[20]", "s_axil_rdata[21]", "s_axil_rdata[27]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "responses are always OKAY; read-data bits 31:16 hold only the ID register, whose bits 16, 20, 21, 27, 29 and 31 are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 16 bits wide and word-aligned, so write-data bits 31:16, their strobes and the byte offset of both addresses map to nothing"
+
 # The chip reset is asynchronous and enters a two-stage synchroniser in each clock domain; test modes
 # hold the synchronised resets inactive.
 [[crossing]]

@@ -110,8 +110,8 @@ Closed:
 - The top from floorplan to GDS, on that abstract, with the slice master shown to the global router
   as CORE so that M7 over the slices is open (runs/wce_top_route_m7.rst). Its whole sign-off run
   passes lock, design, bench, coverage, mutants, gatesim, size, placement, macros, antenna, power,
-  corners, parasitics, sdc, constrained, exceptions, goals and faults; crossings passes on the
-  configuration as committed (`--only crossings`, 05:20).
+  corners, parasitics, sdc, constrained, exceptions, goals and faults; crossings and structure pass
+  on the configuration as committed (`--only crossings` 05:20, `--only structure` 05:24).
 - Scan: four chains a slice and eight top chains through the slices shift in simulation of the
   final netlists.
 - Flat timing of both routed levels (`reports/flat_timing.txt`).
@@ -132,9 +132,9 @@ Open (`signoff/pending` gives each row's measured reason):
   top's port skew on the slices' reset registers (284.4 ps).
 - Clock layers at both levels: the layer report fails (slice 690 um of trunk wire on M2-M4, top
   405 um on M2-M5).
-- Top sign-off configuration: the slices' scan inputs are not yet listed as inserted (equiv, rtl),
-  and the register file's constant outputs and unread inputs not yet under [[allow]] (structure).
-  The rtl check also finds 3,080 of 5,464 registers' next states different from the RTL, while the
+- Top scan stitching: the scan stage joins the top's flops ahead of each slice's chains, so the
+  slices' scan inputs differ from the RTL (equiv, rtl); sign-off's [[inserted]] takes ports only,
+  and the fix is to stitch the top's flops after the slices' chains. The rtl check also finds 3,080 of 5,464 registers' next states different from the RTL, while the
   bench on the final netlist passes; not yet diagnosed.
 - `scripts/checks/clock_figures.tcl` reports only `axil_clk` at the top and passes; it does not yet
   report `core_clk` there. The top's `core_clk` figures above are sign-off's.
