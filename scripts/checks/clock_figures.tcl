@@ -53,16 +53,34 @@ with_output_to_variable latency_report {
   report_clock_latency -digits 1
 }
 
+# clock_blocks REPORT: {clock text ...}, the report cut at each line that starts with "Clock NAME".
+# Tcl takes a whole expression's greediness from its first quantifier, so one expression that
+# matched block by block ran from the first clock to the last and read only the first.
+proc clock_blocks {report} {
+  set starts [regexp -all -indices -inline -line {^Clock \S+$} $report]
+  set blocks {}
+  for {set index 0} {$index < [llength $starts]} {incr index} {
+    set from [lindex $starts $index 0]
+    set to [expr {$index + 1 < [llength $starts] ? [lindex $starts [expr {$index + 1}] 0] - 1 : "end"}]
+    set text [string range $report $from $to]
+    regexp {^Clock (\S+)} $text -> clock
+    lappend blocks $clock $text
+  }
+  return $blocks
+}
+
 # skew_by_clock CHECK: {clock skew ...} of the worst related register pair, setup or hold
 proc skew_by_clock {check} {
   sta::redirect_string_begin
   report_clock_skew -$check -digits 1
   set report [sta::redirect_string_end]
   set found {}
-  foreach block [regexp -all -inline "Clock \\S+\\n.*?\\n\\s*-?\[\\d.\]+ $check skew" $report] {
-    if {[regexp {Clock (\S+)} $block -> clock] && [regexp "\\n\\s*(-?\[\\d.\]+) $check skew" $block -> skew]} {
-      dict set found $clock $skew
+  foreach {clock text} [clock_blocks $report] {
+    if {![regexp "\\n\\s*(-?\[\\d.\]+) $check skew" $text -> skew]} {
+      puts "clock_figures: FAIL, the $check skew of $clock could not be read"
+      exit 1
     }
+    dict set found $clock $skew
   }
   return $found
 }
@@ -73,10 +91,10 @@ puts [format "%-10s %-6s %12s %12s %12s %12s   (%s parasitics)" clock corner lat
 set failures 0
 set clocks 0
 set figures {}
-foreach block [regexp -all -inline {Clock \S+\s+rise -> rise.*?\n\s*[-.\d]+\s+skew} $latency_report] {
-  if {![regexp {Clock (\S+)} $block -> clock] ||
-      ![regexp {\n\s*([-.\d]+)\s+([-.\d]+)\s+latency} $block -> minimum maximum]} {
-    continue
+foreach {clock block} [clock_blocks $latency_report] {
+  if {![regexp {rise -> rise.*?\n\s*([-.\d]+)\s+([-.\d]+)\s+latency} $block -> minimum maximum]} {
+    puts "clock_figures: FAIL, the rising-edge latency of $clock could not be read"
+    exit 1
   }
   if {![dict exists $setup_skews $clock] || ![dict exists $hold_skews $clock]} {
     puts "clock_figures: FAIL, no setup and hold skew could be read for $clock"
