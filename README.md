@@ -32,7 +32,7 @@ typical-only model are estimates.
 | Hold at SS and FF | slice: -19.2 ps at SS, -12.3 ps at FF (`in_data` into the skid registers at the pins). Top: +14.6 ps at SS, -44.0 ps at FF (`prog0_ready`); shift -30.6 ps at SS, -46.1 ps at FF (`s_axil_irq`). Fail | same runs |
 | Max transition at SS: 75 ps data, 45 ps clock | slice: 435 data pins over at SS (worst 230 ps); clock 75.8 ps at TT on 15 of 4,281 pins. Top: 2,022 data pins over at SS (worst 336 ps); clock 57.0 ps at TT on 1 of 6,073 pins. Fail | same runs |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: trunk 4,018 um on M5-M6 and 690 um off; leaf 7,527 um on M2-M4 and 365 um off. Top: trunk 5,969 um on M6-M7 and 405 um off; leaf 8,763 um on M2-M4 and 14 um off. Fails at both levels | `make check-clock-layers` 03:49 (slice), `scripts/checks/clock_layers.tcl` on top `final.odb` 05:19 |
-| Clock insertion and skew at each corner | slice register arrivals 241.8-565.0 ps SS, 180.1-418.1 ps TT, 145.0-336.0 ps FF; sign-off's skew 157 ps, mean latency 428 ps at SS; port skew 47.5 ps (passes). Top `core_clk` register arrivals 531.6-1026.1 ps SS, 396.3-775.2 ps TT, 316.6-629.5 ps FF, the latest at the slices' reset registers; sign-off's mean 659.1 ps at SS; port skew 284.4 ps at SS on those registers (fails) | `make check-clock-figures` 03:54 (slice), 05:31 (top); sign-off runs |
+| Clock insertion and skew at each corner | slice register arrivals 241.8-565.0 ps SS, 180.1-418.1 ps TT, 145.0-336.0 ps FF; sign-off's skew 157 ps, mean latency 428 ps at SS; port skew 47.5 ps (passes). Top `core_clk` register arrivals 531.6-1026.1 ps SS, 396.3-775.2 ps TT, 316.6-629.5 ps FF, the latest at the slices' reset registers; sign-off's mean 659.1 ps at SS; port skew 284.4 ps at SS on those registers (fails) | `make check-clock-figures` 03:54 (slice), 05:30 (top); sign-off runs |
 | SLVT at most 25% of cells | slice 0.0% of 32,707 cells; top 0.0% of 52,898 cells | `make check-slvt` 05:18 |
 | Static IR drop: 0.8% slice, 1.7% top | slice VDD 0.499%, VSS 0.525% (passes); top VDD 17.1% at a west-edge port buffer, VSS not in one piece (923 pins cut off). Fail at the top | `make check-ir`, sign-off runs |
 | At most 2 mW per SRAM at full rate | worst 1.523 mW (assembly banks), log banks 0.482-0.491 mW; estimate, typical-only SRAM model | `make check-sram-power` on the slice sign-off's power report |
