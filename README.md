@@ -6,8 +6,8 @@ the newest version of every sector of a 4 KiB unit into one full-unit PROGRAM to
 
 The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs each) and a top
 (`wce_top`), 80 SRAM macros in all, built for ASAP7 at 850 MHz (1.176 ns) with end-of-life aging.
-**It is not signed off.** Both levels are routed to GDS and signed off whole, and both fail. The
-state of each target is in the table below.
+**It is not signed off.** Both levels are routed to GDS and run through sign-off whole: the slice's
+run is OPEN on its pending rows and the top's fails. The state of each target is in the table below.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
