@@ -101,8 +101,10 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
      - medium
      - The limit is shared as 0.8% in a slice and 1.7% on the top's grid.
      - sign-off ``ir`` at both levels
-     - open: the routed slice reads 0.828% on VDD and 0.511% on VSS
-       (sign-off 2026-12-22 17:07); the top is not routed
+     - open: the routed slice reads 0.499% on VDD and 0.525% on VSS
+       (sign-off 2026-12-23 04:16, passes); the top reads 17.1% on VDD at
+       a west-edge port buffer and its VSS grid is cut (sign-off
+       2026-12-23 04:40)
    * - R7
      - The 25,000-instance estimate has no basis; entries above 32 are dead
        logic; hold and scan buffers move the routed count 20% up.
@@ -181,8 +183,10 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
      - top ``test=latency`` (``read_latency_cycles`` 11); sign-off
        ``slack`` on the routed slice for the one-cycle loops
      - bound fixed (bench run ``latency`` passes, 2026-12-22, signoff bench
-       PASS); timing open: the routed slice misses setup by 5.7 ps on three
-       endpoints of the read path's cursor (sign-off 2026-12-22 17:07)
+       PASS); timing open: the routed slice of 2026-12-23 misses setup by
+       80.6 ps, and the five worst paths that sign-off reports all start at
+       ``rr_ready`` (row S8); the cursor loop, 5.7 ps short on 2026-12-22,
+       is not among them
    * - S6
      - Each slice ends 376 interface nets on its east edge, and two columns
        face each other across one column channel of at most 12 um. The
