@@ -923,11 +923,15 @@ top's port flop ``SDFHx1_ASAP7_75t_R``.
    * - Slice constraint
      - Value
      - Derivation
-   * - input delay, every data input
+   * - input delay, every other data input
      - 760 ps
      - clock-to-output 90.4 ps × 1.113 = 100.6 ps, plus 5% of the period
        (58.8 ps) for the skew between the top flop and the slice's mean
        clock arrival, plus 600 ps of top route, rounded up to 10 ps
+   * - input delay, ``rst_n``
+     - 160 ps
+     - the register's 100.6 ps and the 58.8 ps of skew alone, rounded up:
+       the top places each slice's reset register beside the slice
    * - output delay, every output
      - 730 ps
      - setup 58.1 ps × 1.113 = 64.7 ps, plus 58.8 ps, plus 600 ps,
