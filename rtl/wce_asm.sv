@@ -599,11 +599,13 @@ module wce_asm
   logic                   queue_last [QUEUE_DEPTH];
   logic [2:0]             write_pointer;
   logic [2:0]             read_pointer;
-  logic                   output_load;
   logic                   queue_pop;
 
-  assign output_load = !prog_valid || prog_ready;
-  assign queue_pop   = output_load && queue_valid[read_pointer];
+  // A word leaves the queue only into a free entry of the port buffer,
+  // judged from the buffer's registered count.
+  logic [1:0] port_count;
+
+  assign queue_pop = (port_count != 2'd2) && queue_valid[read_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -631,26 +633,55 @@ module wce_asm
     end
   end
 
-  // program port register; prog_ready reaches only its load enable
+  // program port buffer
+  // Two entries at the program pins. prog_ready comes from the channel
+  // controller through the top's port, so it moves only the read select,
+  // the count and prog_valid, and no clock gate or data enable waits for it.
+  logic [63:0] port_data [2];
+  logic [1:0]  port_cmd;
+  logic [1:0]  port_last;
+  logic        port_write;
+  logic        port_read;
+  logic [1:0]  port_count_filled;
+  logic        port_accept;
+
+  assign port_count_filled = port_count + 2'(queue_pop);
+  assign port_accept       = prog_valid && prog_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      port_write <= 1'b0;
+      port_read  <= 1'b0;
+      port_count <= '0;
+      port_cmd   <= '0;
+      port_last  <= '0;
       prog_valid <= 1'b0;
-      prog_cmd   <= 1'b0;
-      prog_last  <= 1'b0;
-    end else if (output_load) begin
-      prog_valid <= queue_valid[read_pointer];
+    end else begin
       if (queue_pop) begin
-        prog_cmd  <= queue_cmd[read_pointer];
-        prog_last <= queue_last[read_pointer];
+        port_write            <= !port_write;
+        port_cmd[port_write]  <= queue_cmd[read_pointer];
+        port_last[port_write] <= queue_last[read_pointer];
+      end
+      if (port_accept) begin
+        port_read  <= !port_read;
+        port_count <= port_count_filled - 2'd1;
+        prog_valid <= (port_count_filled > 2'd1);
+      end else begin
+        port_count <= port_count_filled;
+        prog_valid <= (port_count_filled != 2'd0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      prog_data <= queue_data[read_pointer];
+      port_data[port_write] <= queue_data[read_pointer];
     end
   end
+
+  assign prog_data = port_data[port_read];
+  assign prog_cmd  = port_cmd[port_read];
+  assign prog_last = port_last[port_read];
 
   // accepted beats
   always_ff @(posedge clk) begin

@@ -42,52 +42,66 @@ module wce_ingr
   output logic                 wait_entry
 );
 
-  // boundary register and skid
-  // in_ready is a register, so a beat may arrive in the cycle after this
-  // stage stops taking beats; the skid register holds it.
-  logic        main_valid;
-  logic        main_hdr;
-  logic [63:0] main_data;
-  logic        skid_valid;
-  logic        skid_hdr;
-  logic [63:0] skid_data;
-  logic        accept;
-  logic        take;
-  logic        main_free;
+  // boundary buffer
+  // The top sends a beat only on its registered copy of in_ready, so a beat
+  // can arrive two cycles after in_ready falls. Every beat with in_valid is
+  // taken, and in_ready stays high only while the buffer has room for the
+  // two beats that may already be on their way and one more.
+  localparam int BOUNDARY_DEPTH = 4;
+  localparam int BOUNDARY_BITS  = $clog2(BOUNDARY_DEPTH);
 
-  assign accept    = in_valid && in_ready;
-  assign main_free = !main_valid || take;
+  logic [63:0]               entry_data [BOUNDARY_DEPTH];
+  logic [BOUNDARY_DEPTH-1:0] entry_hdr;
+  logic [BOUNDARY_BITS-1:0]  write_index;
+  logic [BOUNDARY_BITS-1:0]  read_index;
+  logic [BOUNDARY_BITS:0]    count;
+  logic                      ready_last;
+  logic                      main_valid;
+  logic                      main_hdr;
+  logic [63:0]               main_data;
+  logic                      take;
+
+  assign main_valid = (count != '0);
+  assign main_hdr   = entry_hdr[read_index];
+  assign main_data  = entry_data[read_index];
+
+  // Counts and indices are formed from registers for both outcomes, and
+  // in_valid, which crosses the die, only selects between them.
+  logic [BOUNDARY_BITS:0] count_taken;
+  logic [BOUNDARY_BITS:0] promised;
+
+  assign count_taken = count - (BOUNDARY_BITS + 1)'(take);
+  assign promised    = count_taken + (BOUNDARY_BITS + 1)'(in_ready) + (BOUNDARY_BITS + 1)'(ready_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      write_index <= '0;
+      read_index  <= '0;
+      count       <= '0;
+      in_ready    <= 1'b0;
+      ready_last  <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid <= skid_valid || accept;
-        skid_valid <= 1'b0;
-        in_ready   <= 1'b1;
-      end else if (accept) begin
-        skid_valid <= 1'b1;
-        in_ready   <= 1'b0;
-      end else begin
-        in_ready   <= !skid_valid;
+      if (take) begin
+        read_index <= read_index + 1'b1;
       end
+      if (in_valid) begin
+        write_index <= write_index + 1'b1;
+        count       <= count_taken + 1'b1;
+        in_ready    <= (promised < (BOUNDARY_BITS + 1)'(BOUNDARY_DEPTH - 1));
+      end else begin
+        count       <= count_taken;
+        in_ready    <= (promised < (BOUNDARY_BITS + 1)'(BOUNDARY_DEPTH));
+      end
+      ready_last <= in_ready;
     end
   end
 
+  // The free entry at the write index takes the pins in every cycle, so
+  // in_valid, which crosses the die, moves only the index and the count.
   always_ff @(posedge clk) begin
-    if (main_free && skid_valid) begin
-      main_hdr  <= skid_hdr;
-      main_data <= skid_data;
-    end else if (main_free && accept) begin
-      main_hdr  <= in_hdr;
-      main_data <= in_data;
-    end
-    if (!main_free && accept) begin
-      skid_hdr  <= in_hdr;
-      skid_data <= in_data;
+    if (count != (BOUNDARY_BITS + 1)'(BOUNDARY_DEPTH)) begin
+      entry_data[write_index] <= in_data;
+      entry_hdr[write_index]  <= in_hdr;
     end
   end
 

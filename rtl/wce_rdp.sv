@@ -60,7 +60,7 @@ module wce_rdp
 );
 
   // Words reserved from issue to return: the issue register, the tag
-  // pipeline, the FIFO and the output register. Six cover the five-cycle
+  // pipeline, the FIFO and the output buffer. Six cover the five-cycle
   // round trip from an issue to its drain, so reads run at one word a cycle.
   localparam int RETURN_CREDITS = LOG_READ_LATENCY + 3;
   localparam int FIFO_DEPTH     = RETURN_CREDITS - 1;
@@ -325,17 +325,21 @@ module wce_rdp
   logic [FIFO_BITS-1:0]  fifo_read;
   logic [FIFO_BITS:0]    fifo_count;
   logic                  drain;
-  logic                  output_open;
   logic                  fifo_empty;
   logic                  pop;
   logic                  bypass;
   logic                  fifo_push;
 
+  // An entry leaves the FIFO, or a beat passes it, only into a free entry
+  // of the output buffer, judged from the buffer's registered count.
+  logic [1:0] out_count;
+  logic       out_room;
+
+  assign out_room    = (out_count != 2'd2);
   assign drain       = rr_valid && rr_ready;
-  assign output_open = !rr_valid || drain;
   assign fifo_empty  = (fifo_count == '0);
-  assign pop         = output_open && !fifo_empty;
-  assign bypass      = output_open && fifo_empty && push;
+  assign pop         = out_room && !fifo_empty;
+  assign bypass      = out_room && fifo_empty && push;
   assign fifo_push   = push && !bypass;
 
   function automatic logic [FIFO_BITS-1:0] fifo_next(input logic [FIFO_BITS-1:0] pointer);
@@ -372,42 +376,72 @@ module wce_rdp
     end
   end
 
-  // output register
+  // output buffer
+  // Two entries at the read-return pins. rr_ready comes from the top's
+  // arbiter across the die, so it moves only the read pointer, the count
+  // and rr_valid, and no clock gate or data enable waits for it.
+  logic [63:0] out_data [2];
+  logic [7:0]  out_tag  [2];
+  logic [1:0]  out_hit;
+  logic [1:0]  out_last;
+  logic        out_write;
+  logic        out_read;
+  logic        out_fill;
+  logic [1:0]  out_count_next;
+
+  // The next count is formed from registers for both outcomes, and
+  // rr_ready only selects between them.
+  logic [1:0] out_count_filled;
+
+  assign out_fill         = pop || bypass;
+  assign out_count_filled = out_count + 2'(out_fill);
+  assign out_count_next   = drain ? out_count_filled - 2'd1 : out_count_filled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rr_valid <= 1'b0;
-      rr_tag   <= '0;
-      rr_hit   <= 1'b0;
-      rr_last  <= 1'b0;
-    end else if (pop) begin
-      rr_valid <= 1'b1;
-      rr_tag   <= fifo_tag[fifo_read];
-      rr_hit   <= fifo_hit[fifo_read];
-      rr_last  <= fifo_last[fifo_read];
-    end else if (bypass) begin
-      rr_valid <= 1'b1;
-      rr_tag   <= token_tag[TAIL];
-      rr_hit   <= token_hit[TAIL];
-      rr_last  <= token_last[TAIL];
-    end else if (drain) begin
-      rr_valid <= 1'b0;
+      out_write <= 1'b0;
+      out_read  <= 1'b0;
+      out_count <= '0;
+      out_hit   <= '0;
+      out_last  <= '0;
+      rr_valid  <= 1'b0;
+    end else begin
+      if (out_fill) begin
+        out_write           <= !out_write;
+        out_hit[out_write]  <= pop ? fifo_hit[fifo_read] : token_hit[TAIL];
+        out_last[out_write] <= pop ? fifo_last[fifo_read] : token_last[TAIL];
+      end
+      if (drain) begin
+        out_read <= !out_read;
+      end
+      out_count <= out_count_next;
+      rr_valid  <= drain ? (out_count_filled > 2'd1) : (out_count_filled != 2'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      rr_data <= fifo_data[fifo_read];
-    end else if (bypass) begin
-      rr_data <= push_data;
+    if (out_fill) begin
+      out_data[out_write] <= pop ? fifo_data[fifo_read] : push_data;
+      out_tag[out_write]  <= pop ? fifo_tag[fifo_read] : token_tag[TAIL];
     end
   end
 
+  assign rr_data = out_data[out_read];
+  assign rr_tag  = out_tag[out_read];
+  assign rr_hit  = out_hit[out_read];
+  assign rr_last = out_last[out_read];
+
   // return credits
+  // rr_ready selects between two sums formed from registers.
+  logic [CREDIT_BITS-1:0] credits_issued;
+
+  assign credits_issued = credits_used + CREDIT_BITS'(issue_load);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_used <= '0;
     end else begin
-      credits_used <= credits_used + CREDIT_BITS'(issue_load) - CREDIT_BITS'(drain);
+      credits_used <= drain ? credits_issued - 1'b1 : credits_issued;
     end
   end
 

@@ -116,6 +116,10 @@ fails = "bench:run/test=r5"
 patch = "tests/bench_faults/younger_unmark_on_fail.patch"
 fails = "bench:run/test=younger"
 
+[[fault]]
+patch = "tests/bench_faults/s9_one_beat_promised.patch"
+fails = "bench:run/test=r1"
+
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]

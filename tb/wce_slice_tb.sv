@@ -82,6 +82,9 @@ module wce_slice_tb;
   job_t       sector_jobs[$];
   job_t       sector_job;
   bit         sector_active;
+  bit         ingress_waiting;
+  bit         in_ready_seen;
+  bit [1:0]   ready_history;
   int         sector_word;
   wce_version sector_version;
   int unsigned sector_content;
@@ -161,9 +164,11 @@ module wce_slice_tb;
 
   // stimulus
   function void drive_ingress();
-    in_valid = 1'b0;
-    in_hdr   = 1'b0;
-    in_data  = 64'd0;
+    in_valid        = 1'b0;
+    in_hdr          = 1'b0;
+    in_data         = 64'd0;
+    ingress_waiting = 1'b0;
+    ready_history   = {ready_history[0], in_ready_seen};
     if (!sector_active && sector_jobs.size() != 0) begin
       sector_job    = sector_jobs.pop_front();
       sector_active = 1'b1;
@@ -174,6 +179,14 @@ module wce_slice_tb;
     end
     if (sector_word < 0 && sector_job.gap > 0) begin
       sector_job.gap--;
+      return;
+    end
+
+    // The top sends on its registered copy of in_ready, behind its bus
+    // register, so a beat may go only where in_ready was high two cycles
+    // before; the slice then takes every beat sent.
+    ingress_waiting = 1'b1;
+    if (!ready_history[1]) begin
       return;
     end
     in_valid = 1'b1;
@@ -355,7 +368,7 @@ module wce_slice_tb;
     if (fill_valid && fill_ready && fill_last) begin
       $display("%0d: fill last beat tag %0d err %0b", cycle, fill_tag, fill_err);
     end
-    if (in_valid && in_ready && in_hdr) begin
+    if (in_valid && in_hdr) begin
       $display("%0d: header %016h", cycle, in_data);
     end
     if (rq_valid && rq_ready) begin
@@ -405,7 +418,7 @@ module wce_slice_tb;
     if (in_linked) begin
       check(model.link(cycle));
     end
-    if (in_valid && in_ready) begin
+    if (in_valid) begin
       ingress_accepted();
     end
     if (rr_valid && rr_ready) begin
@@ -432,7 +445,8 @@ module wce_slice_tb;
     end
     model.set_config(cfg_enable, cfg_watermark, cfg_fill_timeout, cycle);
 
-    refused        = in_valid && !in_ready;
+    refused        = ingress_waiting && !in_valid;
+    in_ready_seen  = in_ready;
     refused_cycles = refused ? refused_cycles + 1 : 0;
     count_stall(refused);
     check(model.tick(cycle, refused, refused_cycles, prog_ready));

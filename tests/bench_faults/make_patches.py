@@ -48,6 +48,7 @@ RUNS.update({
     'raw_no_hold': 'top +test=raw',
     'latency_extra_stage': 'top +test=latency',
     'r8_no_lone_beat': 'top +test=r8',
+    's9_one_beat_promised': 'slice +test=r1',
 })
 
 os.makedirs(OUT, exist_ok=True)
@@ -129,3 +130,7 @@ patch('latency_extra_stage', 'Read latency: one more cycle between the request a
 
 patch('r8_no_lone_beat', 'Design review R8 undone: a one-beat response waits for a partner word.',
       [('rtl/wce_rrarb.sv', 'assign lone_ready   = first_valid & first_last;', "assign lone_ready   = '0;")])
+
+patch('s9_one_beat_promised', 'Design review S9 undone in part: in_ready leaves room for one beat on its way, not two, so the boundary buffer overflows behind a stall.',
+      [(I, 'assign promised    = count_taken + (BOUNDARY_BITS + 1)\'(in_ready) + (BOUNDARY_BITS + 1)\'(ready_last);',
+        'assign promised    = count_taken + (BOUNDARY_BITS + 1)\'(in_ready);')])
