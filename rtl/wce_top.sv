@@ -1,4 +1,4 @@
-// huai-wce top: host steering, gearboxes, read-return arbiter, register file and eight slices.
+// huai-wce top: host steering, gearboxes, write bus, read-return arbiter, register file and eight slices.
 module wce_top (
   input  logic         clk,
   input  logic         axil_clk,
@@ -186,10 +186,15 @@ module wce_top (
   logic [127:0]            beat_data;
   logic                    beat_hdr;
 
-  logic [SLICES-1:0]       in_valid;
+  logic [SLICES-1:0]       gbx_valid;
+  logic [SLICES-1:0]       gbx_ready;
+  logic [SLICES-1:0][63:0] gbx_data;
+  logic [SLICES-1:0]       gbx_hdr;
+
+  logic [SLICES-1:0]       bus_valid;
   logic [SLICES-1:0]       in_ready;
-  logic [SLICES-1:0][63:0] in_data;
-  logic [SLICES-1:0]       in_hdr;
+  logic [63:0]             bus_data;
+  logic                    bus_hdr;
   logic [SLICES-1:0]       in_linked;
 
   logic [SLICES-1:0]       rq_valid;
@@ -220,6 +225,12 @@ module wce_top (
   logic [SLICES-1:0][15:0] sts_merges;
   logic [SLICES-1:0][15:0] sts_strays;
   logic [SLICES-1:0][15:0] sts_fill_errors;
+
+  logic [SLICES-1:0]       slice_prog_valid;
+  logic [SLICES-1:0]       slice_prog_ready;
+  logic [SLICES-1:0][63:0] slice_prog_data;
+  logic [SLICES-1:0]       slice_prog_cmd;
+  logic [SLICES-1:0]       slice_prog_last;
 
   logic [SLICES-1:0][3:0]  slice_scan_in;
   logic [SLICES-1:0][3:0]  slice_scan_out;
@@ -261,12 +272,155 @@ module wce_top (
       .beat_ready (beat_ready[n]),
       .beat_data  (beat_data),
       .beat_hdr   (beat_hdr),
-      .in_valid   (in_valid[n]),
-      .in_ready   (in_ready[n]),
-      .in_data    (in_data[n]),
-      .in_hdr     (in_hdr[n])
+      .in_valid   (gbx_valid[n]),
+      .in_ready   (gbx_ready[n]),
+      .in_data    (gbx_data[n]),
+      .in_hdr     (gbx_hdr[n])
     );
   end
+
+  // One write-data bus reaches every slice; each slice has its own valid and ready.
+  wce_wbus #(
+    .SLICES (SLICES)
+  ) u_wbus (
+    .clk       (clk),
+    .rst_n     (host_rst_n),
+    .gbx_valid (gbx_valid),
+    .gbx_ready (gbx_ready),
+    .gbx_data  (gbx_data),
+    .gbx_hdr   (gbx_hdr),
+    .bus_valid (bus_valid),
+    .in_ready  (in_ready),
+    .bus_data  (bus_data),
+    .bus_hdr   (bus_hdr)
+  );
+
+  // ------------------------------------------------------------------
+  // Program stages
+  // ------------------------------------------------------------------
+
+  // Each program stream leaves from two entries of the top beside its port on the south edge
+  // (Design review S10).
+
+  wce_pstage u_pstage0 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[0]),
+    .slice_ready (slice_prog_ready[0]),
+    .slice_data  (slice_prog_data[0]),
+    .slice_cmd   (slice_prog_cmd[0]),
+    .slice_last  (slice_prog_last[0]),
+    .prog_valid  (prog0_valid),
+    .prog_ready  (prog0_ready),
+    .prog_data   (prog0_data),
+    .prog_cmd    (prog0_cmd),
+    .prog_last   (prog0_last)
+  );
+
+  wce_pstage u_pstage1 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[1]),
+    .slice_ready (slice_prog_ready[1]),
+    .slice_data  (slice_prog_data[1]),
+    .slice_cmd   (slice_prog_cmd[1]),
+    .slice_last  (slice_prog_last[1]),
+    .prog_valid  (prog1_valid),
+    .prog_ready  (prog1_ready),
+    .prog_data   (prog1_data),
+    .prog_cmd    (prog1_cmd),
+    .prog_last   (prog1_last)
+  );
+
+  wce_pstage u_pstage2 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[2]),
+    .slice_ready (slice_prog_ready[2]),
+    .slice_data  (slice_prog_data[2]),
+    .slice_cmd   (slice_prog_cmd[2]),
+    .slice_last  (slice_prog_last[2]),
+    .prog_valid  (prog2_valid),
+    .prog_ready  (prog2_ready),
+    .prog_data   (prog2_data),
+    .prog_cmd    (prog2_cmd),
+    .prog_last   (prog2_last)
+  );
+
+  wce_pstage u_pstage3 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[3]),
+    .slice_ready (slice_prog_ready[3]),
+    .slice_data  (slice_prog_data[3]),
+    .slice_cmd   (slice_prog_cmd[3]),
+    .slice_last  (slice_prog_last[3]),
+    .prog_valid  (prog3_valid),
+    .prog_ready  (prog3_ready),
+    .prog_data   (prog3_data),
+    .prog_cmd    (prog3_cmd),
+    .prog_last   (prog3_last)
+  );
+
+  wce_pstage u_pstage4 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[4]),
+    .slice_ready (slice_prog_ready[4]),
+    .slice_data  (slice_prog_data[4]),
+    .slice_cmd   (slice_prog_cmd[4]),
+    .slice_last  (slice_prog_last[4]),
+    .prog_valid  (prog4_valid),
+    .prog_ready  (prog4_ready),
+    .prog_data   (prog4_data),
+    .prog_cmd    (prog4_cmd),
+    .prog_last   (prog4_last)
+  );
+
+  wce_pstage u_pstage5 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[5]),
+    .slice_ready (slice_prog_ready[5]),
+    .slice_data  (slice_prog_data[5]),
+    .slice_cmd   (slice_prog_cmd[5]),
+    .slice_last  (slice_prog_last[5]),
+    .prog_valid  (prog5_valid),
+    .prog_ready  (prog5_ready),
+    .prog_data   (prog5_data),
+    .prog_cmd    (prog5_cmd),
+    .prog_last   (prog5_last)
+  );
+
+  wce_pstage u_pstage6 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[6]),
+    .slice_ready (slice_prog_ready[6]),
+    .slice_data  (slice_prog_data[6]),
+    .slice_cmd   (slice_prog_cmd[6]),
+    .slice_last  (slice_prog_last[6]),
+    .prog_valid  (prog6_valid),
+    .prog_ready  (prog6_ready),
+    .prog_data   (prog6_data),
+    .prog_cmd    (prog6_cmd),
+    .prog_last   (prog6_last)
+  );
+
+  wce_pstage u_pstage7 (
+    .clk         (clk),
+    .rst_n       (host_rst_n),
+    .slice_valid (slice_prog_valid[7]),
+    .slice_ready (slice_prog_ready[7]),
+    .slice_data  (slice_prog_data[7]),
+    .slice_cmd   (slice_prog_cmd[7]),
+    .slice_last  (slice_prog_last[7]),
+    .prog_valid  (prog7_valid),
+    .prog_ready  (prog7_ready),
+    .prog_data   (prog7_data),
+    .prog_cmd    (prog7_cmd),
+    .prog_last   (prog7_last)
+  );
 
   // ------------------------------------------------------------------
   // Read return
@@ -341,7 +495,7 @@ module wce_top (
   // ------------------------------------------------------------------
 
   // Top chain k runs through slice k's four chains in order. Scan insertion adds the top's own
-  // segment in front of slice k's chain 0.
+  // segment behind slice k's chain 3.
   for (genvar k = 0; k < SLICES; k++) begin : gen_scan
     assign slice_scan_in[k] = {slice_scan_out[k][2:0], scan_in[k]};
     assign scan_out[k]      = slice_scan_out[k][3];
@@ -354,10 +508,10 @@ module wce_top (
   wce_slice u_slice0 (
     .clk               (clk),
     .rst_n             (slice_rst_n[0]),
-    .in_valid          (in_valid[0]),
+    .in_valid          (bus_valid[0]),
     .in_ready          (in_ready[0]),
-    .in_data           (in_data[0]),
-    .in_hdr            (in_hdr[0]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[0]),
     .rq_valid          (rq_valid[0]),
     .rq_ready          (rq_ready[0]),
@@ -384,11 +538,11 @@ module wce_top (
     .sts_merges        (sts_merges[0]),
     .sts_strays        (sts_strays[0]),
     .sts_fill_errors   (sts_fill_errors[0]),
-    .prog_valid        (prog0_valid),
-    .prog_ready        (prog0_ready),
-    .prog_data         (prog0_data),
-    .prog_cmd          (prog0_cmd),
-    .prog_last         (prog0_last),
+    .prog_valid        (slice_prog_valid[0]),
+    .prog_ready        (slice_prog_ready[0]),
+    .prog_data         (slice_prog_data[0]),
+    .prog_cmd          (slice_prog_cmd[0]),
+    .prog_last         (slice_prog_last[0]),
     .fill_valid        (fill0_valid),
     .fill_ready        (fill0_ready),
     .fill_data         (fill0_data),
@@ -404,10 +558,10 @@ module wce_top (
   wce_slice u_slice1 (
     .clk               (clk),
     .rst_n             (slice_rst_n[1]),
-    .in_valid          (in_valid[1]),
+    .in_valid          (bus_valid[1]),
     .in_ready          (in_ready[1]),
-    .in_data           (in_data[1]),
-    .in_hdr            (in_hdr[1]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[1]),
     .rq_valid          (rq_valid[1]),
     .rq_ready          (rq_ready[1]),
@@ -434,11 +588,11 @@ module wce_top (
     .sts_merges        (sts_merges[1]),
     .sts_strays        (sts_strays[1]),
     .sts_fill_errors   (sts_fill_errors[1]),
-    .prog_valid        (prog1_valid),
-    .prog_ready        (prog1_ready),
-    .prog_data         (prog1_data),
-    .prog_cmd          (prog1_cmd),
-    .prog_last         (prog1_last),
+    .prog_valid        (slice_prog_valid[1]),
+    .prog_ready        (slice_prog_ready[1]),
+    .prog_data         (slice_prog_data[1]),
+    .prog_cmd          (slice_prog_cmd[1]),
+    .prog_last         (slice_prog_last[1]),
     .fill_valid        (fill1_valid),
     .fill_ready        (fill1_ready),
     .fill_data         (fill1_data),
@@ -454,10 +608,10 @@ module wce_top (
   wce_slice u_slice2 (
     .clk               (clk),
     .rst_n             (slice_rst_n[2]),
-    .in_valid          (in_valid[2]),
+    .in_valid          (bus_valid[2]),
     .in_ready          (in_ready[2]),
-    .in_data           (in_data[2]),
-    .in_hdr            (in_hdr[2]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[2]),
     .rq_valid          (rq_valid[2]),
     .rq_ready          (rq_ready[2]),
@@ -484,11 +638,11 @@ module wce_top (
     .sts_merges        (sts_merges[2]),
     .sts_strays        (sts_strays[2]),
     .sts_fill_errors   (sts_fill_errors[2]),
-    .prog_valid        (prog2_valid),
-    .prog_ready        (prog2_ready),
-    .prog_data         (prog2_data),
-    .prog_cmd          (prog2_cmd),
-    .prog_last         (prog2_last),
+    .prog_valid        (slice_prog_valid[2]),
+    .prog_ready        (slice_prog_ready[2]),
+    .prog_data         (slice_prog_data[2]),
+    .prog_cmd          (slice_prog_cmd[2]),
+    .prog_last         (slice_prog_last[2]),
     .fill_valid        (fill2_valid),
     .fill_ready        (fill2_ready),
     .fill_data         (fill2_data),
@@ -504,10 +658,10 @@ module wce_top (
   wce_slice u_slice3 (
     .clk               (clk),
     .rst_n             (slice_rst_n[3]),
-    .in_valid          (in_valid[3]),
+    .in_valid          (bus_valid[3]),
     .in_ready          (in_ready[3]),
-    .in_data           (in_data[3]),
-    .in_hdr            (in_hdr[3]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[3]),
     .rq_valid          (rq_valid[3]),
     .rq_ready          (rq_ready[3]),
@@ -534,11 +688,11 @@ module wce_top (
     .sts_merges        (sts_merges[3]),
     .sts_strays        (sts_strays[3]),
     .sts_fill_errors   (sts_fill_errors[3]),
-    .prog_valid        (prog3_valid),
-    .prog_ready        (prog3_ready),
-    .prog_data         (prog3_data),
-    .prog_cmd          (prog3_cmd),
-    .prog_last         (prog3_last),
+    .prog_valid        (slice_prog_valid[3]),
+    .prog_ready        (slice_prog_ready[3]),
+    .prog_data         (slice_prog_data[3]),
+    .prog_cmd          (slice_prog_cmd[3]),
+    .prog_last         (slice_prog_last[3]),
     .fill_valid        (fill3_valid),
     .fill_ready        (fill3_ready),
     .fill_data         (fill3_data),
@@ -554,10 +708,10 @@ module wce_top (
   wce_slice u_slice4 (
     .clk               (clk),
     .rst_n             (slice_rst_n[4]),
-    .in_valid          (in_valid[4]),
+    .in_valid          (bus_valid[4]),
     .in_ready          (in_ready[4]),
-    .in_data           (in_data[4]),
-    .in_hdr            (in_hdr[4]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[4]),
     .rq_valid          (rq_valid[4]),
     .rq_ready          (rq_ready[4]),
@@ -584,11 +738,11 @@ module wce_top (
     .sts_merges        (sts_merges[4]),
     .sts_strays        (sts_strays[4]),
     .sts_fill_errors   (sts_fill_errors[4]),
-    .prog_valid        (prog4_valid),
-    .prog_ready        (prog4_ready),
-    .prog_data         (prog4_data),
-    .prog_cmd          (prog4_cmd),
-    .prog_last         (prog4_last),
+    .prog_valid        (slice_prog_valid[4]),
+    .prog_ready        (slice_prog_ready[4]),
+    .prog_data         (slice_prog_data[4]),
+    .prog_cmd          (slice_prog_cmd[4]),
+    .prog_last         (slice_prog_last[4]),
     .fill_valid        (fill4_valid),
     .fill_ready        (fill4_ready),
     .fill_data         (fill4_data),
@@ -604,10 +758,10 @@ module wce_top (
   wce_slice u_slice5 (
     .clk               (clk),
     .rst_n             (slice_rst_n[5]),
-    .in_valid          (in_valid[5]),
+    .in_valid          (bus_valid[5]),
     .in_ready          (in_ready[5]),
-    .in_data           (in_data[5]),
-    .in_hdr            (in_hdr[5]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[5]),
     .rq_valid          (rq_valid[5]),
     .rq_ready          (rq_ready[5]),
@@ -634,11 +788,11 @@ module wce_top (
     .sts_merges        (sts_merges[5]),
     .sts_strays        (sts_strays[5]),
     .sts_fill_errors   (sts_fill_errors[5]),
-    .prog_valid        (prog5_valid),
-    .prog_ready        (prog5_ready),
-    .prog_data         (prog5_data),
-    .prog_cmd          (prog5_cmd),
-    .prog_last         (prog5_last),
+    .prog_valid        (slice_prog_valid[5]),
+    .prog_ready        (slice_prog_ready[5]),
+    .prog_data         (slice_prog_data[5]),
+    .prog_cmd          (slice_prog_cmd[5]),
+    .prog_last         (slice_prog_last[5]),
     .fill_valid        (fill5_valid),
     .fill_ready        (fill5_ready),
     .fill_data         (fill5_data),
@@ -654,10 +808,10 @@ module wce_top (
   wce_slice u_slice6 (
     .clk               (clk),
     .rst_n             (slice_rst_n[6]),
-    .in_valid          (in_valid[6]),
+    .in_valid          (bus_valid[6]),
     .in_ready          (in_ready[6]),
-    .in_data           (in_data[6]),
-    .in_hdr            (in_hdr[6]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[6]),
     .rq_valid          (rq_valid[6]),
     .rq_ready          (rq_ready[6]),
@@ -684,11 +838,11 @@ module wce_top (
     .sts_merges        (sts_merges[6]),
     .sts_strays        (sts_strays[6]),
     .sts_fill_errors   (sts_fill_errors[6]),
-    .prog_valid        (prog6_valid),
-    .prog_ready        (prog6_ready),
-    .prog_data         (prog6_data),
-    .prog_cmd          (prog6_cmd),
-    .prog_last         (prog6_last),
+    .prog_valid        (slice_prog_valid[6]),
+    .prog_ready        (slice_prog_ready[6]),
+    .prog_data         (slice_prog_data[6]),
+    .prog_cmd          (slice_prog_cmd[6]),
+    .prog_last         (slice_prog_last[6]),
     .fill_valid        (fill6_valid),
     .fill_ready        (fill6_ready),
     .fill_data         (fill6_data),
@@ -704,10 +858,10 @@ module wce_top (
   wce_slice u_slice7 (
     .clk               (clk),
     .rst_n             (slice_rst_n[7]),
-    .in_valid          (in_valid[7]),
+    .in_valid          (bus_valid[7]),
     .in_ready          (in_ready[7]),
-    .in_data           (in_data[7]),
-    .in_hdr            (in_hdr[7]),
+    .in_data           (bus_data),
+    .in_hdr            (bus_hdr),
     .in_linked         (in_linked[7]),
     .rq_valid          (rq_valid[7]),
     .rq_ready          (rq_ready[7]),
@@ -734,11 +888,11 @@ module wce_top (
     .sts_merges        (sts_merges[7]),
     .sts_strays        (sts_strays[7]),
     .sts_fill_errors   (sts_fill_errors[7]),
-    .prog_valid        (prog7_valid),
-    .prog_ready        (prog7_ready),
-    .prog_data         (prog7_data),
-    .prog_cmd          (prog7_cmd),
-    .prog_last         (prog7_last),
+    .prog_valid        (slice_prog_valid[7]),
+    .prog_ready        (slice_prog_ready[7]),
+    .prog_data         (slice_prog_data[7]),
+    .prog_cmd          (slice_prog_cmd[7]),
+    .prog_last         (slice_prog_last[7]),
     .fill_valid        (fill7_valid),
     .fill_ready        (fill7_ready),
     .fill_data         (fill7_data),

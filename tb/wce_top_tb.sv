@@ -1032,6 +1032,8 @@ module wce_top_tb;
     test_many_entries();
     flush_and_wait(40000);
     full_logs();
+    bus_stall(3, 4);
+    bus_stall(6, 1);
     drain_and_finish();
   endtask
 
@@ -1066,6 +1068,95 @@ module wce_top_tb;
       end
     end
     flush_and_wait(100000);
+  endtask
+
+  // Slice n stalls on the shared write bus while sectors to other slices
+  // wait. Its log fills at a watermark of 32, so its next header waits for
+  // the merge to free the head slot, and its next word holds the bus. The
+  // sector just ahead of that header goes to slice m, and a read of it is
+  // made during the stall. One sector to every other slice follows the
+  // stalled one. Each lands once the stall clears and is read back, and the
+  // model checks every word, so a word lost, repeated or moved fails.
+  task automatic bus_stall(int n, int m);
+    logic [31:0] ahead_unit;
+    logic [31:0] stalled_unit;
+    logic [31:0] behind_units[8];
+    logic [7:0]  ahead_tag;
+    int          expected[8];
+    longint      deadline;
+    int          stall_cycles;
+    bit          stalled;
+    bit          answered_in_stall;
+
+    axil_write(REG_WATERMARK, 32);
+    for (int u = 0; u < 4; u++) begin
+      write_unit(unit_in_slice(32'h0025_0000 + 32'h100 * u + 32'h10 * n, n));
+    end
+    ahead_unit   = unit_in_slice(32'h0026_0000 + 32'h10 * n, m);
+    stalled_unit = unit_in_slice(32'h0025_0400 + 32'h10 * n, n);
+    write_sector(ahead_unit, 4);
+    write_sector(stalled_unit, 0);
+    for (int k = 0; k < 8; k++) begin
+      behind_units[k] = unit_in_slice(32'h0027_0000 + 32'h10 * n, k);
+      expected[k]     = (k == m) ? 2 : 1;
+      if (k != n) begin
+        write_sector(behind_units[k], k);
+      end
+    end
+
+    // the stalled header is taken and the host waits behind it
+    deadline = cycle + 20000;
+    while (!(header_taken(stalled_unit) && write_refused_cycles > 100)) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: its header never held the host port for 100 cycles", n));
+      end
+      @(sampled);
+    end
+
+    // read the sector ahead, and follow the stall to its end
+    read_sector(ahead_unit, 4);
+    stalled           = 1'b1;
+    stall_cycles      = 0;
+    answered_in_stall = 1'b0;
+    while (stalled || read_active || read_jobs.size() != 0 || tag_busy[read_tag - 8'd1]) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the stall or the read of the sector ahead did not end", n));
+      end
+      if (stalled && write_refused_cycles == 0) begin
+        stalled = 1'b0;
+      end
+      if (stalled) begin
+        stall_cycles = write_refused_cycles;
+      end
+      if (stalled && !read_active && read_jobs.size() == 0 && !tag_busy[read_tag - 8'd1]) begin
+        answered_in_stall = 1'b1;
+      end
+      @(sampled);
+    end
+    ahead_tag = read_tag - 8'd1;
+
+    // a short stall would leave the held bus untested
+    if (stall_cycles < 300) begin
+      fail($sformatf("slice %0d: the host waited only %0d cycles, so the bus was not held", n, stall_cycles));
+    end
+    $display("bus stall of slice %0d: host refused for %0d cycles; read tag %0d of slice %0d answered %s the stall",
+             n, stall_cycles, ahead_tag, m, answered_in_stall ? "during" : "after");
+
+    // every sector behind the stall lands in its own slice
+    wait_writes_idle(20000);
+    for (int k = 0; k < 8; k++) begin
+      if (k != n) begin
+        read_sector(behind_units[k], k);
+      end
+    end
+    wait_reads_idle(20000);
+    for (int k = 0; k < 8; k++) begin
+      if (k != n) begin
+        expect_register(slice_register(k, 0), 32'h0000_073F, expected[k],
+                        $sformatf("STATUS%0d after the stall of slice %0d", k, n));
+      end
+    end
+    flush_and_wait(40000);
   endtask
 
   // Flush every slice and wait until every log is empty.
@@ -1628,7 +1719,9 @@ module wce_top_tb;
       "steer":     return {"sequential, strided, single-bit and random units reach the slice of their hash; ",
                            "24 sectors a slice below the watermark start no merge; 20 single-sector units a ",
                            "slice read back, and missing offsets miss; in each slice merges under full-rate ",
-                           "appends, then a full log whose back-pressure stops host_wr_ready"};
+                           "appends, then a full log whose back-pressure stops host_wr_ready; a full log ",
+                           "holds the shared write bus while sectors to other slices wait, and each lands ",
+                           "and reads back once the stall clears"};
       "raw":       return {"read after write (raw hold): a read accepted one cycle after a write's last beat ",
                            "returns that write in every slice, with and without an older version in the log"};
       "latency":   return {"read latency: with no other traffic the first beat of a hit or a miss reaches the ",
