@@ -64,7 +64,7 @@ $(eval $(call slice_stage,pdn,$(SLICE_BUILD)/floorplan.odb))
 $(eval $(call slice_stage,scan,$(SLICE_BUILD)/pdn.odb,flow/common/scan.tcl))
 $(eval $(call slice_stage,place,$(SLICE_BUILD)/scan.odb,flow/slice/pins.tcl))
 $(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb,flow/common/clock.tcl))
-$(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb,flow/common/clock_layers.tcl))
+$(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/slice/grt_repair.tcl))
 $(eval $(call slice_stage,drt,$(SLICE_BUILD)/grt.odb))
 
 # ECO on the routed database, beside the main chain: the routed wires are extracted in a session

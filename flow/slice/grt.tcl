@@ -10,7 +10,10 @@ set_dont_use $dont_use
 
 # The router takes the clock range for every clock net above the leaves; leaves take the signal range.
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# Each layer keeps 15% of its tracks back. At 25%, the routes around the chain index's compare
+# logic detoured up to 40 um, and a from-scratch route of the grt database of 2026-12-23 left 223
+# slew misses where one at 15% left 95, with no overflow at either.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
 
 # The tree builder gives its root nets a double-spacing rule. With it, the incremental route in
 # setup repair stopped with GRT-0228 (an edge usage of 65535, an underflow) on 2026-12-23, so the
@@ -51,34 +54,16 @@ puts "grt: [overflow_count $build/reports/grt_congestion_repair.rpt] overflowing
 estimate_parasitics -global_routing
 
 # Nets routed again after legalisation come out longer than repair saw them (113 slew misses in
-# the first trial), so their slew is repaired once more on the new routes, then setup.
-# Clock drivers are sized again on the routed clock wires, with 3 ps left for detailed routing.
-# Any repair command after the resizing in the same session stops with EST-0104, so it comes last.
-# This round routes again from scratch: its incremental route stopped with GRT-0229 (an edge usage
-# of 65535, an underflow) on 2026-12-23, and a whole route of the slice takes about a minute.
+# the first trial), so a second round repairs slew, setup and hold once more, and clock drivers are
+# sized again on the routed clock wires, with 3 ps left for detailed routing.
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15 -setup_margin 0
 size_clock_drivers 42
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/grt_congestion_final.rpt -allow_congestion
 
-# Each incremental route reports the congestion of the whole grid, so the last report counts.
-set overflow [overflow_count $build/reports/grt_congestion_final.rpt]
-puts "grt: $overflow overflowing gcells after the second repair"
-
-# Leaf clock nets took the signal range; those that reach M5 or M6 move to M3 and M4.
-lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4}
-estimate_parasitics -global_routing
-lassign [worst_clock_slew] slew pin
-puts [format "grt: worst clock slew %.1f ps at %s" $slew $pin]
-
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/grt_setup.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/grt_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/grt_electrical.rpt
-report_tns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-save_stage $build grt
-record_stage $build grt $overflow
-save_picture $build/images/grt.png
+# After the resizing, any estimate or repair in this session stops with EST-0104 (inconsistent
+# parasitics state), and an incremental route stopped with GRT-0229. The final route and its
+# repair therefore run in a session of their own, flow/slice/grt_repair.tcl.
+write_db $build/grt_sized.odb
+exec openroad -no_init -no_splash -threads $::env(SLICE_THREADS) -exit flow/slice/grt_repair.tcl >@ stdout 2>@ stderr
