@@ -98,12 +98,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 
 # Scan at the top: the top's flops become scan flops on scan_en, and chain k runs from scan_in[k]
-# through the top's flops nearest slice k into that slice's first chain.
+# through slice k's four chains, as the RTL wires them, then through the top's flops nearest that
+# slice to scan_out[k]. Only the scan_out ports change driver.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "the scan stage swaps the top's flops to scan flops, joins scan_en to them and to the clock gates, and stitches them between each scan_in port and its slice after synthesis"
+reason = "the scan stage swaps the top's flops to scan flops, joins scan_en to them and to the clock gates, and stitches them between each slice's last chain and its scan_out port after synthesis"
 
 # AXI4-Lite: responses are always OKAY, and read-data bits 31:16 come only from the ID register, so
 # its zero bits there are constant. Writes take data bits 15:0 and byte strobes 1:0, and both

@@ -77,26 +77,104 @@ proc delay_chain {port count name side} {
   }
 }
 
-# equalize_slices PINS STEP: delay buffers in front of each slice clock pin that arrives more
-# than STEP ps before the latest one, each buffer about STEP ps
+# delay_slice_pin PIN: one more BUFx4 in front of the slice clock pin PIN, beside it
+proc delay_slice_pin {pin} {
+  set slice [lindex [split $pin /] 0]
+  set box [[[[ord::get_db_block] findInst $slice] findITerm clk] getBBox]
+  set x [expr {[$box xMin] / 1000.0}]
+  set y [expr {[$box yMin] / 1000.0}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+    -buffer_name ${slice}_clkdelay -net_name ${slice}_clkdelay_net]
+  mark_clock_buffer [get_full_name $buffer]
+}
+
+# equalize_slices PINS STEP: delay buffers in front of each slice clock pin until it meets the
+# pin that came latest within half a step. Each round adds one buffer to every pin still early and
+# measures again, and each pin's step is its last buffer's measured delay, STEP until then. The
+# target stays that first latest arrival: chasing whichever pin led after a round let every pin
+# overshoot in turn (9 to 13 buffers on each). Counting the buffers from an assumed 18 ps step
+# left the pins 99 ps apart at SS, since a BUFx4 here is some 27 ps.
 proc equalize_slices {pins step} {
-  set latest 0.0
+  set counts {}
+  set steps {}
+  set arrivals {}
   foreach pin $pins {
-    set latest [expr {max($latest, [clock_arrival [list $pin]])}]
+    dict set counts $pin 0
+    dict set steps $pin $step
+    dict set arrivals $pin [clock_arrival [list $pin]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  for {set round 0} {$round < 30} {incr round} {
+    set grown 0
+    foreach pin $pins {
+      if {$target - [dict get $arrivals $pin] > [dict get $steps $pin] / 2} {
+        delay_slice_pin $pin
+        dict incr counts $pin
+        incr grown
+      }
+    }
+    if {$grown == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach pin $pins {
+      set arrival [clock_arrival [list $pin]]
+      set change [expr {$arrival - [dict get $arrivals $pin]}]
+      if {$change > 1.0} {
+        dict set steps $pin $change
+      }
+      dict set arrivals $pin $arrival
+    }
   }
   foreach pin $pins {
-    set count [expr {int(round(($latest - [clock_arrival [list $pin]]) / $step))}]
-    set box [[[ord::get_db_block] findInst [lindex [split $pin /] 0]] findITerm clk]
-    set box [$box getBBox]
-    set x [expr {[$box xMin] / 1000.0}]
-    set y [expr {[$box yMin] / 1000.0}]
-    set slice [lindex [split $pin /] 0]
-    for {set index 0} {$index < $count} {incr index} {
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
-        -buffer_name ${slice}_clkdelay -net_name ${slice}_clkdelay_net]
-      mark_clock_buffer [get_full_name $buffer]
+    puts [format "cts: %s clock pin %d delay buffers, %+.1f ps from the target %.1f ps" \
+      [lindex [split $pin /] 0] [dict get $counts $pin] [expr {[dict get $arrivals $pin] - $target}] $target]
+  }
+}
+
+# driver_of TERM: the instance that drives the net of TERM
+proc driver_of {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
     }
-    puts [format "cts: %s clock pin %d delay buffers" $slice $count]
+  }
+  error "cts: [[$term getNet] getName] has no driver"
+}
+
+# slice_reset_register SLICE: the register that drives the slice's reset pin, back through the
+# inverter behind it (the scan flops have only QN) and any repeaters that repair put on the wire
+proc slice_reset_register {slice} {
+  set inst [driver_of [$slice findITerm rst_n]]
+  for {set step 0} {$step < 8 && ![[$inst getMaster] isSequential]} {incr step} {
+    set inputs {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        lappend inputs $term
+      }
+    }
+    if {[llength $inputs] != 1} {
+      error "cts: the reset pin of [$slice getName] is not driven by a register through buffers or inverters"
+    }
+    set inst [driver_of [lindex $inputs 0]]
+  }
+  if {![[$inst getMaster] isSequential]} {
+    error "cts: no register within 8 cells of the reset pin of [$slice getName]"
+  }
+  return $inst
+}
+
+# Each slice's reset register stands beside the slice's reset pin, 0.1 um from its clock pin, far
+# from the top logic. On the top's tree it came 284.4 ps after the mean arrival at SS (sign-off's
+# port skew, limit 58.8 ps). It leaves the builder's sinks here and hangs on the slice's own clock
+# net at the pin, behind a delay chain, once the slice tree is built.
+set reset_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set register [slice_reset_register $inst]
+    dict set reset_registers [$inst getName] $register
+    [$register findITerm CLK] disconnect
+    puts "cts: [$register getName] resets [$inst getName]; its clock waits for the slice tree"
   }
 }
 
@@ -228,6 +306,74 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "cts: mean clock arrival %.1f ps at the slices' pins (%.1f ps at their flops), %.1f ps at the top's flops" \
   [clock_arrival $slice_pin_names] [expr {[clock_arrival $slice_pin_names] + $insertion}] [clock_arrival $flop_pins]]
+
+# reset_clock_gaps: {slice ps} by which each reset register's clock arrives before the slice's own
+# flops (its clock pin's arrival plus the insertion delay)
+proc reset_clock_gaps {} {
+  global reset_registers insertion
+  set gaps {}
+  dict for {slice register} $reset_registers {
+    set flops [expr {[clock_arrival [list $slice/clk]] + $insertion}]
+    dict set gaps $slice [expr {$flops - [clock_arrival [list [$register getName]/CLK]]}]
+  }
+  return $gaps
+}
+
+# delay_reset_clock SLICE REGISTER: one more BUFx4 in front of the register's clock pin, beside it
+proc delay_reset_clock {slice register} {
+  lassign [$register getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$register getName]/CLK] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${slice}_rstclk -net_name ${slice}_rstclk_net]
+  mark_clock_buffer [get_full_name $buffer]
+}
+
+# Reset registers on the slice tree: each one's clock starts at its slice's clock pin, and a chain
+# of BUFx4 grows, one buffer a round and each round measured, until the register's clock meets the
+# slice's own flops within half a step. The reset path then sees the skew of one flat tree, as a
+# path from any top flop into the slice does, and the register stands at the mean arrival of the
+# top's flops, which the chain on the clock port has brought to the slices' flops.
+dict for {slice register} $reset_registers {
+  set slice_pin [[[ord::get_db_block] findInst $slice] findITerm clk]
+  [$register findITerm CLK] connect [$slice_pin getNet]
+}
+estimate_parasitics -placement
+set reset_steps {}
+dict for {slice register} $reset_registers {
+  dict set reset_steps $slice $step_delay
+}
+set gaps [reset_clock_gaps]
+for {set round 0} {$round < 40} {incr round} {
+  set grown 0
+  dict for {slice register} $reset_registers {
+    if {[dict get $gaps $slice] > [dict get $reset_steps $slice] / 2} {
+      delay_reset_clock $slice $register
+      incr grown
+    }
+  }
+  if {$grown == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set next [reset_clock_gaps]
+  dict for {slice gap} $next {
+    set change [expr {[dict get $gaps $slice] - $gap}]
+    if {$change > 1.0} {
+      dict set reset_steps $slice $change
+    }
+  }
+  set gaps $next
+}
+detailed_placement
+estimate_parasitics -placement
+set top_mean [clock_arrival $flop_pins]
+dict for {slice register} $reset_registers {
+  set arrival [clock_arrival [list [$register getName]/CLK]]
+  puts [format "cts: %s reset register clock %.1f ps, %.1f ps before the slice's flops, %+.1f ps from the top's flops' mean" \
+    $slice $arrival [dict get [reset_clock_gaps] $slice] [expr {$arrival - $top_mean}]]
+}
+
 lassign [worst_clock_slew] slew pin
 puts [format "cts: worst clock slew %.1f ps at %s" $slew $pin]
 

@@ -165,8 +165,9 @@ set halo_y [expr {2 * $row_height}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist;
-# repeaters that repair adds later belong to no group and may go into the channels.
+# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist
+# but the program stages, which the placement stage puts at their ports; repeaters that repair adds
+# later belong to no group and may go into the channels.
 set logic_area [list [expr {$die_height * 2 / 3}] [expr {$die_height / 2}] $die_height $die_height]
 lassign $logic_area logic_left logic_bottom logic_right logic_top
 set region [odb::dbRegion_create $block top_logic]
@@ -175,6 +176,9 @@ odb::dbBox_create $region [dbu $logic_left] [dbu $logic_bottom] [dbu $logic_righ
 set group [odb::dbGroup_create $region top_logic]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match u_pstage* [$inst getName]]} {
+    continue
+  }
   if {![$master isBlock] && ![string match *WELLTAP [$master getType]] && ![string match ENDCAP* [$master getType]]} {
     $group addInst $inst
   }

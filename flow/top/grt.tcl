@@ -37,10 +37,27 @@ proc overflow_count {file} {
 puts "grt: [overflow_count $congestion] overflowing gcells after the first route"
 $slice_master setType BLOCK
 
-# No repair follows the route here. Each repeater that repair adds makes the incremental router
-# rip up the congested nets near it, and with the bands overflowing a first trial had not finished
-# one pass of repair_design after 20 minutes. The tree stage's repair on estimated wires stands.
+# Repair on the routed wires, with only the changed nets routed again. Each repeater makes the
+# incremental router rip up the congested nets near it, and while the bands overflowed by 44,759
+# (2026-12-23) the first pass of repair_design had not reported one net after 20 minutes. Repair
+# therefore runs only on a route that overflows in at most a few hundred gcells; above that, the
+# tree stage's repair on estimated wires stands and the record says so.
 set overflow [overflow_count $congestion]
+set repair_limit 500
+if {$overflow <= $repair_limit} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 15 -setup_margin 0
+  clear_slices
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt -allow_congestion
+  set overflow [overflow_count $build/reports/grt_congestion_repair.rpt]
+  puts "grt: $overflow overflowing gcells after repair"
+} else {
+  puts "grt: no repair, since $overflow overflowing gcells exceed $repair_limit"
+}
 
 # Leaf clock nets took the signal range; those that reach M5 to M7 move to M3 and M4.
 lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}

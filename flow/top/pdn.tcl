@@ -1,9 +1,136 @@
 # Power grid of wce_top: cell rails and M5/M6 straps in the channels and the top logic, and an
 # M8/M9 mesh over the whole L that feeds the rails and, by stacked vias, the slices' M6 pins.
+# Every row's VDD and VSS rail meets an M5 strap pair every 5.4 um: rows whose outer rail would lie
+# on the die's edge or on the notch's edge go first, and the straps reach the rows beside the slices.
 
 source flow/top/setup.tcl
 open_top_stage floorplan
+set block [ord::get_db_block]
 
+# rows
+# The core is the die, so the outer rail of a row at the south or north edge, or under the notch's
+# south edge, lies half outside the die or inside the notch's blockage. No via fits on that half
+# rail (pdngen removed them: 923 VSS pins of row 0 were cut off), so no cell may stand there.
+
+# routing_blockages LAYER: the obstruction boxes on LAYER, as {x_min y_min x_max y_max}
+proc routing_blockages {layer} {
+  set boxes {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# remake_row ROW X_MIN X_MAX NAME: a copy of ROW's sites between X_MIN and X_MAX, returned
+proc remake_row {row x_min x_max name} {
+  set site [$row getSite]
+  set width [$site getWidth]
+  set sites [expr {($x_max - $x_min) / $width}]
+  set y [[$row getBBox] yMin]
+  return [odb::dbRow_create [ord::get_db_block] $name $site $x_min $y [$row getOrient] HORIZONTAL $sites $width]
+}
+
+# trim_edge_rows: rows on the die's south or north edge removed; rows whose top or bottom edge
+# meets a blockage on M1 cut at the blockage's sides. Returns the cut ends as {row x side}.
+proc trim_edge_rows {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set blockages [routing_blockages M1]
+  set removed 0
+  set cuts {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set name [$row getName]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+      odb::dbRow_destroy $row
+      incr removed
+      continue
+    }
+    foreach blockage $blockages {
+      lassign $blockage left bottom right top
+      set touches [expr {[$box yMax] == $bottom || [$box yMin] == $top}]
+      set overlaps [expr {[$box xMax] > $left && [$box xMin] < $right}]
+      if {!$touches || !$overlaps} {
+        continue
+      }
+      if {[$box xMin] < $left} {
+        lappend cuts [list [remake_row $row [$box xMin] $left $name] $left east]
+      }
+      if {[$box xMax] > $right} {
+        lappend cuts [list [remake_row $row $right [$box xMax] ${name}_past_blockage] $right west]
+      }
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+  puts "pdn: $removed rows on the die's edges removed, [llength $cuts] row ends cut at blockages"
+  return $cuts
+}
+
+# row_spans: {y_min {{x_min x_max} ...}} of every row, in database units
+proc row_spans {} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+# remove_rowless_cells: taps and end caps that no longer stand in a row. The logic is placed from
+# the scan stage on, so these are the only cells in rows yet.
+proc remove_rowless_cells {} {
+  set spans [row_spans]
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {![string match *WELLTAP $type] && ![string match ENDCAP* $type]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set inside 0
+    if {[dict exists $spans [$box yMin]]} {
+      foreach span [dict get $spans [$box yMin]] {
+        lassign $span left right
+        if {[$box xMin] >= $left && [$box xMax] <= $right} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {!$inside} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "pdn: $removed cells outside the rows removed"
+}
+
+# cap_row_ends CUTS MASTER: an end cap of MASTER at each cut row end, as the floorplan's tapcell
+# puts one at every other row end
+proc cap_row_ends {cuts master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  foreach cut $cuts {
+    lassign $cut row x side
+    set name [$row getName]
+    set y [[$row getBBox] yMin]
+    set cap_x [expr {$side eq "east" ? $x - [$master getWidth] : $x}]
+    set cap [odb::dbInst_create $block $master PHY_EDGE_${name}_cut]
+    $cap setOrient [$row getOrient]
+    $cap setLocation $cap_x $y
+    $cap setPlacementStatus LOCKED
+  }
+}
+
+set cuts [trim_edge_rows]
+remove_rowless_cells
+cap_row_ends $cuts TAPCELL_ASAP7_75t_L
+
+# grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -35,8 +162,16 @@ define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# slices: their M6 supply pins meet the M9 straps by stacked vias
-define_pdn_grid -name slices -macro -cells wce_slice -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# slices: their M6 supply pins meet the M9 straps by stacked vias.
+# The halo keeps the cell grid's straps off the slices. Across the rows it is 1.0 um, as the rows'
+# own halo. Above and below, the nearest rows start two rows (0.54 um) or more from the slice, and
+# a halo of 1.0 um there stopped the M5 straps short of those rows' rails: a row under a slice then
+# met the grid only in the channels at its ends, up to 245 um away (17.1% of VDD at a west-edge port
+# buffer). At 0.4 um each strap passes the nearest rail by more than a via's half height (0.023 um).
+set slice_halo_across 1.0
+set slice_halo_along 0.4
+define_pdn_grid -name slices -macro -cells wce_slice -voltage_domains CORE \
+  -halo [list $slice_halo_across $slice_halo_along $slice_halo_across $slice_halo_along]
 add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114}
 
 pdngen

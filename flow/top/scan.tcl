@@ -1,6 +1,8 @@
 # Scan insertion at the top: flops to their scan twins, scan_en onto every scan flop and clock
 # gate, a first global placement in the fence, and the top's flops stitched into the eight chains
-# in front of the slices, scan_in[k] -> top flops near slice k -> u_slice<k> scan_in[0].
+# behind the slices: scan_in[k] -> u_slice<k> chains 0 to 3 as the RTL wires them -> the top's
+# flops of group k -> scan_out[k]. The slices' scan inputs keep their synthesised drivers, and
+# only the scan_out ports change theirs.
 
 source flow/top/setup.tcl
 source flow/common/scan.tcl
@@ -105,22 +107,23 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# slice_scan_pins: the scan_in[0] pin of each slice, by the chain number that feeds it today
-proc slice_scan_pins {} {
+# slice_chain_tails: the scan_out[3] pin of each slice, the end of its last chain, by the number
+# of the scan_out port that it drives after synthesis
+proc slice_chain_tails {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [$inst findITerm "scan_in\[0\]"]
+    set pin [$inst findITerm "scan_out\[3\]"]
     set port [lindex [[$pin getNet] getBTerms] 0]
-    if {$port eq "" || ![regexp {^scan_in\[(\d+)\]$} [$port getName] -> chain]} {
-      error "scan: [$inst getName] scan_in\[0\] is not on a scan_in port"
+    if {$port eq "" || ![regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain]} {
+      error "scan: [$inst getName] scan_out\[3\] is not on a scan_out port"
     }
     dict set pins $chain $pin
   }
   if {[dict size $pins] != 8} {
-    error "scan: found [dict size $pins] slice chain heads, not 8"
+    error "scan: found [dict size $pins] slice chain tails, not 8"
   }
   return $pins
 }
@@ -160,9 +163,16 @@ proc assign_groups {flops pins} {
   return $groups
 }
 
-# link_chain CHAIN FLOPS PIN: scan_in[CHAIN] through FLOPS in order to the slice pin PIN
-proc link_chain {chain flops pin} {
-  set previous [port_net "scan_in\[$chain\]"]
+# link_chain CHAIN FLOPS TAIL: the slice pin TAIL through FLOPS in order to scan_out[CHAIN]. The
+# tail pin gets a net of its own into the first flop, and the port moves onto the last flop's output.
+proc link_chain {chain flops tail} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$port getNet]
+
+  set previous [odb::dbNet_create $block "[[$tail getInst] getName]_scan_tail"]
+  $tail disconnect
+  $tail connect $previous
   foreach flop $flops {
     set scan_input [$flop findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
@@ -171,10 +181,17 @@ proc link_chain {chain flops pin} {
     $scan_input connect $previous
     set previous [output_net $flop]
   }
-  set old_net [$pin getNet]
-  $pin disconnect
-  $pin connect $previous
-  remove_idle_driver $old_net
+  $port disconnect
+  $port connect $previous
+  remove_idle_driver $port_net
+}
+
+# check_chain_end FLOPS FIRST_STAGES: a chain must not end on a synchroniser's first stage, whose
+# output feeds its second stage alone. The first stages stay plain flops, so none should be here.
+proc check_chain_end {flops first_stages} {
+  if {[llength $flops] > 0 && [[lindex $flops end] getName] in $first_stages} {
+    error "scan: a chain ends on the synchroniser first stage [[lindex $flops end] getName]"
+  }
 }
 
 # join_fence GROUP: every standard cell that belongs to no group into GROUP. A swapped flop is a
@@ -214,8 +231,8 @@ join_fence [$block findGroup top_logic]
 global_placement -skip_io -density 0.6
 
 # chains
-# Each chain takes the flops nearest its slice's chain head. Within a chain, the axil_clk flops
-# come first, then the core_clk flops, which share their clock with the slice: one crossing
+# Each chain takes the flops nearest its slice's chain tail. Within a chain, the core_clk flops
+# come first, since they share their clock with the slice, then the axil_clk flops: one crossing
 # between the trees per chain. Lanes of 3 um keep each link a few um long.
 set flops {}
 foreach inst [$block getInsts] {
@@ -223,13 +240,13 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set pins [slice_scan_pins]
-set groups [assign_groups $flops $pins]
+set tails [slice_chain_tails]
+set groups [assign_groups $flops $tails]
 
 set report [open $build/reports/scan_chains.rpt w]
-puts $report "chain  top_flops  axil_clk  core_clk  head_pin"
+puts $report "chain  top_flops  core_clk  axil_clk  tail_pin"
 dict for {chain members} $groups {
-  set by_root {axil_clk {} clk {}}
+  set by_root {clk {} axil_clk {}}
   foreach flop $members {
     set root [clock_root $flop]
     if {![dict exists $by_root $root]} {
@@ -238,16 +255,17 @@ dict for {chain members} $groups {
     dict lappend by_root $root $flop
   }
   set order {}
-  foreach root {axil_clk clk} {
+  foreach root {clk axil_clk} {
     set domain [dict get $by_root $root]
     if {[llength $domain] > 0} {
       lappend order {*}[chain_order $domain 3.0]
     }
   }
-  set pin [dict get $pins $chain]
-  link_chain $chain $order $pin
-  set line [format "%5d  %9d  %8d  %8d  %s/scan_in\[0\]" $chain [llength $order] \
-    [llength [dict get $by_root axil_clk]] [llength [dict get $by_root clk]] [[$pin getInst] getName]]
+  check_chain_end $order $first_stages
+  set tail [dict get $tails $chain]
+  link_chain $chain $order $tail
+  set line [format "%5d  %9d  %8d  %8d  %s/scan_out\[3\]" $chain [llength $order] \
+    [llength [dict get $by_root clk]] [llength [dict get $by_root axil_clk]] [[$tail getInst] getName]]
   puts $report $line
   puts "scan: chain $line"
 }

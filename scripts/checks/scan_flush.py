@@ -2,9 +2,12 @@
 """Scan flush: a shift-mode simulation of a scan-inserted netlist through every chain.
 
 The netlists are read and flattened from the top module, so that a chain of the top runs through
-its slices' ports: scan_in[k], the top's flops, then each chain of slice k, to scan_out[k]. Each
-chain is traced for its length and its inversions (every SDFH stage inverts, since the cell has
-only QN). A random pattern is then shifted into every chain at once with test_mode = 1 and
+its slices' ports: scan_in[k], each chain of slice k in the order that the RTL wires them, then
+the top's flops, to scan_out[k]. Each chain is traced for its length and its inversions (every
+SDFH stage inverts, since the cell has only QN). A chain through a block must enter it at the
+block's first chain input and pass its chain inputs in order before any flop of the top: the
+top's flops stand behind the block's last chain, so the block's scan inputs keep the RTL's
+drivers. A random pattern is then shifted into every chain at once with test_mode = 1 and
 scan_en = 1, and each scan_out[k] must repeat scan_in[k] exactly that many cycles later, inverted
 when the inversions are odd.
 
@@ -207,6 +210,29 @@ def trace_chain(design, chain_index, output_pins, entries):
         chain.inversions += path_inversions + inversion
 
 
+CHAIN_INPUT = re.compile(r"^(?P<block>.+)/scan_in\[(?P<index>\d+)\]$")
+
+
+def order_fault(chain, index):
+    """Why chain INDEX breaks the order of a chain through a block, or None. A chain that crosses
+    no block (a block's own netlist) has no order to keep."""
+    owners = [owner for _, owner, _ in chain.segments]
+    if all(owner == "" for owner in owners):
+        return None
+    top_segments = [number for number, owner in enumerate(owners) if owner == ""]
+    if top_segments and top_segments != [len(owners) - 1]:
+        return f"chain {index} has top-level flops ahead of a block's chain ({segment_text(chain)})"
+    block_labels = [label for label, owner, _ in chain.segments if owner != ""]
+    entries = [CHAIN_INPUT.match(label) for label in block_labels]
+    if not all(entries):
+        return f"chain {index} enters a block other than at its scan inputs ({segment_text(chain)})"
+    blocks = {entry.group("block") for entry in entries}
+    indices = [int(entry.group("index")) for entry in entries]
+    if len(blocks) != 1 or indices != list(range(len(indices))):
+        return f"chain {index} does not pass one block's scan inputs in order from scan_in[0] ({segment_text(chain)})"
+    return None
+
+
 # simulation
 def input_value(name):
     """Shift mode: test controls high, reset inactive, everything else low."""
@@ -352,6 +378,12 @@ def main():
     held = sum(chain.length for chain in traced)
     if held != flops:
         fail(f"the chains hold {held} of {flops} scan flops")
+    faults = [order_fault(chain, index) for index, chain in enumerate(traced)]
+    faults = [fault for fault in faults if fault]
+    if faults:
+        for fault in faults:
+            print(f"scan_flush: {fault}")
+        fail(f"{len(faults)} of {args.chains} chains break the order of the RTL's chains")
 
     # pattern and bench
     cycles = max(chain.length for chain in traced) + EXTRA_CYCLES
