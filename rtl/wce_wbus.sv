@@ -109,11 +109,17 @@ module wce_wbus #(
 
   // checks
   // One slice at a time owns the word, and a word goes only to a slice whose in_ready was high two
-  // cycles before it arrives there.
-  bus_owner_one : assert property (@(posedge clk) disable iff (!rst_n)
-                                   (bus_valid & (bus_valid - SLICES'(1))) == '0);
+  // cycles before the word reaches it. Immediate assertions, so that every simulator reads them.
+  logic [SLICES-1:0] ready_seen_last;
 
-  bus_sent_on_ready : assert property (@(posedge clk) disable iff (!rst_n)
-                                       ((bus_valid & ~$past(in_ready, 2)) == '0));
+  always_ff @(posedge clk) begin
+    ready_seen_last <= ready_seen;
+    if (rst_n) begin
+      assert ((bus_valid & (bus_valid - SLICES'(1))) == '0)
+        else $error("wce_wbus: more than one slice owns the bus word");
+      assert ((bus_valid & ~ready_seen_last) == '0)
+        else $error("wce_wbus: a word went to a slice whose in_ready was low");
+    end
+  end
 
 endmodule

@@ -148,3 +148,7 @@ fails = "bench:run/test=latency"
 [[fault]]
 patch = "tests/bench_faults/r8_no_lone_beat.patch"
 fails = "bench:run/test=r8"
+
+[[fault]]
+patch = "tests/bench_faults/s9_bus_ignores_ready.patch"
+fails = "bench:run/test=steer"

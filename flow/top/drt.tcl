@@ -5,12 +5,28 @@ open_top_stage grt
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
 
-# The global route leaves overflow in the bands between the slices (Design review S6), and the
-# router's first pass over such guides had reached 80% after 25 minutes on 2026-12-23, with over
-# 700,000 violations, and a second pass began with more. Later passes cannot clear a short of
-# wires that have no tracks, so this first full pass runs the router's first pass alone (its
-# iteration 0; an end of 1 runs two) and reports what it leaves.
-detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter 0 -verbose 1
+# Over a global route that overflows, the router's later passes cannot clear a short of wires that
+# have no tracks: on 2026-12-23 its first pass over such guides left 675,155 violations, and a
+# second pass began with more. Such a route gets the first pass alone (its iteration 0), which
+# reports what it leaves; a route without overflow gets the router's full 64 passes.
+# overflow_left: the overflowing gcells of the global route's last congestion report
+proc overflow_left {build} {
+  set report $build/reports/grt_congestion.rpt
+  if {[file exists $build/reports/grt_congestion_repair.rpt]} {
+    set report $build/reports/grt_congestion_repair.rpt
+  }
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+set overflow [overflow_left $build]
+set last_pass [expr {$overflow == 0 ? 64 : 0}]
+puts "drt: global route overflows in $overflow gcells, passes up to $last_pass"
+detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter $last_pass -verbose 1
 
 # Violations left by the router, as it counts them: its report lists at most 10,000 markers of each
 # type, which gave 58,991 of the 675,155 that the router counted on 2026-12-23.

@@ -120,15 +120,15 @@ foreach row [$block getRows] {
 # with its pin group on the east; columns b and c mirror it about Y, so their groups face west.
 set slots {0 {0 0} 1 {0 1} 2 {0 2} 3 {1 0} 4 {1 1} 5 {1 2} 6 {2 0} 7 {3 0}}
 
-# slice_number INST: the channel whose program port the slice drives
+# slice_number INST: the channel whose program stage (u_pstage<n>) takes the slice's stream
 proc slice_number {inst} {
   set net [[$inst findITerm prog_valid] getNet]
-  foreach bterm [$net getBTerms] {
-    if {[regexp {^prog(\d+)_valid$} [$bterm getName] -> number]} {
+  foreach term [$net getITerms] {
+    if {[regexp {^u_pstage(\d+)/} [[$term getInst] getName] -> number]} {
       return $number
     }
   }
-  error "floorplan: [$inst getName] drives no program port"
+  error "floorplan: [$inst getName] feeds no program stage"
 }
 
 set slices {}

@@ -21,7 +21,10 @@ $slice_master setType CORE
 
 # The bands between the slices carry more nets than their tracks, so the router ends with overflow
 # whatever it is given. A few extra iterations take most of the gain; each later one takes minutes.
+# The router writes a congestion report only where it overflows, and the detailed-routing stage
+# reads the last one, so reports of an earlier run go first.
 set congestion $build/reports/grt_congestion.rpt
+file delete -force $congestion $build/reports/grt_congestion_repair.rpt
 global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion -verbose
 
 # overflowing gcells, one marker a line in the report

@@ -49,6 +49,7 @@ RUNS.update({
     'latency_extra_stage': 'top +test=latency',
     'r8_no_lone_beat': 'top +test=r8',
     's9_one_beat_promised': 'slice +test=r1',
+    's9_bus_ignores_ready': 'top +test=steer',
 })
 
 os.makedirs(OUT, exist_ok=True)
@@ -134,3 +135,6 @@ patch('r8_no_lone_beat', 'Design review R8 undone: a one-beat response waits for
 patch('s9_one_beat_promised', 'Design review S9 undone in part: in_ready leaves room for one beat on its way, not two, so the boundary buffer overflows behind a stall.',
       [(I, 'assign promised    = count_taken + (BOUNDARY_BITS + 1)\'(in_ready) + (BOUNDARY_BITS + 1)\'(ready_last);',
         'assign promised    = count_taken + (BOUNDARY_BITS + 1)\'(in_ready);')])
+
+patch('s9_bus_ignores_ready', 'Design review S9 undone at the top: the write bus sends to a slice whatever its registered in_ready says.',
+      [('rtl/wce_wbus.sv', 'assign request   = gbx_valid & ready_seen;', 'assign request   = gbx_valid;')])
