@@ -60,10 +60,11 @@ module wce_rdp
 );
 
   // Words reserved from issue to return: the issue register, the tag
-  // pipeline, the FIFO and the output buffer. Six cover the five-cycle
-  // round trip from an issue to its drain, so reads run at one word a cycle.
-  localparam int RETURN_CREDITS = LOG_READ_LATENCY + 3;
-  localparam int FIFO_DEPTH     = RETURN_CREDITS - 1;
+  // pipeline, the FIFO and the output buffer. A credit comes back in the
+  // cycle after its word's drain, and seven cover that six-cycle round trip,
+  // so reads run at one word a cycle. The output buffer holds two of them.
+  localparam int RETURN_CREDITS = LOG_READ_LATENCY + 4;
+  localparam int FIFO_DEPTH     = RETURN_CREDITS - 2;
   localparam int FIFO_BITS      = $clog2(FIFO_DEPTH);
   localparam int CREDIT_BITS    = $clog2(RETURN_CREDITS + 1);
 
@@ -432,16 +433,17 @@ module wce_rdp
   assign rr_last = out_last[out_read];
 
   // return credits
-  // rr_ready selects between two sums formed from registers.
-  logic [CREDIT_BITS-1:0] credits_issued;
-
-  assign credits_issued = credits_used + CREDIT_BITS'(issue_load);
+  // rr_ready crosses the die from the top's arbiter, so the drain is
+  // registered before it returns its credit.
+  logic drain_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      drain_seen   <= 1'b0;
       credits_used <= '0;
     end else begin
-      credits_used <= drain ? credits_issued - 1'b1 : credits_issued;
+      drain_seen   <= drain;
+      credits_used <= credits_used + CREDIT_BITS'(issue_load) - CREDIT_BITS'(drain_seen);
     end
   end
 

@@ -166,7 +166,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist
-# but the program stages, which the placement stage puts at their ports; repeaters that repair adds
+# but the program stages, which stand between their slices and their ports; repeaters that repair adds
 # later belong to no group and may go into the channels.
 set logic_area [list [expr {$die_height * 2 / 3}] [expr {$die_height / 2}] $die_height $die_height]
 lassign $logic_area logic_left logic_bottom logic_right logic_top

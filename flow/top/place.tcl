@@ -92,41 +92,11 @@ proc place_reset_registers {} {
 }
 place_reset_registers
 
-# place_program_stages: the cells of each program stage (Design review S10) move to the middle of
-# their port's pins on the south edge, and legalisation spreads them over the rows there. Their
-# flops launch the port's 470 ps budget on the top's tree, so they must stand at the port.
-proc place_program_stages {} {
-  set block [ord::get_db_block]
-  for {set slice 0} {$slice < 8} {incr slice} {
-    set x 0
-    set y 0
-    set pins 0
-    foreach bterm [$block getBTerms] {
-      if {![string match "prog${slice}_*" [$bterm getName]]} {
-        continue
-      }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr pins
-    }
-    if {$pins == 0} {
-      error "place: no prog${slice}_* port"
-    }
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {[string match "u_pstage${slice}/*" [$inst getName]]} {
-        $inst setLocation [expr {$x / $pins}] [expr {$y / $pins}]
-        incr moved
-      }
-    }
-    if {$moved == 0} {
-      error "place: program stage $slice has no cells"
-    }
-    puts "place: $moved cells of program stage $slice at its port"
-  }
-}
-place_program_stages
+# The program stages (Design review S10) stay outside the fence, so that global placement puts
+# each between its slice's pins and its port. Moved all to the port, their 3,136 cells overfilled
+# the 2.4 um band along the south edge and legalisation failed (DPL-0036, 2026-12-23 08:00). Any
+# that global placement left over a slice move out to the nearest rows.
+clear_slices
 
 # port_ties: tie cells whose every load is a port buffer held at its pin
 proc port_ties {pinned} {
