@@ -226,12 +226,6 @@ module wce_top (
   logic [SLICES-1:0][15:0] sts_strays;
   logic [SLICES-1:0][15:0] sts_fill_errors;
 
-  logic [SLICES-1:0]       slice_prog_valid;
-  logic [SLICES-1:0]       slice_prog_ready;
-  logic [SLICES-1:0][63:0] slice_prog_data;
-  logic [SLICES-1:0]       slice_prog_cmd;
-  logic [SLICES-1:0]       slice_prog_last;
-
   logic [SLICES-1:0][3:0]  slice_scan_in;
   logic [SLICES-1:0][3:0]  slice_scan_out;
 
@@ -293,133 +287,6 @@ module wce_top (
     .in_ready  (in_ready),
     .bus_data  (bus_data),
     .bus_hdr   (bus_hdr)
-  );
-
-  // ------------------------------------------------------------------
-  // Program stages
-  // ------------------------------------------------------------------
-
-  // Each program stream leaves from two entries of the top beside its port on the south edge
-  // (Design review S10).
-
-  wce_pstage u_pstage0 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[0]),
-    .slice_ready (slice_prog_ready[0]),
-    .slice_data  (slice_prog_data[0]),
-    .slice_cmd   (slice_prog_cmd[0]),
-    .slice_last  (slice_prog_last[0]),
-    .prog_valid  (prog0_valid),
-    .prog_ready  (prog0_ready),
-    .prog_data   (prog0_data),
-    .prog_cmd    (prog0_cmd),
-    .prog_last   (prog0_last)
-  );
-
-  wce_pstage u_pstage1 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[1]),
-    .slice_ready (slice_prog_ready[1]),
-    .slice_data  (slice_prog_data[1]),
-    .slice_cmd   (slice_prog_cmd[1]),
-    .slice_last  (slice_prog_last[1]),
-    .prog_valid  (prog1_valid),
-    .prog_ready  (prog1_ready),
-    .prog_data   (prog1_data),
-    .prog_cmd    (prog1_cmd),
-    .prog_last   (prog1_last)
-  );
-
-  wce_pstage u_pstage2 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[2]),
-    .slice_ready (slice_prog_ready[2]),
-    .slice_data  (slice_prog_data[2]),
-    .slice_cmd   (slice_prog_cmd[2]),
-    .slice_last  (slice_prog_last[2]),
-    .prog_valid  (prog2_valid),
-    .prog_ready  (prog2_ready),
-    .prog_data   (prog2_data),
-    .prog_cmd    (prog2_cmd),
-    .prog_last   (prog2_last)
-  );
-
-  wce_pstage u_pstage3 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[3]),
-    .slice_ready (slice_prog_ready[3]),
-    .slice_data  (slice_prog_data[3]),
-    .slice_cmd   (slice_prog_cmd[3]),
-    .slice_last  (slice_prog_last[3]),
-    .prog_valid  (prog3_valid),
-    .prog_ready  (prog3_ready),
-    .prog_data   (prog3_data),
-    .prog_cmd    (prog3_cmd),
-    .prog_last   (prog3_last)
-  );
-
-  wce_pstage u_pstage4 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[4]),
-    .slice_ready (slice_prog_ready[4]),
-    .slice_data  (slice_prog_data[4]),
-    .slice_cmd   (slice_prog_cmd[4]),
-    .slice_last  (slice_prog_last[4]),
-    .prog_valid  (prog4_valid),
-    .prog_ready  (prog4_ready),
-    .prog_data   (prog4_data),
-    .prog_cmd    (prog4_cmd),
-    .prog_last   (prog4_last)
-  );
-
-  wce_pstage u_pstage5 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[5]),
-    .slice_ready (slice_prog_ready[5]),
-    .slice_data  (slice_prog_data[5]),
-    .slice_cmd   (slice_prog_cmd[5]),
-    .slice_last  (slice_prog_last[5]),
-    .prog_valid  (prog5_valid),
-    .prog_ready  (prog5_ready),
-    .prog_data   (prog5_data),
-    .prog_cmd    (prog5_cmd),
-    .prog_last   (prog5_last)
-  );
-
-  wce_pstage u_pstage6 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[6]),
-    .slice_ready (slice_prog_ready[6]),
-    .slice_data  (slice_prog_data[6]),
-    .slice_cmd   (slice_prog_cmd[6]),
-    .slice_last  (slice_prog_last[6]),
-    .prog_valid  (prog6_valid),
-    .prog_ready  (prog6_ready),
-    .prog_data   (prog6_data),
-    .prog_cmd    (prog6_cmd),
-    .prog_last   (prog6_last)
-  );
-
-  wce_pstage u_pstage7 (
-    .clk         (clk),
-    .rst_n       (host_rst_n),
-    .slice_valid (slice_prog_valid[7]),
-    .slice_ready (slice_prog_ready[7]),
-    .slice_data  (slice_prog_data[7]),
-    .slice_cmd   (slice_prog_cmd[7]),
-    .slice_last  (slice_prog_last[7]),
-    .prog_valid  (prog7_valid),
-    .prog_ready  (prog7_ready),
-    .prog_data   (prog7_data),
-    .prog_cmd    (prog7_cmd),
-    .prog_last   (prog7_last)
   );
 
   // ------------------------------------------------------------------
@@ -538,11 +405,11 @@ module wce_top (
     .sts_merges        (sts_merges[0]),
     .sts_strays        (sts_strays[0]),
     .sts_fill_errors   (sts_fill_errors[0]),
-    .prog_valid        (slice_prog_valid[0]),
-    .prog_ready        (slice_prog_ready[0]),
-    .prog_data         (slice_prog_data[0]),
-    .prog_cmd          (slice_prog_cmd[0]),
-    .prog_last         (slice_prog_last[0]),
+    .prog_valid        (prog0_valid),
+    .prog_ready        (prog0_ready),
+    .prog_data         (prog0_data),
+    .prog_cmd          (prog0_cmd),
+    .prog_last         (prog0_last),
     .fill_valid        (fill0_valid),
     .fill_ready        (fill0_ready),
     .fill_data         (fill0_data),
@@ -588,11 +455,11 @@ module wce_top (
     .sts_merges        (sts_merges[1]),
     .sts_strays        (sts_strays[1]),
     .sts_fill_errors   (sts_fill_errors[1]),
-    .prog_valid        (slice_prog_valid[1]),
-    .prog_ready        (slice_prog_ready[1]),
-    .prog_data         (slice_prog_data[1]),
-    .prog_cmd          (slice_prog_cmd[1]),
-    .prog_last         (slice_prog_last[1]),
+    .prog_valid        (prog1_valid),
+    .prog_ready        (prog1_ready),
+    .prog_data         (prog1_data),
+    .prog_cmd          (prog1_cmd),
+    .prog_last         (prog1_last),
     .fill_valid        (fill1_valid),
     .fill_ready        (fill1_ready),
     .fill_data         (fill1_data),
@@ -638,11 +505,11 @@ module wce_top (
     .sts_merges        (sts_merges[2]),
     .sts_strays        (sts_strays[2]),
     .sts_fill_errors   (sts_fill_errors[2]),
-    .prog_valid        (slice_prog_valid[2]),
-    .prog_ready        (slice_prog_ready[2]),
-    .prog_data         (slice_prog_data[2]),
-    .prog_cmd          (slice_prog_cmd[2]),
-    .prog_last         (slice_prog_last[2]),
+    .prog_valid        (prog2_valid),
+    .prog_ready        (prog2_ready),
+    .prog_data         (prog2_data),
+    .prog_cmd          (prog2_cmd),
+    .prog_last         (prog2_last),
     .fill_valid        (fill2_valid),
     .fill_ready        (fill2_ready),
     .fill_data         (fill2_data),
@@ -688,11 +555,11 @@ module wce_top (
     .sts_merges        (sts_merges[3]),
     .sts_strays        (sts_strays[3]),
     .sts_fill_errors   (sts_fill_errors[3]),
-    .prog_valid        (slice_prog_valid[3]),
-    .prog_ready        (slice_prog_ready[3]),
-    .prog_data         (slice_prog_data[3]),
-    .prog_cmd          (slice_prog_cmd[3]),
-    .prog_last         (slice_prog_last[3]),
+    .prog_valid        (prog3_valid),
+    .prog_ready        (prog3_ready),
+    .prog_data         (prog3_data),
+    .prog_cmd          (prog3_cmd),
+    .prog_last         (prog3_last),
     .fill_valid        (fill3_valid),
     .fill_ready        (fill3_ready),
     .fill_data         (fill3_data),
@@ -738,11 +605,11 @@ module wce_top (
     .sts_merges        (sts_merges[4]),
     .sts_strays        (sts_strays[4]),
     .sts_fill_errors   (sts_fill_errors[4]),
-    .prog_valid        (slice_prog_valid[4]),
-    .prog_ready        (slice_prog_ready[4]),
-    .prog_data         (slice_prog_data[4]),
-    .prog_cmd          (slice_prog_cmd[4]),
-    .prog_last         (slice_prog_last[4]),
+    .prog_valid        (prog4_valid),
+    .prog_ready        (prog4_ready),
+    .prog_data         (prog4_data),
+    .prog_cmd          (prog4_cmd),
+    .prog_last         (prog4_last),
     .fill_valid        (fill4_valid),
     .fill_ready        (fill4_ready),
     .fill_data         (fill4_data),
@@ -788,11 +655,11 @@ module wce_top (
     .sts_merges        (sts_merges[5]),
     .sts_strays        (sts_strays[5]),
     .sts_fill_errors   (sts_fill_errors[5]),
-    .prog_valid        (slice_prog_valid[5]),
-    .prog_ready        (slice_prog_ready[5]),
-    .prog_data         (slice_prog_data[5]),
-    .prog_cmd          (slice_prog_cmd[5]),
-    .prog_last         (slice_prog_last[5]),
+    .prog_valid        (prog5_valid),
+    .prog_ready        (prog5_ready),
+    .prog_data         (prog5_data),
+    .prog_cmd          (prog5_cmd),
+    .prog_last         (prog5_last),
     .fill_valid        (fill5_valid),
     .fill_ready        (fill5_ready),
     .fill_data         (fill5_data),
@@ -838,11 +705,11 @@ module wce_top (
     .sts_merges        (sts_merges[6]),
     .sts_strays        (sts_strays[6]),
     .sts_fill_errors   (sts_fill_errors[6]),
-    .prog_valid        (slice_prog_valid[6]),
-    .prog_ready        (slice_prog_ready[6]),
-    .prog_data         (slice_prog_data[6]),
-    .prog_cmd          (slice_prog_cmd[6]),
-    .prog_last         (slice_prog_last[6]),
+    .prog_valid        (prog6_valid),
+    .prog_ready        (prog6_ready),
+    .prog_data         (prog6_data),
+    .prog_cmd          (prog6_cmd),
+    .prog_last         (prog6_last),
     .fill_valid        (fill6_valid),
     .fill_ready        (fill6_ready),
     .fill_data         (fill6_data),
@@ -888,11 +755,11 @@ module wce_top (
     .sts_merges        (sts_merges[7]),
     .sts_strays        (sts_strays[7]),
     .sts_fill_errors   (sts_fill_errors[7]),
-    .prog_valid        (slice_prog_valid[7]),
-    .prog_ready        (slice_prog_ready[7]),
-    .prog_data         (slice_prog_data[7]),
-    .prog_cmd          (slice_prog_cmd[7]),
-    .prog_last         (slice_prog_last[7]),
+    .prog_valid        (prog7_valid),
+    .prog_ready        (prog7_ready),
+    .prog_data         (prog7_data),
+    .prog_cmd          (prog7_cmd),
+    .prog_last         (prog7_last),
     .fill_valid        (fill7_valid),
     .fill_ready        (fill7_ready),
     .fill_data         (fill7_data),

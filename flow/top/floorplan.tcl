@@ -120,15 +120,15 @@ foreach row [$block getRows] {
 # with its pin group on the east; columns b and c mirror it about Y, so their groups face west.
 set slots {0 {0 0} 1 {0 1} 2 {0 2} 3 {1 0} 4 {1 1} 5 {1 2} 6 {2 0} 7 {3 0}}
 
-# slice_number INST: the channel whose program stage (u_pstage<n>) takes the slice's stream
+# slice_number INST: the channel whose program port the slice drives
 proc slice_number {inst} {
   set net [[$inst findITerm prog_valid] getNet]
-  foreach term [$net getITerms] {
-    if {[regexp {^u_pstage(\d+)/} [[$term getInst] getName] -> number]} {
+  foreach bterm [$net getBTerms] {
+    if {[regexp {^prog(\d+)_valid$} [$bterm getName] -> number]} {
       return $number
     }
   }
-  error "floorplan: [$inst getName] feeds no program stage"
+  error "floorplan: [$inst getName] drives no program port"
 }
 
 set slices {}
@@ -165,9 +165,8 @@ set halo_y [expr {2 * $row_height}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist
-# but the program stages, which stand between their slices and their ports; repeaters that repair adds
-# later belong to no group and may go into the channels.
+# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist;
+# repeaters that repair adds later belong to no group and may go into the channels.
 set logic_area [list [expr {$die_height * 2 / 3}] [expr {$die_height / 2}] $die_height $die_height]
 lassign $logic_area logic_left logic_bottom logic_right logic_top
 set region [odb::dbRegion_create $block top_logic]
@@ -176,9 +175,6 @@ odb::dbBox_create $region [dbu $logic_left] [dbu $logic_bottom] [dbu $logic_righ
 set group [odb::dbGroup_create $region top_logic]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match u_pstage* [$inst getName]]} {
-    continue
-  }
   if {![$master isBlock] && ![string match *WELLTAP [$master getType]] && ![string match ENDCAP* [$master getType]]} {
     $group addInst $inst
   }

@@ -92,12 +92,6 @@ proc place_reset_registers {} {
 }
 place_reset_registers
 
-# The program stages (Design review S10) stay outside the fence, so that global placement puts
-# each between its slice's pins and its port. Moved all to the port, their 3,136 cells overfilled
-# the 2.4 um band along the south edge and legalisation failed (DPL-0036, 2026-12-23 08:00). Any
-# that global placement left over a slice move out to the nearest rows.
-clear_slices
-
 # port_ties: tie cells whose every load is a port buffer held at its pin
 proc port_ties {pinned} {
   set ties {}
