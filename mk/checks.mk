@@ -335,7 +335,7 @@ case-clock-figures: $(CASES_BUILD)/clock_figures_no_sinks.odb $(CASES_BUILD)/clo
 	$(call expect_failure,clock figures of a clock with no register,\
 	  env CHECK_ODB=$(CASES_BUILD)/clock_figures_no_sinks.odb CHECK_LEVEL=slice CHECK_CORNER=SS CHECK_SDC=$(CASES)/clock_case.sdc \
 	    $(CHECKS_OPENROAD) scripts/checks/clock_figures.tcl,\
-	  no clock latency could be read)
+	  the setup skew of core_clk could not be read)
 	$(call expect_failure,clock figures over a 50 ps latency limit,\
 	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_CORNER=SS CHECK_SDC=$(CASES)/clock_case.sdc \
 	    CHECK_LATENCY_MAX_PS=50 $(CHECKS_OPENROAD) scripts/checks/clock_figures.tcl,\

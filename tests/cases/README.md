@@ -13,13 +13,14 @@ netlist's form cannot turn a case into a silent pass.
 | scan_flush.py | scan_flush_cut_enable.sed | slice netlist, first scan flop with SE tied low | chains do not shift their pattern through |
 | scan_flush.py | (good) | slice netlist of the latest scan-inserted database | PASS |
 | scan_flush.py | scan_flush_top_link_cut.sed | top netlist with slice 0's chain 1 input tied low | chain 0 stops after N flops |
+| scan_flush.py | none committed: the final netlists of flow commit 9a08b8f, whose top chains ran through the top's flops ahead of the slices | chains out of the RTL's order | 8 of 8 chains break the order of the RTL's chains (run once on 2026-12-23; those netlists are not rebuilt by any target) |
 | clock_layers.tcl | clock_layers_trunk_on_m3.def | a trunk net routed on M3 | trunk net trunk_1 has wire on M3 |
 | clock_layers.tcl | clock_layers_clean.def | trunk on M5-M6, leaf on M2-M4 | PASS |
 | floorplan_figures.tcl | floorplan_utilization_low.def | four buffers in a core of 20 rows | utilization MISSED |
 | floorplan_figures.tcl | floorplan_channel_wide.def, wce_slice_block.lef | eight slices, one row of channels 12.5 um | channel MISSED |
 | floorplan_figures.tcl | floorplan_channels_ok.def, wce_slice_block.lef | eight slices, all channels 12.0 um | PASS |
 | floorplan_figures.tcl | (good) | the slice's floorplan database | PASS |
-| clock_figures.tcl | clock_figures_no_sinks.def, clock_case.sdc | a clock that reaches no register | no clock latency could be read |
+| clock_figures.tcl | clock_figures_no_sinks.def, clock_case.sdc | a clock that reaches no register | the setup skew of core_clk could not be read (a clock block of the timer's report without its skew line) |
 | clock_figures.tcl | clock_layers_clean.def, clock_case.sdc, limit 50 ps | insertion delay about 74 ps at SS | 1 clocks over their limits |
 | clock_figures.tcl | clock_layers_clean.def, clock_case.sdc | the clean tree | PASS |
 | slvt_share.tcl | slvt_over.def | two of four cells SLVT (50%) | SLVT 50.0% of 4 cells, over 25% |
