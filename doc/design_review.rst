@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work (rows R1
 to R9). A second reading of the plan found five further cases (rows S1 to
 S5). The first trial routes and clock tree of the top found rows S6 and S7,
-and the slice routed on the budgets of S7 found row S8. Each row gives the
+the slice routed on the budgets of S7 found row S8, the top's sign-off
+of 2026-12-23 found rows S9 and S10, and the top's clock tree on the
+rebuilt slice found row S11. Each row gives the
 failing case, its severity, the fix as it now stands in *Specification*, the bench run or sign-off run that covers it, and its
 state.
 
@@ -23,10 +25,14 @@ model-faults`` that remove the row's fix and must then find an error
 in 261 s with two threads) and ``make model-faults`` found the error in each
 of its 13 variants.
 
-Each fixed row also has a fault patch in ``tests/bench_faults/`` that undoes
-the fix; sign-off's ``faults`` check applies it and requires the named bench
-run to fail. On 2026-12-22, with scratch copies of the configurations that
-held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
+Each fixed row of function also has a fault patch in ``tests/bench_faults/``
+that undoes the fix; sign-off's ``faults`` check applies it and requires the
+named bench run to fail. On 2026-12-22, with scratch copies of the
+configurations that held these entries, 14 of 14 slice patches and 5 of 5 top
+patches were caught, and on 2026-12-23 (``signoff run --only faults``) 15 of
+15 and 6 of 6 with the two patches of row S9. Rows S6 and S8 change only the
+route and the timing, not what the ports carry, so no bench run can fail on
+their removal and they have no fault patch.
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +203,17 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        the slices cannot carry about 1,870 nets past the east edge of
        column a, and the nets cross the notch and the slices instead.
      - high
-     - Open. The read request already reaches the slices on one bus
-       (``rq_unit``, ``rq_offset``, ``rq_tag``), as the configuration does.
-       The write data must follow: ``in_data`` and ``in_hdr`` on one bus to
-       all eight slices, each slice with its own valid and ready. That
-       takes 260 of the some 800 nets in channel a-b, which has about 730
-       tracks, but lets only one beat a cycle enter the slices in all, so
-       sectors to different slices no longer overlap at the full host rate;
-       the requirements' rates must be checked against that first. RTL
-       change at the top, citing ``runs/wce_top_route_m7.rst``.
+     - The read request already reaches the slices on one bus
+       (``rq_unit``, ``rq_offset``, ``rq_tag``). The write data now
+       follows: ``in_data`` and ``in_hdr`` leave one register of the top
+       (``wce_wbus``) for all eight slices, and each slice has its own
+       valid and ready. That takes 260 of the some 800 nets in channel a-b,
+       which has about 730 tracks. One word a cycle enters the slices in
+       all. Steering already sends one sector at a time, so a sector to one
+       slice runs the host port at half rate as before, and sectors to
+       different slices take 65 cycles a sector against 63 (bench
+       ``+test=workload``, write phase of 128 sectors, scratch copy of the
+       bench).
      - trial global routes of the placed top (``runs/wce_top_grt_channels.rst``,
        ``runs/wce_top_pin_layer_trial.rst``,
        ``runs/wce_top_north_pins_trial.rst``, ``runs/wce_top_route_m7.rst``)
@@ -215,7 +223,9 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        falls from 84,114 to 61,376, and to 44,188 with the band under the
        notch widened to 10.9 um (2026-12-23 02:13); what remains lies in
        channel a-b, where four pin groups end. The shared write-data bus is
-       not yet built.
+       built (top bench PASS, 12 runs, ``merge_cycles`` 799,
+       ``read_latency_cycles`` 11, 2026-12-23); its route is in the top's
+       rebuild of 2026-12-23.
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)
@@ -248,11 +258,74 @@ held these entries, 14 of 14 slice patches and 5 of 5 top patches were caught.
        the slice, so the round trip crosses the die twice in one cycle and
        no placement of that register removes it.
      - high
-     - Open. A two-entry output buffer at the slice's read-return port,
-       whose state alone ``rr_ready`` changes, at the pin group; the read
-       path then fills the buffer from a registered count of free entries.
-       RTL change in the slice, citing this row.
+     - A two-entry output buffer at the slice's read-return port, whose
+       read select, count and valid alone ``rr_ready`` changes; the read
+       path fills the buffer from its registered count of free entries, and
+       the return credits take ``rr_ready`` only as the select between two
+       sums. The program port gets the same buffer, since ``prog_ready``
+       reached the assembly unit's clock gates in the same way (-21.5 ps at
+       the slice's global route of 2026-12-23 06:54).
      - slice ``make slice-grt`` and sign-off ``slack`` on the slice
+     - fixed in RTL (slice bench PASS, 15 runs, 2026-12-23); the slice's
+       global route of 2026-12-23 07:16 meets setup with 1.3 ps to spare at
+       SS, against -109.3 ps at 02:36
+   * - S9
+     - The same round trip stands on the write side. Each slice's
+       ``in_ready`` crosses the die to the top and there decides which word
+       moves, and the gearbox's word load, count and ready register wait for
+       it: the top's sign-off of 2026-12-23 05:16 misses setup by 337.2 ps
+       on 777 endpoints, from ``u_slice0/in_ready`` to a gearbox's
+       ``beat_ready``. The shared write bus (row S6) brings all eight
+       readies to one register's enable.
+     - high
+     - The top registers each ``in_ready`` and sends a word to a slice only
+       while that copy is high, one bus register later, and the bus never
+       waits. The slice takes every beat with ``in_valid``, into a
+       four-entry boundary buffer, and keeps ``in_ready`` high only while
+       the buffer has room for the two beats that may already be on their
+       way and one more (*Specification*, section Ingress flow control).
+       ``in_valid`` moves only the buffer's index and count.
+     - slice bench (15 runs; ``append_stall_cycles`` 0 at one beat a
+       cycle); top bench ``+test=steer`` (two stalls of one slice behind a
+       full log while the other slices take sectors); the write bus's
+       assertion that a word goes only to a slice whose ``in_ready`` was
+       high; fault patches ``s9_one_beat_promised`` (slice ``r1``) and
+       ``s9_bus_ignores_ready`` (top ``steer``); sign-off ``slack`` at both
+       levels
+     - fixed in RTL (slice and top benches PASS, 2026-12-23); timing in the
+       rebuild of 2026-12-23
+   * - S10
+     - The program ports leave the slices' own output registers, and the
+       slices' flops take the clock some 340 ps after the top's port
+       registers, since the slices hang below the top's tree. The 470 ps
+       port budget counts from the port registers' mean arrival, so the top's
+       sign-off of 2026-12-23 05:16 misses output setup by 335.5 ps on slice
+       7's ``prog_data``, 280 um from its port on the south edge.
+     - high
+     - Open. A program stage of two entries for each slice at the top,
+       clocked by the top's tree, with both readies registers. Built and
+       passing the top bench (``merge_cycles`` 799), it was taken out again:
+       its 3,136 cells do not fit the 2.4 um band along the south edge beside
+       the ports (legalisation failed, DPL-0036), and placed by global
+       placement they spread along channel a-b, where the global route of
+       2026-12-23 08:38 overflowed by 154,115 against 44,759 without them.
+       The stage needs room beside the program ports, a floorplan change.
+     - sign-off ``slack`` at the top
+     - open
+   * - S11
+     - The read-return arbiter takes the granted slice's odd word and its
+       ``rr_valid`` from the slice pins into the host beat, the pop and the
+       grant state in the cycle they arrive, so that the first host beat
+       leaves 11 cycles after the request, the requirement's bound. From
+       slice 2, under the notch, the route to the inner corner takes some
+       490 ps, and the top's clock-tree run of 2026-12-23 08:33 misses setup
+       there by 244.7 ps (``u_slice2/rr_valid`` to ``u_rrarb/grant_held[5]``).
+     - high
+     - Open. Registering the slice's words at the top first costs one cycle
+       of the 11-cycle bound. A cycle must first come out of the slice's read
+       pipeline, or the slice must return both words of a host beat in one
+       cycle (a 128-bit ``rr_data``, an interface change).
+     - sign-off ``slack`` at the top; top bench ``+test=latency``
      - open
 
 The first review left out one finding of its budget reading and held the

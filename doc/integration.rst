@@ -121,8 +121,8 @@ accepted before the read, or a newer one.
 Test
 ----
 
-Eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, each through part of
-the top's registers and then slice ``k``'s four chains. ``test_mode`` and
+Eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, each through slice
+``k``'s four chains and then part of the top's registers. ``test_mode`` and
 ``scan_en`` are both 1 in shift mode and both 0 in functional mode.
 
 Hand-off views

@@ -289,8 +289,8 @@ Test
 ~~~~
 
 ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``. Top chain
-``k`` runs from ``scan_in[k]`` through a part of the top's registers and then
-through slice ``k``'s four chains in order 0 to 3, to ``scan_out[k]``.
+``k`` runs from ``scan_in[k]`` through slice ``k``'s four chains in order 0
+to 3, then through a part of the top's registers, to ``scan_out[k]``.
 
 Registers
 ---------
@@ -460,8 +460,14 @@ Slice ports (``wce_slice``)
 ---------------------------
 
 Every slice port is registered inside the slice. The slice's inputs from
-the top's own units are driven by registers of the top. The ``fill_*`` and
-``prog_ready`` inputs come straight from the top's ports.
+the top's own units are driven by registers of the top. The ``fill_*``
+inputs come straight from the top's ports.
+
+The ingress port is not valid/ready. The slice takes every beat with
+``in_valid`` high, and a beat may be sent only in a cycle that comes two
+cycles after a cycle with ``in_ready`` high. ``in_ready`` leaves room for
+the beats already on their way (*Specification*, section Ingress flow
+control).
 
 .. list-table::
    :header-rows: 1
@@ -477,7 +483,8 @@ the top's own units are driven by registers of the top. The ``fill_*`` and
    * - ``in_valid``, ``in_ready``
      - in, out
      - 1
-     - ingress beats from the gearbox
+     - ingress beats from the write bus; ``in_ready`` allows a beat two
+       cycles later
    * - ``in_data``
      - in
      - 64

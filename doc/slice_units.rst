@@ -168,7 +168,7 @@ The read budget counts rising edges after the request is accepted at the top
    * - 7
      - data register after the macro (``hr_rvalid``)
    * - 8
-     - slice ``rr_*`` output register
+     - slice ``rr_*`` output buffer
    * - 9
      - ``rrarb`` holds word 0
    * - 10

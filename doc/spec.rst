@@ -171,7 +171,9 @@ Slice ports (``wce_slice``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All slice ports are on ``core_clk`` (port ``clk``) and are registered inside
-the slice.
+the slice. The read-return and program outputs come from two-entry buffers
+through a one-level select, and their readies move only the buffers' read
+selects, counts and valids (Design review S8).
 
 .. list-table::
    :header-rows: 1
@@ -186,9 +188,11 @@ the slice.
    * - ingress
      - ``in_valid`` (in), ``in_ready`` (out), ``in_data`` (in, 64),
        ``in_hdr`` (in), ``in_linked`` (out)
-     - valid/ready; a header beat (``in_hdr`` = 1, bits 31:0 unit, bits
-       34:32 offset), then 64 data words; ``in_linked`` is a one-cycle pulse
-       for each sector linked, in arrival order
+     - the slice takes every beat with ``in_valid``; a beat may be sent
+       only in a cycle two cycles after one with ``in_ready`` high (section
+       Ingress flow control); a header beat (``in_hdr`` = 1, bits 31:0
+       unit, bits 34:32 offset), then 64 data words; ``in_linked`` is a
+       one-cycle pulse for each sector linked, in arrival order
    * - read request
      - ``rq_valid`` (in), ``rq_ready`` (out), ``rq_unit`` (in, 32),
        ``rq_offset`` (in, 3), ``rq_tag`` (in, 8)
@@ -439,6 +443,22 @@ read, data register after the macro.
 Append (``wce_ingr``)
 ~~~~~~~~~~~~~~~~~~~~~
 
+Ingress flow control
+^^^^^^^^^^^^^^^^^^^^
+
+The top registers each slice's ``in_ready`` and sends a beat to that slice
+only while its registered copy is high, through one bus register (section
+Write bus). A beat therefore reaches the slice two cycles after the
+``in_ready`` that allowed it, and the slice takes every beat sent. Its
+boundary buffer has four entries. ``in_ready`` for the next cycle is high
+while the beats held, plus the two beats that the last two values of
+``in_ready`` may still bring, plus one, fit in the four entries. With the
+append unit taking a beat every cycle, one entry is in use and the port runs
+at one beat a cycle. ``in_valid`` moves only the buffer's write index and
+count, and the entry at the write index takes ``in_data`` in every cycle in
+which the buffer is not full (Design review S9).
+
+
 The append unit takes one 64-bit beat a cycle, merge or not. It stalls only
 when the head slot is occupied or the link finds no joinable entry and no
 free entry. It can take the next header in the link cycle, so back-to-back
@@ -534,7 +554,15 @@ Read path (``wce_rdp``)
 The read path serves one request at a time, in request order. Its pipeline
 follows the read budget in *Slice units*, section Read path
 timing: request register, one-cycle match and head select, chain steps of
-one cycle each, log reads, and the ``rr_*`` output register.
+one cycle each, log reads, and the ``rr_*`` output buffer.
+
+The output buffer has two entries at the read-return pins, and ``rr_*``
+come from its read entry through a 2:1 select. The return FIFO, or a beat
+that passes it, fills an entry whenever the buffer's count registered in the
+last cycle shows one free, so ``rr_ready`` reaches no clock gate or data
+enable (Design review S8). The buffer adds no cycle: a beat that finds the
+FIFO empty enters the buffer in the cycle in which it entered the output
+register before. The assembly unit's program port has the same form.
 
 The match pins every entry of the unit that it finds, the joinable one and
 the merging one, from the match cycle to the read's last log read (fix R3).
@@ -593,8 +621,19 @@ Gearboxes (``wce_gbx``)
 Eight 128-to-64-bit gearboxes with a two-entry buffer each. A header beat
 passes as one 64-bit beat with ``in_hdr`` = 1, and each data beat as two
 words. A sector to one slice takes 65 slice cycles for 33 host beats, so it
-runs the host port at about half rate. Sectors to different slices overlap by
-the buffer depth.
+runs the host port at about half rate.
+
+Write bus (``wce_wbus``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gearboxes feed one write-data bus: a single register of 64 data bits
+and the header flag that reaches all eight slices, with a one-hot valid that
+names the slice that owns the word (Design review S6). Each cycle the bus
+takes one word, round-robin over the gearboxes whose slice's registered
+``in_ready`` is high (section Ingress flow control). The bus never waits
+for a slice. Consecutive sectors to different slices take 65 cycles a sector
+on the host port, against 63 with a path for each slice (bench ``+test=workload``,
+write phase of 128 sectors).
 
 Read return (``wce_rrarb``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -826,8 +865,9 @@ Modes
 ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift`` (``test_mode`` =
 1, ``scan_en`` = 1, ``scan_clk`` on both clock ports). Capture is not a
 sign-off mode. Port delays are set in ``func`` only, and ``shift`` has its
-own. Scan is full scan. Top chain ``k`` runs from ``scan_in[k]`` through a
-part of the top's registers and then through slice ``k``'s four chains.
+own. Scan is full scan. Top chain ``k`` runs from ``scan_in[k]`` through
+slice ``k``'s four chains in order 0 to 3 and then through a part of the
+top's registers.
 
 Timing budgets
 --------------
@@ -896,8 +936,8 @@ inside is the period less the outside delay and the setup uncertainty.
 
 Host and AXI4-Lite ports are registered in the top logic. The fill inputs
 and ``prog<n>_ready`` go straight to the slice's input registers, and the
-program outputs come straight from the slice's output registers, so these
-ports are timed through the slice's abstract. Min delays are 0. The host ports have the least time, 551 ps, for the longest route:
+program outputs come straight from the slice's output buffer, so these ports
+are timed through the slice's abstract. Min delays are 0. The host ports have the least time, 551 ps, for the longest route:
 they enter on the west edge, about 250 um from the top logic, and reach it
 along the horizontal channels through repeaters (an estimate from the
 floorplan, to be confirmed by the early sign-off run).
