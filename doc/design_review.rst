@@ -223,9 +223,12 @@ their removal and they have no fault patch.
        falls from 84,114 to 61,376, and to 44,188 with the band under the
        notch widened to 10.9 um (2026-12-23 02:13); what remains lies in
        channel a-b, where four pin groups end. The shared write-data bus is
-       built (top bench PASS, 12 runs, ``merge_cycles`` 799,
-       ``read_latency_cycles`` 11, 2026-12-23); its route is in the top's
-       rebuild of 2026-12-23.
+       built (top bench PASS, 12 runs, ``merge_cycles`` 798,
+       ``read_latency_cycles`` 11, 2026-12-23). The top's first global route
+       on it (2026-12-23 09:07) overflows by 24,277 in 11,650 gcells, against
+       44,759 in 15,913, still in channel a-b, where the program streams of
+       six slices run to the south edge beside the other nets of slices 3
+       and 4.
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)
@@ -318,8 +321,8 @@ their removal and they have no fault patch.
        grant state in the cycle they arrive, so that the first host beat
        leaves 11 cycles after the request, the requirement's bound. From
        slice 2, under the notch, the route to the inner corner takes some
-       490 ps, and the top's clock-tree run of 2026-12-23 08:33 misses setup
-       there by 244.7 ps (``u_slice2/rr_valid`` to ``u_rrarb/grant_held[5]``).
+       490 ps, and the top's clock-tree run of 2026-12-23 09:04 misses setup
+       there by 199.2 ps (``u_slice2/rr_valid`` to ``u_rrarb/grant_held[5]``).
      - high
      - Open. Registering the slice's words at the top first costs one cycle
        of the 11-cycle bound. A cycle must first come out of the slice's read
