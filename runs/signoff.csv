@@ -4,33 +4,33 @@ wce_slice,bench_cycles,10131
 wce_slice,bench_merge_cycles,795
 wce_slice,bench_power_from_ns,628
 wce_slice,bench_power_to_ns,4380
-wce_slice,cell_area_um2,4513.03
+wce_slice,cell_area_um2,4733.08
 wce_slice,core_area_um2,18899.1
 wce_slice,die_area_um2,19248
 wce_slice,excepted_endpoints,0
 wce_slice,exceptions,2
-wce_slice,hold_slack_ns,-0.019212
+wce_slice,hold_slack_ns,0.006951
 wce_slice,period_ns,1.176
-wce_slice,power_mw,12.6311
-wce_slice,setup_slack_ns,-0.080555
-wce_slice,synth_cells,21007
-wce_slice,timed_endpoints,19274
-wce_slice,wire_length_um,262104
-wce_top,bench_cycles,10373
-wce_top,bench_merge_cycles,797
+wce_slice,power_mw,12.7551
+wce_slice,setup_slack_ns,-0.004498
+wce_slice,synth_cells,22518
+wce_slice,timed_endpoints,20450
+wce_slice,wire_length_um,247755
+wce_top,bench_cycles,10607
+wce_top,bench_merge_cycles,798
 wce_top,bench_power_from_ns,33
-wce_top,bench_power_to_ns,8227
+wce_top,bench_power_to_ns,8454
 wce_top,bench_read_latency_cycles,11
-wce_top,cell_area_um2,7255.36
+wce_top,cell_area_um2,7248.64
 wce_top,core_area_um2,276054
 wce_top,die_area_um2,276054
 wce_top,excepted_endpoints,8
 wce_top,exceptions,4
-wce_top,hold_slack_ns,-0.046055
+wce_top,hold_slack_ns,-0.016885
 wce_top,max_delays_ns,1.176
 wce_top,period_ns,1.176
-wce_top,power_mw,110.599
-wce_top,setup_slack_ns,-0.337234
-wce_top,synth_cells,17022
-wce_top,timed_endpoints,29381
-wce_top,wire_length_um,940107
+wce_top,power_mw,112.912
+wce_top,setup_slack_ns,-0.297197
+wce_top,synth_cells,17859
+wce_top,timed_endpoints,29719
+wce_top,wire_length_um,885869

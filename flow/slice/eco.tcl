@@ -79,6 +79,18 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
 lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4}
 
+# With only the changed nets unrouted, the router stopped with DRT-1231 (a pin without access
+# point) on flops whose nets the repair had not touched (2026-12-23 09:00). Every net therefore
+# loses its detailed wires and is routed again along its guides.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 detailed_route -output_drc $build/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
 
