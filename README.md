@@ -103,8 +103,9 @@ Closed:
   `make model` passed 4 of 4 runs and `make model-faults` found 13 of 13 errors on 2026-12-22;
   the models have not changed since.
 - The slice from synthesis to GDS: routed to M6 with 0 router violations; its whole sign-off run
-  passes every check but slack and electrical (setup -4.5 ps, data slew), hold, clock slew, port
-  skew and IR drop included (runs/wce_slice_port_buffers.rst). Its abstract (LEF, SS, TT and FF
+  with the pending rows as committed ends SIGNOFF OPEN (2026-12-23, finished 12:43): it passes
+  every check but slack and electrical (setup -4.5 ps, data slew), which stand under their pending
+  rows; hold, clock slew, port skew and IR drop pass (runs/wce_slice_port_buffers.rst). Its abstract (LEF, SS, TT and FF
   Liberty, one session a corner, without port drivers) is in `build/wce_slice/abstract/`.
 - The top on that abstract: scan chains run through each slice's chains and then the top's flops,
   as the RTL wires the slices, so sign-off's equiv and rtl pass; every row's rails join the grid
