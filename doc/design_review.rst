@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work (rows R1
 to R9). A second reading of the plan found five further cases (rows S1 to
 S5). The first trial routes and clock tree of the top found rows S6 and S7,
 the slice routed on the budgets of S7 found row S8, the top's sign-off
-of 2026-12-23 found rows S9 and S10, and the top's clock tree on the
-rebuilt slice found row S11. Each row gives the
+of 2026-12-23 found rows S9 and S10, the top's clock tree on the
+rebuilt slice found row S11, and the top's global route of 2026-12-23 09:07
+found row S12. Each row gives the
 failing case, its severity, the fix as it now stands in *Specification*, the bench run or sign-off run that covers it, and its
 state.
 
@@ -30,7 +31,9 @@ that undoes the fix; sign-off's ``faults`` check applies it and requires the
 named bench run to fail. On 2026-12-22, with scratch copies of the
 configurations that held these entries, 14 of 14 slice patches and 5 of 5 top
 patches were caught, and on 2026-12-23 (``signoff run --only faults``) 15 of
-15 and 6 of 6 with the two patches of row S9. Rows S6 and S8 change only the
+15 and 6 of 6 with the two patches of row S9. On 2026-12-23, with scratch
+copies of the configurations that add the two patches of row S12, 16 of 16
+slice patches and 7 of 7 top patches were caught. Rows S6 and S8 change only the
 route and the timing, not what the ports carry, so no bench run can fail on
 their removal and they have no fault patch.
 
@@ -324,12 +327,63 @@ their removal and they have no fault patch.
        490 ps, and the top's clock-tree run of 2026-12-23 09:04 misses setup
        there by 199.2 ps (``u_slice2/rr_valid`` to ``u_rrarb/grant_held[5]``).
      - high
-     - Open. Registering the slice's words at the top first costs one cycle
-       of the 11-cycle bound. A cycle must first come out of the slice's read
-       pipeline, or the slice must return both words of a host beat in one
-       cycle (a 128-bit ``rr_data``, an interface change).
+     - Late select in ``wce_rrarb``; no cycle is added. Every register's
+       next value is computed from registers for each value of the slice's
+       ``rr_valid`` and ``rr_last``, and the pins pick among those values in
+       ``wce_rrarb_late``, a combinational submodule that the top's
+       hierarchical synthesis keeps, so ABC cannot fold the pins back into
+       the register cones. The buffer valid bits and ``rr_ready`` take a
+       4:1 select on the pins; ``issue``, the grant state and the output
+       valid bits take the one-hot AND-OR of the direct candidates with
+       ``rr_valid``; ``rr_data`` takes one AND-OR into the skid and output
+       registers. The module alone (yosys ``read_slang --keep-hierarchy``,
+       ORFS speed script, ``abc -D 1000``, ASAP7 LVT and RVT SS Liberty;
+       OpenSTA, inputs at the clock edge, ideal clock, no wires): the
+       longest path from ``rr_valid`` to a register falls from 314.6 ps
+       (10 cells, 2 of them buffers) to 170.8 ps (5 cells, 1 buffer), from
+       ``rr_last`` from 220.9 ps (6 cells) to 154.0 ps (3 cells), from
+       ``rr_data`` from 231.1 ps (6 cells) to 156.6 ps (4 cells). The longest register-to-register path
+       grows from 640.8 ps to 985.5 ps, 170.0 ps inside the 1.176 ns
+       period before buffering; unbuffered nets of fanout 91 and 66 take
+       337.5 ps of it. Cells grow from 5878 (951.6 um2) to 6236 (991.3 um2),
+       497 of them in ``wce_rrarb_late``. A yosys ``equiv_induct`` proof
+       shows the new module equal to the old one register by register
+       (1484 of 1484 equivalences proven); the same proof fails on the
+       new module with ``lone_ready`` forced to 0 (8 unproven). The
+       top bench passes (``signoff run --only lock,design,bench`` of
+       2026-12-23: 16 of 16 items, ``read_latency_cycles`` 11,
+       ``merge_cycles`` 798), and the fault run of the same day catches
+       every planted fault, ``r8_no_lone_beat`` among them.
      - sign-off ``slack`` at the top; top bench ``+test=latency``
-     - open
+     - open: the top is not rebuilt on this RTL, so the sign-off ``slack``
+       figure that closes the row does not exist yet. The top's sign-off of
+       2026-12-23 misses setup on this path by 265.6 ps; the cut of 143.8 ps
+       leaves 121.8 ps to come from the 409 ps top-level route of the
+       slice pin.
+   * - S12
+     - The top's global route of 2026-12-23 09:07 overflows in channel
+       a-b. A cut across that channel at mid-height of row 2 (x 215-280 um
+       at y 135 um) meets 888 nets against about 730 vertical tracks; 280
+       of them are the status wires of slices 0, 1, 3 and 4, 256 of them
+       counters. Each slice
+       sends its four 16-bit counters, 64 wires, to the register file.
+     - high
+     - The slice keeps no counter. ``wce_csr`` drives one registered
+       one-cycle pulse for each append linked, merge done, stray fill beat
+       and failed merge (``sts_append_event``, ``sts_merge_event``,
+       ``sts_stray_event``, ``sts_fill_error_event``). The register file
+       holds the four 16-bit counters of each slice and adds 1 in each cycle
+       a pulse is high; they clear with the ``core_clk`` reset and wrap
+       modulo 2^16, as before (*Interface*, section Status counters). A
+       slice sends 4 wires for its counts, not 64.
+     - slice bench (every run counts the pulses and compares the counts
+       with the model); top bench register checks, ``+test=merge`` with 69
+       stray fill beats in consecutive cycles; fault patches
+       ``s12_stray_pulse_lost`` (slice ``stale``) and ``s12_counts_edges``
+       (top ``merge``); the top's global route
+     - fixed in RTL (slice bench PASS, 15 runs; top bench PASS, 16 runs;
+       2026-12-23); the route is open until the slice and the top are
+       rebuilt on the new ports
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

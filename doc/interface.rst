@@ -543,10 +543,12 @@ control).
      - out
      - 1
      -
-   * - ``sts_appends``, ``sts_merges``, ``sts_strays``, ``sts_fill_errors``
+   * - ``sts_append_event``, ``sts_merge_event``, ``sts_stray_event``,
+       ``sts_fill_error_event``
      - out
-     - 16 each
-     - counters
+     - 1 each
+     - one-cycle pulse per event: sector linked, merge done, stray fill
+       beat, failed merge
    * - ``prog_*``, ``fill_*``
      - 
      -
@@ -558,3 +560,15 @@ control).
 
 ``sts_flush_pending`` is set by ``cfg_flush`` and clears when occupancy is 0.
 The top's ``FLUSH[n]`` reads ``sts_flush_pending`` of slice n.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+The slice keeps no event counter. It drives one registered pulse for each
+event, one ``clk`` cycle after the event; events in consecutive cycles give
+a pulse high in each of those cycles. The top's register file holds the four
+16-bit counters of each slice and adds 1 in every cycle that the slice's
+pulse is high. ``APPENDS<n>``, ``MERGES<n>``, ``STRAYS<n>`` and
+``FILL_ERRORS<n>`` read these counters. They clear with the ``core_clk``
+reset and wrap modulo 2^16. A count reaches its register one ``clk`` cycle
+after the pulse.

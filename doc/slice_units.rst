@@ -30,7 +30,7 @@ what the units promise each other.
      - ``rq_*`` and ``rr_*`` ports, lookup, walk, log reads, pins
    * - control and status
      - ``wce_csr``
-     - ``cfg_*`` and ``sts_*`` ports, counters, sticky fill error
+     - ``cfg_*`` and ``sts_*`` ports, event pulses, sticky fill error
    * - log store
      - ``wce_logst``
      - eight ``wce_sram_256x64`` banks and their arbitration

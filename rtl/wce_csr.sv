@@ -1,5 +1,6 @@
 // Slice configuration and status: boundary registers, merge trigger level,
-// sticky fill error, flush pending and event counters.
+// sticky fill error, flush pending and event pulses. The event counters stand
+// in the top's register file, so each count crosses the die on one wire.
 module wce_csr
   import wce_pkg::*;
 (
@@ -19,10 +20,10 @@ module wce_csr
   output logic        sts_merge_busy,
   output logic        sts_fill_error,
   output logic        sts_flush_pending,
-  output logic [15:0] sts_appends,
-  output logic [15:0] sts_merges,
-  output logic [15:0] sts_strays,
-  output logic [15:0] sts_fill_errors,
+  output logic        sts_append_event,
+  output logic        sts_merge_event,
+  output logic        sts_stray_event,
+  output logic        sts_fill_error_event,
 
   // slice events
   input  logic [5:0]  occupancy,
@@ -115,18 +116,21 @@ module wce_csr
     end
   end
 
-  // counters
+  // event pulses
+  // One registered pulse for each event, in the cycle after it, so every
+  // slice output stays a register at the boundary. Events in back-to-back
+  // cycles give back-to-back pulses, and the top counts one per cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sts_appends     <= '0;
-      sts_merges      <= '0;
-      sts_strays      <= '0;
-      sts_fill_errors <= '0;
+      sts_append_event     <= 1'b0;
+      sts_merge_event      <= 1'b0;
+      sts_stray_event      <= 1'b0;
+      sts_fill_error_event <= 1'b0;
     end else begin
-      sts_appends     <= sts_appends + 16'(linked);
-      sts_merges      <= sts_merges + 16'(mg_done);
-      sts_strays      <= sts_strays + 16'(fill_stray);
-      sts_fill_errors <= sts_fill_errors + 16'(mg_fail);
+      sts_append_event     <= linked;
+      sts_merge_event      <= mg_done;
+      sts_stray_event      <= fill_stray;
+      sts_fill_error_event <= mg_fail;
     end
   end
 

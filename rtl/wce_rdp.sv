@@ -386,7 +386,6 @@ module wce_rdp
   logic [1:0]  out_hit;
   logic [1:0]  out_last;
   logic        out_write;
-  logic        out_read;
   logic        out_fill;
   logic [1:0]  out_count_next;
 
@@ -401,7 +400,6 @@ module wce_rdp
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_write <= 1'b0;
-      out_read  <= 1'b0;
       out_count <= '0;
       out_hit   <= '0;
       out_last  <= '0;
@@ -411,9 +409,6 @@ module wce_rdp
         out_write           <= !out_write;
         out_hit[out_write]  <= pop ? fifo_hit[fifo_read] : token_hit[TAIL];
         out_last[out_write] <= pop ? fifo_last[fifo_read] : token_last[TAIL];
-      end
-      if (drain) begin
-        out_read <= !out_read;
       end
       out_count <= out_count_next;
       rr_valid  <= drain ? (out_count_filled > 2'd1) : (out_count_filled != 2'd0);
@@ -427,10 +422,29 @@ module wce_rdp
     end
   end
 
-  assign rr_data = out_data[out_read];
-  assign rr_tag  = out_tag[out_read];
-  assign rr_hit  = out_hit[out_read];
-  assign rr_last = out_last[out_read];
+  // Read pointer copies, one for each 16 data bits and one for the rest.
+  // The port budget leaves about 310 ps from the clock to the pins, and one
+  // pointer driving all 74 output selects missed it by 69 ps at placement
+  // (2026-12-23). keep stops synthesis from merging the equal registers.
+  localparam int READ_COPIES = 5;
+
+  (* keep *) logic [READ_COPIES-1:0] out_read_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_read_copy <= '0;
+    end else if (drain) begin
+      out_read_copy <= ~out_read_copy;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : gen_read_select
+    assign rr_data[16*part +: 16] = out_data[out_read_copy[part]][16*part +: 16];
+  end
+
+  assign rr_tag  = out_tag[out_read_copy[4]];
+  assign rr_hit  = out_hit[out_read_copy[4]];
+  assign rr_last = out_last[out_read_copy[4]];
 
   // return credits
   // rr_ready crosses the die from the top's arbiter, so the drain is

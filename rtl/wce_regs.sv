@@ -3,6 +3,7 @@
 // the slave holds the request and flips a toggle, and the register file serves it once, in the
 // cycle after it sees the toggle change, then flips its own toggle back as the acknowledge.
 // Slice status is registered at the top before it is combined, so a read takes one more cycle.
+// The four event counters of each slice stand here and count the slices' one-cycle event pulses.
 module wce_regs #(
   parameter int SLICES = 8
 ) (
@@ -46,10 +47,10 @@ module wce_regs #(
   input  logic [SLICES-1:0]       sts_merge_busy,
   input  logic [SLICES-1:0]       sts_fill_error,
   input  logic [SLICES-1:0]       sts_flush_pending,
-  input  logic [SLICES-1:0][15:0] sts_appends,
-  input  logic [SLICES-1:0][15:0] sts_merges,
-  input  logic [SLICES-1:0][15:0] sts_strays,
-  input  logic [SLICES-1:0][15:0] sts_fill_errors
+  input  logic [SLICES-1:0]       sts_append_event,
+  input  logic [SLICES-1:0]       sts_merge_event,
+  input  logic [SLICES-1:0]       sts_stray_event,
+  input  logic [SLICES-1:0]       sts_fill_error_event
 );
 
   // word addresses (byte address bits 11:2)
@@ -263,6 +264,42 @@ module wce_regs #(
     end
   end
 
+  // ------------------------------------------------------------------
+  // Slice event counters (core_clk)
+  // ------------------------------------------------------------------
+
+  // Each pulse is one event. The counters clear with the core reset, which holds every slice in
+  // reset one cycle longer, and wrap at 16 bits, as the slice's own counters did. The pulse only
+  // enables its counter, so the wire from the slice meets no adder in its cycle.
+  logic [SLICES-1:0][15:0] appends;
+  logic [SLICES-1:0][15:0] merges;
+  logic [SLICES-1:0][15:0] strays;
+  logic [SLICES-1:0][15:0] fill_errors;
+
+  for (genvar n = 0; n < SLICES; n++) begin : gen_counters
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        appends[n]     <= '0;
+        merges[n]      <= '0;
+        strays[n]      <= '0;
+        fill_errors[n] <= '0;
+      end else begin
+        if (sts_append_event[n]) begin
+          appends[n] <= appends[n] + 16'd1;
+        end
+        if (sts_merge_event[n]) begin
+          merges[n] <= merges[n] + 16'd1;
+        end
+        if (sts_stray_event[n]) begin
+          strays[n] <= strays[n] + 16'd1;
+        end
+        if (sts_fill_error_event[n]) begin
+          fill_errors[n] <= fill_errors[n] + 16'd1;
+        end
+      end
+    end
+  end
+
   for (genvar n = 0; n < SLICES; n++) begin : gen_status
     always_ff @(posedge clk) begin
       case (field)
@@ -274,10 +311,10 @@ module wce_regs #(
                              2'b0,
                              sts_occupancy[n]};
         end
-        FIELD_APPENDS:     slice_field[n] <= sts_appends[n];
-        FIELD_MERGES:      slice_field[n] <= sts_merges[n];
-        FIELD_STRAYS:      slice_field[n] <= sts_strays[n];
-        FIELD_FILL_ERRORS: slice_field[n] <= sts_fill_errors[n];
+        FIELD_APPENDS:     slice_field[n] <= appends[n];
+        FIELD_MERGES:      slice_field[n] <= merges[n];
+        FIELD_STRAYS:      slice_field[n] <= strays[n];
+        FIELD_FILL_ERRORS: slice_field[n] <= fill_errors[n];
         default:           slice_field[n] <= '0;
       endcase
     end

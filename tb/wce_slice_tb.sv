@@ -36,10 +36,10 @@ module wce_slice_tb;
   logic        sts_merge_busy;
   logic        sts_fill_error;
   logic        sts_flush_pending;
-  logic [15:0] sts_appends;
-  logic [15:0] sts_merges;
-  logic [15:0] sts_strays;
-  logic [15:0] sts_fill_errors;
+  logic        sts_append_event;
+  logic        sts_merge_event;
+  logic        sts_stray_event;
+  logic        sts_fill_error_event;
   logic        prog_valid;
   logic        prog_ready;
   logic [63:0] prog_data;
@@ -110,6 +110,13 @@ module wce_slice_tb;
   bit  retry_request;
   bit  skip_request;
   longint flush_seen_edge;
+
+  // event counts: the bench counts the slice's event pulses as the top's
+  // register file does, 16 bits wide and wrapping, cleared by the reset
+  logic [15:0] appends_counted;
+  logic [15:0] merges_counted;
+  logic [15:0] strays_counted;
+  logic [15:0] fill_errors_counted;
 
   // figures
   bit     count_stalls;
@@ -285,6 +292,7 @@ module wce_slice_tb;
     reset_edges++;
     if (reset_edges == 1) begin
       model.reset(cycle);
+      clear_event_counts();
       flash.forget_host();
       sector_active  = 1'b0;
       read_active    = 1'b0;
@@ -298,6 +306,28 @@ module wce_slice_tb;
       fail($sformatf("a port is ready or valid in reset (in_ready %0b rq_ready %0b rr_valid %0b prog_valid %0b fill_ready %0b in_linked %0b)",
                      in_ready, rq_ready, rr_valid, prog_valid, fill_ready, in_linked));
     end
+    // a pulse in reset would count at the top, which clears its counters with this reset
+    if (started && (sts_append_event || sts_merge_event || sts_stray_event || sts_fill_error_event)) begin
+      fail($sformatf("an event pulse in reset (append %0b merge %0b stray %0b fill error %0b)",
+                     sts_append_event, sts_merge_event, sts_stray_event, sts_fill_error_event));
+    end
+  endfunction
+
+  function void clear_event_counts();
+    appends_counted     = '0;
+    merges_counted      = '0;
+    strays_counted      = '0;
+    fill_errors_counted = '0;
+  endfunction
+
+  // One count per cycle with the pulse high. A pulse follows its event by one
+  // cycle, as the slice's counter register did, so the model's settle
+  // windows hold unchanged.
+  function void count_events();
+    appends_counted     += 16'(sts_append_event);
+    merges_counted      += 16'(sts_merge_event);
+    strays_counted      += 16'(sts_stray_event);
+    fill_errors_counted += 16'(sts_fill_error_event);
   endfunction
 
   function void ingress_accepted();
@@ -322,10 +352,10 @@ module wce_slice_tb;
     value.merge_busy    = sts_merge_busy;
     value.fill_error    = sts_fill_error;
     value.flush_pending = sts_flush_pending;
-    value.appends       = sts_appends;
-    value.merges        = sts_merges;
-    value.strays        = sts_strays;
-    value.fill_errors   = sts_fill_errors;
+    value.appends       = appends_counted;
+    value.merges        = merges_counted;
+    value.strays        = strays_counted;
+    value.fill_errors   = fill_errors_counted;
     return value;
   endfunction
 
@@ -401,6 +431,7 @@ module wce_slice_tb;
     if (!started) begin
       return;
     end
+    count_events();
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: the run passed %0d cycles; %s", cycle_limit, model.describe()));
     end
@@ -603,10 +634,10 @@ module wce_slice_tb;
       fail($sformatf("after the drain: occupancy %0d, flush pending %0b, fill error %0b",
                      sts_occupancy, sts_flush_pending, sts_fill_error));
     end
-    if (sts_appends != 16'(model.appends) || sts_merges != 16'(model.merges)
-        || sts_strays != 16'(model.strays) || sts_fill_errors != 16'(model.fill_errors)) begin
-      fail($sformatf("counters appends %0d merges %0d strays %0d fill errors %0d, expected %0d %0d %0d %0d",
-                     sts_appends, sts_merges, sts_strays, sts_fill_errors,
+    if (appends_counted != 16'(model.appends) || merges_counted != 16'(model.merges)
+        || strays_counted != 16'(model.strays) || fill_errors_counted != 16'(model.fill_errors)) begin
+      fail($sformatf("pulses counted: appends %0d merges %0d strays %0d fill errors %0d, expected %0d %0d %0d %0d",
+                     appends_counted, merges_counted, strays_counted, fill_errors_counted,
                      model.appends, model.merges, model.strays, model.fill_errors));
     end
     check(flash.final_check());

@@ -1596,10 +1596,21 @@ module wce_top_tb;
   // Single-sector units at a watermark of 1 merge one by one until every
   // slice has counted more than 64 appends and merges, and then 70 stray
   // fill beats, so the register reads at the end see the counters' upper
-  // bits. Each round waits for the previous round's merges, so every
+  // bits. The stray beats after the first come in consecutive cycles, so
+  // the register file must count every cycle of a pulse that stays high. Each round waits for the previous round's merges, so every
   // sector is the only one in its log: the trigger holds while its slot is
   // still unlinked, and it links into the entry that the last merge freed.
   // The head passes every slot of every slice this way.
+  // Clears the idle cycle before each of the last count beats queued for
+  // slice n, so that they reach the slice in consecutive cycles.
+  function void strays_back_to_back(int n, int count);
+    int last;
+    last = model.slices[n].channel.beats.size() - 1;
+    for (int i = last - count + 1; i <= last; i++) begin
+      model.slices[n].channel.beats[i].gap = 0;
+    end
+  endfunction
+
   task automatic merges_past_counter_bits();
     int merges_before;
     axil_write(REG_WATERMARK, 1);
@@ -1613,6 +1624,7 @@ module wce_top_tb;
     flush_and_wait(200000);
     for (int n = 0; n < 8; n++) begin
       model.slices[n].channel.inject_strays(70, model.slices[n].last_tag ^ 8'h80);
+      strays_back_to_back(n, 69);
     end
     while (!model.drained()) begin
       @(sampled);
@@ -1734,7 +1746,8 @@ module wce_top_tb;
       "merge":     return {"merge latency from the FLUSH write or the watermark header: at most 900 cycles; ",
                            "a merge waits for an append of its unit in flight (design review R2); 33 ",
                            "sectors link into the entry just freed, one a slot; 72 single-sector merges one ",
-                           "by one in every slice, so counters pass bit 6"};
+                           "by one in every slice, so counters pass bit 6; 70 stray fill beats, 69 of them in ",
+                           "consecutive cycles, each counted by the register file"};
       "reset":     return {"asynchronous reset in mid-traffic: outputs quiet in reset, domains leave reset in ",
                            "order, host and register accesses in the first cycle after are served"};
       "random":    return {"seeded random host writes, reads, flushes, fill faults, interrupts and ",

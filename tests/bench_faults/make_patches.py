@@ -50,10 +50,13 @@ RUNS.update({
     'r8_no_lone_beat': 'top +test=r8',
     's9_one_beat_promised': 'slice +test=r1',
     's9_bus_ignores_ready': 'top +test=steer',
+    's12_counts_edges': 'top +test=merge',
+    's12_stray_pulse_lost': 'slice +test=stale',
 })
 
 os.makedirs(OUT, exist_ok=True)
 M, C, A, R, I, S = 'rtl/wce_mwalk.sv', 'rtl/wce_cidx.sv', 'rtl/wce_asm.sv', 'rtl/wce_rdp.sv', 'rtl/wce_ingr.sv', 'rtl/wce_slice.sv'
+G = 'rtl/wce_regs.sv'
 
 patch('r1_level_trigger', 'Design review R1 undone: only occupancy at the watermark or a flush starts a merge, not a stall.',
       [(M, 'assign trigger = merge_level || wait_slot || wait_entry;', 'assign trigger = merge_level;')])
@@ -138,3 +141,13 @@ patch('s9_one_beat_promised', 'Design review S9 undone in part: in_ready leaves 
 
 patch('s9_bus_ignores_ready', 'Design review S9 undone at the top: the write bus sends to a slice whatever its registered in_ready says.',
       [('rtl/wce_wbus.sv', 'assign request   = gbx_valid & ready_seen;', 'assign request   = gbx_valid;')])
+
+patch('s12_counts_edges', 'Design review S12 undone in part: the register file counts a stray pulse once per rising edge, so stray fill beats in consecutive cycles count once.',
+      [(G, '  logic [SLICES-1:0][15:0] fill_errors;\n',
+           '  logic [SLICES-1:0][15:0] fill_errors;\n  logic [SLICES-1:0]       stray_event_last;\n\n'
+           '  always_ff @(posedge clk) begin\n    stray_event_last <= sts_stray_event;\n  end\n'),
+       (G, '        if (sts_stray_event[n]) begin\n',
+           '        if (sts_stray_event[n] && !stray_event_last[n]) begin\n')])
+
+patch('s12_stray_pulse_lost', 'Design review S12 undone in part: the slice drives no stray pulse, so the top counts no stray fill beat.',
+      [('rtl/wce_csr.sv', '      sts_stray_event      <= fill_stray;\n', "      sts_stray_event      <= 1'b0;\n")])
