@@ -79,12 +79,18 @@ set_load $port_load [all_outputs]
 # also keeps the top's longest route between a slice port and the top logic: slice 2's pins lie some
 # 400 um of repeated wire from the inner corner, 592 ps at SS in the top's clock-tree run, so the
 # slice's port registers must stand at their pins.
+# Outputs keep 100 ps more for the top. With 600 ps, the routed slice of 2026-12-23 placed its
+# rr_valid, rr_data and in_ready registers seven repeaters from their pins (340 ps from the clock
+# pin to the port), and at the top the read arbiter's grant and slice 3's program port missed
+# setup by 266 and 297 ps behind those arcs. 310 ps inside is one register, its output select
+# with the select's fan-out, and the port buffer beside the pin.
 set boundary_skew [expr {0.05 * 1176}]
 set top_route 600
+set top_route_out 700
 set launch [expr {$::kit(port_flop_clock_to_output) * $::kit(derate_late_cell)}]
 set capture [expr {$::kit(port_flop_setup) * $::kit(derate_late_cell)}]
 set input_budget [expr {10 * ceil(($launch + $boundary_skew + $top_route) / 10.0)}]
-set output_budget [expr {10 * ceil(($capture + $boundary_skew + $top_route) / 10.0)}]
+set output_budget [expr {10 * ceil(($capture + $boundary_skew + $top_route_out) / 10.0)}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]

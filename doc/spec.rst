@@ -210,9 +210,11 @@ selects, counts and valids (Design review S8).
        ``cfg_err_skip`` are one-cycle pulses
    * - status
      - ``sts_occupancy`` (out, 6), ``sts_merge_busy``, ``sts_fill_error``,
-       ``sts_flush_pending`` (out), ``sts_appends``, ``sts_merges``,
-       ``sts_strays``, ``sts_fill_errors`` (out, 16 each)
-     - levels; the counters wrap at 2^16
+       ``sts_flush_pending`` (out), ``sts_append_event``,
+       ``sts_merge_event``, ``sts_stray_event``, ``sts_fill_error_event``
+       (out)
+     - levels, and one-cycle pulses for the events that the top's
+       counters count
    * - program stream
      - ``prog_valid`` (out), ``prog_ready`` (in), ``prog_data`` (out, 64),
        ``prog_cmd`` (out), ``prog_last`` (out)
@@ -589,8 +591,10 @@ Control and status (``wce_csr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Registers the ``cfg_*`` inputs and drives the ``sts_*`` outputs: occupancy,
-merge busy, the sticky fill error, flush pending, and the four 16-bit
-counters of appends, merges, stray fill beats and failed fills.
+merge busy, the sticky fill error, flush pending, and one registered pulse
+for each append linked, merge done, stray fill beat and failed merge. The
+slice keeps no counter: each count crosses the die on one wire, not 16
+(fix S12).
 ``cfg_err_retry`` and ``cfg_err_skip`` clear the fill error and start the
 restart.
 
@@ -649,6 +653,12 @@ The AXI4-Lite slave runs on ``axil_clk`` and the register file on
 ``core_clk``. The two clocks are synchronous (section Clocks), so the paths
 between them are timed and need no synchronisers. ``rstsync`` holds one
 two-flop reset synchroniser per domain.
+
+The register file holds the four 16-bit event counters of each slice:
+appends, merges, stray fill beats and failed fills. Each counter adds 1 in
+every ``clk`` cycle that its slice's event pulse is high, clears with the
+``core_clk`` reset and wraps modulo 2^16. ``APPENDS<n>``, ``MERGES<n>``,
+``STRAYS<n>`` and ``FILL_ERRORS<n>`` read them.
 
 Protocol models
 ---------------
@@ -857,7 +867,7 @@ A reset of one domain alone does the following.
   cleared as above. A response to a read of that slice that was in flight is
   lost, and the host issues the read again. In the top, a slice is reset only
   with the ``core_clk`` domain, so the top's per-slice counts of unlinked
-  writes are cleared together with the slices.
+  writes and its event counters are cleared together with the slices.
 
 Modes
 ~~~~~
@@ -953,7 +963,14 @@ column c under the notch, it takes some 400 um of repeated wire, 592 ps at SS
 in the top's clock-tree run (Design review S7). The slice's own constraints
 therefore give the outside of each port what the top register needs plus
 600 ps for that route, and leave the rest of the cycle to the slice, whose
-port registers must then stand at their pins. The register figures come from
+port registers must then stand at their pins. Outputs get 700 ps of top
+route. With 600 ps, the routed slice of 2026-12-23 placed its read-return
+and ingress port registers seven repeaters from their pins, and the top's
+read arbiter and program ports missed setup behind those arcs (Design
+review S10, S11). The slice's placement now moves the registers of the
+read-return and program output buffers, with their output selects, beside
+the port buffers, and the read-return buffer's read pointer has five
+copies, so that no select drives more than 16 outputs. The register figures come from
 the kit by ``scripts/kit/derive_kit.tcl``, at SS before derates, with the
 top's port flop ``SDFHx1_ASAP7_75t_R``.
 
@@ -973,21 +990,21 @@ top's port flop ``SDFHx1_ASAP7_75t_R``.
      - the register's 100.6 ps and the 58.8 ps of skew alone, rounded up:
        the top places each slice's reset register beside the slice
    * - output delay, every output
-     - 730 ps
-     - setup 58.1 ps × 1.113 = 64.7 ps, plus 58.8 ps, plus 600 ps,
+     - 830 ps
+     - setup 58.1 ps × 1.113 = 64.7 ps, plus 58.8 ps, plus 700 ps,
        rounded up to 10 ps
    * - time inside the slice, pin to register
      - 381 ps
      - 1,176 − 35 − 760 ps
    * - time inside the slice, register to pin
-     - 411 ps
-     - 1,176 − 35 − 730 ps
+     - 311 ps
+     - 1,176 − 35 − 830 ps
    * - driver at inputs, load at outputs
      - BUFx2_ASAP7_75t_R, 2.8 fF
      - 12 um of channel wire (2.27 fF) and the flop's data pin (0.50 fF)
 
 The abstract's pin arcs carry what the slice uses of its 381 ps and
-411 ps, and the top's own timing then checks each whole path from register
+311 ps, and the top's own timing then checks each whole path from register
 to register.
 
 Three kinds of slice port end on a top port, not a top register, and are

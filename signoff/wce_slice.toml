@@ -21,11 +21,11 @@ vars = { MODE = "shift" }
 
 # Port budgets, derived from the top in the slice SDC: every slice port is registered on both
 # sides. The reset register stands beside the slice, so the reset keeps the top flop's needs alone;
-# every interface port also keeps the top's longest route to a slice (600 ps).
+# every interface port also keeps the top's longest route to a slice (600 ps in, 700 ps out).
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.16]
-output_ns = [0.0, 0.73]
+output_ns = [0.0, 0.83]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.7
 
@@ -124,3 +124,7 @@ fails = "bench:run/test=r1"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no reset synchroniser or other test logic: its reset comes registered from the top, whose synchronisers read test_mode, and the port keeps the slice's scan interface as the interface specification lists it"
+
+[[fault]]
+patch = "tests/bench_faults/s12_stray_pulse_lost.patch"
+fails = "bench:run/test=stale"

@@ -152,3 +152,7 @@ fails = "bench:run/test=r8"
 [[fault]]
 patch = "tests/bench_faults/s9_bus_ignores_ready.patch"
 fails = "bench:run/test=steer"
+
+[[fault]]
+patch = "tests/bench_faults/s12_counts_edges.patch"
+fails = "bench:run/test=merge"

@@ -86,3 +86,98 @@ proc place_port_buffers {} {
   }
   puts "place: $moved port buffers moved beside their pins"
 }
+
+# port_cone BUFFER: the cells behind an output port's buffer back to the registers that launch
+# the port: buffers and inverters, at most two levels of other logic (a buffer's output select),
+# and the registers. Nothing is taken past a macro, a clock gate or a third level of logic.
+proc port_cone {buffer} {
+  set cone {}
+  set visited {}
+  set frontier [list [list $buffer 0]]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier entry]
+    lassign $entry inst level
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$term getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        set name [$master getName]
+        if {[dict exists $visited [$cell getName]] || [$master isBlock] || [string match ICG* $name]} {
+          continue
+        }
+        dict set visited [$cell getName] 1
+        if {[$master isSequential]} {
+          lappend cone $cell
+        } elseif {[string match BUF* $name] || [string match INV* $name]} {
+          lappend cone $cell
+          lappend frontier [list $cell $level]
+        } elseif {$level < 2} {
+          lappend cone $cell
+          lappend frontier [list $cell [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# place_port_registers PATTERNS: the registers behind the outputs that match PATTERNS, and their
+# output logic, move beside the port's buffer. A cell behind several ports goes to the mean of
+# their buffers. Global placement leaves them with their sources: on 2026-12-23 rr_valid's register
+# stood seven repeaters from its pin, 340 ps from the slice's clock pin to the port at SS, and the
+# top's read arbiter and program ports missed setup behind such arcs. The output buffers of the
+# read-return and program ports load from registers and from their own port's ready, so their
+# inputs have the whole cycle for that distance. Other outputs stay: rq_ready, moved so, missed
+# setup by 650 ps on its way from rq_valid through the read path's state and back to its pin.
+proc place_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set sums {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        set wanted 1
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    foreach cell [port_cone $buffer] {
+      set key [$cell getName]
+      if {[dict exists $sums $key]} {
+        lassign [dict get $sums $key] sum_x sum_y count
+      } else {
+        lassign {0 0 0} sum_x sum_y count
+      }
+      dict set sums $key [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    }
+  }
+  set registers 0
+  dict for {name sum} $sums {
+    lassign $sum sum_x sum_y count
+    set cell [$block findInst $name]
+    $cell setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    if {[[$cell getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  puts "place: [dict size $sums] cells behind the outputs moved beside their port buffers, $registers of them registers"
+}

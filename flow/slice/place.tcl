@@ -17,6 +17,7 @@ buffer_ports
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
 place_port_buffers
+place_port_registers {rr_* prog_* in_ready}
 detailed_placement
 estimate_parasitics -placement
 

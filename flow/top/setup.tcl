@@ -32,14 +32,25 @@ proc read_top_views {} {
 proc open_top_stage {name} {
   global build sdc trunk_layer dont_use
   read_top_views
+
+  # From the clock tree on, the SDC propagates clocks and counts port budgets from the tree.
+  if {$name ni {floorplan pdn scan place}} {
+    set ::clock_tree_built 1
+  }
   load_stage $build $name $sdc
   set_kit_parasitics $trunk_layer
   set_dont_use $dont_use
 }
 
 # clear_slices: Repair drops buffers along a net's route, also over slices, where no row lies. Each
-# such cell moves straight out across the nearest slice edge that faces free rows, so that
-# legalisation finds it a site nearby.
+# such cell moves straight out across the nearer of the slice's south and north edges that faces
+# free rows, so that legalisation finds it a site nearby. Over a slice the top routes on M7 alone,
+# which runs north-south, so a cell moved east or west pulls its wires across the slice on no
+# layer: in the top's global route of 2026-12-23 09:07, slice 3's program repeaters, moved into
+# the column channel, took six streams down that channel and overflowed it. The east and west
+# edges serve only where neither north nor south has rows. The band under the lowest row of slices
+# holds the program ports' buffers, and cells moved into it as well failed legalisation
+# (DPL-0036, 2026-12-23 15:20), so cells over that row go north.
 proc clear_slices {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -53,12 +64,14 @@ proc clear_slices {} {
     set row_height [$box dy]
   }
 
-  # slices, as {x_min y_min x_max y_max}
+  # slices, as {x_min y_min x_max y_max}, and the bottom of the lowest row of slices
   set slices {}
+  set lowest [$die yMax]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend slices [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set lowest [expr {min($lowest, [$box yMin])}]
     }
   }
 
@@ -77,24 +90,19 @@ proc clear_slices {} {
     lassign $under left bottom right top
     set width [$box getDX]
     set height [$box getDY]
-    set best ""
-    foreach {to_x to_y} [list \
-        [expr {$left - $gap - $width}] [$box yMin] \
-        [expr {$right + $gap}] [$box yMin] \
-        [$box xMin] [expr {$bottom - $gap - $height}] \
-        [$box xMin] [expr {$top + $gap}]] {
-      set centre_x [expr {$to_x + $width / 2}]
-      set centre_y [expr {$to_y + $height / 2}]
-      if {$centre_x < [$die xMin] || $centre_x > [$die xMax] || $centre_y < [$die yMin] || $centre_y > [$die yMax]} {
-        continue
-      }
-      if {[covering $slices $centre_x $centre_y] ne "" || ![has_row $spans $row_height $centre_x $centre_y]} {
-        continue
-      }
-      set distance [expr {abs($to_x - [$box xMin]) + abs($to_y - [$box yMin])}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $to_x $to_y]
-      }
+    set south [list [$box xMin] [expr {$bottom - $gap - $height}]]
+    set north [list [$box xMin] [expr {$top + $gap}]]
+    set sides [list [expr {$left - $gap - $width}] [$box yMin] [expr {$right + $gap}] [$box yMin]]
+    if {$bottom <= $lowest} {
+      set best [nearest_free_place $slices $spans $row_height $die $box $north]
+    } else {
+      set best [nearest_free_place $slices $spans $row_height $die $box [concat $south $north]]
+    }
+    if {$best eq ""} {
+      set best [nearest_free_place $slices $spans $row_height $die $box $sides]
+    }
+    if {$best eq ""} {
+      set best [nearest_free_place $slices $spans $row_height $die $box $south]
     }
     if {$best ne ""} {
       $inst setLocation [lindex $best 1] [lindex $best 2]
@@ -103,6 +111,30 @@ proc clear_slices {} {
   }
   puts "clear_slices: moved $moved cells off the slices"
   return $moved
+}
+
+# nearest_free_place SLICES SPANS ROW_HEIGHT DIE BOX PLACES: of the lower-left corners PLACES
+# ({x y ...}) for a cell of BOX's size, the nearest to BOX whose centre lies on a row and off
+# every slice, as {distance x y}, or nothing
+proc nearest_free_place {slices spans row_height die box places} {
+  set width [$box getDX]
+  set height [$box getDY]
+  set best ""
+  foreach {to_x to_y} $places {
+    set centre_x [expr {$to_x + $width / 2}]
+    set centre_y [expr {$to_y + $height / 2}]
+    if {$centre_x < [$die xMin] || $centre_x > [$die xMax] || $centre_y < [$die yMin] || $centre_y > [$die yMax]} {
+      continue
+    }
+    if {[covering $slices $centre_x $centre_y] ne "" || ![has_row $spans $row_height $centre_x $centre_y]} {
+      continue
+    }
+    set distance [expr {abs($to_x - [$box xMin]) + abs($to_y - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $to_x $to_y]
+    }
+  }
+  return $best
 }
 
 # covering BOXES X Y: the first box that holds the point, or nothing
