@@ -231,7 +231,9 @@ their removal and they have no fault patch.
        on it (2026-12-23 09:07) overflows by 24,277 in 11,650 gcells, against
        44,759 in 15,913, still in channel a-b, where the program streams of
        six slices run to the south edge beside the other nets of slices 3
-       and 4.
+       and 4. With rows S10 and S12 the top of 2026-12-23 18:02 overflows by
+       1,536 in 790 gcells, most of them the pin gcells along the slices'
+       edges on that channel.
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)
@@ -316,8 +318,19 @@ their removal and they have no fault patch.
        placement they spread along channel a-b, where the global route of
        2026-12-23 08:38 overflowed by 154,115 against 44,759 without them.
        The stage needs room beside the program ports, a floorplan change.
+       Two causes of the miss are removed instead. The slice's output
+       budget keeps 700 ps for the top (830 ps output delay), and its
+       placement moves the program and read-return buffers' registers
+       beside their pins (*Specification*, section Slice ports). The top's
+       repeaters over a slice leave it northwards or southwards, so the
+       program streams run straight down over the slices below them on M7
+       rather than through channel a-b (``runs/wce_top_channel_ab.rst``).
+       On the rebuilt top's tree (2026-12-23 17:58, SS, estimated wires) the
+       worst program-port paths are slice 7's, 280 um from the south edge:
+       -132.5 ps on ``prog7_cmd`` and -156.9 ps from ``prog7_ready`` into
+       slice 7. Slices 6 and 7 still need a stage halfway to their ports.
      - sign-off ``slack`` at the top
-     - open
+     - open for slices 6 and 7
    * - S11
      - The read-return arbiter takes the granted slice's odd word and its
        ``rr_valid`` from the slice pins into the host beat, the pop and the
@@ -365,8 +378,8 @@ their removal and they have no fault patch.
        a-b. A cut across that channel at mid-height of row 2 (x 215-280 um
        at y 135 um) meets 888 nets against about 730 vertical tracks; 280
        of them are the status wires of slices 0, 1, 3 and 4, 256 of them
-       counters. Each slice
-       sends its four 16-bit counters, 64 wires, to the register file.
+       counters. Each slice sends its four 16-bit counters, 64 wires, to
+       the register file.
      - high
      - The slice keeps no counter. ``wce_csr`` drives one registered
        one-cycle pulse for each append linked, merge done, stray fill beat
@@ -382,8 +395,10 @@ their removal and they have no fault patch.
        ``s12_stray_pulse_lost`` (slice ``stale``) and ``s12_counts_edges``
        (top ``merge``); the top's global route
      - fixed in RTL (slice bench PASS, 15 runs; top bench PASS, 16 runs;
-       2026-12-23); the route is open until the slice and the top are
-       rebuilt on the new ports
+       2026-12-23). With the repeater moves of row S10, the rebuilt top's
+       first global route (2026-12-23 18:02) overflows by 1,536 in 790
+       gcells, against 24,277 in 11,650; 470 of them are the pin gcells of
+       column a's slices (``runs/wce_top_channel_ab.rst``)
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

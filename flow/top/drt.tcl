@@ -8,7 +8,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_t
 # Over a global route that overflows, the router's later passes cannot clear a short of wires that
 # have no tracks: on 2026-12-23 its first pass over such guides left 675,155 violations, and a
 # second pass began with more. Such a route gets the first pass alone (its iteration 0), which
-# reports what it leaves; a route without overflow gets the router's full 64 passes.
+# reports what it leaves; a route without overflow gets the router's full 64 passes. Each slice pin
+# lies just inside the slice's obstruction, so the global router counts the gcell of every densely
+# pinned slice edge as overflowing (440 gcells along the east edge of column a alone, 2026-12-23
+# 16:08), while the detailed router reaches those pins from the channel. A route that overflows in
+# at most 2,000 gcells therefore gets the full passes too.
 # overflow_left: the overflowing gcells of the global route's last congestion report
 proc overflow_left {build} {
   set report $build/reports/grt_congestion.rpt
@@ -24,7 +28,8 @@ proc overflow_left {build} {
   return $count
 }
 set overflow [overflow_left $build]
-set last_pass [expr {$overflow == 0 ? 64 : 0}]
+set full_pass_limit 2000
+set last_pass [expr {$overflow <= $full_pass_limit ? 64 : 0}]
 puts "drt: global route overflows in $overflow gcells, passes up to $last_pass"
 detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter $last_pass -verbose 1
 

@@ -244,6 +244,15 @@ proc place_edge_pins {names layers side fixed from to} {
     return
   }
   set step [expr {($to - $from) / $count}]
+
+  # Pins alternate over the layers, so each layer's pins stand that many steps apart.
+  set same_layer [expr {$step * [llength $layers]}]
+  foreach layer $layers {
+    lassign [track $layer] origin pitch
+    if {$same_layer < $pitch} {
+      error "floorplan: $count pins on $side from $from to $to stand closer than the $layer pitch"
+    }
+  }
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
@@ -275,15 +284,23 @@ proc place_edge_pins {names layers side fixed from to} {
 set horizontal_layers {M4 M6}
 set vertical_layers {M7}
 
-# West edge: host write and read request by the channel under slice 6, read data, control and
-# test by the channel under slice 7. Both channels lead east into the top logic.
+# West edge: host write and read request in the mouth of the channel under slice 6, read data in
+# the channel under slice 7, control and test in the band over slice 7. All three lead east into
+# the top logic. Each group keeps inside its channel, 0.5 um from the slices: pins spread 36 um
+# either side of the mouths lay beside slices 3, 6 and 7, whose edge leaves no track to reach the
+# channel, and overflowed 1,008 gcells there (global route of 2026-12-23 16:08).
 set lower_mouth [row_mouth 1]
 set upper_mouth [row_mouth 2]
-set west_span 36.0
+set west_span [expr {$row_channel / 2 - 0.5}]
+set top_of_slices [expr {3 * $row_pitch + [row_offset 3] + $slice_height}]
+set north_middle [expr {($top_of_slices + $die_height) / 2}]
+set north_span [expr {($die_height - $top_of_slices) / 2 - 0.5}]
 place_edge_pins [port_names host_wr_* host_rreq_*] $horizontal_layers west 0 \
   [expr {$lower_mouth - $west_span}] [expr {$lower_mouth + $west_span}]
-place_edge_pins [port_names host_rd_* s_axil_* rst_n scan_en test_mode scan_in* scan_out*] $horizontal_layers west 0 \
+place_edge_pins [port_names host_rd_*] $horizontal_layers west 0 \
   [expr {$upper_mouth - $west_span}] [expr {$upper_mouth + $west_span}]
+place_edge_pins [port_names s_axil_* rst_n scan_en test_mode scan_in* scan_out*] $horizontal_layers west 0 \
+  [expr {$north_middle - $north_span}] [expr {$north_middle + $north_span}]
 
 # pin_span INSTS PATTERN: the x range in um of the instances' pins whose names match
 proc pin_span {insts pattern} {

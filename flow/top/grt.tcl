@@ -44,7 +44,9 @@ $slice_master setType BLOCK
 # incremental router rip up the congested nets near it, and while the bands overflowed by 44,759
 # (2026-12-23) the first pass of repair_design had not reported one net after 20 minutes. Repair
 # therefore runs only on a route that overflows in at most a few hundred gcells; above that, the
-# tree stage's repair on estimated wires stands and the record says so.
+# tree stage's repair on estimated wires stands and the record says so. The pin gcells along the
+# slices' edges alone make some 500 (see drt.tcl): at 790 gcells (2026-12-23 18:03) the first pass
+# of repair_design still had not reported a net after 14 minutes.
 set overflow [overflow_count $congestion]
 set repair_limit 500
 if {$overflow <= $repair_limit} {

@@ -50,11 +50,15 @@ proc open_top_stage {name} {
 # the column channel, took six streams down that channel and overflowed it. The east and west
 # edges serve only where neither north nor south has rows. The band under the lowest row of slices
 # holds the program ports' buffers, and cells moved into it as well failed legalisation
-# (DPL-0036, 2026-12-23 15:20), so cells over that row go north.
+# (DPL-0036, 2026-12-23 15:20), so cells over that row go north. A cell that reaches a slice's
+# east or west edge within 4 um still goes sideways: the delay buffer at slice 1's clock pin, in
+# the slice's corner, went 82 um north, and its wire back to the pin broke the clock slew limit
+# (107.6 ps at SS, tree of 2026-12-23 17:10).
 proc clear_slices {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set gap [expr {[$block getDbUnitsPerMicron] * 3 / 2}]
+  set edge_reach [expr {[$block getDbUnitsPerMicron] * 4}]
 
   # row spans by the row's bottom edge, and the row height
   set spans {}
@@ -93,10 +97,13 @@ proc clear_slices {} {
     set south [list [$box xMin] [expr {$bottom - $gap - $height}]]
     set north [list [$box xMin] [expr {$top + $gap}]]
     set sides [list [expr {$left - $gap - $width}] [$box yMin] [expr {$right + $gap}] [$box yMin]]
-    if {$bottom <= $lowest} {
-      set best [nearest_free_place $slices $spans $row_height $die $box $north]
-    } else {
-      set best [nearest_free_place $slices $spans $row_height $die $box [concat $south $north]]
+    set best [nearest_free_place $slices $spans $row_height $die $box $sides]
+    if {$best eq "" || [lindex $best 0] > $edge_reach} {
+      if {$bottom <= $lowest} {
+        set best [nearest_free_place $slices $spans $row_height $die $box $north]
+      } else {
+        set best [nearest_free_place $slices $spans $row_height $die $box [concat $south $north]]
+      }
     }
     if {$best eq ""} {
       set best [nearest_free_place $slices $spans $row_height $die $box $sides]

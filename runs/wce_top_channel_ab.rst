@@ -1,0 +1,96 @@
+wce_top: what filled channel a-b, and the slice's output arcs
+============================================================
+
+Question: the top's global route of 2026-12-23 09:07 overflows by 24,277 in 11,650 gcells, all
+in channel a-b and beside it. Which nets fill that channel, and what takes them out? And why do
+the read arbiter (Design review S11) and slice 3's program port (S10) miss setup by 266 and 297 ps?
+
+Diagnosis
+---------
+
+Of the 24,277, 19,175 are on M6, a horizontal layer, and lie over the slices, where the slice's
+abstract blocks M1 to M6. A scan of the guides on the 09:07 database (``grt.odb``) found 6,181 M6
+guides of repeater nets over slices 0, 4, 3 and 1, near their edges on channel a-b. The worst
+nets run from a repeater in the channel (x 241 um) west along the 2.6 um band under slice 0 to the
+program port buffers at x 195-209 um::
+
+  NET net29683  wire29691 BUFx6f (241.9, 43.9) -> wire10522 BUFx2 (208.9, 1.5)
+                M6 guides x 208.6-232.6 um, y 1.1-63.3 um
+
+``clear_slices`` moved every repeater that repair had put over a slice across the nearest slice
+edge. The program streams of slices 3, 6 and 7 run north-south over the slices below them, and
+their repeaters sat 10 to 20 um from the east edge of column a, so they went sideways into the
+channel and took the streams with them. Over a slice the top has only M7, which runs north-south,
+so every such move also asks for a horizontal wire where there is none.
+
+A cut across the channel at y 135 um (mid-height of row 2, x 215-280 um) meets 888 nets against
+about 730 vertical tracks: 256 read-return data bits of slices 0, 1, 3 and 4, 280 status wires of
+the same slices (256 of them counters), 90 program nets of slices 6 and 7, the write and request
+buses (108) and the configuration bus (22).
+
+On the slice side, sign-off's worst top paths start 721 to 733 ps after the slice's clock pin
+(``u_slice3/prog_data[57]``, ``u_slice1/rr_valid``). In the routed slice the registers behind those
+pins stood seven repeaters from their pins, since the 730 ps output budget left them 411 ps::
+
+  u_rdp/rr_valid$_SDFF_PN0_/CLK   440.4 ps
+  ... INVx4, seven BUFx6f (place10175..place10169), BUFx2 ...
+  rr_valid (out)                  781.3 ps
+
+Changes
+-------
+
+- Slice RTL (Design review S12): the four 16-bit event counters move to the top's register file,
+  and each slice sends one registered pulse per event. 60 fewer wires a slice.
+- Top RTL (Design review S11): ``wce_rrarb`` in late-select form. The slice pins enter only the last
+  select levels: 314.6 ps to 170.8 ps from ``rr_valid`` to a register (module alone, SS).
+- Top flow: ``clear_slices`` moves a repeater off a slice across its north or south edge, and never
+  into the band under the lowest row, which holds the program port buffers (a first trial that
+  allowed it failed legalisation, DPL-0036 on 7 cells, 15:20).
+- Slice constraints: outputs keep 700 ps for the top route (830 ps output delay, 311 ps inside),
+  and ``place_port_registers`` moves the registers and output selects of ``rr_*``, ``prog_*`` and
+  ``in_ready`` beside their port buffers. The read-return buffer's read pointer has five copies.
+
+Trials on the slice's placement
+-------------------------------
+
+All of 2026-12-23, ``make slice-place`` in a scratch build folder, cores 8-13, 6 threads, ideal
+clocks, SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Place WNS
+     - Worst path
+   * - 930 ps output delay, no move (14:40)
+     - -127.8 ps
+     - ``rr_data``: its registers still seven repeaters from the pins
+   * - 930 ps, every output's registers moved (15:03)
+     - -649.6 ps
+     - ``rq_valid`` through the read path's state, 135 um away, back to ``rq_ready`` at the pin
+   * - 830 ps, ``rr_*``, ``prog_*``, ``in_ready`` moved (15:23)
+     - -69.3 ps
+     - the read pointer ``u_rdp/_4096_`` into 74 output selects, a chain of 15 buffers
+   * - the same with five pointer copies, full build (15:50)
+     - +6.2 ps
+     - 
+
+Trial on the top's global route
+-------------------------------
+
+A scratch top build (cores 8-13, 6 threads) with the new ``clear_slices`` and RTL, on the slice
+abstract of 08:28 (which still had the counter pins, so those nets were left open), routed
+globally at 16:08::
+
+  Total         13173102       1335585           10.14%            14 / 11 / 2761
+
+against ``23 / 17 / 24277`` at 09:07. Of its 1,786 overflowing gcells, 1,008 lay along the west edge
+beside slices 3, 6 and 7, where the host and control pins were spread 36 um either side of the
+channel mouths and so lay beside the slices, and 778 along the slices' edges on channel a-b, 440
+of them in the one gcell column (x 239.4 um) that holds the pins of column a's slices. The global
+router places each slice pin in the blocked gcell inside the slice's edge, so a densely pinned
+edge counts as overflow, while the detailed router reaches those pins from the channel.
+
+What followed: the west-edge groups go into the channel mouths and the band over slice 7, one group
+each; the global route's repair and the detailed router's full passes now run at up to 2,000
+overflowing gcells.
