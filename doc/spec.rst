@@ -1130,10 +1130,17 @@ The top logic sits at the inner corner of the L, next to every column and to
 the notch's west edge. Its 17,022 cells at floorplan (top run of 2026-12-22
 12:54) take about 2,400 um² at the slice's 0.14 um² a cell, which leaves room
 in the fence for the port registers. Repeaters that repair adds later may go
-into the channels.
+into the channels. Repair places some over the slices, where no row lies, and
+each such repeater then moves across the slice's north or south edge into the
+row channel, so that a route over a slice stays on M7 and straight. Only a
+repeater within 4 um of a slice's east or west edge moves sideways into the
+column channel, and none moves into the band under the lowest row, which
+holds the program ports' buffers.
 
 Column-a slices are unflipped, and columns b and c are mirrored about Y, so
 their pin groups face the top logic. Channels are plain, with repeaters only.
+Each west-edge port group stays inside its channel or band, 0.5 um from the
+slices, since a pin beside a slice has no track to reach the channel.
 Over the slices the top has only M7, which runs vertically, so horizontal top
 routes use the channels. The top routes M2 to M7, and M8 and M9 carry power.
 
@@ -1143,9 +1150,11 @@ routes use the channels. The top routes M2 to M7, and M8 and M9 carry power.
    * - Ports
      - Edge
    * - ``host_wr_*``, ``host_rreq_*``
-     - west, at the mouth of the row channel under slice 6
-   * - ``host_rd_*``, ``s_axil_*``, ``scan_*``, ``test_mode``, ``rst_n``
-     - west, at the mouth of the row channel under slice 7
+     - west, in the mouth of the row channel under slice 6
+   * - ``host_rd_*``
+     - west, in the mouth of the row channel under slice 7
+   * - ``s_axil_*``, ``scan_*``, ``test_mode``, ``rst_n``
+     - west, in the band over slice 7
    * - ``prog<n>_*``
      - south, under the program pins of slice n's column, reached on M7
        over the slices below

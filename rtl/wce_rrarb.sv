@@ -325,19 +325,28 @@ module wce_rrarb #(
   logic [SLICES-1:0][1:0] second_valid_if;
   logic [SLICES-1:0][3:0] ready_if;
 
+  // Each slice's outcomes are gathered field by field in local vectors first: Icarus 12 aborts
+  // on a field or a variable index of an array that a generate index selects (elab_expr.cc).
   for (genvar n = 0; n < SLICES; n++) begin : gen_buffer_outcome
-    buffer_state_t outcome [4];
+    buffer_state_t outcome;
+    logic [3:0]    ready_outcome;
+    logic [3:0]    first_outcome;
+    logic [3:0]    second_outcome;
 
     always_comb begin
       for (int pins = 0; pins < 4; pins++) begin
-        outcome[pins] = buffer_next(first_valid[n], second_valid[n], first_last[n], rr_ready[n],
-                                    pop_buffered[n], direct_candidate[n],
-                                    pins[1], pins[0]);
-        ready_if[n][pins] = outcome[pins].ready;
+        outcome = buffer_next(first_valid[n], second_valid[n], first_last[n], rr_ready[n],
+                              pop_buffered[n], direct_candidate[n],
+                              pins[1], pins[0]);
+        ready_outcome[pins]  = outcome.ready;
+        first_outcome[pins]  = outcome.first_valid;
+        second_outcome[pins] = outcome.second_valid;
       end
-      first_valid_if[n]  = {outcome[2].first_valid, outcome[0].first_valid};
-      second_valid_if[n] = {outcome[2].second_valid, outcome[0].second_valid};
     end
+
+    assign ready_if[n]        = ready_outcome;
+    assign first_valid_if[n]  = {first_outcome[2], first_outcome[0]};
+    assign second_valid_if[n] = {second_outcome[2], second_outcome[0]};
   end
 
   // ------------------------------------------------------------------

@@ -94,3 +94,50 @@ edge counts as overflow, while the detailed router reaches those pins from the c
 What followed: the west-edge groups go into the channel mouths and the band over slice 7, one group
 each; the global route's repair and the detailed router's full passes now run at up to 2,000
 overflowing gcells.
+
+The rebuilt top
+---------------
+
+``make top`` on the slice abstract of 16:30 (cores 8-13, 6 threads): floorplan 17:34, placement
+17:50, tree 17:58, first global route 18:02::
+
+  Total         13122021       1326440           10.11%            12 /  2 / 1536
+
+790 gcells overflow, 470 of them in the pin column of column a's slices (x 239.4 um), 249 beside
+channel a-b and none on the west edge. A first run of the same flow (tree 17:10) had put slice 1's
+clock delay buffer 82 um north of the pin in the slice's corner: clock slew 107.6 ps at the pin and
+-298.6 ps on slice 1's paths. Cells within 4 um of a slice's east or west edge now go sideways.
+
+With the repair limit at 2,000 gcells, the route's ``repair_design`` had not reported its first
+net after 14 minutes (18:03-18:17), as at 44,759 before; the limit went back to 500, and the route
+was redone without repair (18:25). Timing there (flow mode, SS, estimated wires, OpenSTA on
+``grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Previous top (sign-off 09:43)
+     - Rebuilt top (grt 18:25)
+   * - into the read arbiter (S11)
+     - -265.6 ps
+     - -68.2 ps (from slice 2's ``rr_last``)
+   * - program ports of slices 0, 1, 2
+     - 
+     - +219.8 to +263.9 ps
+   * - program ports of slices 3, 4, 5
+     - -297.2 ps (slice 3)
+     - -44.9 to -21.0 ps
+   * - program ports of slices 6, 7
+     - 
+     - -116.0 and -141.4 ps
+   * - ``prog7_ready`` into slice 7
+     - 
+     - -94.9 ps
+   * - slice 2's status pins into the register file
+     - 
+     - -111.4 ps
+
+The detailed router then ran its full passes: 18,783 violations after the first pass (18:57); the
+second pass took over half an hour. Slices 6 and 7 still need a program stage halfway to the south
+edge (Design review S10).
