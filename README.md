@@ -131,7 +131,6 @@ Open (`signoff/pending` gives each row's measured reason):
   (`make slice-eco`) routes clean after it unroutes every net but left setup at -40.5 ps on the
   earlier slice; it is not in the main chain.
 - Clock layers at both levels: the layer report fails (slice 608.1 um of trunk wire on M2-M4).
-- The slice pictures in `doc/images/` are of the build of 03:04 and were not redrawn.
 
 ## RTL freeze
 
