@@ -138,6 +138,49 @@ was redone without repair (18:25). Timing there (flow mode, SS, estimated wires,
      - 
      - -111.4 ps
 
-The detailed router then ran its full passes: 18,783 violations after the first pass (18:57); the
-second pass took over half an hour. Slices 6 and 7 still need a program stage halfway to the south
-edge (Design review S10).
+The detailed router then ran its full passes (18:25-20:24), and was stopped unfinished, without a
+database, when the session's time ran out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 18,783
+     - 5,791
+     - 4,858
+     - 1,854
+     - 1,599
+     - 1,483
+     - 1,396
+     - 1,307
+     - 1,269
+   * - Minutes
+     - 31
+     - 37
+     - 18
+     - 10
+     - 4
+     - 4
+     - 2
+     - 2
+     - 3
+
+After pass 8::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Short              118      2     87      0    206      0    138      0    321      9     58
+  eolKeepOut          18      0     13      0     80      0     12      0     26      0      4
+
+Most shorts lie on M6 and M4, the layers of the slices' pins, which the global route counted as
+overflowing gcells along the slices' edges. Slices 6 and 7 still need a program stage halfway to
+the south edge (Design review S10).

@@ -8,8 +8,8 @@ The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs ea
 (`wce_top`), 80 SRAM macros in all, built for ASAP7 at 850 MHz (1.176 ns) with end-of-life aging.
 **It is not signed off.** The slice is routed to GDS and its sign-off run is OPEN on its pending
 rows. The top was rebuilt on that slice with the changes of this session's runs and is routed
-globally; its detailed route had not finished when these figures were written, so its last
-routed sign-off figures belong to the earlier design. The state of each target is in the table
+globally; its detailed route came down to 1,269 violations after nine passes and was stopped
+unfinished, so its last routed sign-off figures belong to the earlier design. The state of each target is in the table
 below.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
@@ -25,7 +25,7 @@ route (18:02) is `doc/images/wce_top_grt_congestion.png` (drawn by `flow/top/con
 Figures from the runs of 2026-12-23 on this repository. The slice was built from synthesis (15:39)
 to its final database (16:29) and abstract (16:30) on commit `709ee88`'s RTL and flow, and signed
 off from 16:48. The top was rebuilt on that abstract with the flow of commit `2f16fdc`: synthesis
-16:47, placement 17:50, clock tree 17:58, global route 18:25; its detailed route began at 18:25.
+16:47, placement 17:50, clock tree 17:58, global route 18:25, detailed route 18:25-20:24 (stopped).
 Top figures marked *(09:39)* are of the previous top (RTL of commit `4165eb5`, final database
 09:39, sign-off from 09:43) and do not describe the current design. Figures that rest on the
 SRAMs' typical-only model are estimates.
@@ -46,7 +46,7 @@ SRAMs' typical-only model are estimates.
 | About 216,000 instances in all | slice 22,174 cells at synthesis (4,521 registers), 34,471 after scan, tree and repair; top 20,042 at floorplan, 48,610 after the tree, most of them channel repeaters; 324,378 in all (8 x 34,471 + 48,610) | slice sign-off; `runs.txt` |
 | Slice starting utilization 53% | 53.6%, 240 x 80.2 um | `scripts/checks/floorplan_figures.tcl` on the slice floorplan, 17:53 |
 | Channels between slices at most 12 um | 11.33-11.82 um | `scripts/checks/floorplan_figures.tcl` on the top floorplan of 17:34 |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, sign-off drc and lvs pass. Top: first global route overflows by 1,536 in 790 gcells (24,277 in 11,650 at 09:07), 470 of them pin gcells along column a's slices; detailed route unfinished (18,783 violations after its first pass). Fail | slice sign-off 16:48; top `grt.log` 18:02, `drt.log` |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, sign-off drc and lvs pass. Top: first global route overflows by 1,536 in 790 gcells (24,277 in 11,650 at 09:07), 470 of them pin gcells along column a's slices; detailed route 18,783 violations after its first pass, 1,269 after its ninth (shorts on M6 and M4, the slices' pin layers), stopped unfinished. Fail | slice sign-off 16:48; top `grt.log` 18:02, `drt.log` |
 | Every scan chain shifts | slice: 4 chains of 1,130-1,131 flops PASS; top: 8 chains through the slices PASS *(09:39)* | `make check-scan` 17:53 on the slice's final netlist |
 | No control output unknown after reset | PASS at both levels (18 slice, 43 top control outputs) | `make check-xcheck` 19:26. Icarus 12 aborted on the read arbiter of commit `25d34a7` (elab_expr.cc assertion); the arbiter now gathers its outcomes field by field, proven equal to that form by yosys `equiv_induct` (2,901 of 2,901), which the rebuilt top was synthesized from |
 | Flat timing across both levels | func setup -341.2 ps at SS, hold -43.4 ps at FF *(09:39)* (`reports/flat_timing.txt`); not run on the rebuilt levels | `make check-flat-timing` 09:43-10:25 |
@@ -118,9 +118,10 @@ Closed:
 
 Open (`signoff/pending` gives each row's measured reason):
 
-- The rebuilt top's detailed route: its first pass left 18,783 violations; the route, fill, final
-  database, the top's sign-off, the top's project checks and flat timing on the rebuilt levels are
-  not done in this session.
+- The rebuilt top's detailed route: 18,783 violations after its first pass, 1,269 after its ninth,
+  most of them shorts on M6 and M4 at the slices' pin edges; it was stopped unfinished. Fill, the
+  final database, the top's sign-off, the top's project checks and flat timing on the rebuilt
+  levels are not done.
 - Top timing at global route: slice 7's and 6's program ports (-141.4 and -116.0 ps) need a stage
   halfway to the south edge (Design review S10); slice 2's status, request-ready and read-return
   pins (-111.4, -90.3, -68.2 ps) cross the die from under the notch. The read arbiter's late
