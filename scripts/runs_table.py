@@ -13,7 +13,8 @@ import os
 import re
 import sys
 
-STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "fill", "final"]
+# The scripted ECO (make slice-eco) works on the final database, so it follows final.
+STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "fill", "final", "eco"]
 
 # flow/slice/synth_report.tcl
 SYNTH_LINE = re.compile(
