@@ -18,6 +18,7 @@
     "rtl/wce_hsteer.sv",
     "rtl/wce_gbx.sv",
     "rtl/wce_wbus.sv",
+    "rtl/wce_pstage.sv",
     "rtl/wce_rrarb.sv",
     "rtl/wce_regs.sv",
     "rtl/wce_top.sv"

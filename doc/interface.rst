@@ -234,6 +234,13 @@ PROGRAM is followed by 512 data beats (``prog<n>_cmd`` = 0), sector 0 word 0
 first, with ``prog<n>_last`` on the 512th. Data beats of a sector that is
 flagged in the PROGRAM mask carry unspecified data.
 
+The streams of slices 6 and 7 pass a two-entry stage of the top on their way
+to the port (*Specification*, section Top). A beat leaves the port at least
+one cycle after the slice sends it, and up to two beats wait in the stage
+while ``prog<n>_ready`` is low, so the merge in such a slice may end while its
+last PROGRAM beats still wait in the stage. The stream's order and content do
+not change.
+
 Fill stream, one per slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -440,7 +447,8 @@ Where requests meet on one unit or resource, the outcome is as follows.
      - served from the log
    * - read of a unit under merge whose lookup comes after the merge ends
        (accepted one or two cycles before the last PROGRAM beat, or queued
-       behind another read)
+       behind another read; for slices 6 and 7 also while that beat waits in
+       the top's program stage)
      - order free: served from the log, or miss; flash then holds the
        merged unit, which carries the same data
    * - read accepted at the top two or more cycles after the last PROGRAM

@@ -646,6 +646,19 @@ Round-robin over the slices, granted per response up to ``rr_last`` (fix
 R8). Pairs of 64-bit words leave as one 128-bit host beat. A one-word miss
 response leaves as one host beat with ``host_rd_hit`` = 0.
 
+Program stages (``wce_pstage``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The program streams of slices 6 and 7 pass two registered entries of the
+top on their way to the south edge (Design review S10). The stage takes the
+slice's word into its free entry whenever its count, registered in the last
+cycle, shows one free, and it drives ``prog<n>_*`` from its read entry
+through a 2:1 select. ``prog<n>_ready`` moves only the stage's read select,
+count and valid, and the slice's ``prog_ready`` is a register of the stage.
+A beat passes in one cycle at the earliest, and the stream runs at full rate
+while the port takes a beat every cycle. The command and last flags reset to
+0 and the data entries have no reset. Each stage resets with its slice.
+
 Registers (``wce_regs``) and reset synchronisers (``wce_rstsync``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1011,8 +1024,12 @@ Three kinds of slice port end on a top port, not a top register, and are
 timed by the top against its port budgets: ``fill_*`` inputs have 721 ps
 from the notch edge to the slice's input register, ``prog_ready`` has 671 ps
 from the south edge, and ``prog_*`` outputs have 671 ps from the slice's
-output register to the south edge, directly on M7 over the slices below, for
-up to about 280 um (slice 7) with repeaters in the row channels on the way.
+output register to the south edge, directly on M7 over the slices below, with
+repeaters in the row channels on the way. This holds for slices 0 to 5, up to
+about 93 um (row 2). Slices 6 and 7 stand 186 and 279 um above their ports,
+and their streams pass a program stage of the top in a row channel halfway
+down (section Top), so that each of the two legs is a register-to-register
+or register-to-port path of at most about 186 um.
 The flat timing script checks these paths across the hierarchy.
 
 Floorplan
@@ -1138,7 +1155,18 @@ column channel, and none moves into the band under the lowest row, which
 holds the program ports' buffers.
 
 Column-a slices are unflipped, and columns b and c are mirrored about Y, so
-their pin groups face the top logic. Channels are plain, with repeaters only.
+their pin groups face the top logic. Channels are plain: they hold
+repeaters, each slice's reset register, and the program stages of slices 6
+and 7, and no other logic.
+
+The program stage of slice 6 or 7 (``wce_pstage``, two entries of 67 bits
+with registered readies on both sides, about 400 cells) stands in column a's
+row channel nearest to halfway between the slice's program pins and the south
+edge, under those pins: slice 7's in the channel between rows 2 and 3, 93 um
+below its pins and 186 um above its ports, and slice 6's in the channel
+between rows 1 and 2, 93 um below its pins and 93 um above its ports. The
+floorplan fences each stage's cells there (``flow/top/stages.tcl``), clear of
+the slices' cell halo (Design review S10).
 Each west-edge port group stays inside its channel or band, 0.5 um from the
 slices, since a pin beside a slice has no track to reach the channel.
 Over the slices the top has only M7, which runs vertically, so horizontal top

@@ -12,9 +12,9 @@ TOP_SLICE_STUB := $(TOP_BUILD)/wce_slice_stub.v
 TOP_SLICE_VIEWS ?= build/wce_slice/abstract
 TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,wce_slice.lef wce_slice_SS.lib wce_slice_TT.lib wce_slice_FF.lib)
 
-# Every run stays on its own six cores.
-TOP_CPUS ?= 9-14
-TOP_THREADS ?= 6
+# Every run stays on its own eight cores; the slice's runs keep cores 0-5.
+TOP_CPUS ?= 7-14
+TOP_THREADS ?= 8
 TOP_PIN := taskset -c $(TOP_CPUS)
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless make's command line sets it.
@@ -70,7 +70,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
 	grep -h "^$(1) " $(TOP_BUILD)/runs.txt | tail -n 1
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v))
+$(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/stages.tcl))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))

@@ -226,6 +226,13 @@ module wce_top (
   logic [SLICES-1:0]       sts_stray_event;
   logic [SLICES-1:0]       sts_fill_error_event;
 
+  // slices 6 and 7 drive their program streams into the top's program stages
+  logic [7:6]              slice_prog_valid;
+  logic [7:6]              slice_prog_ready;
+  logic [7:6][63:0]        slice_prog_data;
+  logic [7:6]              slice_prog_cmd;
+  logic [7:6]              slice_prog_last;
+
   logic [SLICES-1:0][3:0]  slice_scan_in;
   logic [SLICES-1:0][3:0]  slice_scan_out;
 
@@ -367,6 +374,44 @@ module wce_top (
     assign slice_scan_in[k] = {slice_scan_out[k][2:0], scan_in[k]};
     assign scan_out[k]      = slice_scan_out[k][3];
   end
+
+  // ------------------------------------------------------------------
+  // Program stages of slices 6 and 7
+  // ------------------------------------------------------------------
+
+  // Slices 6 and 7 stand 186 and 279 um above their program ports on the south edge. Each of their
+  // streams passes two registered entries of the top that stand in the row channel halfway down
+  // (Design review S10); each stage resets with its slice.
+
+  wce_pstage u_pstage6 (
+    .clk         (clk),
+    .rst_n       (slice_rst_n[6]),
+    .slice_valid (slice_prog_valid[6]),
+    .slice_ready (slice_prog_ready[6]),
+    .slice_data  (slice_prog_data[6]),
+    .slice_cmd   (slice_prog_cmd[6]),
+    .slice_last  (slice_prog_last[6]),
+    .prog_valid  (prog6_valid),
+    .prog_ready  (prog6_ready),
+    .prog_data   (prog6_data),
+    .prog_cmd    (prog6_cmd),
+    .prog_last   (prog6_last)
+  );
+
+  wce_pstage u_pstage7 (
+    .clk         (clk),
+    .rst_n       (slice_rst_n[7]),
+    .slice_valid (slice_prog_valid[7]),
+    .slice_ready (slice_prog_ready[7]),
+    .slice_data  (slice_prog_data[7]),
+    .slice_cmd   (slice_prog_cmd[7]),
+    .slice_last  (slice_prog_last[7]),
+    .prog_valid  (prog7_valid),
+    .prog_ready  (prog7_ready),
+    .prog_data   (prog7_data),
+    .prog_cmd    (prog7_cmd),
+    .prog_last   (prog7_last)
+  );
 
   // ------------------------------------------------------------------
   // Slices
@@ -705,11 +750,11 @@ module wce_top (
     .sts_merge_event      (sts_merge_event[6]),
     .sts_stray_event      (sts_stray_event[6]),
     .sts_fill_error_event (sts_fill_error_event[6]),
-    .prog_valid        (prog6_valid),
-    .prog_ready        (prog6_ready),
-    .prog_data         (prog6_data),
-    .prog_cmd          (prog6_cmd),
-    .prog_last         (prog6_last),
+    .prog_valid        (slice_prog_valid[6]),
+    .prog_ready        (slice_prog_ready[6]),
+    .prog_data         (slice_prog_data[6]),
+    .prog_cmd          (slice_prog_cmd[6]),
+    .prog_last         (slice_prog_last[6]),
     .fill_valid        (fill6_valid),
     .fill_ready        (fill6_ready),
     .fill_data         (fill6_data),
@@ -755,11 +800,11 @@ module wce_top (
     .sts_merge_event      (sts_merge_event[7]),
     .sts_stray_event      (sts_stray_event[7]),
     .sts_fill_error_event (sts_fill_error_event[7]),
-    .prog_valid        (prog7_valid),
-    .prog_ready        (prog7_ready),
-    .prog_data         (prog7_data),
-    .prog_cmd          (prog7_cmd),
-    .prog_last         (prog7_last),
+    .prog_valid        (slice_prog_valid[7]),
+    .prog_ready        (slice_prog_ready[7]),
+    .prog_data         (slice_prog_data[7]),
+    .prog_cmd          (slice_prog_cmd[7]),
+    .prog_last         (slice_prog_last[7]),
     .fill_valid        (fill7_valid),
     .fill_ready        (fill7_ready),
     .fill_data         (fill7_data),

@@ -64,7 +64,8 @@ proc repeater {name} {
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 
-# port_behind ITERM: the top port that an output reaches through repeaters, or nothing
+# port_behind ITERM: the top port that an output reaches through repeaters or through a program
+# stage, or nothing
 proc port_behind {iterm} {
   set net [$iterm getNet]
   for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
@@ -75,6 +76,10 @@ proc port_behind {iterm} {
     set next "NULL"
     foreach load [$net getITerms] {
       set inst [$load getInst]
+      # a program stage of the top (Design review S10) stands for the port it drives
+      if {[$load isInputSignal] && [regexp {^u_pstage(\d+)/} [$inst getName] -> number]} {
+        return prog${number}_valid
+      }
       if {[$load isInputSignal] && [repeater [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
@@ -245,10 +250,19 @@ dict for {inst pin} $reset_cells {
   }
 }
 
+# The program stages of slices 6 and 7 stand in their row channels (Design review S10), each cell
+# within its stage's area, which counts 1 um wider on every side like the top logic.
+source flow/top/stages.tcl
+set stage_areas {}
+foreach number $::program_stages {
+  dict set stage_areas $number [program_stage_area $block $number 0.0]
+}
+
 set outside 0
 set repeaters 0
 set port_ties 0
 set reset_placed 0
+set stage_placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -273,6 +287,16 @@ foreach inst [$block getInsts] {
     incr reset_placed
     continue
   }
+  if {[regexp {^u_pstage(\d+)/} [$inst getName] -> number] && [dict exists $stage_areas $number]} {
+    lassign [dict get $stage_areas $number] left bottom right top
+    set reach [list [expr {$left - $edge_room}] [expr {$bottom - $edge_room}] [expr {$right + $edge_room}] [expr {$top + $edge_room}]]
+    if {[inside $reach $x $y]} {
+      incr stage_placed
+    } else {
+      miss [format "%s at %.1f %.1f um lies outside its program stage's area" [$inst getName] $x $y]
+    }
+    continue
+  }
   if {[repeater [$master getName]]} {
     incr repeaters
     continue
@@ -291,7 +315,7 @@ foreach inst [$block getInsts] {
 if {$outside > 10} {
   miss "[expr {$outside - 10}] more cells outside the top logic"
 }
-puts "check_channels: $repeaters repeaters, $port_ties port ties and $reset_placed reset cells outside the top logic"
+puts "check_channels: $repeaters repeaters, $port_ties port ties, $reset_placed reset cells and $stage_placed program stage cells outside the top logic"
 
 # Ports: host and control on the west edge, program on the south edge under their column, fill
 # on the notch edges by column, clocks at the inner corner.

@@ -8,7 +8,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_t
 # Over a global route that overflows, the router's later passes cannot clear a short of wires that
 # have no tracks: on 2026-12-23 its first pass over such guides left 675,155 violations, and a
 # second pass began with more. Such a route gets the first pass alone (its iteration 0), which
-# reports what it leaves; a route without overflow gets the router's full 64 passes. Each slice pin
+# reports what it leaves; a route without overflow gets up to 40 full passes. Each slice pin
 # lies just inside the slice's obstruction, so the global router counts the gcell of every densely
 # pinned slice edge as overflowing (440 gcells along the east edge of column a alone, 2026-12-23
 # 16:08), while the detailed router reaches those pins from the channel. A route that overflows in
@@ -27,11 +27,18 @@ proc overflow_left {build} {
   close $channel
   return $count
 }
+# The full passes end at the 40th (iteration 39). On 2026-12-23 the passes after the fourth took 2
+# to 4 minutes each and cleared 40 to 110 violations each, so a stage of 64 passes could outlast the
+# session's time; the violations that 40 passes leave go to the record and to sign-off's drc.
 set overflow [overflow_left $build]
 set full_pass_limit 2000
-set last_pass [expr {$overflow <= $full_pass_limit ? 64 : 0}]
+set last_pass [expr {$overflow <= $full_pass_limit ? 39 : 0}]
 puts "drt: global route overflows in $overflow gcells, passes up to $last_pass"
-detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter $last_pass -verbose 1
+
+# The router writes its violations every fourth pass as well (drt_violations.rpt-<pass>.rpt), so
+# that a long run shows where its shorts lie before it ends.
+detailed_route -output_drc $build/reports/drt_violations.rpt -drc_report_iter_step 4 \
+  -droute_end_iter $last_pass -verbose 1
 
 # Violations left by the router, as it counts them: its report lists at most 10,000 markers of each
 # type, which gave 58,991 of the 675,155 that the router counted on 2026-12-23.

@@ -120,7 +120,8 @@ foreach row [$block getRows] {
 # with its pin group on the east; columns b and c mirror it about Y, so their groups face west.
 set slots {0 {0 0} 1 {0 1} 2 {0 2} 3 {1 0} 4 {1 1} 5 {1 2} 6 {2 0} 7 {3 0}}
 
-# slice_number INST: the channel whose program port the slice drives
+# slice_number INST: the channel whose program port the slice drives, directly or through its
+# program stage (u_pstage<n>)
 proc slice_number {inst} {
   set net [[$inst findITerm prog_valid] getNet]
   foreach bterm [$net getBTerms] {
@@ -128,7 +129,12 @@ proc slice_number {inst} {
       return $number
     }
   }
-  error "floorplan: [$inst getName] drives no program port"
+  foreach term [$net getITerms] {
+    if {[regexp {^u_pstage(\d+)/} [[$term getInst] getName] -> number]} {
+      return $number
+    }
+  }
+  error "floorplan: [$inst getName] drives no program port and no program stage"
 }
 
 set slices {}
@@ -165,8 +171,22 @@ set halo_y [expr {2 * $row_height}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist;
-# repeaters that repair adds later belong to no group and may go into the channels.
+# Program stages of slices 6 and 7 (Design review S10): each in its row channel halfway down,
+# under its slice's program pins, clear of the cell halo of the slices beside the channel.
+source flow/top/stages.tcl
+set stage_groups {}
+foreach number $::program_stages {
+  lassign [program_stage_area $block $number [expr {$halo_y + $row_height}]] left bottom right top
+  set region [odb::dbRegion_create $block program_stage$number]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  dict set stage_groups $number [odb::dbGroup_create $region program_stage$number]
+  puts [format "floorplan: program stage %d in x %.2f-%.2f um, y %.2f-%.2f um" $number $left $right $bottom $top]
+}
+
+# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist
+# but the program stages; repeaters that repair adds later belong to no group and may go into the
+# channels.
 set logic_area [list [expr {$die_height * 2 / 3}] [expr {$die_height / 2}] $die_height $die_height]
 lassign $logic_area logic_left logic_bottom logic_right logic_top
 set region [odb::dbRegion_create $block top_logic]
@@ -175,7 +195,12 @@ odb::dbBox_create $region [dbu $logic_left] [dbu $logic_bottom] [dbu $logic_righ
 set group [odb::dbGroup_create $region top_logic]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && ![string match *WELLTAP [$master getType]] && ![string match ENDCAP* [$master getType]]} {
+  if {[$master isBlock] || [string match *WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
+    continue
+  }
+  if {[regexp {^u_pstage(\d+)/} [$inst getName] -> number]} {
+    [dict get $stage_groups $number] addInst $inst
+  } else {
     $group addInst $inst
   }
 }

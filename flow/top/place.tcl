@@ -5,7 +5,6 @@
 source flow/top/setup.tcl
 open_top_stage scan
 set block [ord::get_db_block]
-set group [$block findGroup top_logic]
 
 # Every port that switches gets a buffer of its own, held at its pin while the logic is placed, so
 # that repair sees the long wires behind the buffers and none on the port nets.
@@ -29,11 +28,16 @@ foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
-# Legalisation keeps every cell outside the group out of its region, repair's repeaters too. The
-# fence has placed the logic, so it goes before legalisation and repair.
-set region [$group getRegion]
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+# Legalisation keeps every cell outside a group out of its region, repair's repeaters too. The
+# fences of the top logic and the program stages have placed their cells, so they go before
+# legalisation and repair.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # driver_of TERM: the instance that drives the net of TERM
 proc driver_of {term} {

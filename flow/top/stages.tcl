@@ -1,0 +1,79 @@
+# Areas of the program stages of slices 6 and 7 (Design review S10), shared by the floorplan, which
+# fences each stage's cells there, and by scripts/check_channels.tcl, which allows them there.
+# Each stage stands in the row channel of column a nearest to halfway between its slice's program
+# pins and the south edge, under those pins, so that the slice's stream and the port's stream each
+# cross about half the distance.
+
+# stage_slice BLOCK NUMBER: the slice whose program stream enters u_pstage<NUMBER>
+proc stage_slice {block number} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [[$inst findITerm prog_valid] getNet]
+    foreach term [$net getITerms] {
+      if {[string match "u_pstage${number}/*" [[$term getInst] getName]]} {
+        return $inst
+      }
+    }
+  }
+  error "stages: no slice feeds u_pstage$number"
+}
+
+# program_stage_area BLOCK NUMBER HALO: the stage's area {left bottom right top} in um, HALO um
+# clear of the slices above and below it
+proc program_stage_area {block number halo} {
+  set dbu [$block getDbUnitsPerMicron]
+  set slice [stage_slice $block $number]
+  set slice_box [$slice getBBox]
+
+  # x: the span of the slice's program pins, at least 40 um wide
+  set pins_left 1e12
+  set pins_right -1e12
+  foreach term [$slice getITerms] {
+    if {![string match prog_* [[$term getMTerm] getName]]} {
+      continue
+    }
+    set box [$term getBBox]
+    set pins_left [expr {min($pins_left, [$box xMin] / double($dbu))}]
+    set pins_right [expr {max($pins_right, [$box xMax] / double($dbu))}]
+  }
+  set centre [expr {($pins_left + $pins_right) / 2}]
+  set half_width [expr {max(20.0, ($pins_right - $pins_left) / 2)}]
+
+  # y: the channels between the slices of the same column, below the slice
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$slice_box xMin] || [$box xMin] >= [$slice_box xMax]} {
+      continue
+    }
+    lappend spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set spans [lsort -real -index 0 $spans]
+  set pins_y [expr {[$slice_box yMin] / double($dbu)}]
+  set halfway [expr {$pins_y / 2}]
+  set best {}
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set lower [lindex $spans [expr {$index - 1}] 1]
+    set upper [lindex $spans $index 0]
+    if {$upper > $pins_y + 1e-6} {
+      continue
+    }
+    set distance [expr {abs(($lower + $upper) / 2 - $halfway)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $lower $upper]
+    }
+  }
+  if {$best eq ""} {
+    error "stages: no row channel below [$slice getName]"
+  }
+  lassign $best distance lower upper
+  return [list [expr {$centre - $half_width}] [expr {$lower + $halo}] [expr {$centre + $half_width}] [expr {$upper - $halo}]]
+}
+
+# Slices whose program streams pass a stage of the top.
+set ::program_stages {6 7}
