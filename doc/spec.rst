@@ -646,6 +646,13 @@ Round-robin over the slices, granted per response up to ``rr_last`` (fix
 R8). Pairs of 64-bit words leave as one 128-bit host beat. A one-word miss
 response leaves as one host beat with ``host_rd_hit`` = 0.
 
+A slice's buffer at the top raises ``rr_ready`` on the edge at which its
+one-word response leaves, and takes a word that waits at the slice pins on
+the next edge. One-word misses queued in one slice therefore leave at most
+2 cycles apart while ``host_rd_ready`` is high. The top bench run
+``test=r8`` queues 8 misses in each slice behind ``host_rd_ready`` low and
+fails any gap over 2 cycles after it rises.
+
 Program stages (``wce_pstage``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1296,7 +1296,8 @@ module wce_top_tb;
     wait_cycles(20);
   endtask
 
-  // Design review R8: hits and misses mixed across slices, with back-pressure.
+  // Design review R8: hits and misses mixed across slices, with back-pressure; then misses
+  // queued in each slice in turn leave at one beat every two cycles.
   task automatic test_r8();
     logic [31:0] unit;
     axil_write(REG_WATERMARK, 32);
@@ -1313,7 +1314,64 @@ module wce_top_tb;
       end
       wait_reads_idle(20000);
     end
+    for (int n = 0; n < 8; n++) begin
+      queued_misses(n);
+    end
     drain_and_finish();
+  endtask
+
+  // Design review R8, misses queued in one slice: with host_rd_ready low, QUEUED_MISSES one-word
+  // misses of slice n fill the top's output and skid registers, the slice's buffer at the top and
+  // the slice's return path. Once host_rd_ready rises they leave at one beat every two cycles at
+  // most. Each lone word leaves the buffer while the next one waits at the slice pins, so the
+  // buffer must raise rr_ready with that pop and take the waiting word in the next cycle; a
+  // rr_ready that rises one cycle late shows as a gap of three cycles.
+  localparam int QUEUED_MISSES  = 8;
+  localparam int QUEUED_SETTLE  = 32;
+  localparam int QUEUED_GAP_MAX = 2;
+
+  task automatic queued_misses(int n);
+    longint deadline;
+    longint previous_edge;
+    int     beats;
+
+    rd_ready_percent = 0;
+    for (int i = 0; i < QUEUED_MISSES; i++) begin
+      read_sector(unit_in_slice(32'h0061_0000 + 32'h100 * i, n), 0);
+    end
+
+    // every request is taken while the return waits, and each miss reaches the return path
+    deadline = cycle + 200;
+    while (read_active || read_jobs.size() != 0) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: %0d misses not all taken while host_rd_ready was low, so the case is not exercised",
+                       n, QUEUED_MISSES));
+      end
+      @(sampled);
+    end
+    wait_cycles(QUEUED_SETTLE);
+
+    // release: measure the cycles between consecutive host beats
+    rd_ready_percent = 100;
+    beats            = 0;
+    previous_edge    = cycle;
+    deadline         = cycle + QUEUED_GAP_MAX * QUEUED_MISSES + 4;
+    while (beats < QUEUED_MISSES) begin
+      @(sampled);
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: %0d of %0d queued misses left within %0d cycles of host_rd_ready rising",
+                       n, beats, QUEUED_MISSES, QUEUED_GAP_MAX * QUEUED_MISSES + 4));
+      end
+      if (host_rd_valid && host_rd_ready) begin
+        if (cycle - previous_edge > QUEUED_GAP_MAX) begin
+          fail($sformatf("slice %0d: queued miss %0d left %0d cycles after the one before, over %0d",
+                         n, beats, cycle - previous_edge, QUEUED_GAP_MAX));
+        end
+        previous_edge = cycle;
+        beats++;
+      end
+    end
+    wait_reads_idle(1000);
   endtask
 
   // AXI4-Lite registers, interrupt and ERR_ACTION.
@@ -1739,7 +1797,9 @@ module wce_top_tb;
       "latency":   return {"read latency: with no other traffic the first beat of a hit or a miss reaches the ",
                            "host within 11 cycles of the accepting edge, plus one per version skipped"};
       "r8":        return {"design review R8: 96 reads mix hits and one-beat misses over all slices with ",
-                           "host_rd_ready at 100% and 40%; each grant ends at rr_last and read return never stops"};
+                           "host_rd_ready at 100% and 40%; each grant ends at rr_last and read return never stops; ",
+                           "in every slice 8 misses queued behind host_rd_ready low leave at one beat every ",
+                           "two cycles at most once it rises"};
       "registers": return {"AXI4-Lite map: reset values, strobes, unmapped addresses, write beside read, ",
                            "watermark 0 and 40, CTRL enable, fill-error interrupt with retry and skip ",
                            "(ERR_ACTION skip mask), failed merges with a younger entry in every slice"};
