@@ -73,7 +73,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/stages.tcl))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
-$(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb))
+$(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb,flow/top/stages.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl))
 $(eval $(call top_stage,drt,$(TOP_BUILD)/grt.odb))

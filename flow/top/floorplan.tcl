@@ -171,16 +171,13 @@ set halo_y [expr {2 * $row_height}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Program stages of slices 6 and 7 (Design review S10): each in its row channel halfway down,
-# under its slice's program pins, clear of the cell halo of the slices beside the channel.
+# Program stages of slices 6 and 7 (Design review S10): each stands in its row channel halfway
+# down, under its slice's program pins. Their cells join no fence: global placement inside a
+# region of 40 x 10 um diverged (GPL-0305, 2026-12-23 22:22), so the placement stage moves them
+# into their areas after global placement.
 source flow/top/stages.tcl
-set stage_groups {}
 foreach number $::program_stages {
   lassign [program_stage_area $block $number [expr {$halo_y + $row_height}]] left bottom right top
-  set region [odb::dbRegion_create $block program_stage$number]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
-  dict set stage_groups $number [odb::dbGroup_create $region program_stage$number]
   puts [format "floorplan: program stage %d in x %.2f-%.2f um, y %.2f-%.2f um" $number $left $right $bottom $top]
 }
 
@@ -198,9 +195,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match *WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
     continue
   }
-  if {[regexp {^u_pstage(\d+)/} [$inst getName] -> number]} {
-    [dict get $stage_groups $number] addInst $inst
-  } else {
+  if {![string match u_pstage* [$inst getName]]} {
     $group addInst $inst
   }
 }

@@ -39,6 +39,11 @@ foreach group [$block getGroups] {
   }
 }
 
+# The program stages of slices 6 and 7 move into their row channels (Design review S10), clear of
+# the slices' cell halo of two rows and one more row.
+source flow/top/stages.tcl
+place_program_stages 3
+
 # driver_of TERM: the instance that drives the net of TERM
 proc driver_of {term} {
   foreach other [[$term getNet] getITerms] {

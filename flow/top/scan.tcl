@@ -203,7 +203,8 @@ proc join_fence {group} {
     if {[$master isBlock] || [string match *WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
       continue
     }
-    if {[$inst getGroup] eq "NULL"} {
+    # The program stages' cells stand in their row channels, outside the fence (flow/top/stages.tcl).
+    if {[$inst getGroup] eq "NULL" && ![string match u_pstage* [$inst getName]]} {
       $group addInst $inst
       incr joined
     }

@@ -77,3 +77,44 @@ proc program_stage_area {block number halo} {
 
 # Slices whose program streams pass a stage of the top.
 set ::program_stages {6 7}
+
+# place_program_stages HALO_ROWS: after global placement, each stage's cells move into the stage's
+# area, HALO_ROWS cell rows clear of the slices. Their order by global placement's x is kept: they fill the area's
+# rows from the south-west, evenly spaced, and legalisation then puts each on the nearest site.
+proc place_program_stages {halo_rows} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [expr {$halo_rows * $row_height / double($dbu)}]
+  foreach number $::program_stages {
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match "u_pstage${number}/*" [$inst getName]]} {
+        lappend cells [list [lindex [$inst getLocation] 0] $inst]
+      }
+    }
+    set cells [lsort -integer -index 0 $cells]
+    lassign [program_stage_area $block $number $halo] left bottom right top
+    set rows [expr {int(($top - $bottom) * $dbu / $row_height)}]
+    set per_row [expr {int(ceil([llength $cells] / double($rows)))}]
+    set step [expr {($right - $left) * $dbu / $per_row}]
+    set index 0
+    foreach entry $cells {
+      set inst [lindex $entry 1]
+      set row [expr {$index % $rows}]
+      set column [expr {$index / $rows}]
+      set x [expr {int([dbu_of $left $dbu] + $column * $step)}]
+      set y [expr {int([dbu_of $bottom $dbu] + $row * $row_height)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr index
+    }
+    puts [format "place: %d cells of program stage %d in %d rows of x %.2f-%.2f um, y %.2f-%.2f um" \
+      [llength $cells] $number $rows $left $right $bottom $top]
+  }
+}
+
+# dbu_of MICRONS DBU: a length in database units
+proc dbu_of {microns dbu} {
+  return [expr {round($microns * $dbu)}]
+}
