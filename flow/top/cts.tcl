@@ -382,11 +382,17 @@ report_clock_latency -digits 1 > $build/reports/cts_latency.rpt
 
 # Slew left by the last moves of placement, then setup, then hold at SS and FF with a margin for
 # routing. Buffer removal stays off: it takes out channel repeaters that the slew limit needs.
+collapse_chains 15.0
 repair_design -slew_margin 10 -cap_margin 10
 clear_slices
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+clear_slices
+collapse_chains 15.0
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 15 -setup_margin 0
 clear_slices
 detailed_placement

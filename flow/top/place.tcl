@@ -151,9 +151,13 @@ estimate_parasitics -placement
 # over the slices, and clear_slices moves those into the channels. That can stretch a wire again,
 # so a second round repairs what the moves broke. Further rounds only stack repeaters on the
 # nets whose repeaters moved, which makes long chains of small steps.
+# The repeaters that the moves pile up in a channel go again (collapse_chains), and the repair
+# that follows sizes the one kept for the whole crossing.
+set chain_radius 15.0
 foreach round {1 2} {
   repair_design -slew_margin 10 -cap_margin 10
   clear_slices
+  collapse_chains $chain_radius
   detailed_placement
   estimate_parasitics -placement
 }
@@ -162,6 +166,7 @@ foreach round {1 2} {
 # nets, and the slew repair that follows puts back those that the limit needs.
 repair_timing -setup -repair_tns 100
 clear_slices
+collapse_chains $chain_radius
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -169,8 +174,14 @@ clear_slices
 detailed_placement
 estimate_parasitics -placement
 
-# The second pass keeps the repeaters, so the slew repair stands.
+# The second pass keeps the repeaters, so the slew repair stands. Its piles go too, and a last
+# slew repair sizes what remains.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+clear_slices
+collapse_chains $chain_radius
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 clear_slices
 detailed_placement
 check_placement -verbose

@@ -169,3 +169,101 @@ proc has_row {spans row_height x y} {
   }
   return 0
 }
+
+# collapse_chains RADIUS: clear_slices moves each repeater that repair put over a slice to the
+# nearer row channel, so a long route's repeaters pile up at the channel edges. In the placement of
+# 2026-12-23 22:44, slice 7's program stream ran 186 um to its port through 17 buffers, 11 of them
+# within 20 um of each other in one channel, at about 24 ps each. Along each run of buffers of
+# which every one is the only load of the one before, a buffer that stands within RADIUS um of the
+# last one kept goes, and the kept buffer drives its loads; a later repair_design sizes the kept
+# buffer for its new wire. Only repeaters that repair added are taken: no port buffer, clock
+# buffer, hold buffer, or cell of the netlist.
+proc collapse_chains {radius} {
+  set block [ord::get_db_block]
+  set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
+  set doomed {}
+  foreach inst [$block getInsts] {
+    if {![chain_repeater $inst] || [chain_driver $inst] ne ""} {
+      continue
+    }
+    # inst heads a run: walk it, keeping a buffer wherever the run has moved RADIUS away
+    set kept $inst
+    set current $inst
+    while {[set next [chain_load $current]] ne ""} {
+      if {[manhattan $kept $next] < $reach} {
+        lappend doomed [$next getName]
+      } else {
+        set kept $next
+      }
+      set current $next
+    }
+  }
+  puts "collapse_chains: [llength $doomed] repeaters within $radius um of the one before removed"
+  if {[llength $doomed] > 0} {
+    remove_buffers {*}$doomed
+  }
+}
+
+# chain_repeater INST: a buffer that slew or timing repair added (its leaf name is one that repair
+# gives), not a port buffer, not on a clock net and not for hold
+proc chain_repeater {inst} {
+  set leaf [lindex [split [$inst getName] /] end]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
+    return 0
+  }
+  if {![regexp {^(wire|rebuffer|split|load_slew|max_cap|max_length|buffer)[0-9]+$} $leaf]} {
+    return 0
+  }
+  set output [chain_output $inst]
+  return [expr {$output ne "" && [[$output getNet] getSigType] eq "SIGNAL"}]
+}
+
+# chain_output INST: the buffer's connected output terminal, or nothing
+proc chain_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# chain_load INST: the chain repeater that is the only load of INST's output, or nothing
+proc chain_load {inst} {
+  set output [chain_output $inst]
+  if {$output eq "" || [llength [[$output getNet] getBTerms]] > 0} {
+    return ""
+  }
+  set loads {}
+  foreach term [[$output getNet] getITerms] {
+    if {$term ne $output && [$term isInputSignal]} {
+      lappend loads [$term getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [chain_repeater [lindex $loads 0]]} {
+    return [lindex $loads 0]
+  }
+  return ""
+}
+
+# chain_driver INST: the chain repeater whose only load is INST, or nothing
+proc chain_driver {inst} {
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal] && [chain_repeater [$other getInst]] && [chain_load [$other getInst]] eq $inst} {
+        return [$other getInst]
+      }
+    }
+  }
+  return ""
+}
+
+# manhattan A B: the distance between two instances' origins, in database units
+proc manhattan {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
