@@ -310,27 +310,30 @@ their removal and they have no fault patch.
        sign-off of 2026-12-23 05:16 misses output setup by 335.5 ps on slice
        7's ``prog_data``, 280 um from its port on the south edge.
      - high
-     - Open. A program stage of two entries for each slice at the top,
-       clocked by the top's tree, with both readies registers. Built and
-       passing the top bench (``merge_cycles`` 799), it was taken out again:
-       its 3,136 cells do not fit the 2.4 um band along the south edge beside
-       the ports (legalisation failed, DPL-0036), and placed by global
-       placement they spread along channel a-b, where the global route of
-       2026-12-23 08:38 overflowed by 154,115 against 44,759 without them.
-       The stage needs room beside the program ports, a floorplan change.
-       Two causes of the miss are removed instead. The slice's output
-       budget keeps 700 ps for the top (830 ps output delay), and its
-       placement moves the program and read-return buffers' registers
-       beside their pins (*Specification*, section Slice ports). The top's
-       repeaters over a slice leave it northwards or southwards, so the
-       program streams run straight down over the slices below them on M7
-       rather than through channel a-b (``runs/wce_top_channel_ab.rst``).
-       On the rebuilt top's tree (2026-12-23 17:58, SS, estimated wires) the
-       worst program-port paths are slice 7's, 280 um from the south edge:
-       -132.5 ps on ``prog7_cmd`` and -156.9 ps from ``prog7_ready`` into
-       slice 7. Slices 6 and 7 still need a stage halfway to their ports.
-     - sign-off ``slack`` at the top
-     - open for slices 6 and 7
+     - A program stage of two entries (``wce_pstage``), clocked by the top's
+       tree, with both readies registers, for slices 6 and 7 only. Each
+       stands in column a's row channel nearest to halfway between its
+       slice's program pins and the south edge, under those pins (slice 7's
+       between rows 2 and 3, slice 6's between rows 1 and 2), so the slice's
+       stream and the port's stream each cross at most about 186 um
+       (*Specification*, sections Top and Program stages). Slices 0 to 5 stay
+       direct. An earlier stage for every slice (3,136 cells) stood at the
+       ports, where the 2.4 um band had no room (DPL-0036), and by global
+       placement it spread along channel a-b (global route of 2026-12-23
+       08:38: 154,115 overflow against 44,759). The floorplan keeps each
+       stage's 407 cells out of the top-logic fence, and the placement stage
+       moves them into their area after global placement (a fence region of
+       40 x 10 um made global placement diverge, GPL-0305). The top's
+       repeaters over a slice leave it northwards or southwards, and those
+       that pile up in a channel go again (``collapse_chains``): at placement
+       of 2026-12-23 22:44, before the collapse, slice 7's stream from its
+       stage to the port ran through 17 buffers and missed by 22.4 ps; with
+       it, +103.4 ps (OpenSTA on that placement, ideal clocks, SS).
+     - top bench 16 of 16 (``merge_cycles`` 798, ``read_latency_cycles``
+       11), coverage and faults at the top (2026-12-23 21:20-21:37); sign-off
+       ``slack`` at the top
+     - fixed in RTL and floorplan; timing in the top's runs of 2026-12-23
+       from 22:58
    * - S11
      - The read-return arbiter takes the granted slice's odd word and its
        ``rr_valid`` from the slice pins into the host beat, the pop and the

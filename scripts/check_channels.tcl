@@ -287,6 +287,10 @@ foreach inst [$block getInsts] {
     incr reset_placed
     continue
   }
+  if {[repeater [$master getName]]} {
+    incr repeaters
+    continue
+  }
   if {[regexp {^u_pstage(\d+)/} [$inst getName] -> number] && [dict exists $stage_areas $number]} {
     lassign [dict get $stage_areas $number] left bottom right top
     set reach [list [expr {$left - $edge_room}] [expr {$bottom - $edge_room}] [expr {$right + $edge_room}] [expr {$top + $edge_room}]]
@@ -295,10 +299,6 @@ foreach inst [$block getInsts] {
     } else {
       miss [format "%s at %.1f %.1f um lies outside its program stage's area" [$inst getName] $x $y]
     }
-    continue
-  }
-  if {[repeater [$master getName]]} {
-    incr repeaters
     continue
   }
   # A tie that holds output ports at a constant stands beside their buffers.
