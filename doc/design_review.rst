@@ -7,7 +7,8 @@ S5). The first trial routes and clock tree of the top found rows S6 and S7,
 the slice routed on the budgets of S7 found row S8, the top's sign-off
 of 2026-12-23 found rows S9 and S10, the top's clock tree on the
 rebuilt slice found row S11, and the top's global route of 2026-12-23 09:07
-found row S12. Each row gives the
+found row S12, and a reading of the program stage of S10 against the
+ordering rules found row S13. Each row gives the
 failing case, its severity, the fix as it now stands in *Specification*, the bench run or sign-off run that covers it, and its
 state.
 
@@ -402,6 +403,28 @@ their removal and they have no fault patch.
        first global route (2026-12-23 18:02) overflows by 1,536 in 790
        gcells, against 24,277 in 11,650; 470 of them are the pin gcells of
        column a's slices (``runs/wce_top_channel_ab.rst``)
+   * - S13
+     - The program stage of S10 accepts a slice's beat before the channel
+       controller does. A merge in slice 6 or 7 ends, and frees its entry,
+       once its last PROGRAM beat enters the stage, so while
+       ``prog<n>_ready`` is low a host read of the unit can miss, and the host
+       can start its flash read, before the controller has the PROGRAM's last
+       beats. The Integration rule that a flash read started two or more
+       cycles after the last beat returns the programmed data then does not
+       cover that read. Found by reading the stage against the ordering rules
+       of *Interface*. No bench run failed on it: the top bench's random runs
+       drive ``prog<n>_ready`` high in 30 to 100% of cycles, and whether any
+       run ends a merge of slice 6 or 7 with a last beat held in the stage
+       while a read of the unit misses was not measured.
+     - medium
+     - The rule for channels 6 and 7 extends to reads started after the
+       PROGRAM's command beat was accepted: the controller orders them after
+       the PROGRAM (*Integration*, section Channel controller; *Interface*,
+       section Ordering rules). The command beat leaves at least 510 beats
+       before the merge ends. No cycle or entry of the stage changes.
+     - none; no bench run is known to hold ``prog<n>_ready`` low across
+       the end of a merge of slice 6 or 7 while a read of the unit misses
+     - documented; not covered by a bench run
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

@@ -9,8 +9,8 @@ budgets and the floorplan are derived in *Specification*.
 Placement
 ---------
 
-``wce_top`` is an L-shaped hard block of 734.4 × 367.2 um, with its
-upper-right 367.2 × 183.6 um quarter left for the LDPC decoder cluster. The
+``wce_top`` is an L-shaped hard block of 743.04 × 371.52 um, with its
+upper-right 371.52 × 185.76 um quarter left for the LDPC decoder cluster. The
 size follows from the slice's outline (*Specification*, section Floorplan). The fill ports lie on
 the two edges of that notch, so the decoder abuts them. Host, AXI4-Lite,
 reset and scan ports are on the west edge, the program ports on the south
@@ -86,6 +86,14 @@ Each channel controller takes the program stream of its slice.
   the last PROGRAM beat was accepted must return the programmed data. A read
   that misses after a merge relies on this (*Interface*, section Ordering
   rules).
+* Channels 6 and 7 only: a read of the unit from flash that the host starts
+  after the PROGRAM's command beat was accepted, and before its last beat
+  was, must also return the programmed data, so the controller orders such a
+  read after the PROGRAM. The program streams of slices 6 and 7 pass a
+  two-entry stage of the block, so their merge can end, and a host read of
+  the unit miss, while up to two last beats of the PROGRAM still wait in the
+  stage for ``prog<n>_ready`` (Design review S13). The command beat leaves
+  at least 510 beats before the merge ends.
 * A reset of a slice also resets the decoder of its channel, and the slice's
   tag counter restarts at 0.
 

@@ -450,7 +450,11 @@ Where requests meet on one unit or resource, the outcome is as follows.
        behind another read; for slices 6 and 7 also while that beat waits in
        the top's program stage)
      - order free: served from the log, or miss; flash then holds the
-       merged unit, which carries the same data
+       merged unit, which carries the same data. For slices 6 and 7 a miss
+       can reach the host before the channel controller has accepted the
+       PROGRAM's last beats, which then wait in the program stage; the
+       controller has accepted the PROGRAM's command beat by then
+       (*Integration*, section Channel controller)
    * - read accepted at the top two or more cycles after the last PROGRAM
        beat of a merge that included every version of the sector, with no
        read of the unit in flight
