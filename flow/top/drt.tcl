@@ -8,7 +8,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_t
 # Over a global route that overflows, the router's later passes cannot clear a short of wires that
 # have no tracks: on 2026-12-23 its first pass over such guides left 675,155 violations, and a
 # second pass began with more. Such a route gets the first pass alone (its iteration 0), which
-# reports what it leaves; a route without overflow gets up to 40 full passes. Each slice pin
+# reports what it leaves; a route without overflow gets up to 12 full passes. Each slice pin
 # lies just inside the slice's obstruction, so the global router counts the gcell of every densely
 # pinned slice edge as overflowing (440 gcells along the east edge of column a alone, 2026-12-23
 # 16:08), while the detailed router reaches those pins from the channel. A route that overflows in
@@ -27,12 +27,13 @@ proc overflow_left {build} {
   close $channel
   return $count
 }
-# The full passes end at the 40th (iteration 39). On 2026-12-23 the passes after the fourth took 2
-# to 4 minutes each and cleared 40 to 110 violations each, so a stage of 64 passes could outlast the
-# session's time; the violations that 40 passes leave go to the record and to sign-off's drc.
+# The full passes end at the 12th (iteration 11). On 2026-12-23 the first three passes took 86
+# minutes on six threads, and each later pass cleared 40 to 110 violations in 2 to 4 minutes (1,269
+# left after the ninth), so more passes would outlast a working session without clearing the pin
+# edges; the violations that 12 passes leave go to the record, to sign-off's drc and to the ECO.
 set overflow [overflow_left $build]
 set full_pass_limit 2000
-set last_pass [expr {$overflow <= $full_pass_limit ? 39 : 0}]
+set last_pass [expr {$overflow <= $full_pass_limit ? 11 : 0}]
 puts "drt: global route overflows in $overflow gcells, passes up to $last_pass"
 
 # The router writes its violations every fourth pass as well (drt_violations.rpt-<pass>.rpt), so
