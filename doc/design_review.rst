@@ -412,19 +412,34 @@ their removal and they have no fault patch.
        beats. The Integration rule that a flash read started two or more
        cycles after the last beat returns the programmed data then does not
        cover that read. Found by reading the stage against the ordering rules
-       of *Interface*. No bench run failed on it: the top bench's random runs
-       drive ``prog<n>_ready`` high in 30 to 100% of cycles, and whether any
-       run ends a merge of slice 6 or 7 with a last beat held in the stage
-       while a read of the unit misses was not measured.
+       of *Interface*. With ``prog6_ready`` held low over the last two
+       beats, the first read of the unit in the top bench that misses is
+       accepted 63 cycles after the port took the 510th data beat, and the
+       reference model, which kept the unit's versions in the log until the
+       last beat crossed the port, rejected that miss.
      - medium
      - The rule for channels 6 and 7 extends to reads started after the
        PROGRAM's command beat was accepted: the controller orders them after
        the PROGRAM (*Integration*, section Channel controller; *Interface*,
        section Ordering rules). The command beat leaves at least 510 beats
-       before the merge ends. No cycle or entry of the stage changes.
-     - none; no bench run is known to hold ``prog<n>_ready`` low across
-       the end of a merge of slice 6 or 7 while a read of the unit misses
-     - documented; not covered by a bench run
+       before the merge ends. No cycle or entry of the stage changes. The
+       reference model lets a read of slice 6 or 7 miss from the edge at
+       which the port took all but the last two data beats of the PROGRAM
+       that takes its version.
+     - top bench ``+test=merge``: in slices 6 and 7 a PROGRAM of ten sectors
+       whose command beat waits 640 cycles at the port, longer than a
+       PROGRAM streams, and whose last two beats then wait 300 cycles in the
+       stage; of 39 reads of the unit in each slice, 19 miss while those
+       beats wait, and the run fails if none does (the other 11 runs reach
+       the case 0 times). Every run fails a miss
+       whose version the log still holds unless the port has accepted the
+       command beat of the PROGRAM that takes it, and serves the host's
+       flash read after each miss behind that PROGRAM, as the controller
+       orders it: flash must then hold the merged sector or a newer one.
+       A stage of 1,024 entries in place of ``wce_pstage`` fails the first
+       check; a flash read served ahead of the PROGRAM fails the second
+     - documented; covered by top bench run ``test=merge`` (PASS, 12 runs,
+       2026-12-24)
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

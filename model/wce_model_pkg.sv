@@ -131,6 +131,7 @@ package wce_model_pkg;
     longint      accept_edge;
     longint      link_edge;
     longint      gone_edge;
+    longint      stage_edge;
 
     function new(logic [31:0] unit, int offset, int index, int unsigned content);
       this.unit        = unit;
@@ -141,6 +142,7 @@ package wce_model_pkg;
       this.accept_edge = -1;
       this.link_edge   = -1;
       this.gone_edge   = -1;
+      this.stage_edge  = -1;
     endfunction
   endclass
 
@@ -182,6 +184,7 @@ package wce_model_pkg;
     int unsigned  fill_content[SECTORS];
     int           fill_beats;
     int           beat;
+    longint       stage_edge;
   endclass
 
   class wce_read;
@@ -455,6 +458,13 @@ package wce_model_pkg;
     int words_per_beat;
     int response_beats;
 
+    // Behind a program stage of the top this many last beats of a PROGRAM
+    // may still wait for prog_ready when the slice ends its merge, so a read
+    // of the unit may miss from the edge at which the port has taken all
+    // the others (Interface, Ordering rules). 0 where the slice drives its
+    // port.
+    int program_stage_entries;
+
     // settings as driven
     bit     enable;
     int     watermark;
@@ -510,6 +520,7 @@ package wce_model_pkg;
       this.link_pulse     = link_pulse;
       this.free_grace     = free_grace;
       this.report_slack   = 0;
+      this.program_stage_entries = 0;
       this.words_per_beat = words_per_beat;
       this.response_beats = SECTOR_WORDS / words_per_beat;
       this.enable         = 1'b1;
@@ -792,6 +803,7 @@ package wce_model_pkg;
       merge.action     = ACTION_NONE;
       merge.fill_beats = 0;
       merge.beat       = 0;
+      merge.stage_edge = -1;
 
       // A merge takes the versions linked before it started, and the start
       // lies after the previous merge's end and after its trigger could hold.
@@ -1004,6 +1016,9 @@ package wce_model_pkg;
         return fail($sformatf("PROGRAM unit %08h beat %0d has last = %0b", merge.unit, merge.beat, last));
       end
       merge.beat++;
+      if (program_stage_entries > 0 && merge.beat == UNIT_WORDS - program_stage_entries) begin
+        merge.stage_edge = now;
+      end
       if (merge.beat == UNIT_WORDS) begin
         finish_merge(now);
       end
@@ -1017,7 +1032,8 @@ package wce_model_pkg;
       wce_version kept[$];
       prefix = merge.candidates[0];
       for (int i = 0; i < prefix.length; i++) begin
-        merge.chain[i].gone_edge = now;
+        merge.chain[i].gone_edge  = now;
+        merge.chain[i].stage_edge = merge.stage_edge;
         recent_gone.push_back(merge.chain[i]);
         void'(chains[merge.unit].versions.pop_front());
       end
@@ -1144,6 +1160,37 @@ package wce_model_pkg;
       end
     endfunction
 
+    // Behind a program stage a read may miss once the merge that takes its
+    // version may have ended in the slice: the port took all but the
+    // stage's last beats of that merge's PROGRAM before this edge.
+    function bit stage_miss_allowed(wce_read read, longint now);
+      int shortest;
+      if (program_stage_entries == 0) begin
+        return 1'b0;
+      end
+      if (read.required.stage_edge >= 0) begin
+        return read.required.stage_edge < now;
+      end
+      if (!merge_in(MERGE_PROGRAMMING)) begin
+        return 1'b0;
+      end
+      if (merge.unit != read.unit || merge.stage_edge < 0 || merge.stage_edge >= now) begin
+        return 1'b0;
+      end
+      shortest = UNIT_WORDS;
+      foreach (merge.candidates[i]) begin
+        if (merge.candidates[i].length < shortest) begin
+          shortest = merge.candidates[i].length;
+        end
+      end
+      for (int i = 0; i < shortest; i++) begin
+        if (merge.chain[i] == read.required) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function string describe_read(wce_read read);
       return $sformatf("read unit %08h offset %0d tag %0d accepted at edge %0d", read.unit, read.offset, read.tag, read.accept_edge);
     endfunction
@@ -1172,7 +1219,9 @@ package wce_model_pkg;
 
       if (!hit) begin
         if (read.required != null) begin
-          return fail($sformatf("%s: miss, but the log holds content %0d", describe_read(read), read.required.content));
+          if (!stage_miss_allowed(read, now)) begin
+            return fail($sformatf("%s: miss, but the log holds content %0d", describe_read(read), read.required.content));
+          end
         end
         if (data != 0 || !last) begin
           return fail($sformatf("%s: miss beat with data %032h last %0b", describe_read(read), data, last));
@@ -1383,6 +1432,9 @@ package wce_model_pkg;
         slices[n]              = new($sformatf("slice %0d", n), flash, 1'b0, 0, 2);
         slices[n].report_slack = 200;
       end
+      // slices 6 and 7 reach their ports through the two-entry program stage
+      slices[6].program_stage_entries = 2;
+      slices[7].program_stage_entries = 2;
       host_slice     = -1;
       response_slice = -1;
     endfunction

@@ -268,7 +268,30 @@ module wce_top_tb;
   int         latency_excess_max;
 
   // channels
-  int prog_ready_percent;
+  int     prog_ready_percent;
+  longint prog_hold_until [8];  // prog<n>_ready stays low before this edge
+  bit     prog_hold_armed [8];  // hold once only the program stage's last beats are left
+  longint prog_hold_edge  [8];  // edge at which the armed hold began
+
+  // The host's flash read after a miss. The channel controller orders it
+  // after a PROGRAM of the unit whose command beat it accepted (Integration,
+  // Channel controller), so it is served once that PROGRAM's last beat has
+  // crossed the port, and at once with no such PROGRAM in flight.
+  typedef struct {
+    int          slice;
+    logic [31:0] unit;
+    int          offset;
+    logic [7:0]  tag;
+    longint      miss_edge;
+    int          floor_index;   // newest version in the sector's history written before the read, or -1
+    int unsigned after_merges;  // served once the slice has finished this many merges
+    bit          held;          // the miss came while the PROGRAM that takes its version was in flight
+  } flash_read_t;
+
+  flash_read_t flash_reads[$];
+  int          held_misses;         // misses while the PROGRAM that takes the read's version was in flight at the port
+  int          flash_reads_served;
+  int          flash_reads_held;    // of them, the flash reads after a held miss
 
   // control agent
   axil_job_t  axil_job;
@@ -401,10 +424,32 @@ module wce_top_tb;
     host_rreq_tag    = read_tag;
   endfunction
 
+  // Lengths of the held PROGRAM of Design review S13 (test=merge).
+  localparam int HELD_COMMAND_CYCLES = 640;  // command beat waits at the port: more than a PROGRAM
+  localparam int HELD_LAST_CYCLES    = 300;  // last beats wait in the program stage
+  localparam int HELD_READ_GAP       = 12;   // cycles between the polled reads of the unit
+
+  // The port of slice n has taken every beat of the PROGRAM in flight but
+  // the last ones that its program stage can hold.
+  function automatic bit last_beats_left(int n);
+    if (!model.slices[n].merge_in(MERGE_PROGRAMMING)) begin
+      return 1'b0;
+    end
+    return model.slices[n].merge_beat() >= UNIT_WORDS - model.slices[n].program_stage_entries;
+  endfunction
+
   function void drive_channels();
     fill_beat_t beat;
     for (int n = 0; n < 8; n++) begin
       prog_ready[n] = chance(prog_ready_percent);
+      if (prog_hold_armed[n] && last_beats_left(n)) begin
+        prog_hold_armed[n] = 1'b0;
+        prog_hold_edge[n]  = cycle;
+        prog_hold_until[n] = cycle + HELD_LAST_CYCLES;
+      end
+      if (cycle < prog_hold_until[n]) begin
+        prog_ready[n] = 1'b0;
+      end
       fill_valid[n] = 1'b0;
       fill_data[n]  = 64'd0;
       fill_last[n]  = 1'b0;
@@ -526,11 +571,137 @@ module wce_top_tb;
         end
       end
     end
+    if (!response_open && !host_rd_hit) begin
+      miss_received();
+    end
     check(model.read_beat(cycle, host_rd_data, host_rd_tag, host_rd_hit, host_rd_last));
     response_open = !host_rd_last;
     if (host_rd_last) begin
       tag_busy[host_rd_tag] = 1'b0;
     end
+  endfunction
+
+  // slice whose oldest outstanding read carries this tag, or -1
+  function automatic int responding_slice(logic [7:0] tag);
+    for (int n = 0; n < 8; n++) begin
+      if (model.slices[n].reads.size() != 0 && model.slices[n].reads[0].tag == tag) begin
+        return n;
+      end
+    end
+    return -1;
+  endfunction
+
+  // newest version of the sector written before this edge, as an index into its history, or -1
+  function automatic int newest_written_before(int n, logic [31:0] unit, int offset, longint edge_limit);
+    longint unsigned key;
+    int              index;
+    wce_history      sector;
+    key   = sector_key(unit, offset);
+    index = -1;
+    if (!model.slices[n].history.exists(key)) begin
+      return -1;
+    end
+    sector = model.slices[n].history[key];
+    for (int i = 0; i < sector.versions.size(); i++) begin
+      if (sector.versions[i].accept_edge >= 0 && sector.versions[i].accept_edge < edge_limit) begin
+        index = i;
+      end
+    end
+    return index;
+  endfunction
+
+  // Design review S13: a miss of unit U from slice n reaches the host only
+  // after the command beat of the PROGRAM that takes U's versions crossed
+  // port n. A miss while the log still holds U's version shows that the
+  // slice ended that merge; unless the port has that PROGRAM's command, the
+  // beat still waits inside the top, and the host's flash read could pass
+  // the PROGRAM. Every miss also queues the host's flash read of the sector.
+  function automatic void miss_received();
+    int             n;
+    wce_slice_model slice;
+    wce_read        read;
+    bit             program_in_flight;
+    bit             live;
+    flash_read_t    flash_read;
+
+    n = responding_slice(host_rd_tag);
+    if (n < 0) begin
+      return;
+    end
+    slice = model.slices[n];
+    read  = slice.reads[0];
+
+    program_in_flight = 1'b0;
+    if (slice.merge_in(MERGE_PROGRAMMING)) begin
+      program_in_flight = (slice.merge.unit == read.unit);
+    end
+    live = 1'b0;
+    if (read.required != null) begin
+      live = (read.required.gone_edge < 0);
+    end
+    if (live && program_in_flight) begin
+      held_misses++;
+    end
+    if (live && !program_in_flight) begin
+      fail($sformatf("S13: slice %0d: read tag %0d of unit %08h offset %0d misses while the log holds content %0d, and port %0d has accepted no PROGRAM command beat of that unit%s",
+                     n, read.tag, read.unit, read.offset, read.required.content, n,
+                     (prog_valid[n] && prog_cmd[n]) ? " (a command beat waits at the port)" : ""));
+    end
+
+    flash_read.slice          = n;
+    flash_read.unit           = read.unit;
+    flash_read.offset         = read.offset;
+    flash_read.tag            = read.tag;
+    flash_read.miss_edge      = cycle;
+    flash_read.floor_index    = newest_written_before(n, read.unit, read.offset, read.accept_edge);
+    flash_read.after_merges   = slice.merges + (program_in_flight ? 1 : 0);
+    flash_read.held           = live && program_in_flight;
+    flash_reads.push_back(flash_read);
+  endfunction
+
+  // The flash read returns what the channel model's flash holds once the
+  // PROGRAM ahead of it is done: the newest version written before the read,
+  // or a newer one. A sector programmed as unreadable returns no version.
+  function automatic void serve_flash_read(flash_read_t flash_read);
+    longint unsigned key;
+    int unsigned     content;
+    bit              found;
+    wce_history      sector;
+
+    flash_reads_served++;
+    if (flash_read.held) begin
+      flash_reads_held++;
+    end
+    key = sector_key(flash_read.unit, flash_read.offset);
+    if (flash_read.floor_index < 0 || flash.lost.exists(key)) begin
+      return;
+    end
+    content = flash.read(flash_read.unit, flash_read.offset);
+    sector  = model.slices[flash_read.slice].history[key];
+    found   = 1'b0;
+    for (int i = flash_read.floor_index; i < sector.versions.size(); i++) begin
+      if (sector.versions[i].content == content) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("slice %0d: the host's flash read of unit %08h offset %0d after the miss of tag %0d (edge %0d) returns content %0d, not the merged content %0d or newer",
+                     flash_read.slice, flash_read.unit, flash_read.offset, flash_read.tag,
+                     flash_read.miss_edge, content, sector.versions[flash_read.floor_index].content));
+    end
+  endfunction
+
+  // Serves each flash read whose PROGRAM ahead has ended at the port.
+  function automatic void serve_flash_reads();
+    flash_read_t pending[$];
+    for (int i = 0; i < flash_reads.size(); i++) begin
+      if (model.slices[flash_reads[i].slice].merges < flash_reads[i].after_merges) begin
+        pending.push_back(flash_reads[i]);
+      end else begin
+        serve_flash_read(flash_reads[i]);
+      end
+    end
+    flash_reads = pending;
   endfunction
 
   // register side effects at the edge where the write is taken
@@ -701,6 +872,7 @@ module wce_top_tb;
     if (host_rd_valid && host_rd_ready) begin
       host_read_beat();
     end
+    serve_flash_reads();
     if (host_rreq_valid && host_rreq_ready) begin
       host_read_accepted();
     end
@@ -940,6 +1112,11 @@ module wce_top_tb;
       fail("interrupt high after the drain");
     end
     check(flash.final_check());
+    if (flash_reads.size() != 0) begin
+      fail($sformatf("%0d host flash reads after a miss still wait for a PROGRAM", flash_reads.size()));
+    end
+    $display("misses: %0d while the PROGRAM that takes the read's version was in flight at its port; %0d host flash reads served, %0d of them after such a miss",
+             held_misses, flash_reads_served, flash_reads_held);
     if (failed) begin
       return;
     end
@@ -963,6 +1140,8 @@ module wce_top_tb;
     for (int t = 0; t < 256; t++) begin
       tag_busy[t] = 1'b0;
     end
+    // the host re-issues what a reset lost
+    flash_reads.delete();
     ctrl_enable     = 1'b1;
     watermark_value = 24;
     timeout_value   = 4096;
@@ -1586,7 +1765,105 @@ module wce_top_tb;
     end
     links_into_freed_entries();
     merges_past_counter_bits();
+    held_program(6);
+    held_program(7);
     drain_and_finish();
+  endtask
+
+  // Design review S13, a PROGRAM held at the port of slice 6 or 7. One unit
+  // of ten sectors (offsets 2 and 5 twice) is flushed with prog<n>_ready
+  // low. The PROGRAM's command beat waits at the port for
+  // HELD_COMMAND_CYCLES, longer than the PROGRAM takes to stream, so a stage
+  // that could hold it all would let the merge end before the command beat
+  // crossed. Then the port takes every beat but the stage's last two, and
+  // prog<n>_ready stays low for HELD_LAST_CYCLES more: the merge ends in the
+  // slice with those beats in the stage. Reads of the unit, one every
+  // HELD_READ_GAP cycles from the flush on, hit until the entry is freed and
+  // miss after; each miss must follow the command beat at the port, and the
+  // host's flash read after it must return the merged sector.
+  int          poll_offset;
+  longint      poll_next_edge;
+
+  function automatic void poll_unit(logic [31:0] unit, int n);
+    if (cycle < poll_next_edge || read_active || read_jobs.size() != 0 || model.slices[n].reads.size() != 0) begin
+      return;
+    end
+    read_sector(unit, poll_offset % SECTORS);
+    poll_offset++;
+    poll_next_edge = cycle + HELD_READ_GAP;
+  endfunction
+
+  task automatic held_program(int n);
+    logic [31:0] unit;
+    longint      deadline;
+    longint      command_edge;
+    int          misses_before;
+    int          held_before;
+    int          reads_before;
+
+    axil_write(REG_WATERMARK, 32);
+    unit = unit_in_slice(32'h0084_0000, n);
+    write_unit(unit);
+    write_sector(unit, 2);
+    write_sector(unit, 5);
+    wait_writes_idle(4000);
+    wait_cycles(100);
+    misses_before      = held_misses;
+    held_before        = flash_reads_held;
+    reads_before       = poll_offset;
+    poll_next_edge     = cycle;
+    prog_hold_until[n] = cycle_limit;  // until the command beat has waited, below
+    axil_write(REG_FLUSH, 32'h1 << n);
+
+    // the PROGRAM's command beat waits at the port
+    deadline = cycle + MERGE_START_CYCLES + 200;
+    while (!(prog_valid[n] && prog_cmd[n])) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: no command beat at the port within %0d cycles of the flush", n, MERGE_START_CYCLES + 200));
+      end
+      poll_unit(unit, n);
+      @(sampled);
+    end
+    command_edge = cycle;
+    while (cycle < command_edge + HELD_COMMAND_CYCLES) begin
+      poll_unit(unit, n);
+      @(sampled);
+    end
+
+    // the port takes all but the last beats, which then wait in the stage
+    prog_hold_armed[n] = 1'b1;
+    prog_hold_until[n] = 0;
+    deadline           = cycle + 2 * UNIT_WORDS + HELD_LAST_CYCLES;
+    while (prog_hold_armed[n] || cycle < prog_hold_until[n]) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the port did not reach the PROGRAM's last beats", n));
+      end
+      poll_unit(unit, n);
+      @(sampled);
+    end
+    if (!(last_beats_left(n) && prog_valid[n])) begin
+      fail($sformatf("slice %0d: the PROGRAM's last beats did not wait at the port through the hold", n));
+    end
+
+    // the PROGRAM ends at the port, and the flash reads behind it are served
+    deadline = cycle + 2000;
+    while (model.slices[n].merge_open() || read_active || read_jobs.size() != 0 || flash_reads.size() != 0) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the held PROGRAM or the reads behind it did not end", n));
+      end
+      @(sampled);
+    end
+    wait_reads_idle(1000);
+    $display("held PROGRAM of slice %0d: command beat held %0d cycles at the port, last %0d beats held %0d cycles from edge %0d",
+             n, HELD_COMMAND_CYCLES, model.slices[n].program_stage_entries, HELD_LAST_CYCLES, prog_hold_edge[n]);
+    $display("held PROGRAM of slice %0d: %0d reads of the unit, %0d misses with the PROGRAM in flight, %0d flash reads served after them",
+             n, poll_offset - reads_before, held_misses - misses_before, flash_reads_held - held_before);
+    // no such miss would leave the case untested
+    if (held_misses == misses_before) begin
+      fail($sformatf("slice %0d: no read of unit %08h missed while its PROGRAM's last beats waited, so the case is not exercised",
+                     n, unit));
+    end
+    flush_and_wait(5000);
   endtask
 
   // A flush reaches slice n while a rewrite of its only unit is in flight.
@@ -1807,7 +2084,10 @@ module wce_top_tb;
                            "a merge waits for an append of its unit in flight (design review R2); 33 ",
                            "sectors link into the entry just freed, one a slot; 72 single-sector merges one ",
                            "by one in every slice, so counters pass bit 6; 70 stray fill beats, 69 of them in ",
-                           "consecutive cycles, each counted by the register file"};
+                           "consecutive cycles, each counted by the register file; in slices 6 and 7 a PROGRAM ",
+                           "whose command beat waits 640 cycles at the port and whose last 2 beats wait 300 ",
+                           "cycles in the program stage, with reads of the unit that miss only after the ",
+                           "command beat crossed and whose flash read returns the merged data (design review S13)"};
       "reset":     return {"asynchronous reset in mid-traffic: outputs quiet in reset, domains leave reset in ",
                            "order, host and register accesses in the first cycle after are served"};
       "random":    return {"seeded random host writes, reads, flushes, fill faults, interrupts and ",
@@ -1850,6 +2130,14 @@ module wce_top_tb;
     measure_latency      = 1'b0;
     latency_excess_max   = 0;
     prog_ready_percent   = 100;
+    held_misses          = 0;
+    flash_reads_served   = 0;
+    flash_reads_held     = 0;
+    for (int n = 0; n < 8; n++) begin
+      prog_hold_until[n] = 0;
+      prog_hold_armed[n] = 1'b0;
+      prog_hold_edge[n]  = -1;
+    end
     axil_busy            = 1'b0;
     axil_owned           = 1'b0;
     axil_ready_percent   = 70;
@@ -1859,6 +2147,8 @@ module wce_top_tb;
     timeout_value        = 4096;
     irq_enable           = 8'h00;
     merge_cycles_max     = 0;
+    poll_offset          = 0;
+    poll_next_edge       = 0;
     power_from_ns        = 0.0;
     power_to_ns          = 0.0;
     s_axil_awvalid       = 1'b0;
