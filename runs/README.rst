@@ -4,9 +4,12 @@ Runs
 This folder holds the record of the flow's runs at both levels.
 
 ``table.rst``
-  One table of every run: level, stage reached, date, setup WNS and TNS,
-  hold WNS, global-routing overflow, detailed-routing DRC markers, cell count
-  and area or utilization. It is generated and is never edited by hand.
+  One table of the runs whose records stand in the build folder it was
+  generated from: level, stage reached, date, setup WNS and TNS, hold WNS,
+  global-routing overflow, detailed-routing DRC markers, cell count and area
+  or utilization. It is generated and is never edited by hand. The table of
+  2026-12-24 holds the rebuild of both levels from an empty build folder;
+  the tables of earlier builds are in the repository's history.
 
 Run records (``*.rst``)
   A short record of each run that decided something, failed runs included:

@@ -172,3 +172,76 @@ fails::
 
   check_channels: MISS u_pstage7/_606_ at 150.5 30.1 um lies outside its program stage's area
   check_channels: FAIL, 1 misses
+
+Detailed route
+--------------
+
+The first detailed route of this top (from 23:25) was lost at 80% of its first pass when the
+kernel ran out of memory (23:48): a bench simulation on the same machine grew to 35.7 GB. The
+route ran again from 00:09 with at most 12 passes (``flow/top/drt.tcl``), on 8 threads, and
+ended at 02:14 after 2 h 3 min (peak 24.6 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 23,237
+     - 6,888
+     - 5,918
+     - 1,849
+     - 1,456
+     - 1,198
+     - 1,083
+     - 1,032
+     - 1,000
+     - 958
+     - 877
+     - 801
+
+Of the 801 left (the router's report, ``drt_violations.rpt``), 491 are shorts (M6 219, M4 128,
+M5 96, M3 72, M2 66, M7 42). By place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Violations
+     - Of them with VDD or VSS
+   * - within 1.2 um of the slices' pin edges on channels a-b and b-c (x 239.7, 251.7, 491.5,
+       502.9 um)
+     - 528
+     - 89
+   * - the program ports on the south edge (y under 1.5 um)
+     - 111
+     - 111
+   * - the host and control ports on the west edge (x under 1.5 um)
+     - 82
+     - 81
+   * - elsewhere
+     - 80
+     - 38
+
+Two causes show. At the die's south and west edges every violation is a port pin's wire against
+the top's supply: the M6 straps and the M2 and M4 landings reach the edge where the port pins
+stand (``Metal`` M6 between ``VSS`` and ``prog7_data[56]`` at (229.2, 0.7) um). At the slices'
+pin edges the wires that leave the dense M4 pin columns meet the slices' obstructions
+(``Short`` M2 between ``inst:u_slice3`` and a net at x 239.7 um) and the ends of the top's M6
+straps at the slice halo (``Lef58EolKeepOut`` M6 with ``VDD`` at x 239.45 um). The next
+floorplan keeps the supply off the port pins' edge band and ends the M6 straps short of the pin
+columns.
+
+The final database (02:15, flow mode, SS, extracted wires) reads WNS -97.3 ps, TNS -10,790.7 ps,
+hold -1.0 ps, 44,847 cells.
