@@ -8,8 +8,8 @@ The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs ea
 (`wce_top`), 80 SRAM macros in all, built for ASAP7 at 850 MHz (1.176 ns) with end-of-life aging.
 **It is not signed off.** Both levels were rebuilt from an empty build folder on 2026-12-23 and
 24. The slice is routed to GDS and its sign-off run is OPEN on its pending rows. The top was rebuilt on that slice with a program stage for
-slices 6 and 7 and routed to GDS; its detailed route leaves 801 violations, and its sign-off run is
-OPEN or failing on routing, drc, lvs, slack, electrical and clocks.
+slices 6 and 7 and routed to GDS; its detailed route leaves 801 violations, and its whole sign-off
+run (2026-12-24 03:28 to 04:27) is OPEN on routing, drc, lvs, slack, electrical, clocks and levels.
 The state of each target is in the table below.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
@@ -24,13 +24,14 @@ the slices.*
 Figures from the rebuild of both levels from an empty build folder. The slice: synthesis 21:10 to
 final database 22:12 on 2026-12-23, abstract 22:13, sign-off from 22:19 (`--record`), checks
 22:45 to 23:35. The top, on that abstract: floorplan 22:57, placement 23:15, clock tree 23:22,
-global route 23:24, detailed route 00:09 to 02:14 on 2026-12-24, final database 02:15, sign-off
-from 02:21 (`--record`), checks 02:19 to 02:50. The slice reproduces the build of 2026-12-23
+global route 23:24, detailed route 00:09 to 02:14 on 2026-12-24, final database 02:15, whole
+sign-off run 03:28 to 04:27 (`--record`; a first run from 02:21 ended with the session before its
+drc deck), checks 02:19 to 02:50. The slice reproduces the build of 2026-12-23
 15:39 cell for cell. Figures that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Result | Run |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: -5.0 ps on 3 of 9,898 endpoints (chain-index match loop). Top: -97.3 ps on 369 of 15,723 endpoints (write bus into slice 2), output setup -39.3 ps (`fill4_ready`). Slices 6 and 7's program ports pass (Design review S10). Fail | sign-off 22:19 (slice), 02:21 (top) |
+| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: -5.0 ps on 3 of 9,898 endpoints (chain-index match loop). Top: -97.3 ps on 369 of 15,723 endpoints (write bus into slice 2), output setup -39.3 ps (`fill4_ready`). Slices 6 and 7's program ports pass (Design review S10). Fail | sign-off 22:19 (slice), 03:28 (top) |
 | Hold at SS and FF | slice: +25.5 ps at SS, -3.1 ps at FF on one configuration input. Top: shift output hold -8.8 ps at FF (`s_axil_wready`). Fail | same runs |
 | Max transition at SS: 75 ps data, 45 ps clock | slice: 355 data pins over at SS (worst 171.3 ps). Top: 1,397 pins over at SS (worst 252.0 ps), no repair after global routing. Fail | same runs |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: trunk 3,789.6 um on M5-M6, 608.1 um off; leaf 7,272.5 um on M2-M4, 321.9 um off. Top: trunk 7,194.5 um on M6-M7, 432.4 um off; leaf 12,109.6 um on M2-M4, 29.2 um off. Fail | `scripts/checks/clock_layers.tcl` on each `final.odb` |
@@ -44,7 +45,7 @@ from 02:21 (`--record`), checks 02:19 to 02:50. The slice reproduces the build o
 | About 216,000 instances in all | slice 22,174 cells at synthesis, 34,471 after scan, tree and repair; top 20,896 at floorplan, 44,847 final; 320,615 in all (8 x 34,471 + 44,847) | `runs.txt` of each level |
 | Slice starting utilization 53% | 53.6%, 240 x 80.2 um | `scripts/checks/floorplan_figures.tcl` |
 | Channels between slices at most 12 um | 11.33-11.82 um | `scripts/checks/floorplan_figures.tcl` on the top floorplan |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 801 router violations after 12 passes (528 at the slices' pin edges, 193 at the port edges), 23 of 27 routing rules fail, 7 shorts in lvs (one VDD to VSS through a west-edge port's wires), the deck's run of 02:21 had not ended at this commit. Fail | sign-off 22:19, 02:21; `runs/wce_top_program_stages.rst` |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 801 router violations after 12 passes (528 at the slices' pin edges, 193 at the port edges), 23 of 27 routing rules fail, 7 shorts in lvs (one VDD to VSS through a west-edge port's wires); the drc deck's sample of 570 windows fails 11 of 14 rules: M7.W.2 on 830 markers (the supply stacks' M7 landings under the 1.6 um M9 straps), spacing and bend rules at the port edges, M2.W.1 at the slices' pin edges. Fail | sign-off 22:19 (slice), 03:28 (top); `runs/wce_top_program_stages.rst` |
 | Every scan chain shifts | slice: 4 chains of 1,130-1,131 flops PASS; top: 8 chains of 5,383-5,390 flops through the slices PASS | `scripts/checks/scan_flush.py` on the final netlists |
 | No control output unknown after reset | PASS at both levels (18 slice, 43 top control outputs) | `scripts/checks/xcheck.py`, 2026-12-23 23:33 |
 | Flat timing across both levels | func: setup -181.4 ps at SS (TNS -62.4 ns), hold -20.8 ps at SS and -36.1 ps at FF; shift: hold -42.1 ps at SS and -54.1 ps at FF. Fail | `make check-flat-timing` 02:19, `reports/flat_timing.txt` |
