@@ -59,7 +59,7 @@ check-xcheck:
 	$(call check_log,xcheck_top,$(CHECKS_PYTHON) scripts/checks/xcheck.py wce_top --out $(CHECKS_BUILD)/xcheck --reset-cycles $(XCHECK_RESET_CYCLES))
 
 # Scan flush of the slice's four chains: the final netlist, or the latest scan-inserted database until then.
-SCAN_SLICE_ODB ?= $(call newest_stage,$(CHECKS_SLICE),scan place cts grt drt fill final)
+SCAN_SLICE_ODB ?= $(call newest_stage,$(CHECKS_SLICE),scan place cts grt drt eco fill final)
 SCAN_INPUT ?= $(if $(wildcard $(CHECKS_SLICE)/final.v),--netlist $(CHECKS_SLICE)/final.v,--odb $(SCAN_SLICE_ODB))
 
 check-scan:
@@ -215,7 +215,7 @@ check-flat-timing-placed: flat-placed-views
 CASES := tests/cases
 CASES_BUILD := $(CHECKS_BUILD)/cases
 CASE_TARGETS := case-xcheck case-scan case-scan-top case-clock-layers case-floorplan case-clock-figures \
-  case-slvt case-sram-power case-ir case-flat-timing
+  case-slvt case-sram-power case-ir case-flat-timing case-abstract-cover
 
 .PHONY: $(CASE_TARGETS)
 
@@ -271,7 +271,7 @@ case-xcheck:
 	  wce_slice: PASS)
 
 # The slice's latest scan-inserted netlist is the good input and the base of the bad ones.
-CASE_SCAN_ODB ?= $(call newest_stage,$(CHECKS_SLICE),scan place cts grt drt fill final)
+CASE_SCAN_ODB ?= $(call newest_stage,$(CHECKS_SLICE),scan place cts grt drt eco fill final)
 
 case-scan:
 	mkdir -p $(CASES_BUILD)
@@ -418,3 +418,19 @@ case-flat-timing:
 	$(call expect_pass,flat timing of the placed views$(,) hold in shift at FF,\
 	  env $(FLAT_CASE_ENV) FLAT_MODE=shift FLAT_CORNER=FF $(CHECKS_STA) scripts/checks/flat_timing.tcl,\
 	  flat_timing: PASS)
+
+# The abstract's cover of the slice's routing: the slice's own final DEF and abstract pass; the same
+# abstract with its east obstructions cut back 5 um leaves slice wires uncovered and fails.
+ABSTRACT_COVER := $(PYTHON_EXE) scripts/checks/abstract_cover.py --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  --macro wce_slice --def $(CHECKS_SLICE)/final.def
+
+case-abstract-cover:
+	mkdir -p $(CASES_BUILD)
+	awk -f $(CASES)/abstract_cut_east.awk $(CHECKS_SLICE)/abstract/wce_slice.lef > $(CASES_BUILD)/abstract_cut_east.lef
+	$(call edited,$(CASES_BUILD)/abstract_cut_east.lef,$(CHECKS_SLICE)/abstract/wce_slice.lef)
+	$(call expect_failure,abstract cover with the east obstructions cut back 5 um,\
+	  $(ABSTRACT_COVER) --lef $(CASES_BUILD)/abstract_cut_east.lef,\
+	  lie outside the abstract's obstructions)
+	$(call expect_pass,abstract cover of the slice's own abstract,\
+	  $(ABSTRACT_COVER) --lef $(CHECKS_SLICE)/abstract/wce_slice.lef,\
+	  abstract_cover: PASS)

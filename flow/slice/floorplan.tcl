@@ -73,9 +73,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # pins
+# Each pin reaches from the die's edge to the core's edge, across the whole access band (below).
 constrain_slice_pins
+set_pin_length -hor_length $core_margin -ver_length $core_margin
 place_pins -hor_layers $::kit(pin_layer_horizontal) -ver_layers $::kit(pin_layer_vertical) \
   -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+block_pin_bands [pin_band_depth $core_margin]
 
 save_stage $build floorplan
 record_stage $build floorplan -

@@ -181,3 +181,48 @@ proc place_port_registers {patterns} {
   }
   puts "place: [dict size $sums] cells behind the outputs moved beside their port buffers, $registers of them registers"
 }
+
+# Pin access bands. The east and south pin edges keep a band as deep as the core's margin in which
+# the slice routes nothing but its pins, which span the band: every other signal layer of the slice
+# is blocked there. The abstract's obstructions then stop at the core's edge on those sides
+# (flow/slice/abstract.tcl), and the top reaches each pin by a via anywhere along its length. With
+# obstructions over the whole outline, the pins lay inside them: the top's detailed route of
+# 2026-12-24 00:09 left 528 of its 801 violations within 1.2 um of the slices' pin edges, and its
+# global route saw no capacity in the gcells over the pins (730 overflowing gcells).
+
+# pin_band_depth MARGIN: the band's depth in um, short of the core's edge by 0.05 um, so that the
+# outer rows' rails on M1 and M2 (0.018 um wide on the core's edge) stay clear of the obstructions:
+# over the whole margin, pdngen cut the south row's rails and left its taps unconnected (PSM-0069).
+proc pin_band_depth {margin} {
+  return [expr {$margin - 0.05}]
+}
+
+# pin_bands DEPTH: {side layer box} of each band, box in database units; side is east or south, and
+# layer the one pin layer that the band leaves open
+proc pin_bands {depth} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set band [expr {round($depth * [$block getDbUnitsPerMicron])}]
+  return [list \
+    [list east $::kit(pin_layer_horizontal) [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]]] \
+    [list south $::kit(pin_layer_vertical) [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]]]]
+}
+
+# block_pin_bands DEPTH: routing obstructions on every slice signal layer but the pin layer in each band
+proc block_pin_bands {depth} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set count 0
+  foreach entry [pin_bands $depth] {
+    lassign $entry side open_layer box
+    lassign $box x_min y_min x_max y_max
+    foreach name [concat M1 $::kit(slice_signal_layers)] {
+      if {$name eq $open_layer} {
+        continue
+      }
+      odb::dbObstruction_create $block [$tech findLayer $name] $x_min $y_min $x_max $y_max
+      incr count
+    }
+  }
+  puts "floorplan: $count routing obstructions in the pin access bands"
+}
