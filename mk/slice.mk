@@ -25,9 +25,9 @@ SLICE_ENV := SLICE_BUILD=$(SLICE_BUILD) SLICE_THREADS=$(SLICE_THREADS) MODE=flow
 SLICE_COMMON := flow/slice/settings.tcl flow/common/stage.tcl flow/common/libraries.tcl \
   constraints/wce_slice.sdc $(KIT_SETTINGS)
 
-SLICE_STAGES := floorplan pdn scan place cts grt drt fill final
+SLICE_STAGES := floorplan pdn scan place cts grt drt bands eco fill final
 
-.PHONY: slice slice-synth slice-abstract-placed slice-abstract slice-clean $(addprefix slice-,$(SLICE_STAGES))
+.PHONY: slice slice-synth slice-abstract-placed slice-abstract-routed slice-abstract slice-clean $(addprefix slice-,$(SLICE_STAGES))
 
 slice: slice-final
 
@@ -67,44 +67,74 @@ $(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb,flow/common/clock.tcl))
 $(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/slice/grt_repair.tcl))
 $(eval $(call slice_stage,drt,$(SLICE_BUILD)/grt.odb))
 
-# ECO on the routed database, beside the main chain: the routed wires are extracted in a session
-# of their own first. Fill reads the detailed route until the ECO has been run through.
-.PHONY: slice-eco
-slice-eco: $(SLICE_BUILD)/eco.odb
+# ECO on the routed database: the routed wires are extracted in a session of their own first, and
+# flow/slice/eco.tcl repairs slack, port skew and slew on them with the least change of placement
+# and wires. Fill reads the ECO's database.
+$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/bands.odb FORCE
+	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/eco.tcl flow/slice/eco_swaps.tcl flow/common/eco.tcl flow/common/supply_clearance.tcl flow/slice/extract.tcl \
+	  flow/common/clock_layers.tcl $(SLICE_COMMON),$(SLICE_THREADS))
 
-$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/drt.odb FORCE
-	$(call content_hash,$@,$(SLICE_BUILD)/drt.odb flow/slice/eco.tcl flow/slice/extract.tcl flow/common/clock_layers.tcl $(SLICE_COMMON),$(SLICE_THREADS))
+# Pins drawn across the pin access bands, over their own routed wires (flow/slice/bands.tcl).
+$(eval $(call slice_stage,bands,$(SLICE_BUILD)/drt.odb))
 
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash
-	$(SLICE_ENV) SOURCE_STAGE=drt $(SLICE_OPENROAD) flow/slice/extract.tcl > $(SLICE_BUILD)/logs/extract_drt.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/extract_drt.log; false)
+# The routed wires, extracted in a session of their own: the ECO and the routed views read them.
+$(SLICE_BUILD)/extract_bands.hash: $(SLICE_BUILD)/bands.odb FORCE
+	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/extract.tcl $(SLICE_COMMON),$(SLICE_THREADS))
+
+$(SLICE_BUILD)/bands.spef: $(SLICE_BUILD)/extract_bands.hash
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_ENV) SOURCE_STAGE=bands $(SLICE_OPENROAD) flow/slice/extract.tcl > $(SLICE_BUILD)/logs/extract_bands.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/extract_bands.log; false)
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash $(SLICE_BUILD)/bands.spef
+	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/images
 	$(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/eco.tcl > $(SLICE_BUILD)/logs/eco.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/eco.log; false)
+	$(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/eco_swaps.tcl > $(SLICE_BUILD)/logs/eco_swaps.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/eco_swaps.log; false)
+	grep -h "^eco_swaps: " $(SLICE_BUILD)/logs/eco_swaps.log
 	grep -h "^eco " $(SLICE_BUILD)/runs.txt | tail -n 1
 
-$(eval $(call slice_stage,fill,$(SLICE_BUILD)/drt.odb))
+slice-eco: $(SLICE_BUILD)/eco.odb
+
+$(eval $(call slice_stage,fill,$(SLICE_BUILD)/eco.odb))
 $(eval $(call slice_stage,final,$(SLICE_BUILD)/fill.odb,flow/common/clock_layers.tcl))
 
-# timing views and LEF, one session a corner, into build/wce_slice/abstract/
-# $(call slice_abstract,TARGET,SOURCE) writes the views of SOURCE.odb
+# timing views and LEF, one session a corner
+# $(call slice_abstract,TARGET,SOURCE,FOLDER) writes the views of SOURCE.odb into FOLDER:
+# - abstract_place: from placement, with estimated wires;
+# - abstract_routed: from the detailed route with its pins across the bands (stage bands), with
+#   extracted wires. The top is built on these, so that it starts while the slice's ECO, fill and
+#   final extraction run; those change no pin and no obstruction, and only a little of the port timing;
+# - abstract: from the final database. Sign-off and flat timing read these.
 SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
 SLICE_VIEW_CORNERS := SS TT FF
+SLICE_VIEW_FILES := wce_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),wce_slice_$(corner).lib)
+
+# The routed and final abstracts must cover every routed shape of the slice but its pins
+# (scripts/checks/abstract_cover.py on the stage's DEF).
+SLICE_ABSTRACT_COVER := $(PYTHON_EXE) scripts/checks/abstract_cover.py \
+  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --macro wce_slice
 
 define slice_abstract
 $(SLICE_BUILD)/abstract_$(2).hash: $(SLICE_BUILD)/$(2).odb FORCE
-	$$(call content_hash,$$@,$(SLICE_BUILD)/$(2).odb flow/slice/abstract.tcl $(SLICE_COMMON),$(SLICE_VIEW_CORNERS))
+	$$(call content_hash,$$@,$(SLICE_BUILD)/$(2).odb flow/slice/abstract.tcl scripts/checks/abstract_cover.py $(SLICE_COMMON),$(SLICE_VIEW_CORNERS) $(3))
 
-$(SLICE_BUILD)/abstract_$(2).done: $(SLICE_BUILD)/abstract_$(2).hash
-	mkdir -p $(SLICE_ABSTRACT) $(SLICE_BUILD)/logs
+$(SLICE_BUILD)/abstract_$(2).done: $(SLICE_BUILD)/abstract_$(2).hash $(if $(filter bands,$(2)),$(SLICE_BUILD)/bands.spef)
+	mkdir -p $(3) $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	for corner in $(SLICE_VIEW_CORNERS); do \
-	  $(SLICE_ENV) MODE=func SOURCE_STAGE=$(2) VIEW_CORNER=$$$$corner PORT_DRIVERS=0 $(SLICE_OPENROAD) flow/slice/abstract.tcl \
+	  $(SLICE_ENV) MODE=func SOURCE_STAGE=$(2) VIEW_CORNER=$$$$corner PORT_DRIVERS=0 ABSTRACT_DIR=$(3) $(SLICE_OPENROAD) flow/slice/abstract.tcl \
 	    > $(SLICE_BUILD)/logs/abstract_$(2)_$$$$corner.log 2>&1 || { tail -40 $(SLICE_BUILD)/logs/abstract_$(2)_$$$$corner.log; exit 1; }; \
 	done
+	$(if $(filter bands final,$(2)),$(SLICE_ABSTRACT_COVER) --def $(SLICE_BUILD)/$(2).def --lef $(3)/wce_slice.lef \
+	  | tee $(SLICE_BUILD)/reports/abstract_cover_$(2).txt)
 	touch $$@
 
 $(1): $(SLICE_BUILD)/abstract_$(2).done
+
+$(addprefix $(3)/,$(SLICE_VIEW_FILES)): $(SLICE_BUILD)/abstract_$(2).done ;
 endef
 
-$(eval $(call slice_abstract,slice-abstract-placed,place))
-$(eval $(call slice_abstract,slice-abstract,final))
+$(eval $(call slice_abstract,slice-abstract-placed,place,$(SLICE_BUILD)/abstract_place))
+$(eval $(call slice_abstract,slice-abstract-routed,bands,$(SLICE_BUILD)/abstract_routed))
+$(eval $(call slice_abstract,slice-abstract,final,$(SLICE_ABSTRACT)))
 
 slice-clean:
 	rm -rf $(SLICE_BUILD)
@@ -133,10 +163,6 @@ slice-pictures: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/final.odb
 	  $(SLICE_ENV) PICTURE_STAGE=$$stage $(SLICE_OPENROAD) flow/slice/pictures.tcl > $(SLICE_BUILD)/logs/pictures_$$stage.log 2>&1 \
 	    || { tail -20 $(SLICE_BUILD)/logs/pictures_$$stage.log; exit 1; }; \
 	done
-
-# The top reads the newest views: the placed ones, until the final ones overwrite them.
-SLICE_VIEWS := $(SLICE_ABSTRACT)/wce_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ABSTRACT)/wce_slice_$(corner).lib)
-$(SLICE_VIEWS): $(SLICE_BUILD)/abstract_place.done
 
 # sign-off of the slice, on the final database
 .PHONY: slice-signoff

@@ -13,8 +13,8 @@ import os
 import re
 import sys
 
-# The scripted ECO (make slice-eco) works on the final database, so it follows final.
-STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "fill", "final", "eco"]
+# The scripted ECO (make slice-eco) works on the detailed route, and fill reads its database.
+STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "eco", "fill", "final"]
 
 # flow/slice/synth_report.tcl
 SYNTH_LINE = re.compile(

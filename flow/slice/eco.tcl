@@ -1,70 +1,137 @@
-# ECO on the routed wce_slice: slew, setup and hold repair on extracted parasitics, then the nets
-# that the repair changed are routed again, globally and in detail. Cells that repair leaves
-# alone keep their places.
+# ECO on the routed wce_slice (stage bands), timed on the extracted wires of the detailed route (bands.spef).
+#
+# Least disturbance first: threshold-flavour swaps change no outline and no pin shape, so they
+# need no placement and no routing. They serve the setup loop, the clock gates of late port
+# registers and drivers whose nets only just miss the slew limit. Repair then buffers or resizes
+# what the swaps cannot mend (long nets such as scan-enable branches) and adds hold delay. Only
+# new and resized cells move, and only the nets whose pins changed or moved are routed again.
+#
+# ECO_PLAN_ONLY = 1 stops before placement and routing, to judge the repairs.
 
 source flow/slice/settings.tcl
 source flow/common/clock_layers.tcl
+source flow/common/eco.tcl
+source flow/common/supply_clearance.tcl
 
-open_slice_stage drt
+# margins over the sign-off limits, in ps and percent
+set setup_margin 5.0
+set hold_margin 4.0
+# The ECO's trial of 2026-12-24 00:36 met 72 ps on its estimates, and ten nets rerouted beside the
+# changed ones then missed 75 ps with up to 14% more wire capacitance: the slew target keeps 10%.
+set slew_margin 10.0
+set skew_margin 3.0
+
+# The SPEF is read before the SDC: the port budgets follow the register nearest the mean clock
+# arrival, and that is found on the extracted tree, as sign-off finds it.
+read_repair_corners $vt_tags $macros
+read_db $build/bands.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/bands.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics $clock_estimate_layer
 set_dont_use $dont_use
 
-# extracted parasitics of the routed wires, read into both timing corners
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/drt.spef
+# Nets that the repairs change are estimated from their placement; every other net keeps its
+# extracted parasitics. Without a source, repair times new nets by wire-load models (EST-0027).
+est::set_parasitics_src placement
+
+# report_state TAG: worst slacks, slew misses and port skew at this point
+proc report_state {tag} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew misses" $tag $setup $hold [sta::max_slew_violation_count]]
 }
-puts "eco: before, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-  hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+report_state before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
 
-# net_signatures: for every signal net, its pins with their cells and places
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# Cells that repair leaves as they are stay locked for legalisation, so only new and resized
-# cells move.
 set before [net_signatures]
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+set footprints [inst_footprints]
+
+# Every edit from here on is known to the global router, which routes the changed nets again.
+global_route -start_incremental
+
+# 1. flavour swaps
+set period [get_property [get_clocks core_clk] period]
+set skew_limit [expr {0.05 * $period - $skew_margin}]
+set slew_target [expr {$::kit(max_transition_data) * (1.0 - $slew_margin / 100.0)}]
+set swapped [lvt_setup $setup_margin 10]
+lappend swapped {*}[lvt_late_gates core_clk slow $skew_limit]
+lappend swapped {*}[lvt_slew_drivers $build/reports/eco_slew_swaps.rpt $slew_target]
+report_state "after flavour swaps"
+
+# 2. drivers too weak for their nets take a stronger twin: the cell may move a little, its nets'
+# routes stay much the same
+set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
+report_state "after resizing"
+
+# 3. hold: a buffer where the hold path still has setup to spare. BUFx2 LVT adds some 8 ps at FF
+# for 21 ps at SS (RVT: 10 ps for 28 ps); the reserve keeps 5 ps of setup after it.
+set hold_cells [hold_buffers $hold_margin BUFx2_ASAP7_75t_L 26.0 6]
+report_state "after hold buffers"
+
+# Larger drivers load their fan-in, and hold buffers sit on paths: setup takes its time back by
+# flavour swaps alone.
+lappend swapped {*}[lvt_setup $setup_margin 10]
+write_swaps $build/reports/eco_swaps.txt $swapped
+puts "eco: [llength $swapped] flavour swaps, [llength $resized] resized drivers, [llength $hold_cells] hold buffers and flops"
+
+# 4. repair_design buffers the long nets that no driver size serves. It comes last: path searches
+# after its edits crashed this OpenSTA build, so only whole-design figures follow it.
+# The margin stays on the swaps and sizes: repair_design with one would also rebuild nets that
+# meet the limit today.
+repair_design -slew_margin 0 -cap_margin 5
+report_state "after repair_design"
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end \
+  -from [concat [all_registers -clock_pins] [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]]
+
+if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
+  report_check_types -max_slew -violators > $build/reports/eco_electrical_plan.rpt
+  foreach name [dict keys [net_signatures]] {}
+  lassign [cell_counts] cells area slvt
+  puts "eco: plan only, $cells cells"
+  exit
 }
 
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 3 -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0
-
+# 5. legalisation: cells whose footprint is unchanged stay where they are. New and resized cells
+# keep a site clear on each side: the router picks each cell's pin access against its neighbours,
+# and a changed neighbour left a pin of an untouched net without access (DRT-1231, 2026-12-23 23:58).
 set locked {}
+set moving {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend moving [string map {\\ ""} $name]
   }
 }
+puts "eco: [llength $moving] new or resized cells to place"
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells $moving] -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Every net whose pins, cells or places changed loses its detailed wires and is routed again.
+# 6. routing: every net whose pins, footprints or places changed loses its wires and is routed again
 set block [ord::get_db_block]
 set after [net_signatures]
-set rerouted 0
+set rerouted {}
+
+# The program pins on M5 reach 0.54 um into the die, to the first row's rail, and the detailed
+# route of 2026-12-24 04:57 left three shorts between them and the landings of a VSS stack there.
+# The supply keeps 0.3 um from every M5 pin, and the nets of the pins so cleared route again.
+foreach port [clear_port_edges 0.3 $::kit(pin_layer_vertical)] {
+  set net [[$block findBTerm $port] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
@@ -73,26 +140,68 @@ dict for {name pins} $after {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr rerouted
+  lappend rerouted $name
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
-lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4}
-
-# With only the changed nets unrouted, the router stopped with DRT-1231 (a pin without access
-# point) on flops whose nets the repair had not touched (2026-12-23 09:00). Every net therefore
-# loses its detailed wires and is routed again along its guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+# Pins that the router left without access point (DRT-1231) in earlier ECO routes (2026-12-23
+# 23:58, 2026-12-24 00:35 and 05:20): their nets are routed from scratch, as 'signoff help closing'
+# advises.
+foreach pin_name {{u_logst/g_bank\[5\].bank_row\[2\]$_DFFE_PP_/SI} {u_asm/write_data\[43\]$_DFFE_PP_/SE}} {
+  set term [$block findITerm $pin_name]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
     continue
   }
+  set net [$term getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  lappend rerouted [$net getName]
 }
+puts "eco: [llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
+lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4}
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
-detailed_route -output_drc $build/reports/eco_violations.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
+# touch, beside a moved cell. That net then loses its wires too, as 'signoff help closing' advises,
+# and the route runs again; three such stops end the stage.
+# The router's error names only its code to Tcl; the pin stands in the message that it printed,
+# which this stage's log holds (mk/slice.mk sends the session's output there).
+proc access_error_pin {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  return [lindex $pins end]
+}
+
+proc route_eco {report log} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    flush stdout
+    set pin_name [access_error_pin $log]
+    if {![string match *DRT-1231* $message] || $pin_name eq ""} {
+      error $message
+    }
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, which names no connected pin: $message"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: detailed route stopped on $pin_name (DRT-1231); [$net getName] routed from scratch"
+  }
+  error "eco: detailed route stopped three times on pins without access point"
+}
+route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
 
 set markers 0
 if {[file exists $build/reports/eco_violations.rpt]} {
@@ -115,8 +224,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_hold.rpt
 report_tns -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_state after
+
+foreach entry [late_port_registers core_clk slow [expr {0.05 * $period}]] {
+  puts "eco: port register over the skew limit: $entry"
+}
 
 record_stage $build eco "drc $markers"
 save_picture $build/images/eco.png

@@ -2,7 +2,7 @@
 
 source flow/slice/settings.tcl
 
-open_slice_stage drt
+open_slice_stage eco
 
 set fillers {}
 foreach tag $vt_tags {
