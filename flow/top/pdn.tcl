@@ -4,6 +4,7 @@
 # on the die's edge or on the notch's edge go first, and the straps reach the rows beside the slices.
 
 source flow/top/setup.tcl
+source flow/common/supply_clearance.tcl
 open_top_stage floorplan
 set block [ord::get_db_block]
 
@@ -153,8 +154,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The stock via arrays break cut spacing above M6 and between M8 and M9, so these stacks keep
-# a cut pitch of 0.114 um.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# a cut pitch of 0.114 um. A stack under a 1.6 um M9 strap also drew its M7 landing 1.6 um wide,
+# over M7's 0.64 um width limit (M7.W.2, 830 markers in the deck's sample of 2026-12-24 02:21):
+# at most four columns of cuts keep the landing under it.
+set stack_columns 4
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $stack_columns
 
 # M8 straps run parallel to the M6 straps, so pdngen takes every channel between slices as cut
 # off from the grid when both share one grid. A grid of their own joins them to M9 alone.
@@ -172,9 +176,20 @@ set slice_halo_across 1.0
 set slice_halo_along 0.4
 define_pdn_grid -name slices -macro -cells wce_slice -voltage_domains CORE \
   -halo [list $slice_halo_across $slice_halo_along $slice_halo_across $slice_halo_along]
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $stack_columns
 
 pdngen
+
+# Port edges. Pins stand on M4, M6 and M7 at the west and south edges and at the notch's edges, and
+# the grid's straps and via stacks ran over them: the detailed route of 2026-12-24 00:09 left 193
+# violations between port wires and the supply at the west and south edges, and a pin on an M6
+# strap shorted VDD to VSS through two ports. Supply shapes from the layer under a pin's layer
+# upwards keep 2 um from the pin: at the west edge's M4 pins the M5 straps and their stacks from M3
+# up, at the south edge's M7 pins the M6 straps and their vias. The rails on M1 and M2 stay whole,
+# and so do the M5 straps under the south ports, which feed the rows there.
+set port_clearance 2.0
+
+clear_port_edges $port_clearance {}
 
 save_stage $build pdn
 record_stage $build pdn -
