@@ -8,8 +8,10 @@ TOP_RTL := $(shell tclsh flow/top/top_rtl.tcl)
 TOP_SLICE_RTL := $(shell tclsh flow/common/design_files.tcl designs/wce_slice.json)
 TOP_SLICE_STUB := $(TOP_BUILD)/wce_slice_stub.v
 
-# The slice's abstract: LEF and SS, TT and FF Liberty.
-TOP_SLICE_VIEWS ?= build/wce_slice/abstract
+# The slice's abstract: LEF and SS, TT and FF Liberty of its detailed route (mk/slice.mk). The
+# slice's ECO, fill and final extraction then run beside the top's first stages; sign-off, flat
+# timing and the GDS read the final views and layout.
+TOP_SLICE_VIEWS ?= build/wce_slice/abstract_routed
 TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,wce_slice.lef wce_slice_SS.lib wce_slice_TT.lib wce_slice_FF.lib)
 
 # Every run stays on its own eight cores; the slice's runs keep cores 0-5.
@@ -48,8 +50,10 @@ $(TOP_SLICE_STUB): $(TOP_SLICE_RTL) flow/top/slice_stub.tcl
 $(TOP_BUILD)/synth.hash: FORCE
 	$(call content_hash,$@,$(TOP_RTL) $(TOP_SLICE_RTL) constraints/wce_top.sdc $(KIT_SETTINGS) flow/top/config.mk flow/top/slice_stub.tcl flow/common/synth.tcl,$(TOP_DONT_USE))
 
-# ORFS runs only to its netlist: its own database would need the slice's LEF.
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash $(TOP_SLICE_STUB)
+# ORFS runs only to its netlist: its own database would need the slice's LEF. The stub is an
+# order-only prerequisite: its content follows the slice's RTL and slice_stub.tcl, which the hash
+# reads, and its date follows the checkout (a fresh work tree redid synthesis on 2026-12-24 05:02).
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash | $(TOP_SLICE_STUB)
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_RESULTS)/1_*
 	$(TOP_PIN) $(TOP_ORFS_MAKE) $(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1 || (tail -40 $(TOP_BUILD)/logs/synth.log; false)
@@ -71,10 +75,10 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
 endef
 
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/stages.tcl))
-$(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,flow/common/supply_clearance.tcl))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb,flow/top/stages.tcl))
-$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl flow/top/leaves.tcl))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl))
 $(eval $(call top_stage,drt,$(TOP_BUILD)/grt.odb))
 $(eval $(call top_stage,fill,$(TOP_BUILD)/drt.odb))

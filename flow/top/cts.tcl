@@ -6,6 +6,7 @@
 
 source flow/top/setup.tcl
 source flow/common/clock.tcl
+source flow/top/leaves.tcl
 open_top_stage place
 
 # hold_root_at_port PORT: the cells on PORT's net beside its pin, inside the die. The clock pins
@@ -116,7 +117,7 @@ proc equalize_slices {pins step} {
     if {$grown == 0} {
       break
     }
-    estimate_parasitics -placement
+    estimate_fresh
     foreach pin $pins {
       set arrival [clock_arrival [list $pin]]
       set change [expr {$arrival - [dict get $arrivals $pin]}]
@@ -218,7 +219,7 @@ detailed_placement
 # Port budgets count from the mean arrival at the registers, so the SDC is read again with the trees.
 set ::clock_tree_built 1
 read_sdc $sdc
-estimate_parasitics -placement
+estimate_fresh
 
 # The clock slew limit is 45 ps at SS: roots beside their pins, repeaters on long clock wires,
 # and clock drivers sized for their branches, with 5 ps left for routing.
@@ -228,9 +229,21 @@ detailed_placement
 repair_clock_nets -max_wire_length 60
 clear_slices
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 size_clock_drivers 40
-estimate_parasitics -placement
+estimate_fresh
+
+# The top's registers come to within half a step of the 95% quantile of their arrivals, before
+# the slices are balanced against them: three quarters of them hang on the free branches and came
+# 50 to 90 ps before the gated gearbox and write-bus branches (trial of 2026-12-24 03:55 with the
+# 75% quantile as target, which left the free branches where they were). BUFx4 as in the slices'
+# chains: some 27 ps at SS.
+set leaf_delay_cell BUFx4_ASAP7_75t_L
+report_leaf_spread core_clk "after the builder"
+balance_leaves core_clk 0.95 27.0 8
+clear_slices
+detailed_placement
+estimate_fresh
 
 # slice_insertion CORNER: the middle of a slice's clock insertion delay in ps, from its Liberty's
 # min_clock_tree_path and max_clock_tree_path arcs (rising edge) at that corner
@@ -267,10 +280,18 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
 }
 set step_delay 18.0
+
+# Every slice clock pin gets a driver of its own beside it first. Timed on fresh delays, the pins
+# met the target within 9 ps with no delay buffer (trial of 2026-12-24 04:40), and the slice net's
+# long-wire repeaters then drove them at up to 74.1 ps of slew at SS against the 45 ps limit.
+foreach pin $slice_pin_names {
+  delay_slice_pin $pin
+}
+estimate_fresh
 equalize_slices $slice_pin_names $step_delay
 clear_slices
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 set insertion [slice_insertion SS]
 
 # slice_flop_gap: ps by which the slices' own flops, their pins' arrival plus the insertion delay,
@@ -291,7 +312,7 @@ set step $step_delay
 set count 0
 while {abs($gap) > $step / 2 && $count < 60} {
   delay_chain clk 1 clkdelay $side
-  estimate_parasitics -placement
+  estimate_fresh
   set next [slice_flop_gap]
   set step [expr {abs($gap - $next)}]
   set gap $next
@@ -303,7 +324,7 @@ puts [format "cts: %d delay buffers on the %s side, last step %.1f ps, gap left 
 # slew at their inputs came to 49 ps against the 45 ps limit.
 delay_chain clk 1 clkport all
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 puts [format "cts: mean clock arrival %.1f ps at the slices' pins (%.1f ps at their flops), %.1f ps at the top's flops" \
   [clock_arrival $slice_pin_names] [expr {[clock_arrival $slice_pin_names] + $insertion}] [clock_arrival $flop_pins]]
 
@@ -338,7 +359,7 @@ dict for {slice register} $reset_registers {
   set slice_pin [[[ord::get_db_block] findInst $slice] findITerm clk]
   [$register findITerm CLK] connect [$slice_pin getNet]
 }
-estimate_parasitics -placement
+estimate_fresh
 set reset_steps {}
 dict for {slice register} $reset_registers {
   dict set reset_steps $slice $step_delay
@@ -355,7 +376,7 @@ for {set round 0} {$round < 40} {incr round} {
   if {$grown == 0} {
     break
   }
-  estimate_parasitics -placement
+  estimate_fresh
   set next [reset_clock_gaps]
   dict for {slice gap} $next {
     set change [expr {[dict get $gaps $slice] - $gap}]
@@ -366,7 +387,7 @@ for {set round 0} {$round < 40} {incr round} {
   set gaps $next
 }
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 set top_mean [clock_arrival $flop_pins]
 dict for {slice register} $reset_registers {
   set arrival [clock_arrival [list [$register getName]/CLK]]
@@ -374,11 +395,17 @@ dict for {slice register} $reset_registers {
     $slice $arrival [dict get [reset_clock_gaps] $slice] [expr {$arrival - $top_mean}]]
 }
 
+# The delay buffers on the leaves, pins and reset registers are BUFx4: those whose branch misses
+# 40 ps take a larger size (the trial of 2026-12-24 04:56 left 61.0 ps at a reset synchroniser's
+# clock pin). A larger buffer is faster by a few ps, which the balance above allows for.
+size_clock_drivers 40
+estimate_fresh
 lassign [worst_clock_slew] slew pin
 puts [format "cts: worst clock slew %.1f ps at %s" $slew $pin]
 
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build/reports/cts_latency.rpt
+report_leaf_spread core_clk "trees built"
 
 # Slew left by the last moves of placement, then setup, then hold at SS and FF with a margin for
 # routing. Buffer removal stays off: it takes out channel repeaters that the slew limit needs.
@@ -386,24 +413,24 @@ collapse_chains 15.0
 repair_design -slew_margin 10 -cap_margin 10
 clear_slices
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 clear_slices
 collapse_chains 15.0
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 15 -setup_margin 0
 clear_slices
 detailed_placement
-estimate_parasitics -placement
+estimate_fresh
 
 # Hold buffers and their legalisation cost setup paths some ps; a second setup pass wins them back.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 clear_slices
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+estimate_fresh
 
 save_stage $build cts
 

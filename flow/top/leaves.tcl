@@ -1,0 +1,150 @@
+# Leaf balancing of the top's core_clk tree. The tree builder balances gated against free branches
+# coarsely: on the top of 2026-12-24 00:09 the registers' arrivals spread from 600 to 740 ps after
+# the tree stage (estimated on placement), and from 492.8 to 707.5 ps at SS on the routed wires,
+# so that 36 port registers missed the 58.8 ps port skew limit and host_wr_valid's capture flop in
+# the host steering unit came 166 ps before the mean. Each leaf net whose registers come early gets
+# a delay buffer between its driver and its registers, one buffer a round, each round measured,
+# until its mean arrival lies within half a step of the target, as 'signoff help closing' advises
+# for useful skew (insert_buffer -load_pins after the tree, one leaf net at a time).
+
+# estimate_fresh: placement parasitics, and every delay and arrival computed anew. After buffers
+# went in on the clock tree, incremental timing kept stale arrivals on part of it: in the trial of
+# 2026-12-24 04:14 the free registers' branch read 424 to 428 ps in the session and 721.6 ps in a
+# fresh session on the saved database, so the balancing and the chains that follow it aimed at
+# wrong figures.
+proc estimate_fresh {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+}
+
+# leaf_nets CLOCK: {net_name {pin ...}} of every clock net that drives register clock pins of CLOCK,
+# the pins as the timer's objects; clock gates are not registers here, since their own leaves follow
+# them. The database escapes brackets and slashes inside flat names (gen_gbx\[0\].u_gbx\/_0771_)
+# and the timer does not: names meet without the escapes. Compared as written, they met on 45 of
+# 6,895 registers (trial of 2026-12-24 04:14), and the balancing acted on those alone.
+proc leaf_nets {clock} {
+  set registers [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set registers [get_full_name $pin] $pin
+  }
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set name [string map {\\ ""} "[$inst getName]/[[$term getMTerm] getName]"]
+      if {[dict exists $registers $name]} {
+        lappend sinks [dict get $registers $name]
+      }
+    }
+    if {[llength $sinks] > 0} {
+      dict set leaves [$net getName] $sinks
+    }
+  }
+  return $leaves
+}
+
+# leaf_arrival PINS: the mean latest arrival at PINS (the timer's pin objects), in ps (the kit's time unit)
+proc leaf_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# arrival_quantile LEAVES FRACTION: the arrival below which FRACTION of the leaves' registers lie
+proc arrival_quantile {leaves fraction} {
+  set arrivals {}
+  dict for {net pins} $leaves {
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
+}
+
+# delay_leaf NET PINS NAME: one buffer of the leaf cell beside NET's driver, between it and PINS (pin objects)
+proc delay_leaf {net_name pins name} {
+  global leaf_delay_cell
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set dbu [$block getDbUnitsPerMicron]
+  set location ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  if {$location eq ""} {
+    error "leaves: $net_name has no driver"
+  }
+  set buffer [insert_buffer -buffer_cell $leaf_delay_cell -load_pins $pins -location $location \
+    -buffer_name $name -net_name ${name}_net]
+  mark_clock_buffer [get_full_name $buffer]
+}
+
+# balance_leaves CLOCK FRACTION STEP ROUNDS: delay buffers on every leaf whose registers' mean
+# arrival lies more than half a step before the FRACTION quantile of all registers' arrivals.
+# STEP is the first guess of one buffer's delay; each leaf's step is then its last buffer's measure.
+proc balance_leaves {clock fraction step rounds} {
+  estimate_fresh
+  set leaves [leaf_nets $clock]
+  set target [arrival_quantile $leaves $fraction]
+  set first [arrival_quantile $leaves 0.0]
+  set buffers 0
+  set steps [dict create]
+  set before [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    dict for {net pins} $leaves {
+      set key [lindex $pins 0]
+      set leaf_step [expr {[dict exists $steps $key] ? [dict get $steps $key] : $step}]
+      set arrival [leaf_arrival $pins]
+      if {$target - $arrival > $leaf_step / 2} {
+        dict set before $key $arrival
+        delay_leaf $net $pins leafdelay_${round}_$added
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    incr buffers $added
+    estimate_fresh
+    set leaves [leaf_nets $clock]
+    dict for {net pins} $leaves {
+      set key [lindex $pins 0]
+      if {[dict exists $before $key]} {
+        set change [expr {[leaf_arrival $pins] - [dict get $before $key]}]
+        if {$change > 1.0} {
+          dict set steps $key $change
+        }
+      }
+    }
+    set before [dict create]
+    puts [format "leaves: round %d, %d delay buffers" $round $added]
+  }
+  set last [arrival_quantile $leaves 0.0]
+  set latest [arrival_quantile $leaves 1.0]
+  puts [format "leaves: %s registers from %.1f ps to %.1f-%.1f ps against the target %.1f ps, %d delay buffers" \
+    $clock $first $last $latest $target $buffers]
+}
+
+# report_leaf_spread CLOCK TAG: the 0, 5, 50, 95 and 100% quantiles of the registers' arrivals
+proc report_leaf_spread {clock tag} {
+  set leaves [leaf_nets $clock]
+  set figures {}
+  foreach fraction {0.0 0.05 0.5 0.95 1.0} {
+    lappend figures [format %.1f [arrival_quantile $leaves $fraction]]
+  }
+  puts "leaves: $tag: $clock register arrivals at 0/5/50/95/100%: [join $figures { / }] ps"
+}
