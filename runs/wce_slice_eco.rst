@@ -1,12 +1,11 @@
 Slice ECO between detailed route and fill (2026-12-24)
 =====================================================
 
-This ECO is a trial that the main flow does not yet hold: the top of 2026-12-23 22:57 onwards was
-built on the slice without it, and a slice with it changes the abstract that the top reads, which
-rebuilds the top. ``wce_slice_eco.patch`` beside this record holds its changes to the flow,
-checks and runs table; it applies with ``git apply`` on commit ``ef2a722``. The figures below are
-of a copy of the build, and of sign-off runs of that copy with the pending rows for the closed
-items removed.
+This ECO was a trial on a copy of the build of 2026-12-23 22:10. It entered the main chain on
+2026-12-24 (commit ac4f6a0, ``runs/wce_pin_access.rst``), where it runs on stage ``bands``; the
+patch that held it beside the main chain is gone from the tree, since the main chain now carries
+its changes. The figures below are of the trial: a copy of the build, and sign-off runs of that
+copy with the pending rows for the closed items removed.
 
 
 ``flow/slice/eco.tcl`` (procedures in ``flow/common/eco.tcl``) runs on ``drt.odb`` with the

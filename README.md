@@ -60,14 +60,15 @@ content of its inputs changes. `FLOW_HOME` must name the OpenROAD-flow-scripts i
 | Command | What it does |
 |---|---|
 | `make` | the slice from synthesis to GDS, and its abstract (LEF and SS, TT, FF Liberty) |
-| `make slice-<stage>`, `make top-<stage>` | one level up to one stage: synth, floorplan, pdn, scan, place, cts, grt, drt, fill, final |
+| `make slice-abstract-routed` | the slice's views of its routed database (stage bands), on which the top is built |
+| `make slice-<stage>`, `make top-<stage>` | one level up to one stage: synth, floorplan, pdn, scan, place, cts, grt, drt, fill, final; the slice has bands and eco between drt and fill |
 | `make kit` | the settings derived from the installed kit, `scripts/kit/asap7.tcl` |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make top-check` | the placed top against its slots, channels, program stage areas and port edges |
 | `make checks` | the project's own checks beside sign-off (reset, scan, clock layers, SLVT, SRAM power, IR, flat timing) |
 | `make model`, `make model-faults` | the protocol models, outside CI |
 | `make signoff` | both levels from synthesis to GDS, then `signoff run` at each |
-| `make slice-eco` | the earlier scripted ECO on the routed slice, off the main chain; the trial that closes setup, hold and port skew is `runs/wce_slice_eco.patch` |
+| `make slice-eco` | the slice up to its scripted ECO on the routed database (`runs/wce_slice_eco.rst`) |
 | `make slice-pictures` | the slice's layout pictures in `doc/images/` |
 | `make check-cases` | each project check on its committed bad input, where it must fail |
 | `python3 scripts/runs_table.py` | `runs/table.rst` from `build/*/runs.txt` |
