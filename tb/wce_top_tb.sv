@@ -1377,6 +1377,12 @@ module wce_top_tb;
     end
   endtask
 
+  // Not reachable from any port: the free-entry pointer with bit 4 set after the search over
+  // entries 31 to 18 (sign-off of 2026-12-24 03:28, mutants survivor 25,
+  // u_slice6.u_cidx.free_entry). Its value differs only while all 32 chain entries are valid.
+  // Then no link opens an entry, and the entry field of the waiting slot, which the pointer
+  // writes, is written again in the cycle that links it, from a pointer that names a free entry.
+  //
   // Twenty single-sector units in every slice hold more than half of the
   // planned chain index; each is read back, and a missing offset misses.
   task automatic test_many_entries();
@@ -1496,7 +1502,74 @@ module wce_top_tb;
     for (int n = 0; n < 8; n++) begin
       queued_misses(n);
     end
+    for (int n = 0; n < 8; n++) begin
+      stalled_responses(n);
+    end
     drain_and_finish();
+  endtask
+
+  // Design review R8, long responses under heavy back-pressure: STALLED_READS reads of slice n
+  // follow each other, hits of 64 words and one-word misses in a fixed mix, while host_rd_ready
+  // rises in only STALLED_READY_PERCENT of cycles. The host drains about a third of a word a
+  // cycle and the slice can issue one, so every buffer between the log and the host stays full:
+  // the words pass the slice's return FIFO one by one, and each response's last word and the
+  // next response's first words meet in it. The model checks every beat, so a response that
+  // ends early, runs on past its 32nd beat or merges with the next one fails, and so does a
+  // miss beat without rr_last. A 64-word response moves the FIFO's pointers by 64 entries and a
+  // miss by one, so the response ends fall on different FIFO entries (sign-off of 2026-12-24
+  // 03:28, mutants survivor 0: a last flag of the FIFO entry 0 of slice 6 written on the other
+  // entries' pushes instead of its own).
+  localparam int STALLED_READY_PERCENT = 15;
+  localparam int STALLED_READS         = 12;
+
+  task automatic stalled_responses(int n);
+    logic [31:0] hit_units[2];
+    bit          hit_pattern[STALLED_READS] = '{1, 1, 0, 1, 1, 1, 0, 0, 1, 1, 0, 1};
+    int          hits;
+    int          beats;
+    int          held_cycles;
+    longint      deadline;
+
+    // the two sectors that test_r8 wrote into slice n are still in its log
+    hit_units[0] = unit_in_slice(32'h0060_0000, n);
+    hit_units[1] = unit_in_slice(32'h0060_0100, n);
+    hits         = 0;
+    for (int i = 0; i < STALLED_READS; i++) begin
+      if (hit_pattern[i]) begin
+        read_sector(hit_units[hits % 2], hits % 2);
+        hits++;
+      end else begin
+        read_sector(unit_in_slice(32'h0062_0000 + 32'h100 * i, n), i % SECTORS);
+      end
+    end
+
+    // count the beats and the cycles in which the host held a beat back
+    rd_ready_percent = STALLED_READY_PERCENT;
+    beats            = 0;
+    held_cycles      = 0;
+    deadline         = cycle + STALLED_READS * 100 * SECTOR_WORDS / STALLED_READY_PERCENT;
+    while (!reads_idle()) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: %0d stalled responses not answered by edge %0d", n, STALLED_READS, deadline));
+      end
+      @(sampled);
+      if (host_rd_valid && host_rd_ready) begin
+        beats++;
+      end
+      if (host_rd_valid && !host_rd_ready) begin
+        held_cycles++;
+      end
+    end
+    rd_ready_percent = 100;
+    $display("stalled responses of slice %0d: %0d reads, %0d beats, %0d cycles with a beat held back",
+             n, STALLED_READS, beats, held_cycles);
+
+    // At two words a beat the slice's one word a cycle fills the buffers once the host holds
+    // each beat back for two cycles or more on average; less would leave the FIFO untested.
+    if (held_cycles < 2 * beats) begin
+      fail($sformatf("slice %0d: the host held %0d beats back for only %0d cycles, so the return FIFO was not kept full",
+                     n, beats, held_cycles));
+    end
   endtask
 
   // Design review R8, misses queued in one slice: with host_rd_ready low, QUEUED_MISSES one-word
@@ -1909,6 +1982,17 @@ module wce_top_tb;
     end
   endtask
 
+  // Not reachable from the top's ports: a free one cycle after the cycle of mg_done (sign-off
+  // of 2026-12-24 03:28, mutants survivor 8, u_slice4.u_mwalk.merge_end). The entry then leaves
+  // the chain index at the second edge after the last PROGRAM beat instead of the first, and no
+  // port shows that edge. A read that must miss (Interface, Ordering rules) is accepted two or
+  // more cycles after the beat, and its lookup in the slice comes three edges after its
+  // acceptance, when either free is done; a read accepted one or two cycles before the beat is
+  // order free. A header accepted after the beat passes four registers before the slice
+  // allocates its slot, so FLUSH and a waiting append see the log empty either way. STATUS and
+  // FLUSH are read over AXI4-Lite, whose timing fixes no edge. At the slice the late free shows
+  // where a header meets it in the same cycle and keeps FLUSH set.
+  //
   // Thirty-three rounds in every slice: one single-sector unit is written
   // into an empty log, read back once linked, then flushed. Each sector
   // links into the entry that the previous merge freed, and the head
@@ -1928,6 +2012,13 @@ module wce_top_tb;
     end
   endtask
 
+  // Not reachable from any port: the assembly unit's merge_active falling one cycle after each
+  // start (sign-off of 2026-12-24 03:28, mutants survivor 92, u_slice2.u_asm.merge_active). The
+  // flag reaches only mg_busy, which the walker reads before it starts a merge. The walker starts
+  // only from idle, and it returns to idle at the edge at which the flag clears (after mg_fail)
+  // or later (after mg_done and the free), so mg_busy is low whenever the walker could start,
+  // with the flag or without it. A merge flag that stays up would stop these merges.
+  //
   // Single-sector units at a watermark of 1 merge one by one until every
   // slice has counted more than 64 appends and merges, and then 70 stray
   // fill beats, so the register reads at the end see the counters' upper
@@ -2076,7 +2167,9 @@ module wce_top_tb;
       "r8":        return {"design review R8: 96 reads mix hits and one-beat misses over all slices with ",
                            "host_rd_ready at 100% and 40%; each grant ends at rr_last and read return never stops; ",
                            "in every slice 8 misses queued behind host_rd_ready low leave at one beat every ",
-                           "two cycles at most once it rises"};
+                           "two cycles at most once it rises; in every slice 8 hits and 4 misses back to back ",
+                           "with host_rd_ready at 15% end each response at its last beat, with every buffer ",
+                           "of the read return full"};
       "registers": return {"AXI4-Lite map: reset values, strobes, unmapped addresses, write beside read, ",
                            "watermark 0 and 40, CTRL enable, fill-error interrupt with retry and skip ",
                            "(ERR_ACTION skip mask), failed merges with a younger entry in every slice"};
