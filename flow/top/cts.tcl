@@ -395,6 +395,32 @@ dict for {slice register} $reset_registers {
     $slice $arrival [dict get [reset_clock_gaps] $slice] [expr {$arrival - $top_mean}]]
 }
 
+# axil_clk is the chip clock divided by two with coinciding rising edges, and the control port's
+# registers exchange data with core_clk's. Its own small tree came some 340 ps before core_clk's
+# at FF once the core tree was balanced (hold -109.9 ps from u_regs/request_data[8] into
+# cfg_err_skip[0], tree stage of 2026-12-24 05:41). A chain of BUFx4 at its port grows, each step
+# measured, until its registers' mean arrival meets the top's flops' within half a step.
+set axil_pins {}
+foreach pin [all_registers -clock axil_clk -clock_pins] {
+  lappend axil_pins [get_full_name $pin]
+}
+set axil_step $step_delay
+set axil_gap [expr {[clock_arrival $flop_pins] - [clock_arrival $axil_pins]}]
+set axil_count 0
+while {$axil_gap > $axil_step / 2 && $axil_count < 40} {
+  delay_chain axil_clk 1 axilclkdelay all
+  estimate_fresh
+  set next [expr {[clock_arrival $flop_pins] - [clock_arrival $axil_pins]}]
+  if {$axil_gap - $next > 1.0} {
+    set axil_step [expr {$axil_gap - $next}]
+  }
+  set axil_gap $next
+  incr axil_count
+}
+detailed_placement
+estimate_fresh
+puts [format "cts: axil_clk %d delay buffers, its registers %.1f ps before the top's flops" $axil_count $axil_gap]
+
 # The delay buffers on the leaves, pins and reset registers are BUFx4: those whose branch misses
 # 40 ps take a larger size (the trial of 2026-12-24 04:56 left 61.0 ps at a reset synchroniser's
 # clock pin). A larger buffer is faster by a few ps, which the balance above allows for.
