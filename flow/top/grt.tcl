@@ -40,24 +40,28 @@ proc overflow_count {file} {
 puts "grt: [overflow_count $congestion] overflowing gcells after the first route"
 $slice_master setType BLOCK
 
-# Repair on the routed wires, with only the changed nets routed again. Each repeater makes the
-# incremental router rip up the congested nets near it, and while the bands overflowed by 44,759
-# (2026-12-23) the first pass of repair_design had not reported one net after 20 minutes. Repair
-# therefore runs only on a route that overflows in at most a few hundred gcells; above that, the
-# tree stage's repair on estimated wires stands and the record says so. The pin gcells along the
-# slices' edges alone make some 500 (see drt.tcl): at 790 gcells (2026-12-23 18:03) the first pass
-# of repair_design still had not reported a net after 14 minutes.
+# Repair on the global routes' parasitics, then a second global route of the whole design. The
+# incremental router (global_route -start_incremental ... -end_incremental) stopped the stage with
+# GRT-0232 (congestion too high) at 64 overflowing gcells on 2026-12-24 06:12, -allow_congestion
+# notwithstanding, and while the bands overflowed by 44,759 (2026-12-23) the first pass of
+# repair_design under it had not reported one net after 20 minutes. A whole route takes about a
+# minute here. Without the incremental router, repair_design on the global routes' parasitics had
+# still not ended its first pass after 15 minutes at 64 overflowing gcells (2026-12-24 06:12 to
+# 06:27, one thread busy). Repair after the global route therefore stays off (a limit of -1
+# gcells), and the tree stage's repair on estimated wires stands; the record says so.
 set overflow [overflow_count $congestion]
-set repair_limit 500
+set repair_limit -1
 if {$overflow <= $repair_limit} {
   estimate_parasitics -global_routing
-  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 15 -setup_margin 0
   clear_slices
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt -allow_congestion
+  $slice_master setType CORE
+  global_route -congestion_iterations 5 -congestion_report_file $build/reports/grt_congestion_repair.rpt \
+    -allow_congestion -verbose
+  $slice_master setType BLOCK
   set overflow [overflow_count $build/reports/grt_congestion_repair.rpt]
   puts "grt: $overflow overflowing gcells after repair"
 } else {
