@@ -194,6 +194,7 @@ package wce_model_pkg;
     longint      accept_edge;
     wce_version  required;
     wce_version  options[$];
+    bit          queued;
     bit          started;
     bit          hit;
     int          beat;
@@ -459,11 +460,18 @@ package wce_model_pkg;
     int response_beats;
 
     // Behind a program stage of the top this many last beats of a PROGRAM
-    // may still wait for prog_ready when the slice ends its merge, so a read
-    // of the unit may miss from the edge at which the port has taken all
-    // the others (Interface, Ordering rules). 0 where the slice drives its
-    // port.
+    // may still wait for prog_ready when the slice ends its merge. The
+    // merge ends in the slice one edge after the port has taken all the
+    // others at the earliest. 0 where the slice drives its port, and the
+    // merge ends at the last beat.
     int program_stage_entries;
+
+    // Edges from a read's acceptance to the slice's request register: 2
+    // through the top (its read buffer and request register), 0 at the
+    // slice. A read accepted up to this many cycles before the merge ends
+    // in the slice looks the unit up after that end, and may miss
+    // (Interface, Ordering rules).
+    int request_edges;
 
     // settings as driven
     bit     enable;
@@ -521,6 +529,7 @@ package wce_model_pkg;
       this.free_grace     = free_grace;
       this.report_slack   = 0;
       this.program_stage_entries = 0;
+      this.request_edges  = 0;
       this.words_per_beat = words_per_beat;
       this.response_beats = SECTOR_WORDS / words_per_beat;
       this.enable         = 1'b1;
@@ -1112,7 +1121,9 @@ package wce_model_pkg;
     endfunction
 
     // reads
-    function void read_accept(logic [31:0] unit, int offset, logic [7:0] tag, longint now);
+    // A queued read was accepted while an earlier read was outstanding, so
+    // its lookup in the slice may come later than request_edges.
+    function void read_accept(logic [31:0] unit, int offset, logic [7:0] tag, longint now, bit queued = 1'b0);
       wce_read         read;
       wce_history      sector;
       longint unsigned key;
@@ -1122,6 +1133,7 @@ package wce_model_pkg;
       read.tag         = tag;
       read.accept_edge = now;
       read.required    = null;
+      read.queued      = queued;
       read.started     = 1'b0;
       read.beat        = 0;
       key              = sector_key(unit, offset);
@@ -1160,23 +1172,27 @@ package wce_model_pkg;
       end
     endfunction
 
-    // Behind a program stage a read may miss once the merge that takes its
-    // version may have ended in the slice: the port took all but the
-    // stage's last beats of that merge's PROGRAM before this edge.
-    function bit stage_miss_allowed(wce_read read, longint now);
+    // Earliest edge at which the merge that takes this version ended in the
+    // slice, or -1 while it cannot have ended. Without a program stage the
+    // merge ends at the last PROGRAM beat at the port. Behind a stage it
+    // ends when the stage takes the slice's last beat, which is one edge
+    // after the port took all but the stage's last beats at the earliest,
+    // and may come before the port's last beat.
+    function longint merge_end_earliest(wce_version version);
       int shortest;
       if (program_stage_entries == 0) begin
-        return 1'b0;
+        return version.gone_edge;
       end
-      if (read.required.stage_edge >= 0) begin
-        return read.required.stage_edge < now;
+      if (version.stage_edge >= 0) begin
+        return version.stage_edge + 1;
       end
       if (!merge_in(MERGE_PROGRAMMING)) begin
-        return 1'b0;
+        return -1;
       end
-      if (merge.unit != read.unit || merge.stage_edge < 0 || merge.stage_edge >= now) begin
-        return 1'b0;
+      if (merge.unit != version.unit || merge.stage_edge < 0) begin
+        return -1;
       end
+      // the version is in every cut that the merge may have taken
       shortest = UNIT_WORDS;
       foreach (merge.candidates[i]) begin
         if (merge.candidates[i].length < shortest) begin
@@ -1184,11 +1200,30 @@ package wce_model_pkg;
         end
       end
       for (int i = 0; i < shortest; i++) begin
-        if (merge.chain[i] == read.required) begin
-          return 1'b1;
+        if (merge.chain[i] == version) begin
+          return merge.stage_edge + 1;
         end
       end
-      return 1'b0;
+      return -1;
+    endfunction
+
+    // A read that the log holds a version for may miss once its lookup in
+    // the slice can come after the end of the merge that takes that
+    // version (Interface, Ordering rules: order free). The lookup comes
+    // request_edges after the acceptance: through the top a read accepted
+    // one or two cycles before the last PROGRAM beat. A queued read looks
+    // up after the earlier reads, and before its own first beat. A miss of
+    // a read whose lookup comes before that end still fails.
+    function bit miss_allowed(wce_read read, longint now);
+      longint ended;
+      ended = merge_end_earliest(read.required);
+      if (ended < 0) begin
+        return 1'b0;
+      end
+      if (read.queued) begin
+        return ended < now;
+      end
+      return read.accept_edge + request_edges >= ended;
     endfunction
 
     function string describe_read(wce_read read);
@@ -1219,7 +1254,7 @@ package wce_model_pkg;
 
       if (!hit) begin
         if (read.required != null) begin
-          if (!stage_miss_allowed(read, now)) begin
+          if (!miss_allowed(read, now)) begin
             return fail($sformatf("%s: miss, but the log holds content %0d", describe_read(read), read.required.content));
           end
         end
@@ -1431,6 +1466,7 @@ package wce_model_pkg;
       for (int n = 0; n < 8; n++) begin
         slices[n]              = new($sformatf("slice %0d", n), flash, 1'b0, 0, 2);
         slices[n].report_slack = 200;
+        slices[n].request_edges = 2;
       end
       // slices 6 and 7 reach their ports through the two-entry program stage
       slices[6].program_stage_entries = 2;
@@ -1458,8 +1494,10 @@ package wce_model_pkg;
       host_slice = -1;
     endfunction
 
+    // A read accepted while another is outstanding may wait behind it in
+    // the top's read buffer and request register, or in its slice.
     function void read_accept(logic [31:0] unit, int offset, logic [7:0] tag, longint now);
-      slices[unit_hash(unit)].read_accept(unit, offset, tag, now);
+      slices[unit_hash(unit)].read_accept(unit, offset, tag, now, !reads_idle());
     endfunction
 
     // The host matches responses by tag; one slice answers in request order.

@@ -273,6 +273,19 @@ module wce_top_tb;
   bit     prog_hold_armed [8];  // hold once only the program stage's last beats are left
   longint prog_hold_edge  [8];  // edge at which the armed hold began
 
+  // One read timed against the last PROGRAM beat of one slice (test=merge)
+  int          end_slice;         // slice whose PROGRAM end is timed, or -1
+  int          end_early;         // planned edges from the read's acceptance to the last beat
+  logic [31:0] end_unit;
+  int          end_offset;
+  longint      end_release_edge;  // first edge with prog_ready high after the hold, or -1
+  longint      end_read_edge;     // edge at which the read is offered, or -1
+  longint      end_accept_edge;   // edge at which the read was accepted, or -1
+  logic [7:0]  end_tag;
+  int          end_outcome;       // host_rd_hit of the response, or -1 before it
+  bit          end_queued;        // a hit of the unit goes ahead of the timed read
+  longint      end_rd_hold_until; // host_rd_ready stays low before this edge
+
   // The host's flash read after a miss. The channel controller orders it
   // after a PROGRAM of the unit whose command beat it accepted (Integration,
   // Channel controller), so it is served once that PROGRAM's last beat has
@@ -424,6 +437,20 @@ module wce_top_tb;
     host_rreq_tag    = read_tag;
   endfunction
 
+  // Reads timed against the last PROGRAM beat (test=merge): the port holds
+  // the PROGRAM END_HOLD_BEATS beats before its end for END_HOLD_CYCLES,
+  // so that every buffer on the way is full, and then takes a beat every
+  // cycle. The last beat is then accepted END_HOLD_BEATS - 1 edges after
+  // the release, and a read lands 0 to END_EARLY_MAX edges before it.
+  // A queued read is accepted END_QUEUED_EARLY edges before the last beat,
+  // behind a hit accepted as the hold begins, whose beats wait for
+  // host_rd_ready until END_QUEUED_HOLD edges after the last beat.
+  localparam int END_HOLD_BEATS   = 8;
+  localparam int END_HOLD_CYCLES  = 4;
+  localparam int END_EARLY_MAX    = 4;
+  localparam int END_QUEUED_EARLY = 6;
+  localparam int END_QUEUED_HOLD  = 2;
+
   // Lengths of the held PROGRAM of Design review S13 (test=merge).
   localparam int HELD_COMMAND_CYCLES = 640;  // command beat waits at the port: more than a PROGRAM
   localparam int HELD_LAST_CYCLES    = 300;  // last beats wait in the program stage
@@ -436,6 +463,32 @@ module wce_top_tb;
       return 1'b0;
     end
     return model.slices[n].merge_beat() >= UNIT_WORDS - model.slices[n].program_stage_entries;
+  endfunction
+
+  // Holds the timed slice's port once END_HOLD_BEATS beats are left, and
+  // offers the timed read so that the port's last beat follows its
+  // acceptance by end_early edges. host_rreq_ready is high, since any read
+  // ahead has left the top's read buffer, so the read is accepted at the
+  // edge offered. A queued read follows a hit offered as the hold begins.
+  function void drive_program_end();
+    int n;
+    if (end_slice < 0) begin
+      return;
+    end
+    n = end_slice;
+    if (end_release_edge < 0 && model.slices[n].merge_in(MERGE_PROGRAMMING)
+        && model.slices[n].merge_beat() == UNIT_WORDS - END_HOLD_BEATS) begin
+      end_release_edge   = cycle + END_HOLD_CYCLES;
+      end_read_edge      = end_release_edge + END_HOLD_BEATS - 1 - end_early;
+      prog_hold_until[n] = end_release_edge;
+      if (end_queued) begin
+        read_sector(end_unit, (end_offset + 1) % SECTORS);
+        end_rd_hold_until = end_release_edge + END_HOLD_BEATS - 1 + END_QUEUED_HOLD;
+      end
+    end
+    if (cycle == end_read_edge) begin
+      read_sector(end_unit, end_offset);
+    end
   endfunction
 
   function void drive_channels();
@@ -502,9 +555,13 @@ module wce_top_tb;
       return;
     end
     drive_host_write();
+    drive_program_end();
     drive_host_read();
     drive_channels();
     host_rd_ready = chance(rd_ready_percent);
+    if (cycle < end_rd_hold_until) begin
+      host_rd_ready = 1'b0;
+    end
     if (axil_clk) begin
       drive_axil();
     end
@@ -546,6 +603,10 @@ module wce_top_tb;
   endfunction
 
   function void host_read_accepted();
+    if (end_slice >= 0 && host_rreq_unit == end_unit && host_rreq_offset == 3'(end_offset)) begin
+      end_accept_edge = cycle;
+      end_tag         = host_rreq_tag;
+    end
     model.read_accept(host_rreq_unit, host_rreq_offset, host_rreq_tag, cycle);
     tag_busy[host_rreq_tag]        = 1'b1;
     tag_accept_edge[host_rreq_tag] = cycle;
@@ -570,6 +631,9 @@ module wce_top_tb;
           latency_excess_max = latency - tag_skipped[host_rd_tag];
         end
       end
+    end
+    if (!response_open && end_accept_edge >= 0 && end_outcome < 0 && host_rd_tag == end_tag) begin
+      end_outcome = int'(host_rd_hit);
     end
     if (!response_open && !host_rd_hit) begin
       miss_received();
@@ -1840,7 +1904,101 @@ module wce_top_tb;
     merges_past_counter_bits();
     held_program(6);
     held_program(7);
+    for (int slice = 0; slice < 8; slice++) begin
+      reads_at_program_end(slice);
+    end
     drain_and_finish();
+  endtask
+
+  // Interface, Ordering rules: a read of a unit under merge is served from
+  // the log if its lookup in the slice comes before the merge ends, and is
+  // order free (hit or miss) if it comes after: for a read accepted one or
+  // two cycles before the last PROGRAM beat, or queued behind another read.
+  // Behind the program stage of slices 6 and 7 the merge ends in the slice
+  // before the port's last beat.
+  //
+  // In slice n, full units are flushed one by one, each with a read of one
+  // of its sectors. Five reads are accepted END_EARLY_MAX down to 0 edges
+  // before the PROGRAM's last beat at the port, with no other read
+  // outstanding. A sixth is accepted END_QUEUED_EARLY edges before it,
+  // behind a hit of the unit whose beats wait for host_rd_ready, so that
+  // its lookup comes after the merge ends. The reference model judges each
+  // response. A read that lands on another edge, no miss among the reads
+  // accepted one or two cycles before the beat, or a queued read that hits,
+  // leaves the case untested.
+  task automatic reads_at_program_end(int n);
+    string outcomes;
+    int    outcome;
+    int    window_misses;
+
+    axil_write(REG_WATERMARK, 32);
+    outcomes      = "";
+    window_misses = 0;
+    for (int early = END_EARLY_MAX; early >= 0; early--) begin
+      timed_read(n, early, 1'b0, outcome);
+      outcomes = {outcomes, $sformatf(" %0d %s", early, response_kind(outcome))};
+      if (early >= 1 && early <= 2 && outcome == 0) begin
+        window_misses++;
+      end
+    end
+    $display("slice %0d: reads accepted N edges before the last PROGRAM beat:%s", n, outcomes);
+    if (window_misses == 0) begin
+      fail($sformatf("slice %0d: no read accepted one or two cycles before the last PROGRAM beat missed, so the window is not exercised", n));
+    end
+
+    timed_read(n, END_QUEUED_EARLY, 1'b1, outcome);
+    $display("slice %0d: a read queued behind a hit and accepted %0d edges before the last PROGRAM beat: %s",
+             n, END_QUEUED_EARLY, response_kind(outcome));
+    if (outcome != 0) begin
+      fail($sformatf("slice %0d: the queued read hit, so its lookup came before the merge ended and the case is not exercised", n));
+    end
+    flush_and_wait(5000);
+  endtask
+
+  function automatic string response_kind(int outcome);
+    if (outcome == 1) begin
+      return "hit";
+    end
+    return "miss";
+  endfunction
+
+  // One flushed unit of slice n and one read of it accepted `early` edges
+  // before the PROGRAM's last beat; `queued` puts a hit of the unit ahead of
+  // it. Returns host_rd_hit of the timed read's response.
+  task automatic timed_read(int n, int early, bit queued, output int outcome);
+    int     merges_before;
+    longint deadline;
+
+    end_unit   = unit_in_slice(32'h0086_0000 + 32'h100 * early, n);
+    end_offset = early % SECTORS;
+    write_unit(end_unit);
+    wait_writes_idle(2000);
+    wait_reads_idle(1000);
+    wait_cycles(100);
+
+    end_early        = early;
+    end_queued       = queued;
+    end_release_edge = -1;
+    end_read_edge    = -1;
+    end_accept_edge  = -1;
+    end_outcome      = -1;
+    merges_before    = model.slices[n].merges;
+    end_slice        = n;
+    axil_write(REG_FLUSH, 32'h1 << n);
+    deadline = cycle + MERGE_START_CYCLES + 4 * UNIT_WORDS;
+    while (model.slices[n].merges == merges_before || !reads_idle()) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the timed PROGRAM or its reads did not end", n));
+      end
+      @(sampled);
+    end
+    end_slice = -1;
+
+    if (end_accept_edge < 0 || model.slices[n].last_end_edge - end_accept_edge != early) begin
+      fail($sformatf("slice %0d: the read planned %0d edges before the last PROGRAM beat (edge %0d) was accepted at edge %0d, so the case is not exercised",
+                     n, early, model.slices[n].last_end_edge, end_accept_edge));
+    end
+    outcome = end_outcome;
   endtask
 
   // Design review S13, a PROGRAM held at the port of slice 6 or 7. One unit
@@ -2180,7 +2338,10 @@ module wce_top_tb;
                            "consecutive cycles, each counted by the register file; in slices 6 and 7 a PROGRAM ",
                            "whose command beat waits 640 cycles at the port and whose last 2 beats wait 300 ",
                            "cycles in the program stage, with reads of the unit that miss only after the ",
-                           "command beat crossed and whose flash read returns the merged data (design review S13)"};
+                           "command beat crossed and whose flash read returns the merged data (design review S13); ",
+                           "in every slice reads accepted 4 down to 0 cycles before the last PROGRAM beat, and one ",
+                           "queued behind a hit and accepted 6 cycles before it, hit where the lookup precedes the ",
+                           "merge end and are order free after it (Interface, Ordering rules)"};
       "reset":     return {"asynchronous reset in mid-traffic: outputs quiet in reset, domains leave reset in ",
                            "order, host and register accesses in the first cycle after are served"};
       "random":    return {"seeded random host writes, reads, flushes, fill faults, interrupts and ",
@@ -2223,6 +2384,17 @@ module wce_top_tb;
     measure_latency      = 1'b0;
     latency_excess_max   = 0;
     prog_ready_percent   = 100;
+    end_slice            = -1;
+    end_early            = 0;
+    end_unit             = 32'd0;
+    end_offset           = 0;
+    end_release_edge     = -1;
+    end_read_edge        = -1;
+    end_accept_edge      = -1;
+    end_tag              = 8'd0;
+    end_outcome          = -1;
+    end_queued           = 1'b0;
+    end_rd_hold_until    = 0;
     held_misses          = 0;
     flash_reads_served   = 0;
     flash_reads_held     = 0;
