@@ -447,8 +447,9 @@ Where requests meet on one unit or resource, the outcome is as follows.
      - served from the log
    * - read of a unit under merge whose lookup comes after the merge ends
        (accepted one or two cycles before the last PROGRAM beat, or queued
-       behind another read; for slices 6 and 7 also while that beat waits in
-       the top's program stage)
+       behind another read; for slices 6 and 7, whose program stage adds a
+       cycle, up to three cycles before the last beat at the port, and
+       also while that beat waits in the top's program stage)
      - order free: served from the log, or miss; flash then holds the
        merged unit, which carries the same data. For slices 6 and 7 a miss
        can reach the host before the channel controller has accepted the

@@ -145,6 +145,13 @@ fails = "bench:run/test=raw"
 patch = "tests/bench_faults/latency_extra_stage.patch"
 fails = "bench:run/test=latency"
 
+# The same late lookup must also fail the merge run's reads timed around the last PROGRAM beat:
+# a miss three or four cycles early lies outside the window that Interface, section Ordering
+# rules, leaves free.
+[[fault]]
+patch = "tests/bench_faults/latency_extra_stage.patch"
+fails = "bench:run/test=merge"
+
 [[fault]]
 patch = "tests/bench_faults/r8_no_lone_beat.patch"
 fails = "bench:run/test=r8"
