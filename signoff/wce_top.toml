@@ -149,6 +149,7 @@ fails = "bench:run/test=latency"
 # a miss three or four cycles early lies outside the window that Interface, section Ordering
 # rules, leaves free.
 [[fault]]
+name = "latency_extra_stage_merge_window"
 patch = "tests/bench_faults/latency_extra_stage.patch"
 fails = "bench:run/test=merge"
 
