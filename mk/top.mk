@@ -34,7 +34,7 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_SLICE_VIEWS) TOP_THREADS=
 TOP_COMMON := flow/top/setup.tcl flow/common/stage.tcl flow/common/libraries.tcl constraints/wce_top.sdc \
   $(KIT_SETTINGS) $(TOP_SLICE_FILES)
 
-TOP_STAGES := floorplan pdn scan place cts grt drt fill final
+TOP_STAGES := floorplan pdn scan place cts grt drt trim fill final
 
 .PHONY: top top-synth top-check top-clean $(addprefix top-,$(TOP_STAGES))
 
@@ -81,7 +81,9 @@ $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb,flow/top/stages.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl flow/top/leaves.tcl))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl))
 $(eval $(call top_stage,drt,$(TOP_BUILD)/grt.odb))
-$(eval $(call top_stage,fill,$(TOP_BUILD)/drt.odb))
+# Supply pins that the port clearance left without a wire (flow/top/trim.tcl).
+$(eval $(call top_stage,trim,$(TOP_BUILD)/drt.odb))
+$(eval $(call top_stage,fill,$(TOP_BUILD)/trim.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/fill.odb,flow/common/clock_layers.tcl))
 
 # The placed top against its floorplan: slots, channels, repeaters only outside the top logic, port edges.

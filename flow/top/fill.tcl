@@ -1,7 +1,7 @@
 # Filler and decap cells in the gaps of every row of wce_top.
 
 source flow/top/setup.tcl
-open_top_stage drt
+open_top_stage trim
 
 set fillers {}
 foreach tag $vt_tags {
