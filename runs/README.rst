@@ -8,8 +8,10 @@ This folder holds the record of the flow's runs at both levels.
   generated from: level, stage reached, date, setup WNS and TNS, hold WNS,
   global-routing overflow, detailed-routing DRC markers, cell count and area
   or utilization. It is generated and is never edited by hand. The table of
-  2026-12-24 holds the rebuild of both levels from an empty build folder;
-  the tables of earlier builds are in the repository's history.
+  2026-12-24 09:30 holds the rebuild of both levels of the night before
+  (slice run 1, top runs 1 to 3) and the rebuild of 2026-12-24 on it (slice
+  runs 2 to 4, top runs 4 to 6, ``wce_pin_access.rst``); the tables of
+  earlier builds are in the repository's history.
 
 Run records (``*.rst``)
   A short record of each run that decided something, failed runs included:
@@ -19,6 +21,8 @@ Run records (``*.rst``)
 Trial patches (``*.patch``)
   The changes of a trial that the flow did not keep, beside the trial's
   record, to apply with ``git apply`` on the commit that the record names.
+  The trial of the second slice ECO round of 2026-12-24 left no patch; its
+  record is in ``wce_pin_access.rst``.
 
 Table
 -----

@@ -111,3 +111,85 @@ In the last trial the worst setup path is host_wr_valid into
 u_hsteer/host_wr_ready: an input port budget against the mean arrival of
 838.4 ps, with the capture clock at 701.7 ps after the early derates (5% OCV
 and 6% aging), not a skew between registers.
+
+The slice, rebuilt from its floorplan
+-------------------------------------
+
+=========================  ======  ==========  ==========  ==================================
+Stage                      Time    Setup       Hold        Note
+=========================  ======  ==========  ==========  ==================================
+place                      03:55   +6.2 ps     -23.5 ps    30,980 cells
+cts                        03:57   +1.8 ps     -24.4 ps    33,774 cells
+grt                        04:03   +4.5 ps     -4.2 ps     no overflow
+drt                        04:57   +31.6 ps    +1.5 ps     3 violations after 64 passes
+bands                      04:59                           384 pins across the bands
+eco (with eco_swaps)       05:40                           0 violations; 34,560 cells
+final                      05:42                           flow mode; scan_en at core_clk
+=========================  ======  ==========  ==========  ==================================
+
+The three violations of the detailed route were shorts between program pins on M5 and a VSS stack
+at the first row's rail (x 224.5-224.7 um); the ECO's supply clearance and reroute took them out.
+Its first run stopped at 05:20 on DRT-1231 (``u_asm/write_data[43]$_DFFE_PP_/SE``); that pin's net
+now routes from scratch, and the rerun routed clean. The routed flavour swaps took the slew misses
+on the ECO's extraction from 35 to 19.
+
+Sign-off of the final database (``signoff run signoff/wce_slice.toml --record``, 06:49): OPEN on
+electrical alone, 28 checks passed. Setup +3.8 ps at SS (``in_data[43]`` into
+``u_ingr/entry_data``), hold +3.2 ps at FF, port skew 55.3 ps at SS (limit 58.8 ps), clock slew
+41.4 ps at TT, routing, drc and lvs pass, IR VDD 0.70% and VSS 0.49%. 19 data pins exceed 75 ps at
+SS (worst 88.4 ps at ``u_cidx/_10196_/A``); TT and FF have none. The abstract's cover check passed
+on the final DEF (1,502,026 points).
+
+A second ECO round (trial, not in the chain): four drivers of the 19 pins' nets took a stronger
+twin (19 misses to 4 on the estimates), and the 18 nets routed again. The detailed route ended at
+141 violations after 64 passes, all in the chain-index unit's dense corner (x 100-180 um, y 0-40
+um), so the round stays out and fill reads the first ECO's database.
+
+The top, rebuilt on the routed slice views
+------------------------------------------
+
+=========================  ======  ==========  ===========  ==========  =========================
+Stage                      Time    Setup       TNS          Hold        Note
+=========================  ======  ==========  ===========  ==========  =========================
+floorplan, pdn, scan       05:06                                        port clearance as above
+place                      05:26   -43.3 ps    -439.3 ps    +13.1 ps    40,589 cells
+cts                        06:02   -66.7 ps    -479.3 ps    +14.7 ps    46,250 cells
+grt                        06:28   -105.6 ps   -8,335.6 ps  +11.3 ps    64 overflowing gcells
+drt                        08:24                                        69 violations, 12 passes
+final                      08:26   -91.5 ps    -10,476.9 ps -1.4 ps     extracted
+=========================  ======  ==========  ===========  ==========  =========================
+
+The first global route overflowed in 64 gcells, all in channel a-b (x 240-250 um, y 110-170 um),
+against 730 before the bands. Repair after the global route was tried twice and stays off: under
+the incremental router the stage stopped with GRT-0232 at 06:12, and with a second whole route
+instead, repair_design on the global routes' parasitics had not ended its first pass after 15
+minutes (06:12-06:27).
+
+The tree stage balanced 1,190 leaves (core_clk registers at 825.6 / 844.8 / 865.7 ps at 5 / 50 /
+95%), gave axil_clk a chain of 20 BUFx4 (its registers 2.4 ps before the top's), and left the
+worst clock slew at 51.5 ps on placement estimates.
+
+Detailed route, violations after each pass: 21,519, 5,342, 4,490, 684, 275, 184, 165, 124, 105,
+102, 82, 69 (the route of 2026-12-24 00:09: 23,237, 6,888, 5,918, 1,849, ..., 801). None is left
+at the port edges. 53 lie at the slices' pin edges and 16 elsewhere; 56 of them are M6 shorts of
+top wires over column b's slices (x 252-255 um) with a slice's M6 supply strap and obstruction,
+counted once for each.
+
+A first whole sign-off run on the final database of 08:26 (started 08:30, stopped at 08:47) found
+the grid cut: pdngen draws a supply pin wherever a strap meets the die's edge, and the port
+clearance had moved four strap ends (M6 at the east edge, M8 at the west edge, one of each for VDD
+and VSS) away from their pins, which the grid check found cut off; the IR check then stopped
+(``VDD is not in one piece``). Stage ``trim`` (``flow/top/trim.tcl``) removes every supply pin
+shape that no wire of its net touches, on the detailed route: it found exactly those four. The
+pdn stage is to drop them itself at the next rebuild of the top. Fill, final and GDS were redone
+from it (08:47-08:49), and the routed wires did not change.
+
+Sign-off of the top (``signoff run signoff/wce_top.toml --record``, 08:51 to 09:49 on the final
+database of 08:49): grid, IR (VDD 1.325%, VSS 1.368%), clocks' port skew (41.6 ps at SS), bench,
+coverage, mutants (28 of 30, control 19 of 20), gatesim, equiv and the constraint checks pass.
+Open: routing (69 markers), drc (the sample fails 6 of 9 judged rules, at the slices' pin edges and
+the arbiter's cluster; 830 M7.W.2 markers of the supply stacks before), lvs (one VDD-VSS short
+through two M6 wires over slice 4), slack (setup -92.6 ps, output setup -11.4 ps, hold -1.0 ps at
+FF), electrical (1,368 slew pins at SS) and levels. Its clocks and faults checks failed on the
+pending file, edited during the run (a stale clocks row, and a drc row that for some seconds held
+a placeholder); a second whole run from 09:58 repeats the run on the finished file.

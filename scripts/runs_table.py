@@ -13,8 +13,9 @@ import os
 import re
 import sys
 
-# The scripted ECO (make slice-eco) works on the detailed route, and fill reads its database.
-STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "eco", "fill", "final"]
+# Stages in flow order. The slice runs bands and its ECO after the detailed route (eco_slew was a
+# trial of 2026-12-24 that its runs.txt records); the top runs trim there.
+STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "bands", "eco", "eco_slew", "trim", "fill", "final"]
 
 # flow/slice/synth_report.tcl
 SYNTH_LINE = re.compile(
@@ -31,7 +32,7 @@ SYNTH_LINE = re.compile(
 # record_stage in flow/common/stage.tcl; overflow is -, a gcell count (grt) or "drc N" (drt)
 NUMBER = r"-?\d+\.\d"
 STAGE_LINE = re.compile(
-    r"^(?P<stage>[a-z]+)\s+(?P<date>\d\d-\d\d \d\d:\d\d)"
+    r"^(?P<stage>[a-z_]+)\s+(?P<date>\d\d-\d\d \d\d:\d\d)"
     rf"\s+WNS\s+(?P<wns>{NUMBER}) ps"
     rf"\s+TNS\s+(?P<tns>{NUMBER}) ps"
     rf"\s+hold\s+(?P<hold>{NUMBER}) ps"
