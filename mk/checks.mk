@@ -430,7 +430,7 @@ case-abstract-cover:
 	$(call edited,$(CASES_BUILD)/abstract_cut_east.lef,$(CHECKS_SLICE)/abstract/wce_slice.lef)
 	$(call expect_failure,abstract cover with the east obstructions cut back 5 um,\
 	  $(ABSTRACT_COVER) --lef $(CASES_BUILD)/abstract_cut_east.lef,\
-	  lie outside the abstract's obstructions)
+	  routed points lie outside)
 	$(call expect_pass,abstract cover of the slice's own abstract,\
 	  $(ABSTRACT_COVER) --lef $(CHECKS_SLICE)/abstract/wce_slice.lef,\
 	  abstract_cover: PASS)
