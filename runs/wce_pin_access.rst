@@ -192,4 +192,5 @@ the arbiter's cluster; 830 M7.W.2 markers of the supply stacks before), lvs (one
 through two M6 wires over slice 4), slack (setup -92.6 ps, output setup -11.4 ps, hold -1.0 ps at
 FF), electrical (1,368 slew pins at SS) and levels. Its clocks and faults checks failed on the
 pending file, edited during the run (a stale clocks row, and a drc row that for some seconds held
-a placeholder); a second whole run from 09:58 repeats the run on the finished file.
+a placeholder); a second whole run (09:58 to 10:57, ``--record``) on the finished file ended SIGNOFF OPEN with 24
+checks passed, clocks and faults (8 of 8) among them, and the same open items and figures.

@@ -29,7 +29,9 @@ slice, from its floorplan on the synthesis of 2026-12-23 21:10: floorplan 03:32,
 05:43, whole sign-off 06:49 (`--record`). The top, from synthesis on the slice's routed views:
 floorplan 05:03, placement 05:26, clock tree 06:02, global route 06:28, detailed route 06:28 to
 08:24, stage trim 08:47, final database 08:49, whole sign-off 08:51 to 09:49 (`--record`; its clocks and faults checks failed on rows of
-`signoff/pending` that were edited while it ran, and a second whole run from 09:58 repeats it). Checks
+`signoff/pending` that were edited while it ran), and a second whole run 09:58 to 10:57
+(`--record`) on the finished file: SIGNOFF OPEN, 24 checks passed (clocks and faults 8 of 8
+among them), open on routing, drc, lvs, slack, electrical and levels with the same figures. Checks
 (`make checks`) 08:30 to 09:24 on the final databases. Figures that rest on the SRAMs'
 typical-only model are estimates.
 
