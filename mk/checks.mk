@@ -434,3 +434,11 @@ case-abstract-cover:
 	$(call expect_pass,abstract cover of the slice's own abstract,\
 	  $(ABSTRACT_COVER) --lef $(CHECKS_SLICE)/abstract/wce_slice.lef,\
 	  abstract_cover: PASS)
+
+# cells of each level's final database by source (a report, not a check)
+.PHONY: report-cells
+report-cells: $(CHECKS_SLICE)/final.odb $(CHECKS_TOP)/final.odb
+	@for level in $(CHECKS_SLICE) $(CHECKS_TOP); do \
+	  echo "$$level/final.odb"; \
+	  CELLS_ODB=$$level/final.odb $(CHECKS_OPENROAD) scripts/cell_sources.tcl 2>&1 | grep -v '^\[\(INFO\|WARNING\)' || exit 1; \
+	done
