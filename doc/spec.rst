@@ -902,6 +902,109 @@ top's registers.
 Timing budgets
 --------------
 
+Kit settings
+~~~~~~~~~~~~
+
+The derates, slew limits, port figures and layer rules that the SDCs and the
+flow stages read are derived from the installed ASAP7 platform by
+``scripts/kit/derive_kit.tcl`` (``make kit``). It writes
+``scripts/kit/asap7.tcl``, and a table of every setting beside the kit figure
+it comes from in ``build/kit/derivation.txt``. The specification gives the
+targets: 5% OCV, 6% aging, 10% on typical-only views, the 75 ps and 45 ps
+slew limits, the top layer of each level, the port driver, the top's port
+flop and the 12 um channel. Everything else is read from the kit: the
+slow-corner Liberty files that the platform's ``config.mk`` names, its
+technology LEF, its wire RC (``setRC.tcl``) and its flow settings. On a newer
+kit we run ``make kit`` and compare its table with the one below, since a
+setting moves only where its kit figure does. The script stops if the
+Liberty carries OCV tables of its own, which the flat derates would count a
+second time, or if the layers between the top's signals and the bump layer
+are not two layers of both directions.
+
+The figures are from ``make kit`` of 2026-12-24 on the installed platform
+(Liberty of 2021-11-20 to 2022-01-23, technology LEF of 2020-12-09). The
+generated file did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Setting
+     - Value
+     - Kit figure it comes from
+   * - slow corner
+     - SS, 0.63 V, 100 C
+     - ``nom_voltage`` and ``nom_temperature`` of
+       ``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` (the platform's
+       ``WC_VOLTAGE`` and ``WC_TEMPERATURE``)
+   * - units
+     - ps, fF
+     - ``time_unit`` and ``capacitive_load_unit`` of the same file
+   * - late cell derate
+     - 1.113
+     - 1.05 (OCV) × 1.06 (aging), from the targets; the kit's NLDM Liberty
+       has no OCV tables
+   * - early cell and net derates
+     - 0.950
+     - 1 − 5%
+   * - late net derate
+     - 1.050
+     - 1 + 5%, since aging slows cells and not wires
+   * - SRAM arcs, late and early
+     - 1.166, 0.900
+     - 1.10 × 1.06 and 1 − 10%, because ``fakeram_256x64`` has only a
+       typical view in ``lib/NLDM``
+   * - data slew limit
+     - 75 ps
+     - the lower of the target and the Liberty's
+       ``default_max_transition`` of 320 ps
+   * - clock slew limit
+     - 45 ps
+     - the lower of the target and 320 ps
+   * - port driver input
+     - 0.506 fF
+     - pin A of ``BUFx2_ASAP7_75t_R`` in the INVBUF RVT SS Liberty
+   * - port flop data input
+     - 0.502 fF
+     - pin D of ``SDFHx1_ASAP7_75t_R`` in the SEQ RVT SS Liberty
+   * - channel wire
+     - 2.273 fF
+     - 12 um of M4 at 0.1894 fF/um from ``setRC.tcl``
+   * - port flop clock to output
+     - 90.4 ps
+     - ``SDFHx1_ASAP7_75t_R`` timed at a 45 ps clock slew into 2.78 fF
+       (the channel wire and the driver's input)
+   * - port flop setup
+     - 58.1 ps
+     - the same flop at a 75 ps data slew and a 45 ps clock slew
+   * - routing layers
+     - M1 to M9, then Pad
+     - the ``DIRECTION`` of each routing layer in the technology LEF: M1,
+       M3, M5, M7 and M9 vertical, M2, M4, M6, M8 and Pad horizontal
+   * - slice signal layers
+     - M2 to M6
+     - the platform's ``MIN_ROUTING_LAYER`` (M2) up to the target M6
+   * - top signal layers
+     - M2 to M7
+     - up to the target M7, which must equal the platform's
+       ``MAX_ROUTING_LAYER``
+   * - clock trunk layers
+     - M5 and M6 (slice), M6 and M7 (top)
+     - the top two signal layers of each level, which run both ways
+   * - clock leaf layers
+     - M2 to M4
+     - the layers under the slice's trunk
+   * - top supply layers
+     - M8 (horizontal), M9 (vertical)
+     - the routing layers above M7 and under the bump layer Pad
+   * - pin layers
+     - M4 on east and west edges, M5 on north and south edges
+     - the platform's ``IO_PLACER_H`` and ``IO_PLACER_V``, horizontal and
+       vertical in the LEF
+   * - placement site
+     - ``asap7sc7p5t``
+     - the platform's ``PLACE_SITE``
+
 Cycle budget
 ~~~~~~~~~~~~
 

@@ -5,8 +5,8 @@
 # the specification's targets below, and writes the Tcl file that the SDCs and the flow stages source.
 
 set platform_dir $env(FLOW_HOME)/platforms/asap7
-set liberty_dir $platform_dir/lib/NLDM
 set output_file [expr {[info exists env(KIT_SETTINGS)] ? $env(KIT_SETTINGS) : "scripts/kit/asap7.tcl"}]
+set report_file [expr {[info exists env(KIT_REPORT)] ? $env(KIT_REPORT) : "build/kit/derivation.txt"}]
 
 # specification targets
 set target(ocv_pct) 5.0
@@ -19,8 +19,10 @@ set target(port_driver) BUFx2_ASAP7_75t_R
 set target(port_flop) SDFHx1_ASAP7_75t_R
 set target(slice_top_layer) M6
 set target(top_top_layer) M7
-set target(top_power_layers) {M8 M9}
 set target(clock_trunk_layers) 2
+set target(power_layer_count) 2
+set target(channel_um) 12.0
+set target(vt_tag) R
 
 proc fail {message} {
   puts stderr "derive_kit: $message"
@@ -51,18 +53,41 @@ proc format_number {value} {
   return [format %.3f $value]
 }
 
-# flow settings of the platform
-set platform_config [read_text $platform_dir/config.mk]
-foreach name {MIN_ROUTING_LAYER IO_PLACER_H IO_PLACER_V PLACE_SITE} {
-  if {![regexp -line "^export $name\\s*\\??=\\s*(\\S+)" $platform_config -> value]} {
-    fail "platform setting $name not found"
+# flow settings of the platform: the first assignment of each make variable, continuation lines
+# joined, with $(NAME) expanded from the settings read so far
+set platform_config [string map [list "\\\n" " "] [read_text $platform_dir/config.mk]]
+set platform(PLATFORM_DIR) $platform_dir
+set platform(LIB_MODEL) NLDM
+foreach line [split $platform_config "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value] && ![info exists platform($name)]} {
+    while {[regexp {\$\((\w+)\)} $value -> inner] && [info exists platform($inner)]} {
+      set value [string map [list "\$($inner)" $platform($inner)] $value]
+    }
+    set platform($name) $value
   }
-  set platform($name) $value
+}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V PLACE_SITE TECH_LEF SET_RC_TCL LIB_DIR
+              WC_NLDM_DFF_LIB_FILE_T WC_NLDM_LIB_FILES_T WC_VOLTAGE WC_TEMPERATURE} {
+  if {![info exists platform($name)] || [regexp {\$\(} $platform($name)]} {
+    fail "platform setting $name not found or not expanded"
+  }
 }
 
+# slow corner Liberty of the threshold that the port cells use
+proc slow_liberty {group} {
+  global platform target
+  set files [concat $platform(WC_NLDM_DFF_LIB_FILE_T) $platform(WC_NLDM_LIB_FILES_T)]
+  set found [lsort -unique [lsearch -all -inline -glob $files "*_${group}_PLACEHOLDERVT_*"]]
+  if {[llength $found] != 1} {
+    fail "the platform names [llength $found] slow-corner Liberty files of group $group"
+  }
+  return [string map [list PLACEHOLDER $target(vt_tag)] [lindex $found 0]]
+}
+set liberty_dir $platform(LIB_DIR)
+
 # Liberty units and slew limits at the slow corner
-set slow_sequential $liberty_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-set slow_buffers $liberty_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+set slow_sequential [slow_liberty SEQ]
+set slow_buffers [slow_liberty INVBUF]
 set sequential_text [read_text $slow_sequential]
 set time_unit [liberty_attribute $sequential_text time_unit]
 if {$time_unit ne "1ps"} {
@@ -72,6 +97,13 @@ if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*ff\s*\)} $sequential_text]} {
   fail "standard cells do not use fF, the SDC is written in fF"
 }
 set kit_max_transition_ps [liberty_attribute $sequential_text default_max_transition]
+set kit_voltage [liberty_attribute $sequential_text nom_voltage]
+set kit_temperature [liberty_attribute $sequential_text nom_temperature]
+
+# The derates below are flat percentages; a Liberty with its own OCV tables would count twice.
+if {[regexp {\mocv_} $sequential_text]} {
+  fail "[file tail $slow_sequential] carries OCV tables, which the flat derates would count again"
+}
 
 # The tighter of the target and the kit binds.
 set max_transition_data [expr {min($target(max_transition_data_ps), $kit_max_transition_ps)}]
@@ -122,7 +154,7 @@ set flop_data_cap [get_property [get_lib_pins */$target(port_flop)/D] capacitanc
 set driver_input_cap [get_property [get_lib_pins */$target(port_driver)/[dict get $driver_pins input]] capacitance]
 
 # technology LEF routing layers
-set tech_lef [read_text $platform_dir/lef/asap7_tech_1x_201209.lef]
+set tech_lef [read_text $platform(TECH_LEF)]
 set routing_layers {}
 set current ""
 foreach line [split $tech_lef "\n"] {
@@ -175,17 +207,25 @@ set top_signal [layer_range $platform(MIN_ROUTING_LAYER) $target(top_top_layer)]
 set slice_trunk [trunk_layers $target(slice_top_layer) $target(clock_trunk_layers)]
 set top_trunk [trunk_layers $target(top_top_layer) $target(clock_trunk_layers)]
 set leaf [layer_range $platform(MIN_ROUTING_LAYER) [lindex $slice_signal end-$target(clock_trunk_layers)]]
-foreach name $target(top_power_layers) {
-  if {[lsearch -exact $routing_layers $name] < 0} {
-    fail "power layer $name not in the technology LEF"
-  }
+# The chip's supply takes the routing layers above the top's signals; the last routing layer of
+# the technology LEF is the bump layer.
+set power_layers [lrange $routing_layers [expr {[lsearch -exact $routing_layers $target(top_top_layer)] + 1}] end-1]
+set power_directions {}
+foreach name $power_layers {
+  lappend power_directions $layer($name,direction)
+}
+if {[llength $power_layers] != $target(power_layer_count) || [llength [lsort -unique $power_directions]] != 2} {
+  fail "the layers between $target(top_top_layer) and the bump layer, $power_layers, are not $target(power_layer_count) of both directions"
+}
+if {$target(top_top_layer) ne $platform(MAX_ROUTING_LAYER)} {
+  fail "the top routes to $target(top_top_layer), the platform to $platform(MAX_ROUTING_LAYER)"
 }
 if {$layer($platform(IO_PLACER_H),direction) ne "horizontal" || $layer($platform(IO_PLACER_V),direction) ne "vertical"} {
   fail "pin layers $platform(IO_PLACER_H) and $platform(IO_PLACER_V) do not run across their edges"
 }
 
 # wire RC of the platform's extraction correlation, per um
-set rc_text [read_text $platform_dir/setRC.tcl]
+set rc_text [read_text $platform(SET_RC_TCL)]
 foreach name $routing_layers {
   if {[regexp "set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
     set layer($name,resistance) $resistance
@@ -194,7 +234,7 @@ foreach name $routing_layers {
 }
 
 # launching flop at the slow corner: a clock-to-output delay into a short channel
-set channel_um 12.0
+set channel_um $target(channel_um)
 set pin_layer $platform(IO_PLACER_H)
 set channel_cap [expr {$channel_um * $layer($pin_layer,capacitance)}]
 set probe_netlist [file join [pwd] build kit probe.v]
@@ -264,9 +304,57 @@ puts $out "set ::kit(slice_clock_trunk_layers) [list $slice_trunk]"
 puts $out "set ::kit(slice_supply_pin_layer) $target(slice_top_layer)"
 puts $out "set ::kit(top_signal_layers) [list $top_signal]"
 puts $out "set ::kit(top_clock_trunk_layers) [list $top_trunk]"
-puts $out "set ::kit(top_power_layers) [list $target(top_power_layers)]"
+puts $out "set ::kit(top_power_layers) [list $power_layers]"
 puts $out "set ::kit(clock_leaf_layers) [list $leaf]"
 puts $out "set ::kit(pin_layer_horizontal) $platform(IO_PLACER_H)"
 puts $out "set ::kit(pin_layer_vertical) $platform(IO_PLACER_V)"
 close $out
 puts "derive_kit: wrote $output_file"
+
+# derivation: each setting beside the kit's figure it comes from
+proc layer_text {names} {
+  global layer
+  set text {}
+  foreach name $names {
+    lappend text "$name $layer($name,direction)"
+  }
+  return [join $text ", "]
+}
+set sequential_name [file tail $slow_sequential]
+set buffer_name [file tail $slow_buffers]
+set rows [list \
+  [list corner "SS, $kit_voltage V, $kit_temperature C" "$sequential_name nom_voltage, nom_temperature (platform WC_VOLTAGE $platform(WC_VOLTAGE), WC_TEMPERATURE $platform(WC_TEMPERATURE))"] \
+  [list units "ps, fF" "$sequential_name time_unit, capacitive_load_unit"] \
+  [list derate_late_cell [format_number $derate(late_cell)] "(1 + $target(ocv_pct)% OCV) x (1 + $target(aging_pct)% aging), specification; $sequential_name has no OCV tables"] \
+  [list derate_early_cell [format_number $derate(early_cell)] "1 - $target(ocv_pct)% OCV"] \
+  [list derate_late_net [format_number $derate(late_net)] "1 + $target(ocv_pct)% OCV"] \
+  [list derate_early_net [format_number $derate(early_net)] "1 - $target(ocv_pct)% OCV"] \
+  [list derate_late_typical [format_number $derate(late_typical)] "(1 + $target(typical_only_pct)%) x (1 + $target(aging_pct)% aging) on [join $typical_only {, }]"] \
+  [list derate_early_typical [format_number $derate(early_typical)] "1 - $target(typical_only_pct)%"] \
+  [list typical_only_macros [join $typical_only {, }] "no slow-corner Liberty of the macro in [file tail $liberty_dir]"] \
+  [list max_transition_data "[format %.1f $max_transition_data] ps" "the lower of the target $target(max_transition_data_ps) ps and $sequential_name default_max_transition $kit_max_transition_ps ps"] \
+  [list max_transition_clock "[format %.1f $max_transition_clock] ps" "the lower of the target $target(max_transition_clock_ps) ps and $kit_max_transition_ps ps"] \
+  [list port_driver_input_cap "[format_number $driver_input_cap] fF" "$target(port_driver) pin [dict get $driver_pins input] capacitance, $buffer_name"] \
+  [list port_flop_data_cap "[format_number $flop_data_cap] fF" "$target(port_flop) pin D capacitance, $sequential_name"] \
+  [list channel_cap "[format_number $channel_cap] fF" "$channel_um um of $pin_layer at $layer($pin_layer,capacitance) fF/um, [file tail $platform(SET_RC_TCL)]"] \
+  [list port_flop_clock_to_output "[format %.1f $clock_to_output] ps" "$target(port_flop) at [format %.0f $max_transition_clock] ps clock slew into [format_number [expr {$channel_cap + $driver_input_cap}]] fF"] \
+  [list port_flop_setup "[format %.1f $setup_time] ps" "$target(port_flop) at [format %.0f $max_transition_data] ps data and [format %.0f $max_transition_clock] ps clock slew"] \
+  [list routing_layers [layer_text $routing_layers] "DIRECTION of each ROUTING layer, [file tail $platform(TECH_LEF)]"] \
+  [list slice_signal_layers [join $slice_signal] "platform MIN_ROUTING_LAYER $platform(MIN_ROUTING_LAYER) to the target $target(slice_top_layer)"] \
+  [list top_signal_layers [join $top_signal] "$platform(MIN_ROUTING_LAYER) to the target $target(top_top_layer) (platform MAX_ROUTING_LAYER $platform(MAX_ROUTING_LAYER))"] \
+  [list slice_clock_trunk_layers [join $slice_trunk] "the slice's top $target(clock_trunk_layers) signal layers: [layer_text $slice_trunk]"] \
+  [list top_clock_trunk_layers [join $top_trunk] "the top's top $target(clock_trunk_layers) signal layers: [layer_text $top_trunk]"] \
+  [list clock_leaf_layers [join $leaf] "$platform(MIN_ROUTING_LAYER) up to the layer under the slice's trunk"] \
+  [list top_power_layers [join $power_layers] "routing layers above $target(top_top_layer) and under the bump layer [lindex $routing_layers end]: [layer_text $power_layers]"] \
+  [list pin_layers "$platform(IO_PLACER_H), $platform(IO_PLACER_V)" "platform IO_PLACER_H and IO_PLACER_V: [layer_text [list $platform(IO_PLACER_H) $platform(IO_PLACER_V)]]"] \
+  [list site $platform(PLACE_SITE) "platform PLACE_SITE"] \
+]
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+puts $report "# Kit settings of $output_file beside the figures of $platform_dir they come from"
+foreach row $rows {
+  set line [format "%-26s %-28s %s" {*}$row]
+  puts $report $line
+  puts "derive_kit: $line"
+}
+close $report
