@@ -7,13 +7,14 @@ include mk/slice.mk
 -include mk/top.mk
 -include mk/model.mk
 -include mk/checks.mk
+include mk/handoff.mk
 
 .PHONY: all ci kit check-floorplan signoff clean
 
 # hand-off views of the slice: GDS, netlist, SPEF, LEF and Liberty
 all: slice-final slice-abstract
 
-# every level from synthesis to GDS, then sign-off; the top's file adds its level to this target
+# every level from synthesis to GDS, then sign-off; the top's and the hand-off's files add to this target
 signoff: slice-signoff
 
 # the checks that run on every landing

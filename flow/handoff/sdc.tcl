@@ -1,0 +1,46 @@
+# Stand-alone SDC of one level and mode, written from the final database under the project's
+# constraints with every figure evaluated.
+
+source scripts/kit/asap7.tcl
+source flow/common/libraries.tcl
+source $::platform_dir/liberty_suppressions.tcl
+
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+set build build/$level
+set out $::env(HANDOFF_SDC)
+
+# views at SS, with the slice's own view under the top
+read_kit_liberty "" SS {L R SL} {fakeram_256x64}
+if {$level eq "wce_top"} {
+  read_liberty $::env(HANDOFF_SLICE_VIEWS)/wce_slice_SS.lib
+}
+read_db $build/final.odb
+read_spef $build/final.spef
+
+# The port budgets count from the mean arrival of the built tree; write_sdc keeps the reference pin.
+set ::clock_tree_built 1
+set ::env(MODE) $mode
+read_sdc constraints/$level.sdc
+write_sdc -no_timestamp $out
+
+# write_sdc folds equal cell and net derates into one line without a type, which read back also
+# derates every timing check. The project's SDC derates cells and nets only, so each such line
+# is split into the two types again.
+set channel [open $out]
+set lines [split [read -nonewline $channel] "\n"]
+close $channel
+set written {}
+set split 0
+foreach line $lines {
+  if {[regexp {^set_timing_derate (-early|-late) (\S+)$} $line -> side value]} {
+    lappend written "set_timing_derate -cell_delay $side $value" "set_timing_derate -net_delay $side $value"
+    incr split
+  } else {
+    lappend written $line
+  }
+}
+set channel [open $out w]
+puts $channel [join $written "\n"]
+close $channel
+puts "handoff_sdc: wrote $out, $level in $mode; $split derates split into cell and net"
