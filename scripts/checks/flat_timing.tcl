@@ -1,7 +1,8 @@
 # Flat timing of wce_top with its eight slices, in OpenSTA: both levels' netlists, the top's SPEF
 # and each slice instance's SPEF by read_spef -path, under the top's constraints. Sign-off times the
 # top on the slice's Liberty; this session times the paths that cross the slice boundary through
-# both netlists and their wires.
+# both netlists and their wires. With FLAT_SLICE_LIB set, the same session times the top on that
+# Liberty view of the slice instead, as sign-off does, so that the two can be compared pin by pin.
 #
 # One session is one mode at one corner: setup and hold at SS, hold at FF. It reports the worst
 # slack of each path group, the worst path through a slice port, and the total negative slack, and
@@ -12,6 +13,12 @@
 # FLAT_SLICE_SPEF, FLAT_MODE (func or shift), FLAT_CORNER (SS or FF), FLAT_OUT (a folder),
 # FLAT_PARASITICS (a few words on where the SPEF comes from, for the figures) and FLAT_CLOCKS:
 # propagated (the default, for databases with their clock trees) or ideal (before the top's tree).
+# FLAT_PIN_SLACKS names a file for the worst setup and hold slack through every slice pin.
+#
+# FLAT_SDC replaces constraints/wce_top.sdc, for example by the top's hand-off SDC. The project's
+# SDC counts the port budgets from the mean clock arrival of every register that the session
+# sees, and flat that includes the slices' own registers, deeper in the tree than the top's. The
+# hand-off SDC names the reference pins that sign-off's session of the top chose.
 #
 # Every driver of a loaded net must carry parasitics. Three kinds of driver are left out and
 # counted: a driver whose net has no load, a tie cell's output (a constant, on no timed path), and,
@@ -30,12 +37,14 @@ proc fail {message} {
 }
 
 # inputs
-foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_MODE FLAT_CORNER FLAT_OUT} {
+set slice_view [expr {[info exists ::env(FLAT_SLICE_LIB)] ? $::env(FLAT_SLICE_LIB) : ""}]
+set slice_inputs [expr {$slice_view eq "" ? {FLAT_SLICE_NETLIST FLAT_SLICE_SPEF} : {FLAT_SLICE_LIB}}]
+foreach name [concat {FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_MODE FLAT_CORNER FLAT_OUT} $slice_inputs] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF} {
+foreach name [concat {FLAT_TOP_NETLIST FLAT_TOP_SPEF} $slice_inputs] {
   if {![file exists $::env($name)]} {
     fail "$name ($::env($name)) is missing"
   }
@@ -77,6 +86,9 @@ proc read_spef_file {file args} {
 # read_parasitics SLICES: the top's SPEF, then the slice's SPEF into each slice instance
 proc read_parasitics {slices} {
   read_spef_file $::env(FLAT_TOP_SPEF)
+  if {$::slice_view ne ""} {
+    return
+  }
   foreach slice $slices {
     read_spef_file $::env(FLAT_SLICE_SPEF) -path [get_full_name $slice]
   }
@@ -208,6 +220,15 @@ proc worst_through {pins delay} {
   return $worst
 }
 
+# pin_slack_ps VALUE: a pin's slack property (in the Liberty's ps) with one decimal, or "-" where
+# no path passes
+proc pin_slack_ps {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return -
+  }
+  return [format %.1f $value]
+}
+
 # total_negative DELAY: the total negative slack in ps
 proc total_negative {delay} {
   sta::redirect_string_begin
@@ -219,12 +240,16 @@ proc total_negative {delay} {
   return $tns
 }
 
-# views of the corner, both netlists, linked flat
+# views of the corner, both netlists linked flat, or the top's on the slice's Liberty
 read_kit_liberty "" $corner {L R SL} {fakeram_256x64}
-read_verilog $::env(FLAT_SLICE_NETLIST)
+if {$slice_view eq ""} {
+  read_verilog $::env(FLAT_SLICE_NETLIST)
+} else {
+  read_liberty $slice_view
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 if {![link_design wce_top]} {
-  fail "wce_top does not link with the slice's netlist"
+  fail "wce_top does not link with the slice's [expr {$slice_view eq "" ? "netlist" : "Liberty"}]"
 }
 set slices [get_cells -filter "ref_name == wce_slice" *]
 if {[llength $slices] != $slice_count} {
@@ -233,8 +258,12 @@ if {[llength $slices] != $slice_count} {
 
 # Parasitics, then the constraints: the port budgets count from the mean clock arrival, which
 # needs the wires. The SPEF is read again after the SDC, whose loads are timed right only then.
+set sdc [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "constraints/wce_top.sdc"}]
+if {![file exists $sdc]} {
+  fail "FLAT_SDC ($sdc) is missing"
+}
 read_parasitics $slices
-read_sdc constraints/wce_top.sdc
+read_sdc $sdc
 read_parasitics $slices
 check_annotation $out/${mode}_${corner}_unannotated.txt $clocks
 
@@ -278,7 +307,27 @@ foreach delay $checks {
     > $out/${mode}_${corner}_${check}_slice_ports.rpt
 }
 
-set condition "flat wce_top with $slice_count wce_slice, $mode mode, $corner corner, $clocks clocks, parasitics $parasitics"
+# slack through each slice pin, for the comparison of views and flat timing
+if {[info exists ::env(FLAT_PIN_SLACKS)]} {
+  set channel [open $::env(FLAT_PIN_SLACKS) w]
+  puts $channel "# pin direction setup_ps hold_ps; $mode at $corner, [expr {$slice_view eq "" ? "flat" : "views $slice_view"}]"
+  foreach pin [get_pins -of_objects $slices -filter "direction != internal"] {
+    set direction [get_property $pin direction]
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      continue
+    }
+    set setup [expr {$corner eq "SS" ? [get_property $pin slack_max] : "-"}]
+    set hold [get_property $pin slack_min]
+    puts $channel [format "%s %s %s %s" [get_full_name $pin] $direction [pin_slack_ps $setup] [pin_slack_ps $hold]]
+  }
+  close $channel
+}
+
+set level [expr {$slice_view eq "" ? "flat wce_top with $slice_count wce_slice" : "wce_top on the slice view [file tail $slice_view]"}]
+if {$sdc ne "constraints/wce_top.sdc"} {
+  append level ", [file tail $sdc]"
+}
+set condition "$level, $mode mode, $corner corner, $clocks clocks, parasitics $parasitics"
 foreach figure $figures {
   lassign $figure check worst tns
   puts [format "FIGURE wce_flat_%s_slack_%s_%s %.1f ps worst of all path groups, %s" $check $mode $corner $worst $condition]
