@@ -11,6 +11,10 @@ set abstract $build/abstract
 if {[info exists ::env(ABSTRACT_DIR)]} {
   set abstract $::env(ABSTRACT_DIR)
 }
+set reports $build/reports
+if {[info exists ::env(ABSTRACT_REPORTS)]} {
+  set reports $::env(ABSTRACT_REPORTS)
+}
 
 source $::platform_dir/liberty_suppressions.tcl
 read_kit_liberty "" $corner $vt_tags $macros
@@ -22,8 +26,6 @@ if {$source ne "place"} {
 }
 read_sdc $sdc
 
-# The top applies its own derates to the slice's arcs, so the views carry none.
-unset_timing_derate
 set_kit_parasitics $clock_estimate_layer
 if {[file exists $build/$source.spef]} {
   read_spef $build/$source.spef
@@ -31,10 +33,134 @@ if {[file exists $build/$source.spef]} {
   estimate_parasitics -placement
 }
 
-# The model carries the slice's own insertion delay, not a source latency.
+# The model carries the slice's own insertion delay, not a source latency. write_timing_model sets
+# the SDC's derates aside, and the top derates the delay arcs (clock to output) itself.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name wce_slice_$corner $abstract/wce_slice_$corner.lib
-report_checks -path_delay max -digits 1 > $build/reports/abstract_${source}_$corner.rpt
+set view $abstract/wce_slice_$corner.lib
+write_timing_model -library_name wce_slice_$corner $view
+report_checks -path_delay max -digits 1 > $reports/abstract_${source}_$corner.rpt
+
+# Check arcs
+# write_timing_model measures each input's setup and hold at an ideal edge and without derates,
+# and the top derates delay arcs but not check arcs, so the views read the top's paths into the
+# slice better than flat timing does. Each input's setup and hold are measured again with the
+# derates, at the data slews of check_slews and the clock slew that is worse for the check, and
+# replace the model's scalars as tables.
+set check_slews [list 0.0 [expr {$::kit(max_transition_data) / 2}] $::kit(max_transition_data) [expr {2 * $::kit(max_transition_data)}]]
+set clocks [all_clocks]
+if {[llength $clocks] != 1} {
+  error "abstract: the check arcs are measured against one clock, and the SDC makes [llength $clocks]"
+}
+set clock_ports {}
+foreach clock_source [get_property [lindex $clocks 0] sources] {
+  lappend clock_ports {*}[get_ports -quiet [get_full_name $clock_source]]
+}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  }
+}
+unset_input_delay $data_inputs
+set_input_delay 0 -clock [lindex $clocks 0] $data_inputs
+set_clock_uncertainty 0 $clocks
+
+# check_margins CHECK: {{port edge} {margin ...}}, in ps, one margin a slew. With the input at 0
+# and the capture edge at 0 (hold) or one period (setup), the margin is what the slack leaves of
+# the period.
+proc check_margins {check} {
+  global check_slews data_inputs clock_ports
+  set period [get_property [lindex [all_clocks] 0] period]
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  # The earliest capture clock binds setup, the latest hold.
+  set clock_slew [expr {$check eq "setup" ? 0.0 : $::kit(max_transition_clock)}]
+  set_input_transition $clock_slew $clock_ports
+  set margins {}
+  foreach slew $check_slews {
+    set_input_transition $slew $data_inputs
+    foreach port $data_inputs {
+      set name [get_name $port]
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${delay}_$edge]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          continue
+        }
+        set margin [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        dict lappend margins "$name $edge" $margin
+      }
+    }
+  }
+  return $margins
+}
+
+# format_values MARGINS: a Liberty values string
+proc format_values {margins} {
+  set text {}
+  foreach margin $margins {
+    lappend text [format %.5f $margin]
+  }
+  return [join $text ", "]
+}
+
+# rewrite_checks FILE SETUP HOLD: the model's scalar setup and hold values replaced by tables over
+# the data pin's slew; an arc that the measurement did not reach fails the view
+proc rewrite_checks {file setup hold} {
+  global check_slews
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set index "index_1(\"[format_values $check_slews]\");"
+  set out {}
+  set pin ""
+  set check ""
+  set replaced 0
+  set widened 0
+  set widest {0 ""}
+  for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      lappend out "  lu_table_template(check_slew) \{" "    variable_1 : constrained_pin_transition;" "    $index" "  \}"
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
+      regexp {values\("([^"]+)"\)} [lindex $lines [incr number]] -> model
+      incr number
+      set measured [expr {$check eq "setup" ? $setup : $hold}]
+      if {![dict exists $measured "$pin $edge"]} {
+        error "abstract: no $check margin measured for $pin ($edge), which the model times"
+      }
+      set margins [dict get $measured "$pin $edge"]
+      if {[llength $margins] != [llength $check_slews]} {
+        error "abstract: [llength $margins] $check margins for $pin ($edge), [llength $check_slews] slews"
+      }
+      set zero_slew [lindex $margins 0]
+      if {$zero_slew < $model - 0.05} {
+        error "abstract: the $check margin of $pin ($edge) measured with derates, [format %.1f $zero_slew] ps, is narrower than the model's [format %.1f $model] ps"
+      }
+      if {$zero_slew > $model + 0.05} {
+        incr widened
+      }
+      if {$zero_slew - $model > [lindex $widest 0]} {
+        set widest [list [expr {$zero_slew - $model}] "$pin $check $edge"]
+      }
+      lappend out "$indent${edge}_constraint(check_slew) \{" "$indent  $index" "$indent  values(\"[format_values $margins]\");" "$indent\}"
+      incr replaced
+      continue
+    }
+    lappend out $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts [format "abstract: %d check arcs as tables over data slews %s ps; %d wider than the model at 0 ps, most %.1f ps (%s)" \
+    $replaced [join $check_slews /] $widened {*}$widest]
+}
+
+set setup_margins [check_margins setup]
+set hold_margins [check_margins hold]
+rewrite_checks $view $setup_margins $hold_margins
 
 # pin_band_edges: {east south}, the inner edges in um of the pin access bands that the floorplan
 # obstructed (flow/slice/pins.tcl): the west edge of the obstructions that reach the die's east
