@@ -43,8 +43,8 @@ define handoff_sdc
 	  HANDOFF_LEVEL=$(1) HANDOFF_SDC=$(2)/$(1)_$$mode.sdc HANDOFF_NETLIST=$(2)/$(1).v HANDOFF_SLICE_VIEWS=$(HANDOFF_SLICE) \
 	    $(HANDOFF_STA) flow/handoff/check_sdc.tcl > $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log; exit 1; }; \
-	  if grep -q "^Warning: $(2)/$(1)_$$mode.sdc" $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log; then \
-	    grep "^Warning: $(2)/$(1)_$$mode.sdc" $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log | head -5; \
+	  if grep -qE "^Warning( [0-9]+)?: $(2)/$(1)_$$mode.sdc" $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log; then \
+	    grep -E "^Warning( [0-9]+)?: $(2)/$(1)_$$mode.sdc" $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log | head -5; \
 	    echo "handoff: FAIL, $(2)/$(1)_$$mode.sdc loads with warnings"; exit 1; \
 	  fi; \
 	  grep '^check_sdc: ' $(HANDOFF_LOGS)/$(1)_check_sdc_$$mode.log; \

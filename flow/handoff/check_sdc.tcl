@@ -33,7 +33,6 @@ foreach line [split $text \n] {
 }
 
 # load
-source $::platform_dir/liberty_suppressions.tcl
 read_kit_liberty "" SS {L R SL} {fakeram_256x64}
 if {$level eq "wce_top"} {
   read_liberty $::env(HANDOFF_SLICE_VIEWS)/wce_slice_SS.lib
@@ -45,7 +44,11 @@ if {![link_design $level]} {
 if {[catch {read_sdc $file} message]} {
   fail "$file does not load: $message"
 }
-set clocks [lsort [get_object_name [all_clocks]]]
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+}
+set clocks [lsort $clocks]
 if {![llength $clocks]} {
   fail "$file creates no clock"
 }
