@@ -1128,7 +1128,12 @@ top's port flop ``SDFHx1_ASAP7_75t_R``.
 
 The abstract's pin arcs carry what the slice uses of its 381 ps and
 311 ps, and the top's own timing then checks each whole path from register
-to register.
+to register. The top derates the clock-to-output arcs like its own cells,
+but no timing check, so the setup and hold arcs of the slice's inputs carry
+the derates themselves: each is measured with the late and early derates
+on the slice's data and clock paths, at data slews of 0 to 150 ps and at
+the clock slew that is worse for the check (0 ps for setup, the 45 ps limit
+for hold).
 
 Three kinds of slice port end on a top port, not a top register, and are
 timed by the top against its port budgets: ``fill_*`` inputs have 721 ps
