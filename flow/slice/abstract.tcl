@@ -162,6 +162,99 @@ set setup_margins [check_margins setup]
 set hold_margins [check_margins hold]
 rewrite_checks $view $setup_margins $hold_margins
 
+# Clock to output
+# write_timing_model measures each output at an ideal clock edge and keeps its slowest path for
+# both checks. The top derates these arcs itself, so they are measured again without derates: the
+# SS and TT views take the slowest path at the 45 ps clock slew limit, for setup, and the FF view,
+# which the top times hold with, takes the fastest path at an ideal edge. The difference to the
+# model's own measure moves each arc's delay table; an FF view so read is optimistic for setup at
+# FF, which no check binds.
+unset_timing_derate
+set data_outputs [all_outputs]
+unset_output_delay $data_outputs
+set_output_delay 0 -clock [lindex $clocks 0] $data_outputs
+set_input_transition 0.0 $data_inputs
+
+# output_arrivals DELAY CLOCK_SLEW: {{port edge} arrival}, in ps, from the output's slack against
+# an output delay of 0: the period less the slack for max, the slack itself for min
+proc output_arrivals {delay clock_slew} {
+  global data_outputs clock_ports
+  set_input_transition $clock_slew $clock_ports
+  set period [get_property [lindex [all_clocks] 0] period]
+  set arrivals {}
+  foreach port $data_outputs {
+    foreach edge {rise fall} {
+      set slack [get_property $port slack_${delay}_$edge]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        continue
+      }
+      dict set arrivals "[get_name $port] $edge" [expr {$delay eq "max" ? $period - $slack : $slack}]
+    }
+  }
+  return $arrivals
+}
+
+# shift_outputs FILE SHIFTS: SHIFTS {{port edge} ps} added to every delay of the port's
+# clock-to-output arc in FILE
+proc shift_outputs {file shifts} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set out {}
+  set pin ""
+  set in_arc 0
+  set moved 0
+  set extreme {0.0 ""}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set in_arc 0
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set in_arc 1
+    } elseif {[regexp {timing_type :} $line]} {
+      set in_arc 0
+    } elseif {$in_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set current $edge
+    } elseif {$in_arc && [info exists current] && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+      if {![dict exists $shifts "$pin $current"]} {
+        error "abstract: no clock-to-output arrival measured for $pin ($current), which the model times"
+      }
+      set shift [dict get $shifts "$pin $current"]
+      set shifted {}
+      foreach value [split $values ","] {
+        lappend shifted [format %.5f [expr {[string trim $value] + $shift}]]
+      }
+      set line "$head[join $shifted {,}]$tail"
+      if {abs($shift) > abs([lindex $extreme 0])} {
+        set extreme [list $shift "$pin $current"]
+      }
+      incr moved
+      unset current
+    } elseif {[regexp {_transition\(} $line]} {
+      unset -nocomplain current
+    }
+    lappend out $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts [format "abstract: %d clock-to-output delay tables moved, most %.1f ps (%s)" $moved {*}$extreme]
+}
+
+set model_arrivals [output_arrivals max 0.0]
+if {$corner eq "FF"} {
+  set measured [output_arrivals min 0.0]
+} else {
+  set measured [output_arrivals max $::kit(max_transition_clock)]
+}
+set shifts {}
+dict for {key arrival} $measured {
+  if {![dict exists $model_arrivals $key]} {
+    error "abstract: $key has a [expr {$corner eq "FF" ? "min" : "max"}] arrival and no max arrival"
+  }
+  dict set shifts $key [expr {$arrival - [dict get $model_arrivals $key]}]
+}
+shift_outputs $view $shifts
+
 # pin_band_edges: {east south}, the inner edges in um of the pin access bands that the floorplan
 # obstructed (flow/slice/pins.tcl): the west edge of the obstructions that reach the die's east
 # edge, and the north edge of those that reach its south edge
