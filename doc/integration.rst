@@ -344,8 +344,11 @@ Not checked
   the slice's views are written in ``func`` mode alone, so their arcs in
   ``shift`` mode rest on that mode's check arcs (flat timing in ``shift``
   passed on 2026-12-24 08:54).
-* The views' clock-to-output arcs take the slowest path to each output for
-  both setup and hold, as ``write_timing_model`` writes them.
+* A view's clock-to-output arc has one delay for setup and hold. The
+  slice's SS and TT views take the slowest path to each output at the
+  45 ps clock slew limit, and its FF view the fastest at an ideal edge, so
+  hold at SS and setup at FF on the slice's outputs read better than flat.
+  The top's views keep ``write_timing_model``'s slowest path for both.
 * The top's views have not been given the derated check arcs of the
   slice's, so a chip timed on them reads the paths into the block better
   than a flat run would.

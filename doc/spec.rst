@@ -1133,7 +1133,10 @@ but no timing check, so the setup and hold arcs of the slice's inputs carry
 the derates themselves: each is measured with the late and early derates
 on the slice's data and clock paths, at data slews of 0 to 150 ps and at
 the clock slew that is worse for the check (0 ps for setup, the 45 ps limit
-for hold).
+for hold). The clock-to-output arcs are measured again without derates: the
+slowest path at the 45 ps clock slew in the SS and TT views, which the top
+times setup with, and the fastest path at an ideal edge in the FF view, which
+it times hold with.
 
 Three kinds of slice port end on a top port, not a top register, and are
 timed by the top against its port budgets: ``fill_*`` inputs have 721 ps

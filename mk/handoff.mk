@@ -118,12 +118,14 @@ case-handoff-sdc:
 # The top on the slice's views against flat timing, slice pin by slice pin, at SS and FF in func:
 # the views of VIEWS_CHECK_VIEWS, and those of VIEWS_CHECK_BEFORE beside them when it is set. The
 # flat sessions take the longest and are kept in VIEWS_CHECK/flat until VIEWS_CHECK_FRESH=1.
-# Every session reads the top's hand-off SDC, whose port budgets count from the reference pins
-# that the top's own session chose; the project's SDC read flat would count them from a mean
-# that takes in the slices' registers too.
+# Flat, the project's SDC counts the port budgets from a mean arrival that takes in the slices'
+# registers, later than the top's own: VIEWS_CHECK_SHIFT gives that shift in ps (setup at SS, hold
+# at SS, hold at FF) for the comparison of the pins whose paths start or end at a top port.
+# VIEWS_CHECK_SDC names another SDC for every session.
 VIEWS_CHECK ?= $(HANDOFF_BUILD)/views_check
 VIEWS_CHECK_VIEWS ?= $(HANDOFF_SLICE)
-VIEWS_CHECK_SDC ?= $(HANDOFF_TOP)/wce_top_func.sdc
+VIEWS_CHECK_SDC ?=
+VIEWS_CHECK_SHIFT ?= 0 0 0
 VIEWS_CHECK_BEFORE ?=
 VIEWS_CHECK_FRESH ?= 0
 VIEWS_CHECK_SETS = $(if $(VIEWS_CHECK_BEFORE),before:$(VIEWS_CHECK_BEFORE)) after:$(VIEWS_CHECK_VIEWS)
@@ -133,7 +135,7 @@ VIEWS_CHECK_SETS = $(if $(VIEWS_CHECK_BEFORE),before:$(VIEWS_CHECK_BEFORE)) afte
 handoff-views-check:
 	$(call handoff_inputs,wce_top)
 	$(call handoff_inputs,wce_slice)
-	@[ -s $(VIEWS_CHECK_SDC) ] || { echo "handoff-views-check: FAIL, $(VIEWS_CHECK_SDC) is missing (make handoff writes it)"; exit 1; }
+	@[ -z "$(VIEWS_CHECK_SDC)" ] || [ -s "$(VIEWS_CHECK_SDC)" ] || { echo "handoff-views-check: FAIL, $(VIEWS_CHECK_SDC) is missing"; exit 1; }
 	mkdir -p $(VIEWS_CHECK)/flat
 	for corner in SS FF; do \
 	  pins=$(VIEWS_CHECK)/flat/pins_func_$$corner.txt; \
@@ -159,4 +161,5 @@ handoff-views-check:
 	$(PYTHON_EXE) flow/handoff/compare_views.py --flat $(VIEWS_CHECK)/flat/pins_func_SS.txt $(VIEWS_CHECK)/flat/pins_func_FF.txt \
 	  $(foreach set,$(VIEWS_CHECK_SETS),--views $(VIEWS_CHECK)/$(firstword $(subst :, ,$(set)))/pins_func_SS.txt \
 	    $(VIEWS_CHECK)/$(firstword $(subst :, ,$(set)))/pins_func_FF.txt) \
-	  --names $(foreach set,$(VIEWS_CHECK_SETS),$(firstword $(subst :, ,$(set)))) | tee $(VIEWS_CHECK)/comparison.txt
+	  --names $(foreach set,$(VIEWS_CHECK_SETS),$(firstword $(subst :, ,$(set)))) --reference-shift $(VIEWS_CHECK_SHIFT) \
+	  | tee $(VIEWS_CHECK)/comparison.txt
