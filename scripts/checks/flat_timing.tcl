@@ -220,6 +220,30 @@ proc worst_through {pins delay} {
   return $worst
 }
 
+# through_slack PIN DELAY: the worst slack of the paths through a slice pin. A view's pin is a leaf
+# pin with a slack of its own. Flat, the pin is hierarchical and has none; its paths pass through
+# the leaf pins of the slice's port net inside the slice: the loads of an input, the driver of an
+# output.
+proc through_slack {pin delay} {
+  if {![get_property $pin is_hierarchical]} {
+    return [get_property $pin slack_$delay]
+  }
+  set inside [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+  set prefix "[get_full_name [get_cells -of_objects $pin]]/"
+  set worst ""
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+    if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $inside
+        || [string first $prefix [get_full_name $leaf]] != 0} {
+      continue
+    }
+    set slack [get_property $leaf slack_$delay]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "-" : $worst}]
+}
+
 # pin_slack_ps VALUE: a pin's slack property (in the Liberty's ps) with one decimal, or "-" where
 # no path passes
 proc pin_slack_ps {value} {
@@ -316,8 +340,8 @@ if {[info exists ::env(FLAT_PIN_SLACKS)]} {
     if {[get_property $pin lib_pin_name] eq "clk"} {
       continue
     }
-    set setup [expr {$corner eq "SS" ? [get_property $pin slack_max] : "-"}]
-    set hold [get_property $pin slack_min]
+    set setup [expr {$corner eq "SS" ? [through_slack $pin max] : "-"}]
+    set hold [through_slack $pin min]
     puts $channel [format "%s %s %s %s" [get_full_name $pin] $direction [pin_slack_ps $setup] [pin_slack_ps $hold]]
   }
   close $channel
