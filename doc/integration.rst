@@ -242,8 +242,12 @@ mode, ``flow``, is not handed over. Each SDC is read back in a fresh sta
 session on the handed-over netlist, where it must load without a warning.
 
 The slice's views carry check arcs that include the derates, as tables over
-the data pin's slew, so the top reads its paths into a slice at least as
-pessimistically as flat timing does (``runs/wce_handoff.rst``). The top's
+the data pin's slew, and clock-to-output arcs taken for the check that each
+corner serves, so the top reads the worst paths across a slice's pins at
+least as pessimistically as flat timing does. The pins where they still read
+better are listed in the run record *Hand-off set, kit derivation and the
+slice's views against flat timing*.
+The top's
 own views are written on them, but their check arcs are still those of
 ``write_timing_model``: measured at an ideal input edge and without the
 derates, which the chip's timing then does not add either (section Not
