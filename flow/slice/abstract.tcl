@@ -11,6 +11,10 @@ set abstract $build/abstract
 if {[info exists ::env(ABSTRACT_DIR)]} {
   set abstract $::env(ABSTRACT_DIR)
 }
+set reports $build/reports
+if {[info exists ::env(ABSTRACT_REPORTS)]} {
+  set reports $::env(ABSTRACT_REPORTS)
+}
 
 source $::platform_dir/liberty_suppressions.tcl
 read_kit_liberty "" $corner $vt_tags $macros
@@ -22,8 +26,6 @@ if {$source ne "place"} {
 }
 read_sdc $sdc
 
-# The top applies its own derates to the slice's arcs, so the views carry none.
-unset_timing_derate
 set_kit_parasitics $clock_estimate_layer
 if {[file exists $build/$source.spef]} {
   read_spef $build/$source.spef
@@ -31,10 +33,227 @@ if {[file exists $build/$source.spef]} {
   estimate_parasitics -placement
 }
 
-# The model carries the slice's own insertion delay, not a source latency.
+# The model carries the slice's own insertion delay, not a source latency. write_timing_model sets
+# the SDC's derates aside, and the top derates the delay arcs (clock to output) itself.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name wce_slice_$corner $abstract/wce_slice_$corner.lib
-report_checks -path_delay max -digits 1 > $build/reports/abstract_${source}_$corner.rpt
+set view $abstract/wce_slice_$corner.lib
+write_timing_model -library_name wce_slice_$corner $view
+report_checks -path_delay max -digits 1 > $reports/abstract_${source}_$corner.rpt
+
+# Check arcs
+# write_timing_model measures each input's setup and hold at an ideal edge and without derates,
+# and the top derates delay arcs but not check arcs, so the views read the top's paths into the
+# slice better than flat timing does. Each input's setup and hold are measured again with the
+# derates, at the data slews of check_slews and the clock slew that is worse for the check, and
+# replace the model's scalars as tables.
+set check_slews [list 0.0 [expr {$::kit(max_transition_data) / 2}] $::kit(max_transition_data) [expr {2 * $::kit(max_transition_data)}]]
+set clocks [all_clocks]
+if {[llength $clocks] != 1} {
+  error "abstract: the check arcs are measured against one clock, and the SDC makes [llength $clocks]"
+}
+set clock_ports {}
+foreach clock_source [get_property [lindex $clocks 0] sources] {
+  lappend clock_ports {*}[get_ports -quiet [get_full_name $clock_source]]
+}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_property $port direction] eq "input"} {
+    lappend data_inputs $port
+  }
+}
+unset_input_delay $data_inputs
+set_input_delay 0 -clock [lindex $clocks 0] $data_inputs
+set_clock_uncertainty 0 $clocks
+
+# check_margins CHECK: {{port edge} {margin ...}}, in ps, one margin a slew. With the input at 0
+# and the capture edge at 0 (hold) or one period (setup), the margin is what the slack leaves of
+# the period.
+proc check_margins {check} {
+  global check_slews data_inputs clock_ports
+  set period [get_property [lindex [all_clocks] 0] period]
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  # The earliest capture clock binds setup, the latest hold.
+  set clock_slew [expr {$check eq "setup" ? 0.0 : $::kit(max_transition_clock)}]
+  set_input_transition $clock_slew $clock_ports
+  set margins {}
+  foreach slew $check_slews {
+    set_input_transition $slew $data_inputs
+    foreach port $data_inputs {
+      set name [get_name $port]
+      foreach edge {rise fall} {
+        set slack [get_property $port slack_${delay}_$edge]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          continue
+        }
+        set margin [expr {$check eq "setup" ? $period - $slack : -$slack}]
+        dict lappend margins "$name $edge" $margin
+      }
+    }
+  }
+  return $margins
+}
+
+# format_values MARGINS: a Liberty values string
+proc format_values {margins} {
+  set text {}
+  foreach margin $margins {
+    lappend text [format %.5f $margin]
+  }
+  return [join $text ", "]
+}
+
+# rewrite_checks FILE SETUP HOLD: the model's scalar setup and hold values replaced by tables over
+# the data pin's slew; an arc that the measurement did not reach fails the view
+proc rewrite_checks {file setup hold} {
+  global check_slews
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set index "index_1(\"[format_values $check_slews]\");"
+  set out {}
+  set pin ""
+  set check ""
+  set replaced 0
+  set widened 0
+  set widest {0 ""}
+  for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*cell\s*\(} $line]} {
+      lappend out "  lu_table_template(check_slew) \{" "    variable_1 : constrained_pin_transition;" "    $index" "  \}"
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set check ""
+    } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
+      regexp {values\("([^"]+)"\)} [lindex $lines [incr number]] -> model
+      incr number
+      set measured [expr {$check eq "setup" ? $setup : $hold}]
+      if {![dict exists $measured "$pin $edge"]} {
+        error "abstract: no $check margin measured for $pin ($edge), which the model times"
+      }
+      set margins [dict get $measured "$pin $edge"]
+      if {[llength $margins] != [llength $check_slews]} {
+        error "abstract: [llength $margins] $check margins for $pin ($edge), [llength $check_slews] slews"
+      }
+      set zero_slew [lindex $margins 0]
+      if {$zero_slew < $model - 0.05} {
+        error "abstract: the $check margin of $pin ($edge) measured with derates, [format %.1f $zero_slew] ps, is narrower than the model's [format %.1f $model] ps"
+      }
+      if {$zero_slew > $model + 0.05} {
+        incr widened
+      }
+      if {$zero_slew - $model > [lindex $widest 0]} {
+        set widest [list [expr {$zero_slew - $model}] "$pin $check $edge"]
+      }
+      lappend out "$indent${edge}_constraint(check_slew) \{" "$indent  $index" "$indent  values(\"[format_values $margins]\");" "$indent\}"
+      incr replaced
+      continue
+    }
+    lappend out $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts [format "abstract: %d check arcs as tables over data slews %s ps; %d wider than the model at 0 ps, most %.1f ps (%s)" \
+    $replaced [join $check_slews /] $widened {*}$widest]
+}
+
+set setup_margins [check_margins setup]
+set hold_margins [check_margins hold]
+rewrite_checks $view $setup_margins $hold_margins
+
+# Clock to output
+# write_timing_model measures each output at an ideal clock edge and keeps its slowest path for
+# both checks. The top derates these arcs itself, so they are measured again without derates: the
+# SS and TT views take the slowest path at the 45 ps clock slew limit, for setup, and the FF view,
+# which the top times hold with, takes the fastest path at an ideal edge. The difference to the
+# model's own measure moves each arc's delay table; an FF view so read is optimistic for setup at
+# FF, which no check binds.
+unset_timing_derate
+set data_outputs [all_outputs]
+unset_output_delay $data_outputs
+set_output_delay 0 -clock [lindex $clocks 0] $data_outputs
+set_input_transition 0.0 $data_inputs
+
+# output_arrivals DELAY CLOCK_SLEW: {{port edge} arrival}, in ps, from the output's slack against
+# an output delay of 0: the period less the slack for max, the slack itself for min
+proc output_arrivals {delay clock_slew} {
+  global data_outputs clock_ports
+  set_input_transition $clock_slew $clock_ports
+  set period [get_property [lindex [all_clocks] 0] period]
+  set arrivals {}
+  foreach port $data_outputs {
+    foreach edge {rise fall} {
+      set slack [get_property $port slack_${delay}_$edge]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        continue
+      }
+      dict set arrivals "[get_name $port] $edge" [expr {$delay eq "max" ? $period - $slack : $slack}]
+    }
+  }
+  return $arrivals
+}
+
+# shift_outputs FILE SHIFTS: SHIFTS {{port edge} ps} added to every delay of the port's
+# clock-to-output arc in FILE
+proc shift_outputs {file shifts} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set out {}
+  set pin ""
+  set in_arc 0
+  set moved 0
+  set extreme {0.0 ""}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set in_arc 0
+    } elseif {[regexp {timing_type : rising_edge;} $line]} {
+      set in_arc 1
+    } elseif {[regexp {timing_type :} $line]} {
+      set in_arc 0
+    } elseif {$in_arc && [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set current $edge
+    } elseif {$in_arc && [info exists current] && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+      if {![dict exists $shifts "$pin $current"]} {
+        error "abstract: no clock-to-output arrival measured for $pin ($current), which the model times"
+      }
+      set shift [dict get $shifts "$pin $current"]
+      set shifted {}
+      foreach value [split $values ","] {
+        lappend shifted [format %.5f [expr {[string trim $value] + $shift}]]
+      }
+      set line "$head[join $shifted {,}]$tail"
+      if {abs($shift) > abs([lindex $extreme 0])} {
+        set extreme [list $shift "$pin $current"]
+      }
+      incr moved
+      unset current
+    } elseif {[regexp {_transition\(} $line]} {
+      unset -nocomplain current
+    }
+    lappend out $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  puts [format "abstract: %d clock-to-output delay tables moved, most %.1f ps (%s)" $moved {*}$extreme]
+}
+
+set model_arrivals [output_arrivals max 0.0]
+if {$corner eq "FF"} {
+  set measured [output_arrivals min 0.0]
+} else {
+  set measured [output_arrivals max $::kit(max_transition_clock)]
+}
+set shifts {}
+dict for {key arrival} $measured {
+  if {![dict exists $model_arrivals $key]} {
+    error "abstract: $key has a [expr {$corner eq "FF" ? "min" : "max"}] arrival and no max arrival"
+  }
+  dict set shifts $key [expr {$arrival - [dict get $model_arrivals $key]}]
+}
+shift_outputs $view $shifts
 
 # pin_band_edges: {east south}, the inner edges in um of the pin access bands that the floorplan
 # obstructed (flow/slice/pins.tcl): the west edge of the obstructions that reach the die's east
