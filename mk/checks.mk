@@ -215,7 +215,7 @@ check-flat-timing-placed: flat-placed-views
 CASES := tests/cases
 CASES_BUILD := $(CHECKS_BUILD)/cases
 CASE_TARGETS := case-xcheck case-scan case-scan-top case-clock-layers case-floorplan case-clock-figures \
-  case-slvt case-sram-power case-ir case-flat-timing case-abstract-cover
+  case-slvt case-sram-power case-ir case-flat-timing case-abstract-cover case-handoff-sdc
 
 .PHONY: $(CASE_TARGETS)
 
