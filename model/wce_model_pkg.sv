@@ -450,7 +450,8 @@ package wce_model_pkg;
     bit link_pulse;
 
     // Reads accepted up to this many cycles after the last PROGRAM beat may
-    // still hit: one cycle at the slice for the top's request register.
+    // still hit, at the slice and through the top alike (Interface,
+    // Ordering rules).
     int free_grace;
 
     // Through the top the fill-error status is read over AXI4-Lite, which
@@ -1464,7 +1465,7 @@ package wce_model_pkg;
     function new();
       flash = new();
       for (int n = 0; n < 8; n++) begin
-        slices[n]              = new($sformatf("slice %0d", n), flash, 1'b0, 0, 2);
+        slices[n]              = new($sformatf("slice %0d", n), flash, 1'b0, 1, 2);
         slices[n].report_slack = 200;
         slices[n].request_edges = 2;
       end

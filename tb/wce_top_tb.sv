@@ -441,13 +441,15 @@ module wce_top_tb;
   // the PROGRAM END_HOLD_BEATS beats before its end for END_HOLD_CYCLES,
   // so that every buffer on the way is full, and then takes a beat every
   // cycle. The last beat is then accepted END_HOLD_BEATS - 1 edges after
-  // the release, and a read lands 0 to END_EARLY_MAX edges before it.
+  // the release, and a read lands from END_EARLY_MAX edges before it to
+  // END_LATE_MAX edges after it.
   // A queued read is accepted END_QUEUED_EARLY edges before the last beat,
   // behind a hit accepted as the hold begins, whose beats wait for
   // host_rd_ready until END_QUEUED_HOLD edges after the last beat.
   localparam int END_HOLD_BEATS   = 8;
   localparam int END_HOLD_CYCLES  = 4;
   localparam int END_EARLY_MAX    = 4;
+  localparam int END_LATE_MAX     = 2;
   localparam int END_QUEUED_EARLY = 6;
   localparam int END_QUEUED_HOLD  = 2;
 
@@ -1915,12 +1917,15 @@ module wce_top_tb;
   // order free (hit or miss) if it comes after: for a read accepted one or
   // two cycles before the last PROGRAM beat, or queued behind another read.
   // Behind the program stage of slices 6 and 7 the merge ends in the slice
-  // before the port's last beat.
+  // before the port's last beat. A read accepted at that beat or one cycle
+  // after it is order free too, and one accepted two cycles after it must
+  // miss.
   //
   // In slice n, full units are flushed one by one, each with a read of one
-  // of its sectors. Five reads are accepted END_EARLY_MAX down to 0 edges
-  // before the PROGRAM's last beat at the port, with no other read
-  // outstanding. A sixth is accepted END_QUEUED_EARLY edges before it,
+  // of its sectors. Seven reads are accepted from END_EARLY_MAX edges before
+  // the PROGRAM's last beat at the port to END_LATE_MAX edges after it, with
+  // no other read outstanding. An eighth is accepted END_QUEUED_EARLY edges
+  // before it,
   // behind a hit of the unit whose beats wait for host_rd_ready, so that
   // its lookup comes after the merge ends. The reference model judges each
   // response. A read that lands on another edge, no miss among the reads
@@ -1934,14 +1939,14 @@ module wce_top_tb;
     axil_write(REG_WATERMARK, 32);
     outcomes      = "";
     window_misses = 0;
-    for (int early = END_EARLY_MAX; early >= 0; early--) begin
+    for (int early = END_EARLY_MAX; early >= -END_LATE_MAX; early--) begin
       timed_read(n, early, 1'b0, outcome);
       outcomes = {outcomes, $sformatf(" %0d %s", early, response_kind(outcome))};
       if (early >= 1 && early <= 2 && outcome == 0) begin
         window_misses++;
       end
     end
-    $display("slice %0d: reads accepted N edges before the last PROGRAM beat:%s", n, outcomes);
+    $display("slice %0d: reads accepted N edges before the last PROGRAM beat (negative: after it):%s", n, outcomes);
     if (window_misses == 0) begin
       fail($sformatf("slice %0d: no read accepted one or two cycles before the last PROGRAM beat missed, so the window is not exercised", n));
     end
@@ -1969,8 +1974,8 @@ module wce_top_tb;
     int     merges_before;
     longint deadline;
 
-    end_unit   = unit_in_slice(32'h0086_0000 + 32'h100 * early, n);
-    end_offset = early % SECTORS;
+    end_unit   = unit_in_slice(32'h0086_0000 + 32'h100 * (early + END_LATE_MAX), n);
+    end_offset = (early + SECTORS) % SECTORS;
     write_unit(end_unit);
     wait_writes_idle(2000);
     wait_reads_idle(1000);
@@ -1986,7 +1991,7 @@ module wce_top_tb;
     end_slice        = n;
     axil_write(REG_FLUSH, 32'h1 << n);
     deadline = cycle + MERGE_START_CYCLES + 4 * UNIT_WORDS;
-    while (model.slices[n].merges == merges_before || !reads_idle()) begin
+    while (model.slices[n].merges == merges_before || end_accept_edge < 0 || !reads_idle()) begin
       if (cycle > deadline) begin
         fail($sformatf("slice %0d: the timed PROGRAM or its reads did not end", n));
       end
@@ -2339,9 +2344,9 @@ module wce_top_tb;
                            "whose command beat waits 640 cycles at the port and whose last 2 beats wait 300 ",
                            "cycles in the program stage, with reads of the unit that miss only after the ",
                            "command beat crossed and whose flash read returns the merged data (design review S13); ",
-                           "in every slice reads accepted 4 down to 0 cycles before the last PROGRAM beat, and one ",
+                           "in every slice reads accepted from 4 cycles before the last PROGRAM beat to 2 after it, and one ",
                            "queued behind a hit and accepted 6 cycles before it, hit where the lookup precedes the ",
-                           "merge end and are order free after it (Interface, Ordering rules)"};
+                           "merge end, are order free after it and miss from 2 cycles after the beat (Interface, Ordering rules)"};
       "reset":     return {"asynchronous reset in mid-traffic: outputs quiet in reset, domains leave reset in ",
                            "order, host and register accesses in the first cycle after are served"};
       "random":    return {"seeded random host writes, reads, flushes, fill faults, interrupts and ",
