@@ -1443,11 +1443,15 @@ module wce_top_tb;
     end
   endtask
 
-  // Not reachable from any port: the free-entry pointer with bit 4 set after the search over
-  // entries 31 to 18 (sign-off of 2026-12-24 03:28, mutants survivor 25,
-  // u_slice6.u_cidx.free_entry). Its value differs only while all 32 chain entries are valid.
-  // Then no link opens an entry, and the entry field of the waiting slot, which the pointer
-  // writes, is written again in the cycle that links it, from a pointer that names a free entry.
+  // Mutant 25 of the top's draw, the free-entry pointer of a chain index with bit 4 set where
+  // entry 17 is valid (u_cidx.free_entry), changes no output of its slice, so no test can catch
+  // it. The pointer then differs only while all 32 entries are valid, and free_found is low in
+  // exactly those cycles. Every use of the pointer but lk_entry waits for free_found, and
+  // lk_entry writes only the entry field of the slot that waits for its link, which the link
+  // cycle writes again; every read of an entry field waits for the slot's linked bit.
+  // tests/equiv/run_proof.sh proves this on the slice with m25_shadow.patch, which keeps the
+  // mutant's pointer and entry fields beside the true ones and asserts that they agree wherever
+  // they are read.
   //
   // Twenty single-sector units in every slice hold more than half of the
   // planned chain index; each is read back, and a missing offset misses.
@@ -2175,12 +2179,14 @@ module wce_top_tb;
     end
   endtask
 
-  // Not reachable from any port: the assembly unit's merge_active falling one cycle after each
-  // start (sign-off of 2026-12-24 03:28, mutants survivor 92, u_slice2.u_asm.merge_active). The
-  // flag reaches only mg_busy, which the walker reads before it starts a merge. The walker starts
-  // only from idle, and it returns to idle at the edge at which the flag clears (after mg_fail)
-  // or later (after mg_done and the free), so mg_busy is low whenever the walker could start,
-  // with the flag or without it. A merge flag that stays up would stop these merges.
+  // Mutant 92 of the top's draw, the assembly unit's merge_active cleared one cycle after each
+  // start (u_asm.merge_active), changes no output of its slice, so no test can catch it. The
+  // flag reaches only merge_start and mg_busy. Both flags, true and mutated, stand only while
+  // the walker is in RUN and never in the cycle of mg_start, and the walker reads mg_busy only
+  // in IDLE, so both give the same merge_start and the same walker start. That rests on the
+  // assembly unit's beats, fill and done or fail pulses lying within its merge_active window.
+  // tests/equiv/run_proof.sh proves all of it on the slice with m92_shadow.patch. A merge flag
+  // that stays up would stop these merges.
   //
   // Single-sector units at a watermark of 1 merge one by one until every
   // slice has counted more than 64 appends and merges, and then 70 stray
