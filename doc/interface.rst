@@ -66,6 +66,10 @@ Clocks and reset
      - ``scan_clk``
      - 100 MHz
      - shift mode only
+   * - ``rst_n``
+     - none
+     -
+     - chip reset, active low, asynchronous at the pin
 
 ``rst_n`` is active low and asynchronous at the pin. It is synchronised
 into each clock domain by two flip-flops, so each domain leaves reset on
@@ -190,7 +194,8 @@ log holds no version, the response is a single beat with ``host_rd_hit`` = 0,
 The beats of one response are never interleaved with another's.
 
 Responses to requests in one slice leave in request order. Responses from
-different slices may leave in any order, so the host matches them by tag.
+different slices may leave in any order, so the host matches them by tag,
+and it must not reuse the tag of a read whose last beat it has not taken.
 
 Read latency: with no other traffic in the slice, ``host_rd_ready`` high and
 the newest version at the head of its chain, the first beat of a response is
@@ -201,9 +206,35 @@ same bound.
 Program stream, one per slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ports ``prog<n>_valid`` (out), ``prog<n>_ready`` (in), ``prog<n>_data``
-(out, 64), ``prog<n>_cmd`` (out, 1), ``prog<n>_last`` (out, 1), for
-``n`` = 0 to 7.
+Each slice ``n`` (0 to 7) has its own stream to its channel controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``prog<n>_valid``
+     - out
+     - 1
+     -
+   * - ``prog<n>_ready``
+     - in
+     - 1
+     - may stay low for any number of cycles
+   * - ``prog<n>_data``
+     - out
+     - 64
+     - command word or data word
+   * - ``prog<n>_cmd``
+     - out
+     - 1
+     - 1 on a command beat
+   * - ``prog<n>_last``
+     - out
+     - 1
+     - final beat of a command
 
 A command starts with one command beat (``prog<n>_cmd`` = 1):
 
@@ -244,8 +275,37 @@ not change.
 Fill stream, one per slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Ports ``fill<n>_valid`` (in), ``fill<n>_ready`` (out), ``fill<n>_data`` (in,
-64), ``fill<n>_last`` (in), ``fill<n>_err`` (in), ``fill<n>_tag`` (in, 8).
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fill<n>_valid``
+     - in
+     - 1
+     -
+   * - ``fill<n>_ready``
+     - out
+     - 1
+     - high outside reset
+   * - ``fill<n>_data``
+     - in
+     - 64
+     - sector word
+   * - ``fill<n>_last``
+     - in
+     - 1
+     - 64th beat of a sector
+   * - ``fill<n>_err``
+     - in
+     - 1
+     - with ``last``: the sector could not be corrected
+   * - ``fill<n>_tag``
+     - in
+     - 8
+     - tag of the FILL_READ that the beat answers
 
 The decoder answers a FILL_READ with each masked sector in ascending offset
 order, 64 beats each, ``fill<n>_last`` on each sector's 64th beat, and the
@@ -279,31 +339,107 @@ unit's slots and chain entry stay, and the unit stays readable.
 Control: AXI4-Lite on ``axil_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``,
-``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``,
-``s_axil_wstrb[3:0]``, ``s_axil_bvalid``, ``s_axil_bready``,
-``s_axil_bresp[1:0]``, ``s_axil_arvalid``, ``s_axil_arready``,
-``s_axil_araddr[11:0]``, ``s_axil_rvalid``, ``s_axil_rready``,
-``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, and the level interrupt
-``s_axil_irq``, all on ``axil_clk``.
+.. list-table::
+   :header-rows: 1
 
-The slave handles one request at a time. Address bits 1:0 are ignored.
-Writes take effect only for bytes whose ``wstrb`` bit is set. Responses are
-always OKAY. A read of an unmapped address returns 0 and a write to one is
-ignored. A write and a read presented together are served write first.
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - write data handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - bits 15:0 are used
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - bits 1:0 are used
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - always 0 (OKAY)
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - read data handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - register value
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - always 0 (OKAY)
+   * - ``s_axil_irq``
+     - out
+     - 1
+     - level interrupt
+
+The slave handles one request at a time. It takes a write only when
+``awvalid`` and ``wvalid`` are both high, and then raises ``awready`` and
+``wready`` together for one cycle. It takes a read only while ``awvalid`` is
+low, so a write and a read presented together are served write first.
+Writes take effect only for bytes whose ``wstrb`` bit is set. A read of an
+unmapped address returns 0 and a write to one is ignored.
 
 Test
 ~~~~
 
-``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``. Top chain
-``k`` runs from ``scan_in[k]`` through slice ``k``'s four chains in order 0
-to 3, then through a part of the top's registers, to ``scan_out[k]``.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - 1: scan flops shift
+   * - ``test_mode``
+     - in
+     - 1
+     - 1: both domains' resets held inactive (shift mode)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - chain ends
+
+Top chain ``k`` runs from ``scan_in[k]`` through slice ``k``'s four chains in
+order 0 to 3, then through a part of the top's registers, to
+``scan_out[k]``.
 
 Registers
 ---------
 
-The register file is on ``core_clk``. All registers are 32 bits; reset
-values are in the table.
+The register file is on ``core_clk``. All registers are 32 bits wide and
+have their reset values in the table. Fields lie in bits 15:0, except in
+``ID``, and every other bit reads 0. In each slice's block, offsets 0x14 to
+0x1C are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +521,14 @@ values are in the table.
 ``IRQ_STATUS[n]`` clears when software writes ``ERR_ACTION`` bit n or
 8+n. A write to ``ERR_ACTION`` for a slice with no fill error does nothing.
 If bits n and 8+n are written together, the retry is taken, since it keeps
-the unit's data.
-``WATERMARK`` values of 0 or above 32 are taken as 32.
+the unit's data. ``ERR_ACTION`` reads 0.
+``WATERMARK`` reads back as written, and the slices take values of 0 or
+above 32 as 32.
+A ``FLUSH`` write sets the bits written as 1 and leaves the others.
+``FLUSH[n]`` then stays set while slice n's log holds any sector, appended
+before the write or after it.
+``CTRL.enable`` and ``WATERMARK`` only decide whether a merge starts, so a
+merge that runs when they change runs to its end.
 
 Behaviour
 ---------
@@ -437,11 +579,16 @@ Where requests meet on one unit or resource, the outcome is as follows.
      - Outcome
    * - read accepted after the last beat of a write to the same sector
      - returns that version or a newer one
-   * - read accepted before that last beat
+   * - read accepted before that last beat, or at the same edge
      - order free: returns the earlier version or the new one
    * - two writes to one sector
      - the one whose last beat was accepted later is newer, in the log and
        in flash
+   * - writes to different slices
+     - taken in host order; once a sector that its slice cannot take yet
+       (full log, no free chain entry) has filled that slice's gearbox,
+       ``host_wr_ready`` stays low and every sector behind it waits until
+       the slice has room
    * - read of a unit under merge whose lookup in the slice comes before
        the merge ends
      - served from the log
@@ -456,14 +603,23 @@ Where requests meet on one unit or resource, the outcome is as follows.
        PROGRAM's last beats, which then wait in the program stage; the
        controller has accepted the PROGRAM's command beat by then
        (*Integration*, section Channel controller)
-   * - read accepted at the top two or more cycles after the last PROGRAM
-       beat of a merge that included every version of the sector, with no
-       read of the unit in flight
-     - miss (the host reads flash, which holds the merged unit)
-   * - read accepted up to one cycle after that beat
+   * - read accepted at the top at the last PROGRAM beat of a merge that
+       included every version of the sector, or one cycle after it
      - order free: hit with the merged version, or miss
-   * - write to a unit under merge
+   * - read accepted two or more cycles after that beat
+     - miss (the host reads flash, which holds the merged unit), also with
+       another read of the unit in flight, since the slice looks the later
+       read up only after that read's last log read
+   * - write to a unit under merge whose last beat is accepted after the
+       merge's first command beat (FILL_READ or PROGRAM) left the port
      - opens a younger entry, which a later merge programs after this one
+   * - write to a unit whose last beat is accepted before its merge's first
+       command beat leaves the port
+     - order free: this merge or the next one programs it; flash ends with
+       the newest version either way
+   * - merge trigger while a merge runs in the slice
+     - merges never overlap; the next one starts once the running one has
+       freed its entry or failed
    * - fill beat with a stale tag
      - dropped and counted in ``STRAYS<n>``
    * - a response to a request whose slice is then reset
@@ -573,6 +729,24 @@ control).
 
 ``sts_flush_pending`` is set by ``cfg_flush`` and clears when occupancy is 0.
 The top's ``FLUSH[n]`` reads ``sts_flush_pending`` of slice n.
+
+The ordering rules above hold at the slice ports, with ``rq_*`` in place of
+the host read port and the ``in_linked`` pulse in place of a write's last
+beat. The slice looks a read up in the cycle after ``rq_*`` accepts it, so
+the window around a merge end is narrower than at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read accepted at ``rq_*``
+     - Outcome
+   * - before the edge at which ``prog_*`` takes the last PROGRAM beat
+     - served from the log
+   * - at that edge or one cycle after it
+     - order free: hit with the merged version, or miss
+   * - two or more cycles after it, for a merge that included every version
+       of the sector
+     - miss
 
 Status counters
 ~~~~~~~~~~~~~~~
