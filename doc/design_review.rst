@@ -8,35 +8,32 @@ the slice routed on the budgets of S7 found row S8, the top's sign-off
 of 2026-12-23 found rows S9 and S10, the top's clock tree on the
 rebuilt slice found row S11, and the top's global route of 2026-12-23 09:07
 found row S12, and a reading of the program stage of S10 against the
-ordering rules found row S13. Each row gives the
-failing case, its severity, the fix as it now stands in *Specification*, the bench run or sign-off run that covers it, and its
-state.
+ordering rules found row S13. Each row gives the failing case, its
+severity, the fix as it now stands in *Specification*, the bench run or
+sign-off check that covers it, and its final state.
 
-Slice bench runs are named by their plusargs on ``wce_slice_tb`` and top
-runs on ``wce_top_tb``. A row is fixed only when the run that covers it
-passes. The states below rest on ``signoff run --only design,bench`` with
-signoff 1.6d on 2026-12-22 at both levels, on the RTL and benches of commit
-bb6feba: slice bench PASS (12 runs, ``merge_cycles`` 795,
-``append_stall_cycles`` 0), top bench PASS (12 runs,
-``read_latency_cycles`` 11, ``merge_cycles`` 797).
+Bench runs are named by their plusargs, on ``wce_slice_tb`` for the slice
+and on ``wce_top_tb`` for the top. A row is fixed only when the run that
+covers it passes. The bench states rest on ``signoff run --only
+design,bench,coverage`` of 2026-12-24 at the top (16:41) and with the
+mutant check at the slice (16:53), on the benches and reference model that
+followed the model's read-window fix (run record *Verification closure*).
+The physical states rest on the whole sign-off runs of 2026-12-24 (slice
+06:49, top 08:51 and 09:58) and on ``make checks`` of 08:30 to 09:24.
 
 The protocol-model runs named in the table are those of ``make
 model-faults`` that remove the row's fix and must then find an error
 (*Specification*, section Protocol models). On 2026-12-22, with rumur
-2025.02.02, ``make model`` passed its four runs (``pipeline``: 2,143,311 states
-in 261 s with two threads) and ``make model-faults`` found the error in each
-of its 13 variants.
+2025.02.02, ``make model`` passed its four runs and ``make model-faults``
+found the error in each of its 13 variants. The models have not changed
+since.
 
 Each fixed row of function also has a fault patch in ``tests/bench_faults/``
-that undoes the fix; sign-off's ``faults`` check applies it and requires the
-named bench run to fail. On 2026-12-22, with scratch copies of the
-configurations that held these entries, 14 of 14 slice patches and 5 of 5 top
-patches were caught, and on 2026-12-23 (``signoff run --only faults``) 15 of
-15 and 6 of 6 with the two patches of row S9. On 2026-12-23, with scratch
-copies of the configurations that add the two patches of row S12, 16 of 16
-slice patches and 7 of 7 top patches were caught. Rows S6 and S8 change only the
-route and the timing, not what the ports carry, so no bench run can fail on
-their removal and they have no fault patch.
+that undoes the fix. Sign-off's ``faults`` check applies it and requires the
+named bench run to fail: 16 of 16 slice patches (06:49) and 8 of 8 top
+patches (09:58) were caught. Rows S6 and S8 change only the route and the
+timing, not what the ports carry, so no bench run can fail on their removal
+and they have no fault patch.
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +53,11 @@ their removal and they have no fault patch.
      - high
      - The merge trigger is a level that includes an append stalled for a
        head slot or a chain entry.
-     - slice ``test=r1`` (full chain index and full log at 32 entries,
+     - slice ``+test=r1`` (full chain index and full log at 32 entries,
        freed slots behind the head); models ``messages_fault7``,
        ``pipeline_fault5`` (stall for a chain entry below the watermark,
        which needs fewer than 32 entries)
-     - fixed (bench run ``r1`` passes, 2026-12-22, signoff bench PASS)
+     - fixed: ``+test=r1`` passes (sign-off bench, slice, run of 2026-12-24 16:53)
    * - R2
      - An append of the tail unit decides to join at its header, the merge
        starts and walks, and the append then links into the merging chain,
@@ -70,9 +67,9 @@ their removal and they have no fault patch.
      - Join or open is decided in the link cycle; the walker marks and
        samples in one cycle, a same-cycle link goes first, and a merge
        starts only on a linked tail slot.
-     - slice ``test=r2`` (merge start at each cycle offset around an append
+     - slice ``+test=r2`` (merge start at each cycle offset around an append
        of the tail unit); models ``messages_fault5``, ``pipeline_fault1``
-     - fixed (bench run ``r2`` passes, 2026-12-22, signoff bench PASS)
+     - fixed: ``+test=r2`` passes (sign-off bench, slice, run of 2026-12-24 16:53)
    * - R3
      - A read held by read-return back-pressure loses its slot to the merge
        end and a waiting append, and returns another unit's words as a hit.
@@ -80,8 +77,8 @@ their removal and they have no fault patch.
      - The read pins the entries it finds until its last log read, the free
        waits for no pin, and the first chain step checks the found entries'
        valid bits again.
-     - slice ``test=r3``; models ``messages_fault6``, ``pipeline_fault2``
-     - fixed (bench run ``r3`` passes, 2026-12-22, signoff bench PASS)
+     - slice ``+test=r3``; models ``messages_fault6``, ``pipeline_fault2``
+     - fixed: ``+test=r3`` passes (sign-off bench, slice, run of 2026-12-24 16:53)
    * - R4
      - Appends at one beat a cycle outrun 810-cycle merges and fill the log
        from a watermark of 16 in about 2,900 cycles; overlapping merges
@@ -90,12 +87,13 @@ their removal and they have no fault patch.
      - ``append_stall_cycles`` counts only stalls with a free head slot and
        a free entry; distinct full units are merge-bound at 0.64 beat a
        cycle; merges do not overlap; the power window is defined.
-     - slice ``test=stall`` (``append_stall_cycles`` = 0),
-       ``test=workload`` (power window); sign-off ``power`` for 2 mW per
-       SRAM
-     - stall part fixed (bench runs ``stall`` and ``workload`` pass,
-       2026-12-22, signoff bench PASS); SRAM power open: sign-off ``power``
-       needs the routed slice
+     - slice ``+test=stall`` (``append_stall_cycles`` = 0),
+       ``+test=workload`` (power window); ``scripts/checks/sram_power.py``
+       on the power report of the slice's sign-off
+     - fixed: ``+test=stall`` and ``+test=workload`` pass (sign-off bench,
+       slice, run of 2026-12-24 16:53); the worst SRAM draws 1.525 mW at full rate, an
+       estimate on the SRAM's typical-only model (slice sign-off of
+       2026-12-24 06:49)
    * - R5
      - Mask 0x24 with offset 5 uncorrectable hangs the merge or programs bad
        data; a 65-beat sector or an early ``last`` leaves wrong rows.
@@ -103,18 +101,16 @@ their removal and they have no fault patch.
      - ``err`` with ``last``, a 64-beat count per sector, the fill
        time-out, no PROGRAM after a fault, a sticky error and interrupt,
        stray beats dropped and counted.
-     - slice ``test=r5`` (``err``, early ``last``, 64th beat without
+     - slice ``+test=r5`` (``err``, early ``last``, 64th beat without
        ``last``, time-out, beats just inside the time-out, stray beats)
-     - fixed (bench run ``r5`` passes, 2026-12-22, signoff bench PASS)
+     - fixed: ``+test=r5`` passes (sign-off bench, slice, run of 2026-12-24 16:53)
    * - R6
      - Each level given the whole 2.5% IR limit lets a slice cell see 5%.
      - medium
      - The limit is shared as 0.8% in a slice and 1.7% on the top's grid.
      - sign-off ``ir`` at both levels
-     - open: the routed slice reads 0.499% on VDD and 0.525% on VSS
-       (sign-off 2026-12-23 04:16, passes); the top reads 17.1% on VDD at
-       a west-edge port buffer and its VSS grid is cut (sign-off
-       2026-12-23 04:40)
+     - fixed: the slice reads 0.700% on VDD and 0.493% on VSS (sign-off of
+       2026-12-24 06:49), the top 1.325% and 1.368% (sign-off of 08:51)
    * - R7
      - The 25,000-instance estimate has no basis; entries above 32 are dead
        logic; hold and scan buffers move the routed count 20% up.
@@ -133,8 +129,8 @@ their removal and they have no fault patch.
      - high
      - ``rr_last`` on every response, grants end at ``rr_last``, a lone word
        leaves as one host beat.
-     - top ``test=r8``
-     - fixed (bench run ``r8`` passes, 2026-12-22, signoff bench PASS)
+     - top ``+test=r8``
+     - fixed: ``+test=r8`` passes (sign-off bench, top, run of 2026-12-24 16:41)
    * - R9
      - With H = 378 um, rows of 94.5 um around 82 um slices leave 12.5 um
        channels, over the 12 um limit.
@@ -142,29 +138,29 @@ their removal and they have no fault patch.
      - H is derived from the slice's size so that every channel stays
        within 12 um, and the top floorplan stops on a wider channel.
      - slice floorplan check (``make check-floorplan``); top channel check
-       (``make top-check``) on the placed top
-     - fixed: ``make top-check`` passes on the placed top of 2026-12-22
-       15:38 (columns 11.33-11.45 um, rows 11.77-11.82 um, slice 240 x 80.2
-       um, H 371.52 um)
+       (``make top-check``); ``scripts/checks/floorplan_figures.tcl`` on the
+       top floorplan
+     - fixed: channels of 11.33 to 11.82 um on the top floorplan of
+       2026-12-24 05:03, slice 240 x 80.2 um
    * - S1
      - A FILL_READ times out, the retry sends another, and the late answer
        to the first is taken as the fill of the retry.
      - high
      - FILL_READ carries an 8-bit tag that every fill beat returns; beats
        of another tag are dropped and counted.
-     - slice ``test=stale``; model ``messages_fault1``
-     - fixed (bench run ``stale`` passes, 2026-12-22, signoff bench PASS)
+     - slice ``+test=stale``; model ``messages_fault1``
+     - fixed: ``+test=stale`` passes (sign-off bench, slice, run of 2026-12-24 16:53)
    * - S2
      - One sector that the decoder can never correct fails every retry, the
        unit stays, and the log fills until all appends stop.
      - high
      - ``ERR_ACTION`` bit 8+n programs the unit with every sector that is
        not in the log flagged in the PROGRAM mask.
-     - slice ``test=r5`` (skip after an early ``last`` and after a
-       time-out), ``test=younger`` (skip after ``err``); model
+     - slice ``+test=r5`` (skip after an early ``last`` and after a
+       time-out), ``+test=younger`` (skip after ``err``); model
        ``messages_fault2``
-     - fixed (bench runs ``r5`` and ``younger`` pass, 2026-12-22, signoff
-       bench PASS)
+     - fixed: ``+test=r5`` and ``+test=younger`` pass (sign-off bench, slice,
+       run of 2026-12-24 16:53)
    * - S3
      - A read accepted after a write's last beat reaches the chain index
        while the write is still in its gearbox, and returns the older
@@ -172,17 +168,17 @@ their removal and they have no fault patch.
      - high
      - The top holds such a read until the earlier writes of its unit are
        linked, counted by the slice output ``in_linked``.
-     - top ``test=raw`` (read accepted one cycle after the write's last
+     - top ``+test=raw`` (read accepted one cycle after the write's last
        beat, in every slice); model ``messages_fault3``
-     - fixed (bench run ``raw`` passes, 2026-12-22, signoff bench PASS)
+     - fixed: ``+test=raw`` passes (sign-off bench, top, run of 2026-12-24 16:41)
    * - S4
      - A failed merge clears its merging bit while a younger entry of the
        unit exists, so two entries of one unit are joinable.
      - high
      - The entry stays merging after a failure, and the retry restarts from
        it.
-     - slice ``test=younger``; model ``messages_fault4``
-     - fixed (bench run ``younger`` passes, 2026-12-22, signoff bench PASS)
+     - slice ``+test=younger``; model ``messages_fault4``
+     - fixed: ``+test=younger`` passes (sign-off bench, slice, run of 2026-12-24 16:53)
    * - S5
      - The plan's two-stage chain-index lookup breaks the requirements'
        one-cycle match and leaves the read path without the bound of 11
@@ -190,13 +186,11 @@ their removal and they have no fault patch.
      - medium
      - The match and head select take one cycle, and the read budget gives
        every edge up to the first host beat.
-     - top ``test=latency`` (``read_latency_cycles`` 11); sign-off
+     - top ``+test=latency`` (``read_latency_cycles`` 11); sign-off
        ``slack`` on the routed slice for the one-cycle loops
-     - bound fixed (bench run ``latency`` passes, 2026-12-22, signoff bench
-       PASS); timing open: the routed slice of 2026-12-23 misses setup by
-       80.6 ps, and the five worst paths that sign-off reports all start at
-       ``rr_ready`` (row S8); the cursor loop, 5.7 ps short on 2026-12-22,
-       is not among them
+     - fixed: ``+test=latency`` passes with ``read_latency_cycles`` 11
+       (sign-off bench, top, run of 2026-12-24 16:41); the slice meets setup at SS with
+       +3.8 ps (sign-off of 2026-12-24 06:49)
    * - S6
      - Each slice ends 376 interface nets on its east edge, and two columns
        face each other across one column channel of at most 12 um. The
@@ -218,23 +212,15 @@ their removal and they have no fault patch.
        different slices take 65 cycles a sector against 63 (bench
        ``+test=workload``, write phase of 128 sectors, scratch copy of the
        bench).
-     - trial global routes of the placed top (``runs/wce_top_grt_channels.rst``,
-       ``runs/wce_top_pin_layer_trial.rst``,
-       ``runs/wce_top_north_pins_trial.rst``, ``runs/wce_top_route_m7.rst``)
-     - open: the installed global router blocks every layer over an
-       instance of a CLASS BLOCK master, M7 included, so the routing stage
-       shows the slice master to it as CORE. With M7 open the overflow
-       falls from 84,114 to 61,376, and to 44,188 with the band under the
-       notch widened to 10.9 um (2026-12-23 02:13); what remains lies in
-       channel a-b, where four pin groups end. The shared write-data bus is
-       built (top bench PASS, 12 runs, ``merge_cycles`` 798,
-       ``read_latency_cycles`` 11, 2026-12-23). The top's first global route
-       on it (2026-12-23 09:07) overflows by 24,277 in 11,650 gcells, against
-       44,759 in 15,913, still in channel a-b, where the program streams of
-       six slices run to the south edge beside the other nets of slices 3
-       and 4. With rows S10 and S12 the top of 2026-12-23 18:02 overflows by
-       1,536 in 790 gcells, most of them the pin gcells along the slices'
-       edges on that channel.
+     - sign-off ``routing`` and ``drc`` at the top; trial global routes of
+       the placed top (run records *wce_top: global routing against the
+       slices' east-end pin groups*, *wce_top: slice interface pins on M6*,
+       *wce_top: slice interface pins on the north edge* and *wce_top:
+       global route with M7 open over the slices*)
+     - open: the shared write-data bus is built and the top routes, but its
+       detailed route leaves 69 violations after 12 passes, 56 of them M6
+       shorts of top wires with the supply straps of column b's slices
+       (sign-off ``routing`` fails, 2026-12-24 09:58)
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)
@@ -250,12 +236,13 @@ their removal and they have no fault patch.
        longest wire at SS as well (some 600 ps, from the top's clock-tree
        run), so that the slice's port registers come to their pins and the
        arcs shrink to their registers' clock-to-output.
-     - top ``make top-cts`` (``runs/wce_top_cts_tree.rst``, section
-       Balanced with the slices' insertion delay); flat timing
-       (``reports/flat_timing.txt``)
-     - constraints changed (input 760 ps, output 730 ps; the reset keeps
-       160 ps, since the top places each slice's reset register beside the
-       slice); the slice routed on them shows row S8
+     - sign-off ``slack`` and ``port_skew`` on the slice; flat timing across
+       both levels (``make check-flat-timing``)
+     - open: the constraints are changed (input 760 ps, output 730 ps, the
+       reset 160 ps) and the slice meets setup (+3.8 ps) and port skew
+       (55.3 ps against 58.8 ps) on them (sign-off of 2026-12-24 06:49), but
+       flat timing across both levels misses setup by 160.7 ps at SS
+       (``make check-flat-timing``, 2026-12-24 08:54)
    * - S8
      - With the top's route in the slice's budgets (row S7), ``rr_ready``
        has 381 ps inside the slice, but it enters the read path's clock
@@ -274,10 +261,9 @@ their removal and they have no fault patch.
        sums. The program port gets the same buffer, since ``prog_ready``
        reached the assembly unit's clock gates in the same way (-21.5 ps at
        the slice's global route of 2026-12-23 06:54).
-     - slice ``make slice-grt`` and sign-off ``slack`` on the slice
-     - fixed in RTL (slice bench PASS, 15 runs, 2026-12-23); the slice's
-       global route of 2026-12-23 07:16 meets setup with 1.3 ps to spare at
-       SS, against -109.3 ps at 02:36
+     - sign-off ``slack`` on the slice; every slice bench run
+     - fixed: the slice meets setup at SS with +3.8 ps (sign-off of
+       2026-12-24 06:49), and every slice bench run passes (run of 2026-12-24 16:53)
    * - S9
      - The same round trip stands on the write side. Each slice's
        ``in_ready`` crosses the die to the top and there decides which word
@@ -294,15 +280,17 @@ their removal and they have no fault patch.
        the buffer has room for the two beats that may already be on their
        way and one more (*Specification*, section Ingress flow control).
        ``in_valid`` moves only the buffer's index and count.
-     - slice bench (15 runs; ``append_stall_cycles`` 0 at one beat a
-       cycle); top bench ``+test=steer`` (two stalls of one slice behind a
-       full log while the other slices take sectors); the write bus's
-       assertion that a word goes only to a slice whose ``in_ready`` was
-       high; fault patches ``s9_one_beat_promised`` (slice ``r1``) and
-       ``s9_bus_ignores_ready`` (top ``steer``); sign-off ``slack`` at both
-       levels
-     - fixed in RTL (slice and top benches PASS, 2026-12-23); timing in the
-       rebuild of 2026-12-23
+     - every slice bench run (``append_stall_cycles`` 0 at one beat a
+       cycle); top ``+test=steer`` (two stalls of one slice behind a full
+       log while the other slices take sectors); the write bus's assertion
+       that a word goes only to a slice whose ``in_ready`` was high; fault
+       patches ``s9_one_beat_promised`` (slice ``+test=r1``) and
+       ``s9_bus_ignores_ready`` (top ``+test=steer``); sign-off ``slack`` at
+       both levels
+     - open on timing: the function passes (sign-off bench, slice run of 2026-12-24 16:53,
+       top run of 2026-12-24 16:41), but the top misses setup by 92.6 ps at SS on 355
+       endpoints, worst from the write bus into slice 2 (sign-off of
+       2026-12-24 08:51)
    * - S10
      - The program ports leave the slices' own output registers, and the
        slices' flops take the clock some 340 ps after the top's port
@@ -330,11 +318,11 @@ their removal and they have no fault patch.
        of 2026-12-23 22:44, before the collapse, slice 7's stream from its
        stage to the port ran through 17 buffers and missed by 22.4 ps; with
        it, +103.4 ps (OpenSTA on that placement, ideal clocks, SS).
-     - top bench 16 of 16 (``merge_cycles`` 798, ``read_latency_cycles``
-       11), coverage and faults at the top (2026-12-23 21:20-21:37); sign-off
-       ``slack`` at the top
-     - fixed in RTL and floorplan; timing in the top's runs of 2026-12-23
-       from 22:58
+     - top ``+test=merge`` (``merge_cycles`` 798); sign-off ``slack`` at
+       the top
+     - fixed: ``+test=merge`` passes (sign-off bench, top, run of 2026-12-24 16:41), and
+       the program ports of slices 6 and 7 meet their output budget at SS
+       (sign-off of 2026-12-24 08:51)
    * - S11
      - The read-return arbiter takes the granted slice's odd word and its
        ``rr_valid`` from the slice pins into the host beat, the pop and the
@@ -371,12 +359,11 @@ their removal and they have no fault patch.
        2026-12-23: 16 of 16 items, ``read_latency_cycles`` 11,
        ``merge_cycles`` 798), and the fault run of the same day catches
        every planted fault, ``r8_no_lone_beat`` among them.
-     - sign-off ``slack`` at the top; top bench ``+test=latency``
-     - open: the top is not rebuilt on this RTL, so the sign-off ``slack``
-       figure that closes the row does not exist yet. The top's sign-off of
-       2026-12-23 misses setup on this path by 265.6 ps; the cut of 143.8 ps
-       leaves 121.8 ps to come from the 409 ps top-level route of the
-       slice pin.
+     - sign-off ``slack`` at the top; top ``+test=latency``
+     - open on timing: ``+test=latency`` passes (run of 2026-12-24 16:41), but the top
+       misses setup at SS (sign-off of 2026-12-24 08:51). The report kept
+       from that run shows only the worst path, from the write bus into
+       slice 2, so this path's own slack was not read
    * - S12
      - The top's global route of 2026-12-23 09:07 overflows in channel
        a-b. A cut across that channel at mid-height of row 2 (x 215-280 um
@@ -393,16 +380,13 @@ their removal and they have no fault patch.
        a pulse is high; they clear with the ``core_clk`` reset and wrap
        modulo 2^16, as before (*Interface*, section Status counters). A
        slice sends 4 wires for its counts, not 64.
-     - slice bench (every run counts the pulses and compares the counts
-       with the model); top bench register checks, ``+test=merge`` with 69
-       stray fill beats in consecutive cycles; fault patches
-       ``s12_stray_pulse_lost`` (slice ``stale``) and ``s12_counts_edges``
-       (top ``merge``); the top's global route
-     - fixed in RTL (slice bench PASS, 15 runs; top bench PASS, 16 runs;
-       2026-12-23). With the repeater moves of row S10, the rebuilt top's
-       first global route (2026-12-23 18:02) overflows by 1,536 in 790
-       gcells, against 24,277 in 11,650; 470 of them are the pin gcells of
-       column a's slices (``runs/wce_top_channel_ab.rst``)
+     - every slice bench run (each counts the pulses and compares the counts
+       with the model); top ``+test=registers`` and ``+test=merge`` (69
+       stray fill beats in consecutive cycles); fault patches
+       ``s12_stray_pulse_lost`` (slice ``+test=stale``) and
+       ``s12_counts_edges`` (top ``+test=merge``)
+     - fixed: the runs named pass (sign-off bench, slice run of 2026-12-24 16:53, top
+       run of 2026-12-24 16:41). The route of channel a-b is row S6
    * - S13
      - The program stage of S10 accepts a slice's beat before the channel
        controller does. A merge in slice 6 or 7 ends, and frees its entry,
@@ -426,20 +410,19 @@ their removal and they have no fault patch.
        reference model lets a read of slice 6 or 7 miss from the edge at
        which the port took all but the last two data beats of the PROGRAM
        that takes its version.
-     - top bench ``+test=merge``: in slices 6 and 7 a PROGRAM of ten sectors
+     - top ``+test=merge``: in slices 6 and 7 a PROGRAM of ten sectors
        whose command beat waits 640 cycles at the port, longer than a
        PROGRAM streams, and whose last two beats then wait 300 cycles in the
        stage; of 39 reads of the unit in each slice, 19 miss while those
-       beats wait, and the run fails if none does (the other 11 runs reach
-       the case 0 times). Every run fails a miss
+       beats wait, and the run fails if none does. Every run fails a miss
        whose version the log still holds unless the port has accepted the
        command beat of the PROGRAM that takes it, and serves the host's
        flash read after each miss behind that PROGRAM, as the controller
        orders it: flash must then hold the merged sector or a newer one.
        A stage of 1,024 entries in place of ``wce_pstage`` fails the first
        check; a flash read served ahead of the PROGRAM fails the second
-     - documented; covered by top bench run ``test=merge`` (PASS, 12 runs,
-       2026-12-24)
+     - fixed in the documents: ``+test=merge`` passes (sign-off bench, top,
+       run of 2026-12-24 16:41)
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix
