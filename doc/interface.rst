@@ -353,7 +353,7 @@ Control: AXI4-Lite on ``axil_clk``
    * - ``s_axil_awaddr``
      - in
      - 12
-     - byte address; bits 1:0 are ignored
+     - byte address, bits 1:0 ignored
    * - ``s_axil_wvalid``, ``s_axil_wready``
      - in, out
      - 1
@@ -381,7 +381,7 @@ Control: AXI4-Lite on ``axil_clk``
    * - ``s_axil_araddr``
      - in
      - 12
-     - byte address; bits 1:0 are ignored
+     - byte address, bits 1:0 ignored
    * - ``s_axil_rvalid``, ``s_axil_rready``
      - out, in
      - 1
@@ -585,7 +585,7 @@ Where requests meet on one unit or resource, the outcome is as follows.
      - the one whose last beat was accepted later is newer, in the log and
        in flash
    * - writes to different slices
-     - taken in host order; once a sector that its slice cannot take yet
+     - taken in host order. Once a sector that its slice cannot take yet
        (full log, no free chain entry) has filled that slice's gearbox,
        ``host_wr_ready`` stays low and every sector behind it waits until
        the slice has room
@@ -615,11 +615,11 @@ Where requests meet on one unit or resource, the outcome is as follows.
      - opens a younger entry, which a later merge programs after this one
    * - write to a unit whose last beat is accepted before its merge's first
        command beat leaves the port
-     - order free: this merge or the next one programs it; flash ends with
-       the newest version either way
+     - order free: this merge or the next one programs it, and flash ends
+       with the newest version either way
    * - merge trigger while a merge runs in the slice
-     - merges never overlap; the next one starts once the running one has
-       freed its entry or failed
+     - merges never overlap, so the next one starts once the running one
+       has freed its entry or failed
    * - fill beat with a stale tag
      - dropped and counted in ``STRAYS<n>``
    * - a response to a request whose slice is then reset
