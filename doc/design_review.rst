@@ -31,7 +31,7 @@ since.
 Each fixed row of function also has a fault patch in ``tests/bench_faults/``
 that undoes the fix. Sign-off's ``faults`` check applies it and requires the
 named bench run to fail: 16 of 16 slice patches (06:49) and 8 of 8 top
-patches (09:58) were caught. Rows S6 and S8 change only the route and the
+patches (09:58, and again at 18:11 on the changed top bench) were caught. Rows S6 and S8 change only the route and the
 timing, not what the ports carry, so no bench run can fail on their removal
 and they have no fault patch.
 

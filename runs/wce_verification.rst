@@ -14,6 +14,10 @@ afternoon, so the times below are wall-clock times on a loaded core.
 - Top, ``--only design,bench,coverage`` on commit 416f6a6, 16:41 to 16:52.
 - Slice, ``--only design,bench,coverage,mutants``, 16:53 to 17:15.
 - Top, ``--only mutants`` on commit 46d99e2, 17:07 to 18:05.
+- Top, ``--only faults`` on commit 67cdcaf, 18:11 to 18:29: 8 of 8 fault
+  patches caught, ``latency_extra_stage_merge_window`` among them by the
+  merge run's timed reads ("read unit 00860507 offset 3 tag 92 accepted at
+  edge 206965: miss, but the log holds ...").
 - ``tests/equiv/run_proof.sh`` for mutants 25 and 92 and for one bad
   input, 17:06 to 17:09.
 - The reference model's own test, ``tests/model/wce_model_window_test.sv``,
@@ -185,10 +189,9 @@ What failed or went unchecked
   change of each mutant was written by hand to match sign-off's netlist
   change. Every assertion holds vacuously right after a reset, but the
   proofs were not run from a reset with other flops left free.
-- Sign-off's ``faults`` check was not rerun after the model change and the
-  new reads of ``+test=merge``; the model is looser only for a hit one
-  cycle after the last PROGRAM beat, which no fault patch produces. ``make
-  model`` was not rerun; the protocol models did not change.
+- The slice's ``faults`` check was not rerun; neither its bench nor its
+  model changed in behaviour. ``make model`` was not rerun, since the
+  protocol models did not change.
 - Mutant 8 of the top's draw (the walker's free one cycle late) is still
   argued only from the top's ports; the slice bench catches it on a scratch
   copy of the RTL, but the slice's own draw does not hold it.
