@@ -441,13 +441,15 @@ module wce_top_tb;
   // the PROGRAM END_HOLD_BEATS beats before its end for END_HOLD_CYCLES,
   // so that every buffer on the way is full, and then takes a beat every
   // cycle. The last beat is then accepted END_HOLD_BEATS - 1 edges after
-  // the release, and a read lands 0 to END_EARLY_MAX edges before it.
+  // the release, and a read lands from END_EARLY_MAX edges before it to
+  // END_LATE_MAX edges after it.
   // A queued read is accepted END_QUEUED_EARLY edges before the last beat,
   // behind a hit accepted as the hold begins, whose beats wait for
   // host_rd_ready until END_QUEUED_HOLD edges after the last beat.
   localparam int END_HOLD_BEATS   = 8;
   localparam int END_HOLD_CYCLES  = 4;
   localparam int END_EARLY_MAX    = 4;
+  localparam int END_LATE_MAX     = 2;
   localparam int END_QUEUED_EARLY = 6;
   localparam int END_QUEUED_HOLD  = 2;
 
@@ -1441,11 +1443,15 @@ module wce_top_tb;
     end
   endtask
 
-  // Not reachable from any port: the free-entry pointer with bit 4 set after the search over
-  // entries 31 to 18 (sign-off of 2026-12-24 03:28, mutants survivor 25,
-  // u_slice6.u_cidx.free_entry). Its value differs only while all 32 chain entries are valid.
-  // Then no link opens an entry, and the entry field of the waiting slot, which the pointer
-  // writes, is written again in the cycle that links it, from a pointer that names a free entry.
+  // Mutant 25 of the top's draw, the free-entry pointer of a chain index with bit 4 set where
+  // entry 17 is valid (u_cidx.free_entry), changes no output of its slice, so no test can catch
+  // it. The pointer then differs only while all 32 entries are valid, and free_found is low in
+  // exactly those cycles. Every use of the pointer but lk_entry waits for free_found, and
+  // lk_entry writes only the entry field of the slot that waits for its link, which the link
+  // cycle writes again; every read of an entry field waits for the slot's linked bit.
+  // tests/equiv/run_proof.sh proves this on the slice with m25_shadow.patch, which keeps the
+  // mutant's pointer and entry fields beside the true ones and asserts that they agree wherever
+  // they are read.
   //
   // Twenty single-sector units in every slice hold more than half of the
   // planned chain index; each is read back, and a missing offset misses.
@@ -1915,12 +1921,15 @@ module wce_top_tb;
   // order free (hit or miss) if it comes after: for a read accepted one or
   // two cycles before the last PROGRAM beat, or queued behind another read.
   // Behind the program stage of slices 6 and 7 the merge ends in the slice
-  // before the port's last beat.
+  // before the port's last beat. A read accepted at that beat or one cycle
+  // after it is order free too, and one accepted two cycles after it must
+  // miss.
   //
   // In slice n, full units are flushed one by one, each with a read of one
-  // of its sectors. Five reads are accepted END_EARLY_MAX down to 0 edges
-  // before the PROGRAM's last beat at the port, with no other read
-  // outstanding. A sixth is accepted END_QUEUED_EARLY edges before it,
+  // of its sectors. Seven reads are accepted from END_EARLY_MAX edges before
+  // the PROGRAM's last beat at the port to END_LATE_MAX edges after it, with
+  // no other read outstanding. An eighth is accepted END_QUEUED_EARLY edges
+  // before it,
   // behind a hit of the unit whose beats wait for host_rd_ready, so that
   // its lookup comes after the merge ends. The reference model judges each
   // response. A read that lands on another edge, no miss among the reads
@@ -1934,14 +1943,14 @@ module wce_top_tb;
     axil_write(REG_WATERMARK, 32);
     outcomes      = "";
     window_misses = 0;
-    for (int early = END_EARLY_MAX; early >= 0; early--) begin
+    for (int early = END_EARLY_MAX; early >= -END_LATE_MAX; early--) begin
       timed_read(n, early, 1'b0, outcome);
       outcomes = {outcomes, $sformatf(" %0d %s", early, response_kind(outcome))};
       if (early >= 1 && early <= 2 && outcome == 0) begin
         window_misses++;
       end
     end
-    $display("slice %0d: reads accepted N edges before the last PROGRAM beat:%s", n, outcomes);
+    $display("slice %0d: reads accepted N edges before the last PROGRAM beat (negative: after it):%s", n, outcomes);
     if (window_misses == 0) begin
       fail($sformatf("slice %0d: no read accepted one or two cycles before the last PROGRAM beat missed, so the window is not exercised", n));
     end
@@ -1969,8 +1978,8 @@ module wce_top_tb;
     int     merges_before;
     longint deadline;
 
-    end_unit   = unit_in_slice(32'h0086_0000 + 32'h100 * early, n);
-    end_offset = early % SECTORS;
+    end_unit   = unit_in_slice(32'h0086_0000 + 32'h100 * (early + END_LATE_MAX), n);
+    end_offset = (early + SECTORS) % SECTORS;
     write_unit(end_unit);
     wait_writes_idle(2000);
     wait_reads_idle(1000);
@@ -1986,7 +1995,7 @@ module wce_top_tb;
     end_slice        = n;
     axil_write(REG_FLUSH, 32'h1 << n);
     deadline = cycle + MERGE_START_CYCLES + 4 * UNIT_WORDS;
-    while (model.slices[n].merges == merges_before || !reads_idle()) begin
+    while (model.slices[n].merges == merges_before || end_accept_edge < 0 || !reads_idle()) begin
       if (cycle > deadline) begin
         fail($sformatf("slice %0d: the timed PROGRAM or its reads did not end", n));
       end
@@ -2170,12 +2179,14 @@ module wce_top_tb;
     end
   endtask
 
-  // Not reachable from any port: the assembly unit's merge_active falling one cycle after each
-  // start (sign-off of 2026-12-24 03:28, mutants survivor 92, u_slice2.u_asm.merge_active). The
-  // flag reaches only mg_busy, which the walker reads before it starts a merge. The walker starts
-  // only from idle, and it returns to idle at the edge at which the flag clears (after mg_fail)
-  // or later (after mg_done and the free), so mg_busy is low whenever the walker could start,
-  // with the flag or without it. A merge flag that stays up would stop these merges.
+  // Mutant 92 of the top's draw, the assembly unit's merge_active cleared one cycle after each
+  // start (u_asm.merge_active), changes no output of its slice, so no test can catch it. The
+  // flag reaches only merge_start and mg_busy. Both flags, true and mutated, stand only while
+  // the walker is in RUN and never in the cycle of mg_start, and the walker reads mg_busy only
+  // in IDLE, so both give the same merge_start and the same walker start. That rests on the
+  // assembly unit's beats, fill and done or fail pulses lying within its merge_active window.
+  // tests/equiv/run_proof.sh proves all of it on the slice with m92_shadow.patch. A merge flag
+  // that stays up would stop these merges.
   //
   // Single-sector units at a watermark of 1 merge one by one until every
   // slice has counted more than 64 appends and merges, and then 70 stray
@@ -2339,9 +2350,9 @@ module wce_top_tb;
                            "whose command beat waits 640 cycles at the port and whose last 2 beats wait 300 ",
                            "cycles in the program stage, with reads of the unit that miss only after the ",
                            "command beat crossed and whose flash read returns the merged data (design review S13); ",
-                           "in every slice reads accepted 4 down to 0 cycles before the last PROGRAM beat, and one ",
+                           "in every slice reads accepted from 4 cycles before the last PROGRAM beat to 2 after it, and one ",
                            "queued behind a hit and accepted 6 cycles before it, hit where the lookup precedes the ",
-                           "merge end and are order free after it (Interface, Ordering rules)"};
+                           "merge end, are order free after it and miss from 2 cycles after the beat (Interface, Ordering rules)"};
       "reset":     return {"asynchronous reset in mid-traffic: outputs quiet in reset, domains leave reset in ",
                            "order, host and register accesses in the first cycle after are served"};
       "random":    return {"seeded random host writes, reads, flushes, fill faults, interrupts and ",
