@@ -89,3 +89,10 @@ model-faults:
 	  model_check $$name $$source $$overrides error || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Mutants 25 and 92 of the top's draw, proved equivalent on the slice; the bad case must fail.
+.PHONY: equiv-mutants
+equiv-mutants:
+	sh tests/equiv/run_proof.sh m25 wce_slice 600 tests/equiv/m25_shadow.patch
+	sh tests/equiv/run_proof.sh m92 wce_slice 600 tests/equiv/m92_shadow.patch
+	! sh tests/equiv/run_proof.sh bad_m25 wce_slice 600 tests/equiv/m25_shadow.patch tests/equiv/bad_m25_bit4_always.patch
