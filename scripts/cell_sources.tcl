@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # pattern that matches a cell's last name component wins; what none matches is synthesised logic
 # (scan swaps keep the synthesised names).
 set sources {
-  "delay chains"          {*clkdelay* leafdelay* *_rstclk*}
-  "clock buffers"         {clkbuf* clkload* macro_clkbuf* clock_* cts_*}
+  "delay chains"          {*clkdelay* leafdelay* branchdelay* *_rstclk*}
+  "clock buffers"         {clkbuf* clkload* macro_clkbuf* freesplit* clock_* cts_*}
   "hold buffers"          {hold* eco_hold*}
   "port buffers"          {input* output*}
   "repair buffers"        {place* wire* load* split* rebuffer* max_cap* max_length* gate* eco_*}
