@@ -1,7 +1,4 @@
-# Floorplan of wce_slice: the outline, one row of ten SRAMs along the north edge as five mirrored
-# pairs whose pin edges face a shared 10 um channel, taps, and the pin groups by interface.
-# The log banks fill the row from the west in bank order and the two assembly banks close it,
-# so the east end keeps a column of rows for the port registers next to the east pins.
+# Floorplan of wce_slice.
 
 source flow/slice/settings.tcl
 source flow/slice/pins.tcl
@@ -16,8 +13,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The core stands two rows inside the die, so the rails at its edges stay whole.
-set core_margin 0.54
 initialize_floorplan -site $::kit(site) -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::platform_dir/openRoad/make_tracks.tcl
@@ -29,6 +24,8 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # SRAM row
+# The log banks fill the row from the west in bank order and the two assembly banks close it, so
+# the east end keeps a column of rows for the port registers beside the east pins.
 set row [sram_row]
 if {[llength $row] != 10} {
   error "floorplan: [llength $row] SRAMs found, 10 expected"
@@ -73,9 +70,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 # pins
-# Each pin reaches from the die's edge to the core's edge, across the whole access band (below).
 constrain_slice_pins
-set_pin_length -hor_length $core_margin -ver_length $core_margin
 place_pins -hor_layers $::kit(pin_layer_horizontal) -ver_layers $::kit(pin_layer_vertical) \
   -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 block_pin_bands [pin_band_depth $core_margin]

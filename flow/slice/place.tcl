@@ -1,5 +1,4 @@
-# Placement of wce_slice: pins on their edges by the first placement, port buffers, timing-driven
-# global placement, repair of slew, capacitance and fanout, legalisation and setup repair.
+# Placement of wce_slice.
 
 source flow/slice/settings.tcl
 source flow/slice/pins.tcl
@@ -8,7 +7,15 @@ open_slice_stage scan
 set_dont_use $dont_use
 
 # pins, now that the cells they serve have places
+# Each pin reaches from the die's edge to the core's edge, across the whole access band
+# (flow/slice/pins.tcl). place_pins draws every pin anew, at its default length unless told. The
+# core's edges lie on the site grid, so the lengths are taken from the database.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set east_depth [expr {([[$block getDieArea] xMax] - [[$block getCoreArea] xMax]) / double($dbu)}]
+set south_depth [expr {([[$block getCoreArea] yMin] - [[$block getDieArea] yMin]) / double($dbu)}]
 constrain_slice_pins
+set_pin_length -hor_length $east_depth -ver_length $south_depth
 place_pins -hor_layers $::kit(pin_layer_horizontal) -ver_layers $::kit(pin_layer_vertical) \
   -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 

@@ -13,17 +13,18 @@ set vt_tags {L R}
 set macros {fakeram_256x64}
 
 # outline
+# The core stands two rows inside the die, so the rails at its edges stay whole.
 set die_width 240.0
 set die_height 80.2
+set core_margin 0.54
 
 # routing: signals M2-M6, clock trunks M5-M6, clock leaves M2-M4
 set min_layer [lindex $::kit(slice_signal_layers) 0]
 set max_layer [lindex $::kit(slice_signal_layers) end]
 set trunk_layer [lindex $::kit(slice_clock_trunk_layers) 0]
 
-# Clock wires are estimated on M3 (36 ohm/um), the middle leaf layer. Most clock wire is leaf wire
-# on M2-M4; estimated on the trunk layer M5 (19 ohm/um), the tree met 45 ps after placement and
-# reached 75 ps at SS after global routing.
+# Clock wires are estimated on M3, the middle leaf layer, since most clock wire is leaf wire. On the
+# trunk layer M5 the estimate keeps leaf slews far under their routed figures.
 set clock_estimate_layer [lindex $::kit(clock_leaf_layers) 1]
 
 # open_slice_stage NAME: an earlier stage's database, timed at SS and FF
@@ -64,7 +65,7 @@ proc sram_row {} {
 }
 
 # placement
-# Cells and macros fill 52% of the core after scan; the logic band below the SRAM row runs fuller.
+# The logic band below the SRAM row runs fuller than the core's mean.
 set place_density 0.62
 
 # Cells that repair may not use: the platform's weak and narrow cells, and DFFHQx4, which has no scan twin.
