@@ -152,3 +152,322 @@ proc buffer_macro_clocks {buffer} {
   }
   puts "clock: $count macro clock pins buffered with $buffer"
 }
+
+# clock_branches PORT: {root {kind pins} ...} over the tree below PORT. A gated branch is a clock
+# gate and every sink below it, its root the gate's clock pin; a free branch is the registers that
+# one tree net drives outside any gate, its root that net's driver. Pins are the timer's names.
+proc clock_branches {port} {
+  set block [ord::get_db_block]
+  set branches [dict create]
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set free {}
+    set driver ""
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$term isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set name [$master getName]
+      if {[string match ICG* $name]} {
+        dict set branches [$inst getName]/CLK [list gated [gate_sinks $inst]]
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        lappend free [$inst getName]/[[$term getMTerm] getName]
+      } elseif {[string match BUF* $name] || [string match INV* $name]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $free] && $driver ne ""} {
+      dict set branches [$driver getName] [list free $free]
+    }
+  }
+  return $branches
+}
+
+# gate_sinks GATE: the register and macro clock pins below a clock gate, through buffers
+proc gate_sinks {gate} {
+  set sinks {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        lappend sinks [$inst getName]/[[$term getMTerm] getName]
+      } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+# mean_arrival PINS: the mean latest arrival at PINS, in ps
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# estimate_fresh: placement parasitics, and every delay and arrival computed anew. After edits of
+# the tree, incremental timing can keep stale arrivals on part of it.
+proc estimate_fresh {} {
+  estimate_parasitics -placement
+  sta::delays_invalid
+}
+
+# clock_buffer_at CELL PINS NAME INST LOAD: a buffer of CELL beside INST that drives PINS (timer
+# names), of which LOAD is one, as a database pin; its nets are clock nets
+proc clock_buffer_at {cell pins name inst load} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  # The timer's names carry no escapes; some escaped names in a list it did not find.
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap pin $pins {string map {\\ ""} $pin}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+  foreach term [[$load getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      foreach buffer_term [[$term getInst] getITerms] {
+        if {[$buffer_term getNet] ne "NULL" && [[$buffer_term getMTerm] getSigType] eq "SIGNAL"} {
+          [$buffer_term getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+}
+
+# split_free_branches PORT: registers on a tree net that also drives gates or further buffers get a
+# driver of their own, of the net driver's cell, so that each free branch can be delayed alone
+proc split_free_branches {port} {
+  set block [ord::get_db_block]
+  set split 0
+  dict for {root entry} [clock_branches $port] {
+    lassign $entry kind pins
+    if {$kind ne "free"} {
+      continue
+    }
+    set driver [$block findInst $root]
+    set net [[$driver findITerm Y] getNet]
+    set others 0
+    set load ""
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        incr others
+      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        set load $term
+      } elseif {[[$inst findITerm Y] getNet] ne "NULL"} {
+        incr others
+      }
+    }
+    if {$others == 0 || $load eq ""} {
+      continue
+    }
+    clock_buffer_at [[$driver getMaster] getName] $pins freesplit_$split $driver $load
+    incr split
+  }
+  puts "clock: $split free branches split from nets that drive gates or buffers"
+}
+
+# lift_gate GATE REACH: hang GATE's clock pin one tree level up, on the input net of the buffer that
+# drives it now, if that buffer's own driver stands within REACH um; a buffer left without loads
+# goes. Returns whether the gate moved.
+proc lift_gate {gate reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set term [$gate findITerm CLK]
+  set net [$term getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [llength [$parent getBTerms]] > 0} {
+    return 0
+  }
+  set source ""
+  foreach other [$parent getITerms] {
+    if {[$other isOutputSignal]} {
+      set source [$other getInst]
+    }
+  }
+  if {$source eq ""} {
+    return 0
+  }
+  lassign [$source getLocation] source_x source_y
+  lassign [$gate getLocation] x y
+  if {(abs($source_x - $x) + abs($source_y - $y)) > $reach * $dbu} {
+    return 0
+  }
+  $term disconnect
+  $term connect $parent
+  set left 0
+  foreach other [$net getITerms] {
+    if {[$other isInputSignal]} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# branch_means PORT: {root {kind pins mean} ...}
+proc branch_means {port} {
+  set means [dict create]
+  dict for {root entry} [clock_branches $port] {
+    lassign $entry kind pins
+    if {[llength $pins]} {
+      dict set means $root [list $kind $pins [mean_arrival $pins]]
+    }
+  }
+  return $means
+}
+
+# drives_only DRIVER PINS: whether DRIVER's output drives PINS and nothing else that switches; a
+# buffer with its output open (the tree builder's dummy loads) does not count
+proc drives_only {driver pins} {
+  set count 0
+  foreach term [[[$driver findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set output [[$term getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+      continue
+    }
+    incr count
+  }
+  return [expr {$count == [llength $pins]}]
+}
+
+# clocks_macro PINS: whether a macro's pin is among PINS
+proc clocks_macro {pins} {
+  foreach pin $pins {
+    if {[[[[[ord::get_db_block] findITerm $pin] getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# balance_branches PORT FRACTION DELAY_CELL STEP REACH ROUNDS: bring every branch's mean arrival
+# near the FRACTION quantile of the branch means. An early branch gets DELAY_CELL buffers in front
+# of its root (a gate's clock pin, or a free branch's driver), STEP ps each at first guess and then
+# at the branch's own measure. A gated branch that clocks a macro and comes more than a step late
+# hangs one tree level up, once, where the level above lies within REACH um. Each round is
+# legalised and measured afresh.
+proc balance_branches {port fraction delay_cell step reach rounds} {
+  set block [ord::get_db_block]
+  split_free_branches $port
+  detailed_placement
+  set added 0
+  set lifted {}
+  set steps [dict create]
+  set delays [dict create]
+  set before [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_fresh
+    set means [branch_means $port]
+    # A branch's first buffer also eases the slew at its root, so only later ones give its step.
+    dict for {root entry} $before {
+      lassign $entry mean count earlier
+      if {[dict exists $means $root] && $count > 0 && $earlier > 0} {
+        set change [expr {([lindex [dict get $means $root] 2] - $mean) / $count}]
+        dict set steps $root [expr {min(2.0 * $step, max(0.5 * $step, $change))}]
+      }
+    }
+    set before [dict create]
+    set sorted [lsort -real [lmap entry [dict values $means] {lindex $entry 2}]]
+    puts [format "clock: round %d, branch means %.1f / %.1f / %.1f ps" $round [lindex $sorted 0] \
+      [lindex $sorted [expr {[llength $sorted] / 2}]] [lindex $sorted end]]
+    if {$round == 0} {
+      set target [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+      puts [format "clock: %d branches, means %.1f-%.1f ps, target %.1f ps" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
+    }
+    set changes 0
+    set lifts 0
+    dict for {root entry} $means {
+      lassign $entry kind pins mean
+      set own_step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $step}]
+      if {$target - $mean > $own_step / 2 && ($kind eq "gated" || [drives_only [$block findInst $root] $pins])} {
+        # One buffer on a branch not yet measured; then no more than its measure calls for.
+        set count [expr {[dict exists $steps $root] ? min(6, max(1, int(($target - $mean) / $own_step + 0.3))) : 1}]
+        set inst [$block findInst [expr {$kind eq "gated" ? [file dirname $root] : $root}]]
+        set load [$inst findITerm [expr {$kind eq "gated" ? "CLK" : "A"}]]
+        set pin [expr {$kind eq "gated" ? $root : "$root/A"}]
+        for {set index 0} {$index < $count} {incr index} {
+          clock_buffer_at $delay_cell $pin branchdelay_$added $inst $load
+          incr added
+        }
+        set earlier [expr {[dict exists $delays $root] ? [dict get $delays $root] : 0}]
+        dict set before $root [list $mean $count $earlier]
+        dict set delays $root [expr {$earlier + $count}]
+        incr changes
+      } elseif {$kind eq "gated" && $mean - $target > $step && $root ni $lifted
+                && [clocks_macro $pins]} {
+        if {[lift_gate [$block findInst [file dirname $root]] $reach]} {
+          lappend lifted $root
+          incr changes
+          incr lifts
+        }
+      }
+    }
+    detailed_placement
+    if {$lifts} {
+      estimate_fresh
+      size_clock_drivers 40
+    }
+    puts "clock: round $round, $changes branches changed"
+    if {$changes == 0} {
+      break
+    }
+  }
+  estimate_fresh
+  puts "clock: $added delay buffers, [llength $lifted] gates hung one level up"
+}
+
+# report_branch_spread PORT TAG: the quantiles of the register and macro arrivals
+proc report_branch_spread {port tag} {
+  set arrivals {}
+  dict for {root entry} [clock_branches $port] {
+    foreach pin [lindex $entry 1] {
+      lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set figures {}
+  foreach fraction {0.0 0.05 0.5 0.95 1.0} {
+    lappend figures [format %.1f [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]]
+  }
+  puts "clock: $tag: [llength $arrivals] sink arrivals at 0/5/50/95/100%: [join $figures { / }] ps"
+}

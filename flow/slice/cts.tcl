@@ -1,6 +1,4 @@
-# Clock tree of wce_slice: one tree from the east clock pin to every flop, clock gate and, through
-# its gate, every SRAM, then the port budgets against the built tree and setup and hold repair.
-# Trunk wires are estimated, and later routed, on M5 and M6; leaves route on M2 to M4.
+# Clock tree of wce_slice, and timing repair on it.
 
 source flow/slice/settings.tcl
 source flow/common/clock.tcl
@@ -12,15 +10,13 @@ set_dont_use $dont_use
 place_gates_at_macros
 detailed_placement
 
-# LVT buffers, as the flops; BUFx12f drives the trunk from the pin.
-# The builder puts the 112 clock gates on a tree of their own and delays the register tree to
-# match the gated branches. Clusters of at most 8 gates within 40 um, in place of 4 within 84 um,
-# hold 80% of the flops within 61 ps of each other (73 ps before) and raise the worst hold slack
-# before repair from -70 to -46 ps at SS.
+# tree
+# LVT buffers, as the flops. One tree takes gates and registers alike: with insertion delays on,
+# the builder puts every clock gate on a tree of its own and pads the register tree to match with
+# chains of delay buffers, which balance the two coarsely.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter 30 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 40
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_insertion_delay \
+  -sink_clustering_enable -sink_clustering_max_diameter 30
 
 # Each SRAM clock pin gets a strong buffer after its gate.
 buffer_macro_clocks BUFx12f_ASAP7_75t_L
@@ -31,9 +27,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-# The clock slew limit is 45 ps at SS. OpenSTA does not apply the SDC's clock-path limit, so the
-# clock nets are held to it here: the root beside the pin, repeaters on long clock wires, and
-# clock drivers sized for their branches, with 5 ps left for routing.
+# OpenSTA does not apply the SDC's clock-path slew limit, so the clock nets are held to it here:
+# the root beside the pin, repeaters on long clock wires, and drivers sized for their branches.
 hold_root_at_pin clk
 detailed_placement
 estimate_parasitics -placement
@@ -42,6 +37,17 @@ detailed_placement
 estimate_parasitics -placement
 size_clock_drivers 40
 estimate_parasitics -placement
+report_branch_spread clk "before balancing"
+
+# branch balancing
+# Gated branches run three cells deeper than free ones. Early branches wait behind small buffers
+# up to the 90% quantile of the branch means; late SRAM gates move one level up the tree.
+balance_branches clk 0.9 BUFx2_ASAP7_75t_L 20.0 60.0 7
+detailed_placement
+estimate_fresh
+size_clock_drivers 40
+estimate_fresh
+report_branch_spread clk "after balancing"
 lassign [worst_clock_slew] slew pin
 puts [format "cts: worst clock slew %.1f ps at %s" $slew $pin]
 
