@@ -141,7 +141,7 @@ slice-clean:
 
 # GDS, streamed from the final DEF with the cells' and macros' layouts. The fakeram macros ship no
 # layout, so their cells stay empty.
-SLICE_VT_TAGS := L R
+SLICE_VT_TAGS := L R SL
 SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(SLICE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef

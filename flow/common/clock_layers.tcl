@@ -157,3 +157,219 @@ proc lower_leaf_guides {leaf_layers layer_map} {
   puts "clock: $moved guides of [llength $high] leaf nets moved to [join [dict values $layer_map] {, }],\
     [llength [high_leaf_nets $leaf_layers]] leaf nets still above [lindex $leaf_layers end]"
 }
+
+# clock_tree_nets PORTS: {trunk leaf}, the clock nets below PORTS as database objects, sorted by
+# the clock layer check's rule (scripts/checks/clock_layers.tcl): a leaf net drives a register or
+# macro clock pin, a trunk net drives only buffers, inverters and clock gates. The router's own
+# rule differs: it counts a clock gate's pin as a register clock and so routes the nets into the
+# gates on the signal layers.
+proc clock_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $ports {
+    set term [$block findBTerm $port]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend pending [$term getNet]
+    }
+  }
+  set seen [dict create]
+  set trunk {}
+  set leaf {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set is_leaf 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+        set is_leaf 1
+      } elseif {[regexp {^ICG} $name]} {
+        if {[[$term getMTerm] getName] eq "CLK"} {
+          lappend pending [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$is_leaf} {
+      lappend leaf $net
+    } else {
+      lappend trunk $net
+    }
+  }
+  return [list $trunk $leaf]
+}
+
+# pin_centres NET: {x y} of each instance pin of NET, in database units
+proc pin_centres {net} {
+  set centres {}
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $centres
+}
+
+# pin_cell BOX X Y: {xMin yMin xMax yMax} of the gcell of guide BOX that holds the point X Y. A
+# guide is one gcell wide, so its short side gives the gcell's size.
+proc pin_cell {box x y} {
+  set size [expr {min([$box dx], [$box dy])}]
+  set x0 [expr {[$box xMin] + $size * (($x - [$box xMin]) / $size)}]
+  set y0 [expr {[$box yMin] + $size * (($y - [$box yMin]) / $size)}]
+  return [list $x0 $y0 [expr {min($x0 + $size, [$box xMax])}] [expr {min($y0 + $size, [$box yMax])}]]
+}
+
+# move_net_guides NET LAYER_MAP STACK: NET's guides move from each layer of LAYER_MAP ({from to
+# ...}) to its partner. Where STACK names layers, the gcells that hold one of NET's pins keep their
+# guides on the old layers too and gain one on every layer of STACK, so that the via stack from
+# the pin reaches the moved wires. Returns the number of guides moved.
+proc move_net_guides {net layer_map stack} {
+  set tech [[ord::get_db] getTech]
+  set centres [expr {[llength $stack] ? [pin_centres $net] : {}}]
+  set guides {}
+  set cells {}
+  set moved 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set via [[$guide getViaLayer] getName]
+    set congested [$guide isCongested]
+    set on_term [$guide isConnectedToTerm]
+    foreach centre $centres {
+      lassign $centre x y
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set cell [pin_cell $box $x $y]
+        lappend guides [list $layer $layer $cell $congested $on_term]
+        if {$cell ni $cells} {
+          lappend cells $cell
+        }
+      }
+    }
+    if {[dict exists $layer_map $layer]} {
+      set layer [dict get $layer_map $layer]
+      set via [expr {[dict exists $layer_map $via] ? [dict get $layer_map $via] : $layer}]
+      incr moved
+    }
+    lappend guides [list $layer $via [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $congested $on_term]
+  }
+  foreach cell $cells {
+    foreach layer $stack {
+      lappend guides [list $layer $layer $cell 0 0]
+    }
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set made [dict create]
+  foreach guide $guides {
+    lassign $guide layer via key congested on_term
+    if {[dict exists $made "$layer $key"]} {
+      continue
+    }
+    dict set made "$layer $key" 1
+    set new [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect {*}$key] $congested]
+    $new setIsConnectedToTerm $on_term
+  }
+  return $moved
+}
+
+# place_clock_guides PORTS TRUNK_LAYERS LEAF_LAYERS: each kind of clock net below PORTS onto its
+# own layers by moving its global-route guides, which the detailed router follows. Trunk guides on
+# M2-M4 rise to the trunk layer of the same direction (M2 and M4 to M6, M3 to M5), leaf guides on
+# M5-M6 drop two layers (M5 to M3, M6 to M4); a move of two layers keeps each guide joined to its
+# neighbours, whose layers move alike.
+proc place_clock_guides {ports trunk_layers leaf_layers} {
+  lassign [clock_tree_nets $ports] trunk leaf
+  set trunk_moved 0
+  foreach net $trunk {
+    incr trunk_moved [move_net_guides $net {M2 M6 M3 M5 M4 M6} {M2 M3 M4 M5 M6}]
+  }
+  set leaf_moved 0
+  foreach net $leaf {
+    incr leaf_moved [move_net_guides $net {M5 M3 M6 M4} {}]
+  }
+  puts "clock: $trunk_moved guides of [llength $trunk] trunk nets raised to [join $trunk_layers -],\
+    $leaf_moved guides of [llength $leaf] leaf nets lowered to [join $leaf_layers -]"
+}
+
+# off_layer_clock_nets DEF PORTS TRUNK_LAYERS LEAF_LAYERS: the clock nets below PORTS whose routed
+# wire in DEF leaves their own layers, by the clock layer check's measure: a segment under the
+# net's layers that is at most 0.5 um long is a via stack's landing, and so is every patch
+proc off_layer_clock_nets {def ports trunk_layers leaf_layers} {
+  lassign [clock_tree_nets $ports] trunk leaf
+  set allowed [dict create]
+  foreach net $trunk {
+    dict set allowed [string map {\\ ""} [$net getName]] $trunk_layers
+  }
+  foreach net $leaf {
+    dict set allowed [string map {\\ ""} [$net getName]] $leaf_layers
+  }
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  regexp {\nUNITS DISTANCE MICRONS (\d+)} $text -> dbu
+  set nets_section [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+  set order $::kit(routing_layers)
+  set off {}
+  foreach statement [split $nets_section ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    if {![dict exists $allowed $name]} {
+      continue
+    }
+    set layers [dict get $allowed $name]
+    set lowest [lsearch -exact $order [lindex $layers 0]]
+    foreach element [regexp -all -inline {(?:ROUTED|FIXED|NEW)\s+[^\n]*} $statement] {
+      set layer [lindex $element 1]
+      if {$layer in $layers || [regexp {RECT\s*\(} $element]} {
+        continue
+      }
+      set points [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)} $element]
+      set previous ""
+      set length 0.0
+      foreach {whole x y} $points {
+        if {$previous ne ""} {
+          lassign $previous last_x last_y
+          set x [expr {$x eq "*" ? $last_x : $x}]
+          set y [expr {$y eq "*" ? $last_y : $y}]
+          set length [expr {$length + (abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+        }
+        set previous [list $x $y]
+      }
+      if {$length > 0.5 || ($length > 0.0 && [lsearch -exact $order $layer] > $lowest)} {
+        lappend off $name
+        break
+      }
+    }
+  }
+  return $off
+}
+
+# reroute_off_layer_clock_nets DEF PORTS TRUNK_LAYERS LEAF_LAYERS: the wires of the clock nets that
+# left their layers go, so that the next detailed route routes them again on their guides.
+# Returns their number.
+proc reroute_off_layer_clock_nets {def ports trunk_layers leaf_layers} {
+  set block [ord::get_db_block]
+  set names [off_layer_clock_nets $def $ports $trunk_layers $leaf_layers]
+  lassign [clock_tree_nets $ports] trunk leaf
+  foreach net [concat $trunk $leaf] {
+    if {[string map {\\ ""} [$net getName]] in $names && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [llength $names]
+}

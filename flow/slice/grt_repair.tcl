@@ -1,6 +1,4 @@
-# Final global route of wce_slice from the sized clock tree, then slew, setup and hold repair on
-# those routes, with only the changed nets routed again. Run by flow/slice/grt.tcl in a session of
-# its own.
+# Final global route of wce_slice and its repair, run by flow/slice/grt.tcl in a session of its own.
 
 source flow/slice/settings.tcl
 source flow/common/clock.tcl
@@ -26,11 +24,10 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/g
 puts "grt: [overflow_count $build/reports/grt_congestion_final.rpt] overflowing gcells on the final route"
 estimate_parasitics -global_routing
 
-# A session of 2026-12-23 on the grt database of 03:00 left 5 slew misses, all on clock pins, and
-# hold at +11.4 ps after this repair, against 223 slew misses before it.
+# repair on the final routes
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 5
+setup_with_slvt -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair2.rpt -allow_congestion
@@ -39,8 +36,8 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 set overflow [overflow_count $build/reports/grt_congestion_repair2.rpt]
 puts "grt: $overflow overflowing gcells after the final repair"
 
-# Leaf clock nets took the signal range; those that reach M5 or M6 move to M3 and M4.
-lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4}
+# clock nets onto their own layers
+place_clock_guides clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)
 estimate_parasitics -global_routing
 lassign [worst_clock_slew] slew pin
 puts [format "grt: worst clock slew %.1f ps at %s" $slew $pin]

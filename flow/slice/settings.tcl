@@ -8,8 +8,9 @@ set build $::env(SLICE_BUILD)
 set sdc constraints/wce_slice.sdc
 set_thread_count $::env(SLICE_THREADS)
 
-# Flops and clock buffers are LVT; RVT takes paths with slack. SLVT is not used.
-set vt_tags {L R}
+# Flops and clock buffers are LVT; RVT takes paths with slack. SLVT serves setup repair on the
+# global routes alone (setup_with_slvt).
+set vt_tags {L R SL}
 set macros {fakeram_256x64}
 
 # outline
@@ -68,5 +69,14 @@ proc sram_row {} {
 # The logic band below the SRAM row runs fuller than the core's mean.
 set place_density 0.62
 
-# Cells that repair may not use: the platform's weak and narrow cells, and DFFHQx4, which has no scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
+# Cells that repair may not use: the platform's weak and narrow cells, DFFHQx4, which has no scan
+# twin, and SLVT outside setup repair.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_SL}
+
+# setup_with_slvt ARGS: repair_timing -setup ARGS with SLVT cells open to it, so that only the
+# paths that still miss take them; buffers for slew and hold stay off SLVT
+proc setup_with_slvt {args} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  repair_timing -setup {*}$args
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
