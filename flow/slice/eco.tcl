@@ -1,12 +1,8 @@
-# ECO on the routed wce_slice (stage bands), timed on the extracted wires of the detailed route (bands.spef).
+# ECO on the routed wce_slice, timed on the extracted wires of stage bands.
 #
-# Least disturbance first: threshold-flavour swaps change no outline and no pin shape, so they
-# need no placement and no routing. They serve the setup loop, the clock gates of late port
-# registers and drivers whose nets only just miss the slew limit. Repair then buffers or resizes
-# what the swaps cannot mend (long nets such as scan-enable branches) and adds hold delay. Only
-# new and resized cells move, and only the nets whose pins changed or moved are routed again.
-#
-# ECO_PLAN_ONLY = 1 stops before placement and routing, to judge the repairs.
+# Flavour swaps come first, since they change no outline and no pin shape and so need neither
+# placement nor routing. Only new and resized cells move, and only nets whose pins changed or
+# moved are routed again. ECO_PLAN_ONLY = 1 stops before placement and routing.
 
 source flow/slice/settings.tcl
 source flow/common/clock_layers.tcl
@@ -16,8 +12,7 @@ source flow/common/supply_clearance.tcl
 # margins over the sign-off limits, in ps and percent
 set setup_margin 5.0
 set hold_margin 4.0
-# The ECO's trial of 2026-12-24 00:36 met 72 ps on its estimates, and ten nets rerouted beside the
-# changed ones then missed 75 ps with up to 14% more wire capacitance: the slew target keeps 10%.
+# Nets rerouted beside the changed ones come out longer than estimated, so the slew target keeps 10%.
 set slew_margin 10.0
 set skew_margin 3.0
 
@@ -67,7 +62,7 @@ set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
 report_state "after resizing"
 
 # 3. hold: a buffer where the hold path still has setup to spare. BUFx2 LVT adds some 8 ps at FF
-# for 21 ps at SS (RVT: 10 ps for 28 ps); the reserve keeps 5 ps of setup after it.
+# for 21 ps at SS; the reserve keeps 5 ps of setup after it.
 set hold_cells [hold_buffers $hold_margin BUFx2_ASAP7_75t_L 26.0 6]
 report_state "after hold buffers"
 
@@ -95,8 +90,8 @@ if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
 }
 
 # 5. legalisation: cells whose footprint is unchanged stay where they are. New and resized cells
-# keep a site clear on each side: the router picks each cell's pin access against its neighbours,
-# and a changed neighbour left a pin of an untouched net without access (DRT-1231, 2026-12-23 23:58).
+# keep a site clear on each side, since a changed neighbour can leave a pin of an untouched net
+# without access (DRT-1231).
 set locked {}
 set moving {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -122,9 +117,8 @@ set block [ord::get_db_block]
 set after [net_signatures]
 set rerouted {}
 
-# The program pins on M5 reach 0.54 um into the die, to the first row's rail, and the detailed
-# route of 2026-12-24 04:57 left three shorts between them and the landings of a VSS stack there.
-# The supply keeps 0.3 um from every M5 pin, and the nets of the pins so cleared route again.
+# The program pins on M5 reach into the die to the first row's rail, where the landings of a VSS
+# stack shorted to them. The supply keeps 0.3 um from every M5 pin, and those pins' nets route again.
 foreach port [clear_port_edges 0.3 $::kit(pin_layer_vertical)] {
   set net [[$block findBTerm $port] getNet]
   if {[$net getWire] ne "NULL"} {
@@ -142,9 +136,8 @@ dict for {name pins} $after {
   }
   lappend rerouted $name
 }
-# Pins that the router left without access point (DRT-1231) in earlier ECO routes (2026-12-23
-# 23:58, 2026-12-24 00:35 and 05:20): their nets are routed from scratch, as 'signoff help closing'
-# advises.
+# Pins that the router has left without access point (DRT-1231) in earlier ECO routes: their nets
+# are routed from scratch.
 foreach pin_name {{u_logst/g_bank\[5\].bank_row\[2\]$_DFFE_PP_/SI} {u_asm/write_data\[43\]$_DFFE_PP_/SE}} {
   set term [$block findITerm $pin_name]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
@@ -158,15 +151,13 @@ foreach pin_name {{u_logst/g_bank\[5\].bank_row\[2\]$_DFFE_PP_/SI} {u_asm/write_
 }
 puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
-lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4}
+place_clock_guides clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 
-# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
-# touch, beside a moved cell. That net then loses its wires too, as 'signoff help closing' advises,
-# and the route runs again; three such stops end the stage.
-# The router's error names only its code to Tcl; the pin stands in the message that it printed,
-# which this stage's log holds (mk/slice.mk sends the session's output there).
+# The router can stop with DRT-1231 on a net that the ECO did not touch, beside a moved cell. That
+# net then loses its wires too and the route runs again; three such stops end the stage. The error
+# names only its code to Tcl, so the pin is read from the message in this stage's log.
 proc access_error_pin {log} {
   set channel [open $log]
   set text [read $channel]
@@ -202,6 +193,18 @@ proc route_eco {report log} {
   error "eco: detailed route stopped three times on pins without access point"
 }
 route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
+
+# Clock nets that the router took off their layers route again on their guides, at most twice.
+for {set round 1} {$round <= 2} {incr round} {
+  write_def $build/eco_clock.def
+  set off [reroute_off_layer_clock_nets $build/eco_clock.def clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)]
+  puts "eco: $off clock nets off their layers"
+  if {$off == 0} {
+    break
+  }
+  route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
+}
+file delete $build/eco_clock.def
 
 set markers 0
 if {[file exists $build/reports/eco_violations.rpt]} {
