@@ -212,23 +212,33 @@ proc clock_tree_nets {ports} {
   return [list $trunk $leaf]
 }
 
-# pin_centres NET: {x y} of each instance pin of NET, in database units
-proc pin_centres {net} {
-  set centres {}
+# pin_boxes NET: {xMin yMin xMax yMax} of each instance pin of NET, in database units
+proc pin_boxes {net} {
+  set boxes {}
   foreach term [$net getITerms] {
     set box [$term getBBox]
-    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  return $centres
+  return $boxes
 }
 
-# pin_cell BOX X Y: {xMin yMin xMax yMax} of the gcell of guide BOX that holds the point X Y. A
+# pin_cells BOX PIN: {xMin yMin xMax yMax} of each gcell of guide BOX that meets the box PIN. A
 # guide is one gcell wide, so its short side gives the gcell's size.
-proc pin_cell {box x y} {
+proc pin_cells {box pin} {
+  lassign $pin px1 py1 px2 py2
+  if {$px1 > [$box xMax] || [$box xMin] > $px2 || $py1 > [$box yMax] || [$box yMin] > $py2} {
+    return {}
+  }
   set size [expr {min([$box dx], [$box dy])}]
-  set x0 [expr {[$box xMin] + $size * (($x - [$box xMin]) / $size)}]
-  set y0 [expr {[$box yMin] + $size * (($y - [$box yMin]) / $size)}]
-  return [list $x0 $y0 [expr {min($x0 + $size, [$box xMax])}] [expr {min($y0 + $size, [$box yMax])}]]
+  set cells {}
+  set first_x [expr {([$box xMin] + $size * ((max($px1, [$box xMin]) - [$box xMin]) / $size))}]
+  set first_y [expr {([$box yMin] + $size * ((max($py1, [$box yMin]) - [$box yMin]) / $size))}]
+  for {set x $first_x} {$x <= min($px2, [$box xMax]) && $x < [$box xMax]} {incr x $size} {
+    for {set y $first_y} {$y <= min($py2, [$box yMax]) && $y < [$box yMax]} {incr y $size} {
+      lappend cells [list $x $y [expr {min($x + $size, [$box xMax])}] [expr {min($y + $size, [$box yMax])}]]
+    }
+  }
+  return $cells
 }
 
 # move_net_guides NET LAYER_MAP STACK: NET's guides move from each layer of LAYER_MAP ({from to
@@ -237,7 +247,7 @@ proc pin_cell {box x y} {
 # the pin reaches the moved wires. Returns the number of guides moved.
 proc move_net_guides {net layer_map stack} {
   set tech [[ord::get_db] getTech]
-  set centres [expr {[llength $stack] ? [pin_centres $net] : {}}]
+  set pins [expr {[llength $stack] ? [pin_boxes $net] : {}}]
   set guides {}
   set cells {}
   set moved 0
@@ -247,10 +257,8 @@ proc move_net_guides {net layer_map stack} {
     set via [[$guide getViaLayer] getName]
     set congested [$guide isCongested]
     set on_term [$guide isConnectedToTerm]
-    foreach centre $centres {
-      lassign $centre x y
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set cell [pin_cell $box $x $y]
+    foreach pin $pins {
+      foreach cell [pin_cells $box $pin] {
         lappend guides [list $layer $layer $cell $congested $on_term]
         if {$cell ni $cells} {
           lappend cells $cell
@@ -285,6 +293,72 @@ proc move_net_guides {net layer_map stack} {
   return $moved
 }
 
+# net_guides NET: {layer via box congested on_term} of each guide of NET
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+# restore_net_guides NET GUIDES: NET's guides replaced by GUIDES, as net_guides gave them
+proc restore_net_guides {net guides} {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach guide $guides {
+    lassign $guide layer via box congested on_term
+    set new [odb::dbGuide_create $net $layer $via $box $congested]
+    $new setIsConnectedToTerm $on_term
+  }
+}
+
+# guides_joined NET: whether NET's guides form one piece that reaches every pin of NET. Two guides
+# join where their boxes meet on one layer or on adjacent layers; a pin joins the guides on M1 and
+# M2 that meet its box. The detailed router stops on guides that its pins do not reach (DRT-0218).
+proc guides_joined {net} {
+  set nodes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend nodes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach term [$net getITerms] {
+    set box [$term getBBox]
+    lappend nodes [list pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set count [llength $nodes]
+  if {$count == 0} {
+    return 1
+  }
+  set reached [lrepeat $count 0]
+  lset reached 0 1
+  set pending {0}
+  while {[llength $pending]} {
+    set pending [lassign $pending index]
+    lassign [lindex $nodes $index] level x1 y1 x2 y2
+    for {set other 0} {$other < $count} {incr other} {
+      if {[lindex $reached $other]} {
+        continue
+      }
+      lassign [lindex $nodes $other] other_level u1 v1 u2 v2
+      if {$x1 > $u2 || $u1 > $x2 || $y1 > $v2 || $v1 > $y2} {
+        continue
+      }
+      if {$level eq "pin" || $other_level eq "pin"} {
+        set joined [expr {$level eq "pin" ? $other_level in {1 2} : $level in {1 2}}]
+      } else {
+        set joined [expr {abs($level - $other_level) <= 1}]
+      }
+      if {$joined} {
+        lset reached $other 1
+        lappend pending $other
+      }
+    }
+  }
+  return [expr {[lsearch -exact $reached 0] < 0}]
+}
+
 # place_clock_guides PORTS TRUNK_LAYERS LEAF_LAYERS: each kind of clock net below PORTS onto its
 # own layers by moving its global-route guides, which the detailed router follows. Trunk guides on
 # M2-M4 rise to the trunk layer of the same direction (M2 and M4 to M6, M3 to M5), leaf guides on
@@ -293,15 +367,24 @@ proc move_net_guides {net layer_map stack} {
 proc place_clock_guides {ports trunk_layers leaf_layers} {
   lassign [clock_tree_nets $ports] trunk leaf
   set trunk_moved 0
+  set kept 0
   foreach net $trunk {
-    incr trunk_moved [move_net_guides $net {M2 M6 M3 M5 M4 M6} {M2 M3 M4 M5 M6}]
+    set original [net_guides $net]
+    set moved [move_net_guides $net {M2 M6 M3 M5 M4 M6} {M2 M3 M4 M5 M6}]
+    if {[guides_joined $net]} {
+      incr trunk_moved $moved
+    } else {
+      restore_net_guides $net $original
+      incr kept
+    }
   }
   set leaf_moved 0
   foreach net $leaf {
     incr leaf_moved [move_net_guides $net {M5 M3 M6 M4} {}]
   }
   puts "clock: $trunk_moved guides of [llength $trunk] trunk nets raised to [join $trunk_layers -],\
-    $leaf_moved guides of [llength $leaf] leaf nets lowered to [join $leaf_layers -]"
+    $leaf_moved guides of [llength $leaf] leaf nets lowered to [join $leaf_layers -];\
+    $kept trunk nets keep their own, where raised guides would have left a piece apart"
 }
 
 # off_layer_clock_nets DEF PORTS TRUNK_LAYERS LEAF_LAYERS: the clock nets below PORTS whose routed
