@@ -194,18 +194,6 @@ proc route_eco {report log} {
 }
 route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
 
-# Clock nets that the router took off their layers route again on their guides, at most twice.
-for {set round 1} {$round <= 2} {incr round} {
-  write_def $build/eco_clock.def
-  set off [reroute_off_layer_clock_nets $build/eco_clock.def clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)]
-  puts "eco: $off clock nets off their layers"
-  if {$off == 0} {
-    break
-  }
-  route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
-}
-file delete $build/eco_clock.def
-
 set markers 0
 if {[file exists $build/reports/eco_violations.rpt]} {
   set channel [open $build/reports/eco_violations.rpt]
