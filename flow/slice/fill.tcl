@@ -4,9 +4,8 @@ source flow/slice/settings.tcl
 
 open_slice_stage eco
 
-# Fill and decaps stay off SLVT, which leaks most.
 set fillers {}
-foreach tag {L R} {
+foreach tag $vt_tags {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${cell}_ASAP7_75t_$tag
   }
