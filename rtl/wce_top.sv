@@ -193,8 +193,8 @@ module wce_top (
 
   logic [SLICES-1:0]       bus_valid;
   logic [SLICES-1:0]       in_ready;
-  logic [63:0]             bus_data;
-  logic                    bus_hdr;
+  logic [1:0][63:0]        bus_data;
+  logic [1:0]              bus_hdr;
   logic [SLICES-1:0]       in_linked;
 
   logic [SLICES-1:0]       rq_valid;
@@ -280,9 +280,13 @@ module wce_top (
     );
   end
 
-  // One write-data bus reaches every slice; each slice has its own valid and ready.
+  // One write-data bus reaches every slice; each slice has its own valid and ready. The word
+  // register has a copy for each channel that slice pins face: copy 0 for channel a-b (columns a
+  // and b), copy 1 for channel b-c (slices 2 and 5 of column c).
   wce_wbus #(
-    .SLICES (SLICES)
+    .SLICES         (SLICES),
+    .CHANNELS       (2),
+    .CHANNEL_SLICES ({8'b0010_0100, 8'b1101_1011})
   ) u_wbus (
     .clk       (clk),
     .rst_n     (host_rst_n),
@@ -422,8 +426,8 @@ module wce_top (
     .rst_n             (slice_rst_n[0]),
     .in_valid          (bus_valid[0]),
     .in_ready          (in_ready[0]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[0]),
+    .in_hdr            (bus_hdr[0]),
     .in_linked         (in_linked[0]),
     .rq_valid          (rq_valid[0]),
     .rq_ready          (rq_ready[0]),
@@ -472,8 +476,8 @@ module wce_top (
     .rst_n             (slice_rst_n[1]),
     .in_valid          (bus_valid[1]),
     .in_ready          (in_ready[1]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[0]),
+    .in_hdr            (bus_hdr[0]),
     .in_linked         (in_linked[1]),
     .rq_valid          (rq_valid[1]),
     .rq_ready          (rq_ready[1]),
@@ -522,8 +526,8 @@ module wce_top (
     .rst_n             (slice_rst_n[2]),
     .in_valid          (bus_valid[2]),
     .in_ready          (in_ready[2]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[1]),
+    .in_hdr            (bus_hdr[1]),
     .in_linked         (in_linked[2]),
     .rq_valid          (rq_valid[2]),
     .rq_ready          (rq_ready[2]),
@@ -572,8 +576,8 @@ module wce_top (
     .rst_n             (slice_rst_n[3]),
     .in_valid          (bus_valid[3]),
     .in_ready          (in_ready[3]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[0]),
+    .in_hdr            (bus_hdr[0]),
     .in_linked         (in_linked[3]),
     .rq_valid          (rq_valid[3]),
     .rq_ready          (rq_ready[3]),
@@ -622,8 +626,8 @@ module wce_top (
     .rst_n             (slice_rst_n[4]),
     .in_valid          (bus_valid[4]),
     .in_ready          (in_ready[4]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[0]),
+    .in_hdr            (bus_hdr[0]),
     .in_linked         (in_linked[4]),
     .rq_valid          (rq_valid[4]),
     .rq_ready          (rq_ready[4]),
@@ -672,8 +676,8 @@ module wce_top (
     .rst_n             (slice_rst_n[5]),
     .in_valid          (bus_valid[5]),
     .in_ready          (in_ready[5]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[1]),
+    .in_hdr            (bus_hdr[1]),
     .in_linked         (in_linked[5]),
     .rq_valid          (rq_valid[5]),
     .rq_ready          (rq_ready[5]),
@@ -722,8 +726,8 @@ module wce_top (
     .rst_n             (slice_rst_n[6]),
     .in_valid          (bus_valid[6]),
     .in_ready          (in_ready[6]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[0]),
+    .in_hdr            (bus_hdr[0]),
     .in_linked         (in_linked[6]),
     .rq_valid          (rq_valid[6]),
     .rq_ready          (rq_ready[6]),
@@ -772,8 +776,8 @@ module wce_top (
     .rst_n             (slice_rst_n[7]),
     .in_valid          (bus_valid[7]),
     .in_ready          (in_ready[7]),
-    .in_data           (bus_data),
-    .in_hdr            (bus_hdr),
+    .in_data           (bus_data[0]),
+    .in_hdr            (bus_hdr[0]),
     .in_linked         (in_linked[7]),
     .rq_valid          (rq_valid[7]),
     .rq_ready          (rq_ready[7]),

@@ -1,11 +1,16 @@
 // Shared write-data bus from the eight gearboxes to the slices. One register holds one 64-bit word
-// and its header flag for all slices, and a one-hot valid names the slice that owns it. Each
+// and its header flag for the slices of one channel, and a one-hot valid names the slice that owns
+// it. Each channel that slice pins face has its own copy of the word register, loaded in the same
+// cycle, so the copy can stand at the head of its channel. Each
 // slice's in_ready is registered here first, and a word goes to a slice only while that copy is
 // high. The slice takes every word sent and keeps in_ready high only while it has room for the
 // words already on their way, so no slice signal reaches this block's logic in the cycle it
 // arrives, and the bus never waits.
 module wce_wbus #(
-  parameter int SLICES = 8
+  parameter int                               SLICES         = 8,
+  parameter int                               CHANNELS       = 1,
+  // slices served by each channel's copy, one bit a slice
+  parameter logic [CHANNELS-1:0][SLICES-1:0]  CHANNEL_SLICES = '1
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -19,8 +24,8 @@ module wce_wbus #(
   // slice ingress
   output logic [SLICES-1:0]       bus_valid,
   input  logic [SLICES-1:0]       in_ready,
-  output logic [63:0]             bus_data,
-  output logic                    bus_hdr
+  output logic [CHANNELS-1:0][63:0] bus_data,
+  output logic [CHANNELS-1:0]       bus_hdr
 );
 
   localparam int INDEX_BITS = $clog2(SLICES);
@@ -99,11 +104,30 @@ module wce_wbus #(
     end
   end
 
-  // The word only loads with a grant, so an idle bus keeps its last word and its wires quiet.
-  always_ff @(posedge clk) begin
-    if (grant != '0) begin
-      bus_data <= grant_data;
-      bus_hdr  <= grant_hdr;
+  // A copy only loads with a grant to one of its slices, so an idle channel keeps its last word and
+  // its wires quiet.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : gen_channel
+    always_ff @(posedge clk) begin
+      if ((grant & CHANNEL_SLICES[channel]) != '0) begin
+        bus_data[channel] <= grant_data;
+        bus_hdr[channel]  <= grant_hdr;
+      end
+    end
+  end
+
+  // every slice on exactly one copy
+  function automatic int owners(input int slice);
+    int count;
+    count = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      count += int'(CHANNEL_SLICES[channel][slice]);
+    end
+    return count;
+  endfunction
+
+  for (genvar n = 0; n < SLICES; n++) begin : gen_owner
+    if (owners(n) != 1) begin : gen_bad_map
+      $error("wce_wbus: slice %0d is served by %0d channel copies", n, owners(n));
     end
   end
 
