@@ -1,7 +1,7 @@
 # Filler and decap cells in the gaps of every row of wce_top.
 
 source flow/top/setup.tcl
-open_top_stage trim
+open_top_stage eco
 
 set fillers {}
 foreach tag $vt_tags {

@@ -191,6 +191,72 @@ set port_clearance 2.0
 
 clear_port_edges $port_clearance {}
 
+# pdngen draws a supply pin wherever a strap meets the die's edge, and the cuts above move some
+# strap ends away from their pins. A pin that no wire of its net touches is cut off from the grid,
+# which stops the IR analysis, so it goes.
+
+# touching BOX BOXES: whether any of BOXES touches or overlaps BOX
+proc touching {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other a1 b1 a2 b2
+    if {$a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# remove_orphan_pins: every VDD or VSS pin shape that no wire of its net touches on its layer,
+# named and destroyed; returns how many
+proc remove_orphan_pins {} {
+  set block [ord::get_db_block]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set wires [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        for {set bx [expr {[$sbox xMin] / $bin}]} {$bx <= [$sbox xMax] / $bin} {incr bx} {
+          for {set by [expr {[$sbox yMin] / $bin}]} {$by <= [$sbox yMax] / $bin} {incr by} {
+            dict lappend wires [list $layer $bx $by] $box
+          }
+        }
+      }
+    }
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set touched 0
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$touched} {incr bx} {
+          for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin && !$touched} {incr by} {
+            set key [list $layer $bx $by]
+            if {[dict exists $wires $key] && [touching $corners [dict get $wires $key]]} {
+              set touched 1
+            }
+          }
+        }
+        if {$touched} {
+          continue
+        }
+        puts [format "pdn: %s pin on %s at (%.3f, %.3f)-(%.3f, %.3f) touches no wire" $net_name $layer \
+          [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+        odb::dbBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+puts "pdn: [remove_orphan_pins] supply pin shapes without a wire removed"
+
 save_stage $build pdn
 record_stage $build pdn -
 save_picture $build/pdn.png
