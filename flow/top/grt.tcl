@@ -1,31 +1,41 @@
 # Global routing of wce_top on M2 to M7, with M7 alone over the slices, whose abstracts block M1 to
-# M6. Clock trunks take M6 and M7, clock leaves M2 to M4. The congestion report counts the
-# overflowing gcells.
+# M6. Clock trunks take M6 and M7, clock leaves M2 to M4.
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
 open_top_stage cts
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
-# The router takes the clock range for every clock net above the leaves; leaves take the signal
-# range in this first route.
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.10
+
+# Track reserve for the detailed router where the cells' pins crowd M2 to M4. The long runs through
+# the column channels go on M5 and M7, and a reserve there left channel a-b short of tracks.
+set_global_routing_layer_adjustment M2-M4 0.10
+set_global_routing_layer_adjustment M5-M7 0.0
 
 # The installed global router blocks every layer over an instance of a CLASS BLOCK master, whatever
 # the master's obstructions say, and so leaves M7 over the slices unused. The slice master is
-# shown to it as CORE for this stage: the abstract's obstructions still block M1 to M6, and M7
-# comes to 5,569,073 tracks from 1,415,781. The class goes back to BLOCK once the router has built
-# its grid, since placement, repair and the detailed router treat the slice as a block.
+# shown to it as CORE while it builds its grid, and goes back to BLOCK for placement and repair.
 set slice_master [[ord::get_db] findMaster wce_slice]
-$slice_master setType CORE
 
-# The bands between the slices carry more nets than their tracks, so the router ends with overflow
-# whatever it is given. A few extra iterations take most of the gain; each later one takes minutes.
-# The router writes a congestion report only where it overflows, and the detailed-routing stage
-# reads the last one, so reports of an earlier run go first.
-set congestion $build/reports/grt_congestion.rpt
-file delete -force $congestion $build/reports/grt_congestion_repair.rpt
-global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion -verbose
+# A net reaches M7 over a slice only from a channel, since M6 there is the slice's. The router still
+# took M7 tracks just inside a slice's edge and reached them by M6 across the slice's obstruction,
+# one overflowing gcell a hop, which the detailed router drew as shorts with the slice's M6 supply
+# straps. M7 is therefore blocked 3 um deep along each slice's east and west edges while the
+# router works.
+set edge_depth 3.0
+set edge_strips {}
+set m7 [$tech findLayer M7]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set depth [expr {round($edge_depth * [$block getDbUnitsPerMicron])}]
+  lappend edge_strips [odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $depth}] [$box yMax]]
+  lappend edge_strips [odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $depth}] [$box yMin] [$box xMax] [$box yMax]]
+}
 
 # overflowing gcells, one marker a line in the report
 proc overflow_count {file} {
@@ -37,35 +47,57 @@ proc overflow_count {file} {
   close $channel
   return $count
 }
-puts "grt: [overflow_count $congestion] overflowing gcells after the first route"
-$slice_master setType BLOCK
 
-# Repair on the global routes' parasitics, then a second global route of the whole design. The
-# incremental router (global_route -start_incremental ... -end_incremental) stopped the stage with
-# GRT-0232 (congestion too high) at 64 overflowing gcells on 2026-12-24 06:12, -allow_congestion
-# notwithstanding, and while the bands overflowed by 44,759 (2026-12-23) the first pass of
-# repair_design under it had not reported one net after 20 minutes. A whole route takes about a
-# minute here. Without the incremental router, repair_design on the global routes' parasitics had
-# still not ended its first pass after 15 minutes at 64 overflowing gcells (2026-12-24 06:12 to
-# 06:27, one thread busy). Repair after the global route therefore stays off (a limit of -1
-# gcells), and the tree stage's repair on estimated wires stands; the record says so.
+# The router writes a congestion report only where it overflows, and the detailed-routing stage
+# reads the last one, so reports of an earlier run go first.
+set congestion $build/reports/grt_congestion.rpt
+file delete -force $congestion $build/reports/grt_congestion_repair.rpt
+$slice_master setType CORE
+global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion -verbose
+$slice_master setType BLOCK
 set overflow [overflow_count $congestion]
-set repair_limit -1
-if {$overflow <= $repair_limit} {
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-  repair_timing -hold -hold_margin 15 -setup_margin 0
+puts "grt: $overflow overflowing gcells after the first route"
+
+# Repair on the global routes' parasitics, each round's moves then routed again. Nets that repair
+# changes are estimated from their placement until then: with the global routes as their source,
+# every new repeater was routed at once, and each such route ran over the whole grid of 0.57 um
+# gcells (more than 15 minutes for repair_design's first pass, which had added seven buffers).
+# Over a route that overflows, the incremental router's last route stops with GRT-0232, so repair
+# runs only on a route without overflow.
+
+# The incremental router follows every edit of repair from its start, and then routes the nets
+# that changed; legal places for the repairs' cells come before that.
+# route_moves REPORT: the repairs' cells legalised and their nets routed again
+proc route_moves {report} {
+  global slice_master
   clear_slices
   detailed_placement
   $slice_master setType CORE
-  global_route -congestion_iterations 5 -congestion_report_file $build/reports/grt_congestion_repair.rpt \
-    -allow_congestion -verbose
+  global_route -end_incremental -congestion_report_file $report -allow_congestion
   $slice_master setType BLOCK
+  estimate_parasitics -global_routing
+}
+
+if {$overflow == 0} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -cap_margin 10
+  route_moves $build/reports/grt_congestion_repair.rpt
+  global_route -start_incremental
+  est::set_parasitics_src placement
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 15 -setup_margin 0
+  route_moves $build/reports/grt_congestion_repair.rpt
+  check_placement -verbose
   set overflow [overflow_count $build/reports/grt_congestion_repair.rpt]
   puts "grt: $overflow overflowing gcells after repair"
 } else {
-  puts "grt: no repair, since $overflow overflowing gcells exceed $repair_limit"
+  puts "grt: no repair on a route that overflows"
+}
+
+foreach strip $edge_strips {
+  odb::dbObstruction_destroy $strip
 }
 
 # Leaf clock nets took the signal range; those that reach M5 to M7 move to M3 and M4.
