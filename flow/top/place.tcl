@@ -31,6 +31,13 @@ foreach inst $pinned {
 # Legalisation keeps every cell outside a group out of its region, repair's repeaters too. The
 # fences of the top logic and the program stages have placed their cells, so they go before
 # legalisation and repair.
+set fence {}
+foreach group [$block getGroups] {
+  if {[$group getName] eq "top_logic"} {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set fence [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+  }
+}
 foreach group [$block getGroups] {
   set region [$group getRegion]
   odb::dbGroup_destroy $group
@@ -101,6 +108,58 @@ proc place_reset_registers {} {
 }
 place_reset_registers
 
+# port registers at the heads of their routes
+source flow/top/repeaters.tcl
+
+# The write bus's copy for slices 2 and 5, with its clock gate, stands where channel b-c meets the
+# row channel under the notch.
+set far_slices {u_slice2 u_slice5}
+set head [channel_head $far_slices]
+set copy_cells {}
+foreach name $far_slices {
+  foreach term [[$block findInst $name] getITerms] {
+    if {[regexp {^in_(data|hdr|valid)} [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+      foreach cell [register_cells $term] {
+        if {$cell ni $copy_cells} {
+          lappend copy_cells $cell
+        }
+      }
+    }
+  }
+}
+move_cells $copy_cells $head 1.0
+
+# The host read port's registers stand at the top logic's west edge, level with the ports. At the
+# ports themselves the upper data word's path from the slices (26 ps of slack at the global route
+# of 2026-12-24) would take the whole route instead.
+set host_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match host_rd_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    lappend host_ports $bterm
+  }
+}
+set port_low 1e9
+set port_high -1e9
+foreach bterm [concat $host_ports [$block findBTerm host_rd_ready]] {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_low [expr {min($port_low, [um_of [$box yMin]])}]
+  set port_high [expr {max($port_high, [um_of [$box yMax]])}]
+}
+set host_middle [expr {($port_low + $port_high) / 2}]
+lassign $fence fence_left fence_bottom fence_right fence_top
+set host_area [list $fence_left [expr {max($fence_bottom, $host_middle - 11.0)}] [expr {$fence_left + 14.0}] \
+  [expr {min($fence_top, $host_middle + 11.0)}]]
+set host_cells {}
+foreach bterm $host_ports {
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  foreach cell [register_cells [$buffer findITerm A]] {
+    if {$cell ni $host_cells} {
+      lappend host_cells $cell
+    }
+  }
+}
+move_cells $host_cells $host_area 1.0
+
 # port_ties: tie cells whose every load is a port buffer held at its pin
 proc port_ties {pinned} {
   set ties {}
@@ -144,6 +203,60 @@ dict for {tie loads} [port_ties $pinned] {
   $tie setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   puts "place: [$tie getName] moved beside the [llength $loads] port buffers that it drives"
 }
+detailed_placement
+
+# planned repeaters on the long wires of the moved registers
+set planned {}
+set head_x [lindex [middle $head] 0]
+set head_y [lindex [middle $head] 1]
+foreach term [[$block findInst u_slice2] getITerms] {
+  if {![regexp {^in_(data|hdr|valid)} [[$term getMTerm] getName]] || [$term getNet] eq "NULL"} {
+    continue
+  }
+  set driver [term_driver $term]
+  set near {}
+  foreach other [[$term getNet] getITerms] {
+    if {$other ne $term && [$other isInputSignal]} {
+      lappend near $other
+    }
+  }
+  set box [$term getBBox]
+  lappend planned {*}[plan_chain $driver [list $term] [list [list $head_x $head_y] [list $head_x [um_of [$box yMin]]]] \
+    $near]
+}
+foreach cell $copy_cells {
+  set master [[$cell getMaster] getName]
+  set pin [expr {[string match ICG* $master] ? "ENA" : "D"}]
+  if {![[$cell getMaster] isSequential]} {
+    continue
+  }
+  set term [$cell findITerm $pin]
+  set driver [term_driver $term]
+  lassign [[$driver getInst] getLocation] x y
+  lappend planned {*}[plan_chain $driver [list $term] [list [list [um_of $x] $head_y] [list $head_x $head_y]]]
+}
+set row_low [expr {$host_middle - 5.0}]
+set row_high [expr {$host_middle + 5.0}]
+foreach bterm [concat $host_ports [$block findBTerm host_rd_ready]] {
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set pin_y [um_of [lindex [$buffer getLocation] 1]]
+  set lane [expr {min($row_high, max($row_low, $pin_y))}]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set term [$buffer findITerm A]
+    set driver [term_driver $term]
+    lappend planned {*}[plan_chain $driver [list $term] [list [list $fence_left $lane]]]
+  } else {
+    set driver [$buffer findITerm Y]
+    set loads {}
+    foreach other [[$driver getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    lappend planned {*}[plan_chain $driver $loads [list [list $fence_left $lane]]]
+  }
+}
+puts "place: [llength $planned] planned repeaters"
 detailed_placement
 estimate_parasitics -placement
 

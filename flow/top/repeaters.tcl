@@ -1,0 +1,219 @@
+# Port registers at the heads of their routes, and planned repeaters on the long top wires.
+#
+# Repeater plan, from the kit's layer RC (setRC.tcl): M6 has 11.9 ohm/um and 0.176 fF/um, M7 12.5
+# ohm/um and 0.147 fF/um. A BUFx12f_ASAP7_75t_L (about 0.48 kohm of drive at SS, 2.3 fF of input)
+# meets 67.5 ps of slew at the far end (75 ps less 10%) over at most 145 um of M6 or 155 um of M7,
+# at 0.37 and 0.34 ps/um. Repair sees every wire at the platform's mean 32 ohm/um and strings
+# BUFx3 every 35 um, at about 1.5 ps/um. The plan puts one BUFx12f at the driver and one every
+# 100 um, which leaves room for bends and for stretches on M4 and M5 (about 20 ohm/um).
+set ::plan_cell BUFx12f_ASAP7_75t_L
+set ::plan_spacing 100.0
+
+# um_of DBU: a database length in um
+proc um_of {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# dbu_at UM: an um length in database units
+proc dbu_at {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# term_driver TERM: the output terminal on TERM's net, or ""
+proc term_driver {term} {
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+# slice_boxes: {x_min y_min x_max y_max} of every slice, in um
+proc slice_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [um_of [$box xMin]] [um_of [$box yMin]] [um_of [$box xMax]] [um_of [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# channel_head SLICES: the area {left bottom right top} in um where the column channel that faces
+# the named slices' pin edge meets the row channel above the highest of them
+proc channel_head {slices} {
+  set block [ord::get_db_block]
+  set pin_x {}
+  set top 0.0
+  foreach name $slices {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    lappend pin_x [um_of [expr {[$inst getOrient] eq "R0" ? [$box xMax] : [$box xMin]}]]
+    set top [expr {max($top, [um_of [$box yMax]])}]
+  }
+  set edge [lindex $pin_x 0]
+
+  # channel sides: the nearest slice edges left and right of the pin edge
+  set left 0.0
+  set right [um_of [[$block getDieArea] xMax]]
+  set above [um_of [[$block getDieArea] yMax]]
+  foreach box [slice_boxes] {
+    lassign $box x1 y1 x2 y2
+    if {$x2 <= $edge + 1e-3 && $x2 > $left} {
+      set left $x2
+    }
+    if {$x1 >= $edge - 1e-3 && $x1 < $right} {
+      set right $x1
+    }
+    if {$y1 >= $top - 1e-3 && $y1 < $above && $x2 > $edge - 20 && $x1 < $edge + 20} {
+      set above $y1
+    }
+  }
+
+  # the notch's blockage on M1 closes the row channel from above
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1" && [um_of [$box xMin]] < $right && [um_of [$box xMax]] > $left} {
+      set above [expr {min($above, [um_of [$box yMin]])}]
+    }
+  }
+  return [list $left $top $right $above]
+}
+
+# move_cells CELLS AREA HALO: the cells, in their order by x, spread over the rows of AREA (um) that
+# lie HALO um inside it; legalisation then puts each on the nearest site
+proc move_cells {cells area halo} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  lassign $area left bottom right top
+  set left [expr {$left + $halo}]
+  set right [expr {$right - $halo}]
+  set bottom [expr {$bottom + $halo}]
+  set top [expr {$top - $halo}]
+  set rows [expr {max(1, int([dbu_at [expr {$top - $bottom}]] / $row_height))}]
+  set per_row [expr {int(ceil([llength $cells] / double($rows)))}]
+  set step [expr {[dbu_at [expr {$right - $left}]] / max(1, $per_row)}]
+  set index 0
+  foreach inst [lsort -command by_x $cells] {
+    set x [expr {[dbu_at $left] + ($index / $rows) * $step}]
+    set y [expr {[dbu_at $bottom] + ($index % $rows) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+  puts [format "repeaters: %d cells moved into x %.2f-%.2f um, y %.2f-%.2f um" [llength $cells] $left $right $bottom $top]
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
+}
+
+# register_cells TERM: the register that drives TERM's net, the buffers and inverters between, and
+# the clock gate that drives the register's clock, as instances
+proc register_cells {term} {
+  set cells {}
+  set driver [term_driver $term]
+  while {$driver ne ""} {
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+      set clock [term_driver [$inst findITerm CLK]]
+      if {$clock ne "" && [string match ICG* [[[$clock getInst] getMaster] getName]]} {
+        lappend cells [$clock getInst]
+      }
+      return $cells
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    set driver [term_driver [$inst findITerm A]]
+  }
+  return {}
+}
+
+# plan_chain DRIVER LOADS CORNERS NEAR: repeaters of plan_cell on the path from the driver terminal
+# to the loads (terminals of one net) through CORNERS ({x y} in um), one at the driver and then one
+# every plan_spacing, none closer than a third of the spacing to the loads. The NEAR terminals of
+# the same net move to the buffer at the driver. The buffers and their nets are kept from repair.
+# Returns the new buffers' names, the one at the driver last.
+set ::plan_chains 0
+proc plan_chain {driver loads corners {near {}}} {
+  global plan_cell plan_spacing
+  set prefix plan[incr ::plan_chains]
+  set block [ord::get_db_block]
+  set start [[$driver getInst] getLocation]
+  set points [list [list [um_of [lindex $start 0]] [um_of [lindex $start 1]]]]
+  foreach corner $corners {
+    lappend points $corner
+  }
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set x [expr {$x + [um_of [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set y [expr {$y + [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  }
+  lappend points [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+
+  # positions along the path
+  set total 0.0
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x1 y1
+    lassign [lindex $points $index] x2 y2
+    set total [expr {$total + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  set places {}
+  for {set distance 0.0} {$total - $distance > $plan_spacing / 3} {set distance [expr {$distance + $plan_spacing}]} {
+    lappend places [point_at $points $distance]
+  }
+
+  # from the loads back to the driver
+  set names {}
+  set pins [lmap load $loads {term_name $load}]
+  set count [llength $places]
+  foreach place [lreverse $places] {
+    incr count -1
+    set name [get_full_name [insert_buffer -buffer_cell $plan_cell -load_pins $pins -location $place \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net]]
+    set pins [list $name/A]
+    lappend names $name
+  }
+  set first_net [[[ord::get_db_block] findInst [lindex $names end]] findITerm Y]
+  foreach term $near {
+    $term disconnect
+    $term connect [$first_net getNet]
+  }
+  foreach name $names {
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
+  }
+  set_dont_touch [get_nets -of_objects [get_pins [lindex $pins 0]]]
+  return $names
+}
+
+# term_name TERM: the timer's name of an instance terminal
+proc term_name {term} {
+  return "[string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]"
+}
+
+# point_at POINTS DISTANCE: the point DISTANCE um along the path through POINTS
+proc point_at {points distance} {
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] x1 y1
+    lassign [lindex $points $index] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$distance <= $length || $index == [llength $points] - 1} {
+      set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+      return [list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
+# middle AREA: the centre of {left bottom right top}
+proc middle {area} {
+  lassign $area left bottom right top
+  return [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+}
