@@ -7,7 +7,22 @@
 source flow/top/setup.tcl
 source flow/common/clock.tcl
 source flow/top/leaves.tcl
+source flow/top/clock_wires.tcl
 open_top_stage place
+
+# The planned repeaters are freed for the tree's repairs: kept, their nets and pins stopped
+# repair_timing (ODB-0372, rebuffering a kept net) and repair_design (RSZ-3006, a buffer ahead of a
+# kept pin), where both should pass them by. Buffer removal stays off from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match plan* [lindex [split [$inst getName] /] end]]} {
+    $inst setDoNotTouch 0
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        [$term getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
 
 # hold_root_at_port PORT: the cells on PORT's net beside its pin, inside the die. The clock pins
 # sit on the notch's west edge, so the cells go 3 um west of the pin.
@@ -234,10 +249,9 @@ size_clock_drivers 40
 estimate_fresh
 
 # The top's registers come to within half a step of the 95% quantile of their arrivals, before
-# the slices are balanced against them: three quarters of them hang on the free branches and came
-# 50 to 90 ps before the gated gearbox and write-bus branches (trial of 2026-12-24 03:55 with the
-# 75% quantile as target, which left the free branches where they were). BUFx4 as in the slices'
-# chains: some 27 ps at SS.
+# the slices are balanced against them. Three quarters of them hang on the free branches, which
+# come well before the gated gearbox and write-bus branches, and a lower quantile left them where
+# they were. BUFx4 as in the slices' chains, some 27 ps at SS.
 set leaf_delay_cell BUFx4_ASAP7_75t_L
 report_leaf_spread core_clk "after the builder"
 balance_leaves core_clk 0.95 27.0 8
@@ -281,9 +295,8 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 set step_delay 18.0
 
-# Every slice clock pin gets a driver of its own beside it first. Timed on fresh delays, the pins
-# met the target within 9 ps with no delay buffer (trial of 2026-12-24 04:40), and the slice net's
-# long-wire repeaters then drove them at up to 74.1 ps of slew at SS against the 45 ps limit.
+# Every slice clock pin gets a driver of its own beside it first: without one, the slice net's
+# long-wire repeaters drove the pins well over the 45 ps clock slew limit.
 foreach pin $slice_pin_names {
   delay_slice_pin $pin
 }
@@ -396,10 +409,10 @@ dict for {slice register} $reset_registers {
 }
 
 # axil_clk is the chip clock divided by two with coinciding rising edges, and the control port's
-# registers exchange data with core_clk's. Its own small tree came some 340 ps before core_clk's
-# at FF once the core tree was balanced (hold -109.9 ps from u_regs/request_data[8] into
-# cfg_err_skip[0], tree stage of 2026-12-24 05:41). A chain of BUFx4 at its port grows, each step
-# measured, until its registers' mean arrival meets the top's flops' within half a step.
+# registers exchange data with core_clk's. Its own small tree comes far earlier than the balanced
+# core tree, which breaks hold on the crossings from the control port's request registers. A
+# chain of BUFx4 at its port grows, each step measured, until its registers' mean arrival meets
+# the top's flops' within half a step.
 set axil_pins {}
 foreach pin [all_registers -clock axil_clk -clock_pins] {
   lappend axil_pins [get_full_name $pin]
@@ -422,8 +435,8 @@ estimate_fresh
 puts [format "cts: axil_clk %d delay buffers, its registers %.1f ps before the top's flops" $axil_count $axil_gap]
 
 # The delay buffers on the leaves, pins and reset registers are BUFx4: those whose branch misses
-# 40 ps take a larger size (the trial of 2026-12-24 04:56 left 61.0 ps at a reset synchroniser's
-# clock pin). A larger buffer is faster by a few ps, which the balance above allows for.
+# 40 ps take a larger size. A larger buffer is faster by a few ps, which the balance above allows
+# for.
 size_clock_drivers 40
 estimate_fresh
 lassign [worst_clock_slew] slew pin
@@ -454,7 +467,9 @@ estimate_fresh
 # Hold buffers and their legalisation cost setup paths some ps; a second setup pass wins them back.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 clear_slices
+set links [close_clock_links]
 detailed_placement
+free_clock_links $links
 check_placement -verbose
 estimate_fresh
 

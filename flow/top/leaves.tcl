@@ -1,17 +1,11 @@
 # Leaf balancing of the top's core_clk tree. The tree builder balances gated against free branches
-# coarsely: on the top of 2026-12-24 00:09 the registers' arrivals spread from 600 to 740 ps after
-# the tree stage (estimated on placement), and from 492.8 to 707.5 ps at SS on the routed wires,
-# so that 36 port registers missed the 58.8 ps port skew limit and host_wr_valid's capture flop in
-# the host steering unit came 166 ps before the mean. Each leaf net whose registers come early gets
-# a delay buffer between its driver and its registers, one buffer a round, each round measured,
-# until its mean arrival lies within half a step of the target, as 'signoff help closing' advises
-# for useful skew (insert_buffer -load_pins after the tree, one leaf net at a time).
+# coarsely, which spread the registers' arrivals far past the port skew limit. Each leaf net whose
+# registers come early gets a delay buffer between its driver and its registers, one buffer a
+# round, each round measured, until its mean arrival lies within half a step of the target.
 
 # estimate_fresh: placement parasitics, and every delay and arrival computed anew. After buffers
-# went in on the clock tree, incremental timing kept stale arrivals on part of it: in the trial of
-# 2026-12-24 04:14 the free registers' branch read 424 to 428 ps in the session and 721.6 ps in a
-# fresh session on the saved database, so the balancing and the chains that follow it aimed at
-# wrong figures.
+# go in on the clock tree, incremental timing keeps stale arrivals on part of it, and the
+# balancing then aims at wrong figures.
 proc estimate_fresh {} {
   estimate_parasitics -placement
   sta::delays_invalid
@@ -20,8 +14,7 @@ proc estimate_fresh {} {
 # leaf_nets CLOCK: {net_name {pin ...}} of every clock net that drives register clock pins of CLOCK,
 # the pins as the timer's objects; clock gates are not registers here, since their own leaves follow
 # them. The database escapes brackets and slashes inside flat names (gen_gbx\[0\].u_gbx\/_0771_)
-# and the timer does not: names meet without the escapes. Compared as written, they met on 45 of
-# 6,895 registers (trial of 2026-12-24 04:14), and the balancing acted on those alone.
+# and the timer does not, so names are compared without the escapes.
 proc leaf_nets {clock} {
   set registers [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
