@@ -34,7 +34,7 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_SLICE_VIEWS) TOP_THREADS=
 TOP_COMMON := flow/top/setup.tcl flow/common/stage.tcl flow/common/libraries.tcl constraints/wce_top.sdc \
   $(KIT_SETTINGS) $(TOP_SLICE_FILES)
 
-TOP_STAGES := floorplan pdn scan place cts grt drt trim fill final
+TOP_STAGES := floorplan pdn scan place cts grt drt eco fill final
 
 .PHONY: top top-synth top-check top-clean $(addprefix top-,$(TOP_STAGES))
 
@@ -77,13 +77,12 @@ endef
 $(eval $(call top_stage,floorplan,$(TOP_BUILD)/synth.v,flow/top/stages.tcl))
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,flow/common/supply_clearance.tcl))
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
-$(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb,flow/top/stages.tcl))
-$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl flow/top/leaves.tcl))
+$(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb,flow/top/stages.tcl flow/top/repeaters.tcl))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl flow/top/leaves.tcl flow/top/clock_wires.tcl))
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl))
 $(eval $(call top_stage,drt,$(TOP_BUILD)/grt.odb))
-# Supply pins that the port clearance left without a wire (flow/top/trim.tcl).
-$(eval $(call top_stage,trim,$(TOP_BUILD)/drt.odb))
-$(eval $(call top_stage,fill,$(TOP_BUILD)/trim.odb))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/drt.odb,flow/common/eco.tcl flow/common/clock_layers.tcl))
+$(eval $(call top_stage,fill,$(TOP_BUILD)/eco.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/fill.odb,flow/common/clock_layers.tcl))
 
 # The placed top against its floorplan: slots, channels, repeaters only outside the top logic, port edges.

@@ -41,3 +41,9 @@ puts "drt: $markers violations left"
 save_stage $build drt
 record_stage $build drt "drc $markers"
 save_picture $build/drt.png
+
+# parasitics for the ECO stage, extracted after the database is written, since extraction
+# reorders the wires in the session's database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $build/drt.spef

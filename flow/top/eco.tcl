@@ -1,0 +1,190 @@
+# ECO on the routed wce_top, timed on the detailed route's extraction. Flavour swaps first, since
+# they change no outline and no pin shape, then stronger drivers and hold buffers. Only new and
+# resized cells move, and only nets whose pins changed or moved are routed again.
+
+source flow/top/setup.tcl
+source flow/common/clock_layers.tcl
+source flow/common/eco.tcl
+
+# margins over the sign-off limits, in ps and percent
+set setup_margin 5.0
+set hold_margin 4.0
+set slew_margin 10.0
+
+# The SPEF is the detailed-routing stage's: extraction in this session reorders the wires that the
+# ECO's route starts from.
+read_top_views
+read_db $build/drt.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/drt.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics $trunk_layer
+set_dont_use $dont_use
+
+# Nets that the repairs change are estimated from their placement; every other net keeps its
+# extracted parasitics.
+est::set_parasitics_src placement
+
+# report_state TAG: worst slacks and slew misses at this point
+proc report_state {tag} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, %d slew misses" $tag $setup $hold [sta::max_slew_violation_count]]
+}
+report_state before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_before.rpt
+
+# The planned repeaters may take a stronger twin here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+set before [net_signatures]
+set footprints [inst_footprints]
+
+# Every edit from here on is known to the global router, which routes the changed nets again.
+# The slice master is shown as CORE to it, as in stage grt.
+set slice_master [[ord::get_db] findMaster wce_slice]
+$slice_master setType CORE
+global_route -start_incremental
+$slice_master setType BLOCK
+est::set_parasitics_src placement
+
+# 1. flavour swaps
+set slew_target [expr {$::kit(max_transition_data) * (1.0 - $slew_margin / 100.0)}]
+set swapped [lvt_setup $setup_margin 20]
+lappend swapped {*}[lvt_slew_drivers $build/reports/eco_slew_swaps.rpt $slew_target]
+report_state "after flavour swaps"
+
+# 2. stronger drivers
+set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
+report_state "after resizing"
+
+# Larger drivers load their fan-in: setup takes its time back by flavour swaps.
+lappend swapped {*}[lvt_setup $setup_margin 20]
+write_swaps $build/reports/eco_swaps.txt $swapped
+puts "eco: [llength $swapped] flavour swaps, [llength $resized] resized drivers"
+
+# 3. hold, by the repair's own buffers: the top's paths fall into several groups, which the
+# single-path search of hold_buffers does not take. Path searches after these edits crashed this
+# OpenSTA build, so only whole-design figures follow.
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+report_state "after hold repair"
+
+# repair_design stays out: on this database it stopped with RSZ-0074, building a net's tree from
+# global routes that no longer reached its resized driver's pins.
+
+# 4. legalisation: unchanged cells stay. New and resized cells keep a site clear on each side, so
+# that the router finds pin access beside them (DRT-1231 on untouched neighbours otherwise).
+set locked {}
+set moving {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend moving [string map {\\ ""} $name]
+  }
+}
+puts "eco: [llength $moving] new or resized cells to place"
+if {[llength $moving] > 0} {
+  set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+  detailed_placement
+  set_placement_padding -instances [get_cells $moving] -left 0 -right 0
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# 5. routing: every net whose pins, footprints or places changed loses its wires
+set block [ord::get_db_block]
+set after [net_signatures]
+set rerouted {}
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+puts "eco: [llength $rerouted] nets to route again"
+$slice_master setType CORE
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
+$slice_master setType BLOCK
+lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}
+
+set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
+
+# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
+# touch, beside a moved cell. That net then loses its wires too and the route runs again; three
+# such stops end the stage. Tcl gets only the error's code, so the pin is read from this stage's
+# log, where mk/top.mk sends the session's output.
+proc access_error_pin {log} {
+  flush stdout
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  return [lindex $pins end]
+}
+
+proc route_eco {report log} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    set pin_name [access_error_pin $log]
+    if {![string match *DRT-1231* $message] || $pin_name eq ""} {
+      error $message
+    }
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, which names no connected pin: $message"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: detailed route stopped on $pin_name (DRT-1231); [$net getName] routed from scratch"
+  }
+  error "eco: detailed route stopped three times on pins without access point"
+}
+file delete -force $build/reports/eco_violations.rpt
+route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
+
+set markers [detailed_route_num_drvs]
+puts "eco: $markers violations left"
+
+save_stage $build eco
+
+# timing of the repaired layout, extracted again
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $build/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_hold.rpt
+report_tns -digits 1
+report_state after
+
+record_stage $build eco "drc $markers"
+save_picture $build/eco.png
