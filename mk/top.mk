@@ -52,7 +52,7 @@ $(TOP_BUILD)/synth.hash: FORCE
 
 # ORFS runs only to its netlist: its own database would need the slice's LEF. The stub is an
 # order-only prerequisite: its content follows the slice's RTL and slice_stub.tcl, which the hash
-# reads, and its date follows the checkout (a fresh work tree redid synthesis on 2026-12-24 05:02).
+# reads, and its date follows the checkout, which would otherwise redo synthesis in a fresh work tree.
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash | $(TOP_SLICE_STUB)
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_RESULTS)/1_*

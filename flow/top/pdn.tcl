@@ -155,8 +155,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The stock via arrays break cut spacing above M6 and between M8 and M9, so these stacks keep
 # a cut pitch of 0.114 um. A stack under a 1.6 um M9 strap also drew its M7 landing 1.6 um wide,
-# over M7's 0.64 um width limit (M7.W.2, 830 markers in the deck's sample of 2026-12-24 02:21):
-# at most four columns of cuts keep the landing under it.
+# over M7's 0.64 um width limit (M7.W.2): at most four columns of cuts keep the landing under it.
 set stack_columns 4
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $stack_columns
 
@@ -181,9 +180,8 @@ add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114} -max_colum
 pdngen
 
 # Port edges. Pins stand on M4, M6 and M7 at the west and south edges and at the notch's edges, and
-# the grid's straps and via stacks ran over them: the detailed route of 2026-12-24 00:09 left 193
-# violations between port wires and the supply at the west and south edges, and a pin on an M6
-# strap shorted VDD to VSS through two ports. Supply shapes from the layer under a pin's layer
+# the grid's straps and via stacks left port wires no room and shorted an M6 pin to a strap.
+# Supply shapes from the layer under a pin's layer
 # upwards keep 2 um from the pin: at the west edge's M4 pins the M5 straps and their stacks from M3
 # up, at the south edge's M7 pins the M6 straps and their vias. The rails on M1 and M2 stay whole,
 # and so do the M5 straps under the south ports, which feed the rows there.

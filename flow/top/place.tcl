@@ -130,8 +130,8 @@ foreach name $far_slices {
 move_cells $copy_cells $head 1.0
 
 # The host read port's registers stand at the top logic's west edge, level with the ports. At the
-# ports themselves the upper data word's path from the slices (26 ps of slack at the global route
-# of 2026-12-24) would take the whole route instead.
+# ports themselves the upper data word's path from the slices, which has little slack, would take
+# the whole route instead.
 set host_ports {}
 foreach bterm [$block getBTerms] {
   if {[string match host_rd_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
