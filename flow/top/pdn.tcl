@@ -155,8 +155,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The stock via arrays break cut spacing above M6 and between M8 and M9, so these stacks keep
 # a cut pitch of 0.114 um. A stack under a 1.6 um M9 strap also drew its M7 landing 1.6 um wide,
-# over M7's 0.64 um width limit (M7.W.2, 830 markers in the deck's sample of 2026-12-24 02:21):
-# at most four columns of cuts keep the landing under it.
+# over M7's 0.64 um width limit (M7.W.2): at most four columns of cuts keep the landing under it.
 set stack_columns 4
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $stack_columns
 
@@ -181,15 +180,80 @@ add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114} -max_colum
 pdngen
 
 # Port edges. Pins stand on M4, M6 and M7 at the west and south edges and at the notch's edges, and
-# the grid's straps and via stacks ran over them: the detailed route of 2026-12-24 00:09 left 193
-# violations between port wires and the supply at the west and south edges, and a pin on an M6
-# strap shorted VDD to VSS through two ports. Supply shapes from the layer under a pin's layer
+# the grid's straps and via stacks left port wires no room and shorted an M6 pin to a strap.
+# Supply shapes from the layer under a pin's layer
 # upwards keep 2 um from the pin: at the west edge's M4 pins the M5 straps and their stacks from M3
 # up, at the south edge's M7 pins the M6 straps and their vias. The rails on M1 and M2 stay whole,
 # and so do the M5 straps under the south ports, which feed the rows there.
 set port_clearance 2.0
 
 clear_port_edges $port_clearance {}
+
+# pdngen draws a supply pin wherever a strap meets the die's edge, and the cuts above move some
+# strap ends away from their pins. A pin that no wire of its net touches is cut off from the grid,
+# which stops the IR analysis, so it goes.
+
+# touching BOX BOXES: whether any of BOXES touches or overlaps BOX
+proc touching {box boxes} {
+  lassign $box x1 y1 x2 y2
+  foreach other $boxes {
+    lassign $other a1 b1 a2 b2
+    if {$a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# remove_orphan_pins: every VDD or VSS pin shape that no wire of its net touches on its layer,
+# named and destroyed; returns how many
+proc remove_orphan_pins {} {
+  set block [ord::get_db_block]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set wires [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [[$sbox getTechLayer] getName]
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        for {set bx [expr {[$sbox xMin] / $bin}]} {$bx <= [$sbox xMax] / $bin} {incr bx} {
+          for {set by [expr {[$sbox yMin] / $bin}]} {$by <= [$sbox yMax] / $bin} {incr by} {
+            dict lappend wires [list $layer $bx $by] $box
+          }
+        }
+      }
+    }
+    foreach bpin [[$block findBTerm $net_name] getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set touched 0
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$touched} {incr bx} {
+          for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin && !$touched} {incr by} {
+            set key [list $layer $bx $by]
+            if {[dict exists $wires $key] && [touching $corners [dict get $wires $key]]} {
+              set touched 1
+            }
+          }
+        }
+        if {$touched} {
+          continue
+        }
+        puts [format "pdn: %s pin on %s at (%.3f, %.3f)-(%.3f, %.3f) touches no wire" $net_name $layer \
+          [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+        odb::dbBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
+puts "pdn: [remove_orphan_pins] supply pin shapes without a wire removed"
 
 save_stage $build pdn
 record_stage $build pdn -
