@@ -14,9 +14,10 @@ TOP_SLICE_STUB := $(TOP_BUILD)/wce_slice_stub.v
 TOP_SLICE_VIEWS ?= build/wce_slice/abstract_routed
 TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,wce_slice.lef wce_slice_SS.lib wce_slice_TT.lib wce_slice_FF.lib)
 
-# Every run stays on its own eight cores; the slice's runs keep cores 0-5.
-TOP_CPUS ?= 7-14
-TOP_THREADS ?= 8
+# The top's runs take twelve cores. They share cores 3-5 with the slice's only while the slice's
+# ECO, fill and final run beside the top's first stages.
+TOP_CPUS ?= 3-14
+TOP_THREADS ?= 12
 TOP_PIN := taskset -c $(TOP_CPUS)
 
 # DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless make's command line sets it.

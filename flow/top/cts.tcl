@@ -249,11 +249,13 @@ size_clock_drivers 40
 estimate_fresh
 
 # The top's registers come to within half a step of the 95% quantile of their arrivals, before
-# the slices are balanced against them. Three quarters of them hang on the free branches, which
+# the slices are balanced against them: clock gates first, whose every leaf is early, then the
+# leaves. Three quarters of them hang on the free branches, which
 # come well before the gated gearbox and write-bus branches, and a lower quantile left them where
 # they were. BUFx4 as in the slices' chains, some 27 ps at SS.
 set leaf_delay_cell BUFx4_ASAP7_75t_L
 report_leaf_spread core_clk "after the builder"
+balance_gates core_clk 0.95 27.0 12
 balance_leaves core_clk 0.95 27.0 8
 clear_slices
 detailed_placement

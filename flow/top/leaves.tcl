@@ -141,3 +141,124 @@ proc report_leaf_spread {clock tag} {
   }
   puts "leaves: $tag: $clock register arrivals at 0/5/50/95/100%: [join $figures { / }] ps"
 }
+
+# gate_leaves: {gate {net {pin ...}}} of every clock gate, the gate as its database instance: the
+# leaf nets behind it, through clock buffers and inverters but not through a further gate, each
+# with its registers' clock pins
+proc gate_leaves {clock} {
+  set registers [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set registers [get_full_name $pin] $pin
+  }
+  set gates [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaves [dict create]
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach term [$net getITerms] {
+        set load [$term getInst]
+        set master [$load getMaster]
+        if {![$term isInputSignal] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        set name [string map {\\ ""} "[$load getName]/[[$term getMTerm] getName]"]
+        if {[dict exists $registers $name]} {
+          dict lappend leaves [$net getName] [dict get $registers $name]
+        } elseif {![$master isSequential]} {
+          foreach out [$load getITerms] {
+            if {[$out isOutputSignal]} {
+              lappend nets [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $leaves] > 0} {
+      dict set gates $inst $leaves
+    }
+  }
+  return $gates
+}
+
+# gate_lead LEAVES: the earliest mean arrival among a gate's leaf nets, in ps
+proc gate_lead {leaves} {
+  set earliest 1e9
+  dict for {net pins} $leaves {
+    set earliest [expr {min($earliest, [leaf_arrival $pins])}]
+  }
+  return $earliest
+}
+
+# mark_gate_delay GATE: both nets of the delay buffer that now drives GATE's clock pin marked as
+# clock nets. The buffer is found from the pin: the timer names it inside the gate's module, which
+# the flat database does not know by that name.
+proc mark_gate_delay {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      foreach other [[$term getInst] getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+          [$other getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+}
+
+# balance_gates CLOCK FRACTION STEP ROUNDS: delay buffers ahead of each clock gate whose every
+# leaf comes more than half a step before the FRACTION quantile of the registers' arrivals. The
+# gate's clock then comes as late as its leaves allow: a delay behind the gate (balance_leaves)
+# leaves the gate's own clock early, and each enable check at the gate loses that delay, since
+# the enables start from registers or from ports budgeted at the registers' mean arrival.
+proc balance_gates {clock fraction step rounds} {
+  global leaf_delay_cell
+  estimate_fresh
+  set target [arrival_quantile [leaf_nets $clock] $fraction]
+  set gates [gate_leaves $clock]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set steps [dict create]
+  set before [dict create]
+  set buffers 0
+  set moved [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    dict for {gate leaves} $gates {
+      set gate_step [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : $step}]
+      set lead [gate_lead $leaves]
+      if {$target - $lead > $gate_step / 2} {
+        dict set before $gate $lead
+        lassign [$gate getLocation] x y
+        set name gatedelay_${round}_$added
+        set buffer [insert_buffer -buffer_cell $leaf_delay_cell -load_pins [get_pins [string map {\\ ""} [$gate getName]]/CLK] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
+        mark_gate_delay $gate
+        dict incr moved $gate
+        incr added
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    incr buffers $added
+    estimate_fresh
+    set gates [gate_leaves $clock]
+    dict for {gate lead} $before {
+      set change [expr {[gate_lead [dict get $gates $gate]] - $lead}]
+      if {$change > 1.0} {
+        dict set steps $gate $change
+      }
+    }
+    set before [dict create]
+    puts [format "leaves: gate round %d, %d delay buffers" $round $added]
+  }
+  puts [format "leaves: %d of %d clock gates of %s moved later by %d delay buffers against the target %.1f ps" \
+    [dict size $moved] [dict size $gates] $clock $buffers $target]
+}

@@ -23,7 +23,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # global placement
-global_placement -timing_driven -routability_driven -skip_io -density 0.6 -bin_grid_count 256
+# The tree, repair and hold buffers add about a third to the placed cells' local density at the
+# fence's south-west corner, where the slices' buses enter. A target of 0.45 keeps the routed
+# density there near two thirds.
+global_placement -timing_driven -routability_driven -skip_io -density 0.45 -bin_grid_count 256
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
