@@ -53,7 +53,7 @@ proc overflow_count {file} {
 set congestion $build/reports/grt_congestion.rpt
 file delete -force $congestion $build/reports/grt_congestion_repair.rpt
 $slice_master setType CORE
-global_route -congestion_iterations 5 -congestion_report_file $congestion -allow_congestion -verbose
+global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
 $slice_master setType BLOCK
 set overflow [overflow_count $congestion]
 puts "grt: $overflow overflowing gcells after the first route"
