@@ -259,6 +259,99 @@ foreach bterm [concat $host_ports [$block findBTerm host_rd_ready]] {
     lappend planned {*}[plan_chain $driver $loads [list [list $fence_left $lane]]]
   }
 }
+
+# port_loads DRIVER: the input terminals on the net of a port buffer's output
+proc port_loads {driver} {
+  set loads {}
+  foreach other [[$driver getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      lappend loads $other
+    }
+  }
+  return $loads
+}
+
+# slice_boxes: {name {x_min y_min x_max y_max}} of every slice, in um
+proc slice_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set boxes [$inst getName] [list [um_of [$box xMin]] [um_of [$box yMin]] [um_of [$box xMax]] [um_of [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# row_channel Y: {low high} of the row channel of column a that holds Y
+proc row_channel {y} {
+  set low 0.0
+  set high 1e9
+  dict for {name box} [slice_boxes] {
+    lassign $box left bottom right top
+    if {$left > 1.0} {
+      continue
+    }
+    if {$top <= $y} {
+      set low [expr {max($low, $top)}]
+    }
+    if {$bottom >= $y} {
+      set high [expr {min($high, $bottom)}]
+    }
+  }
+  return [list $low $high]
+}
+
+# Host request inputs: the ports stand in the row channel under the fence, and repair strings BUFx12f
+# every 30 um along it, at about 1 ps/um. The plan runs each along the channel to the fence's west
+# edge, as the read port's ready.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^host_(wr_valid|rreq_)} [$bterm getName]]} {
+    continue
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set pin_y [um_of [lindex [$buffer getLocation] 1]]
+  lassign [row_channel $pin_y] channel_low channel_high
+  set lane [expr {min($channel_high - 1.0, max($channel_low + 1.0, $pin_y))}]
+  set driver [$buffer findITerm Y]
+  lappend planned {*}[plan_chain $driver [port_loads $driver] [list [list $fence_left $lane]]]
+}
+
+# Scan inputs: each chain's input crosses the die from the north-west corner to its slice. The
+# plan follows the channels, east along the top one, down channel a-b, and for column c along the
+# row channel above the slice and down channel b-c.
+set boxes [slice_boxes]
+lassign [dict get $boxes u_slice0] a_left a_bottom a_right a_top
+lassign [dict get $boxes u_slice1] b_left b_bottom b_right b_top
+lassign [dict get $boxes u_slice2] c_left c_bottom c_right c_top
+set channel_ab [expr {($a_right + $b_left) / 2}]
+set channel_bc [expr {($b_right + $c_left) / 2}]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[[$buffer getMaster] isBlock]} {
+    continue
+  }
+  set driver [$buffer findITerm Y]
+  set loads [port_loads $driver]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slice [[lindex $loads 0] getInst]
+  lassign [dict get $boxes [$slice getName]] left bottom right top
+  set pin_y [um_of [[[lindex $loads 0] getBBox] yMin]]
+  set port_y [um_of [lindex [$buffer getLocation] 1]]
+  set corners [list [list $channel_ab $port_y]]
+  if {$left > $channel_bc} {
+    set row_y [expr {($top + [lindex [row_channel [expr {$top + 1.0}]] 1]) / 2}]
+    lappend corners [list $channel_ab $row_y] [list $channel_bc $row_y] [list $channel_bc $pin_y]
+  } else {
+    lappend corners [list $channel_ab $pin_y]
+  }
+  lappend planned {*}[plan_chain $driver $loads $corners]
+}
 puts "place: [llength $planned] planned repeaters"
 detailed_placement
 estimate_parasitics -placement
