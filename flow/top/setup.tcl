@@ -39,11 +39,6 @@ proc open_top_stage {name} {
   }
   load_stage $build $name $sdc
   set_kit_parasitics $trunk_layer
-
-  # Long top wires run on M6-M7, and local ones are too short for their resistance to count. At
-  # the platform's mean of 32 ohm/um, repair put a buffer every 30 um along the channels, planned
-  # repeaters or not.
-  set_wire_rc -signal -layer M6
   set_dont_use $dont_use
 }
 
