@@ -71,9 +71,19 @@ set_load 10 [get_ports scan_out*]
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
+# port_reference CLOCK: the budgets' reference register. A flat session with the slices' netlists
+# also sees the slices' own registers, a slice's insertion delay deeper than the top's, so it names
+# the register that the top's own session chose in ::wce_top_reference ({clock pin ...}).
+proc port_reference {clock} {
+  if {[info exists ::wce_top_reference] && [dict exists $::wce_top_reference $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [dict get $::wce_top_reference $clock]]]
+  }
+  return [at_mean_arrival $clock]
+}
+
 if {$mode ne "shift"} {
-  set core_outside [at_mean_arrival core_clk]
-  set axil_outside [at_mean_arrival axil_clk]
+  set core_outside [port_reference core_clk]
+  set axil_outside [port_reference axil_clk]
 
   # host write, read request and read data
   set host_inputs [wce_top_ports input host_*]
@@ -116,7 +126,7 @@ if {$mode ne "shift"} {
   set_output_delay -max 100 {*}$core_outside $scan_outputs
   set_output_delay -min 0 {*}$core_outside $scan_outputs
 } else {
-  set scan_outside [at_mean_arrival scan_clk]
+  set scan_outside [port_reference scan_clk]
 
   # During shift the outside logic keeps its functional budgets, now against the scan clock.
   set_input_delay -max 590 {*}$scan_outside [wce_top_ports input host_*]

@@ -147,6 +147,9 @@ FLAT_CLOCKS ?= propagated
 FLAT_SESSIONS ?= func:SS func:FF shift:SS shift:FF
 FLAT_OUT ?= $(CHECKS_BUILD)/flat_timing
 FLAT_RUN ?= make check-flat-timing
+# The port budgets' reference registers come from a session of the top on the slice's Liberty,
+# as sign-off's; %CORNER% as above.
+FLAT_REFERENCE_LIB ?= $(CHECKS_SLICE)/abstract/wce_slice_%CORNER%.lib
 
 # $(call flat_sessions): each session's log, then a summary whose first line names the run
 define flat_sessions
@@ -158,11 +161,19 @@ define flat_sessions
 	for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; \
 	  log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	  reference=$(FLAT_OUT)/$${mode}_$${corner}_reference.txt; rm -f $$reference; \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_LIB=$$(echo '$(FLAT_REFERENCE_LIB)' | sed "s/%CORNER%/$$corner/") \
+	  FLAT_TOP_SPEF=$$(echo '$(FLAT_TOP_SPEF)' | sed "s/%CORNER%/$$corner/") \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REFERENCE_OUT=$$reference \
+	    $(CHECKS_STA) scripts/checks/flat_timing.tcl > $(FLAT_OUT)/$${mode}_$${corner}_reference.log 2>&1; \
+	  grep '^flat_timing' $(FLAT_OUT)/$${mode}_$${corner}_reference.log | tee -a $$summary; \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$$(echo '$(FLAT_TOP_SPEF)' | sed "s/%CORNER%/$$corner/") \
 	  FLAT_SLICE_SPEF=$$(echo '$(FLAT_SLICE_SPEF)' | sed "s/%CORNER%/$$corner/") \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_REFERENCE=$$reference \
 	    $(CHECKS_STA) scripts/checks/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	  grep -E '^reference' $$log | tee -a $$summary; \
 	  grep -E '^(mode|func|shift|annotation|flat_timing|FIGURE)' $$log | tee -a $$summary; \
 	  grep -q '^flat_timing: \(PASS\|FAIL\)' $$log || { echo "flat_timing: FAIL, $$mode at $$corner stopped without a verdict, see $$log" | tee -a $$summary; failed=1; }; \
 	done; \
@@ -412,6 +423,11 @@ case-flat-timing:
 	  env $(FLAT_CASE_ENV) FLAT_SLICE_SPEF=$(CASES_BUILD)/flat_slice_heavy.spef FLAT_MODE=shift FLAT_CORNER=SS \
 	    $(CHECKS_STA) scripts/checks/flat_timing.tcl,\
 	  path groups with negative slack in shift at SS)
+	printf 'core_clk u_nowhere/CLK\n' > $(CASES_BUILD)/flat_reference_bad.txt
+	$(call expect_failure,flat timing with a reference register that is not in the design,\
+	  env $(FLAT_CASE_ENV) FLAT_REFERENCE=$(CASES_BUILD)/flat_reference_bad.txt FLAT_MODE=func FLAT_CORNER=FF \
+	    $(CHECKS_STA) scripts/checks/flat_timing.tcl,\
+	  the reference register pin u_nowhere/CLK of core_clk is not in the flat design)
 	$(call expect_pass,flat timing of the placed views$(,) setup and hold in shift at SS,\
 	  env $(FLAT_CASE_ENV) FLAT_MODE=shift FLAT_CORNER=SS $(CHECKS_STA) scripts/checks/flat_timing.tcl,\
 	  flat_timing: PASS)

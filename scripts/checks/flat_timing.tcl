@@ -17,8 +17,9 @@
 #
 # FLAT_SDC replaces constraints/wce_top.sdc, for example by the top's hand-off SDC. The project's
 # SDC counts the port budgets from the mean clock arrival of every register that the session
-# sees, and flat that includes the slices' own registers, deeper in the tree than the top's. The
-# hand-off SDC names the reference pins that sign-off's session of the top chose.
+# sees, and flat that includes the slices' own registers, deeper in the tree than the top's. So a
+# session of the top on the slice's Liberty first writes the reference registers that it chose
+# (FLAT_REFERENCE_OUT, a file of clock and pin), and the flat session reads them (FLAT_REFERENCE).
 #
 # Every driver of a loaded net must carry parasitics. Three kinds of driver are left out and
 # counted: a driver whose net has no load, a tie cell's output (a constant, on no timed path), and,
@@ -282,13 +283,63 @@ if {[llength $slices] != $slice_count} {
 
 # Parasitics, then the constraints: the port budgets count from the mean clock arrival, which
 # needs the wires. The SPEF is read again after the SDC, whose loads are timed right only then.
+# Read twice with no timing update between, the slices' nets came out with more load than their
+# SPEF gives, so a session with reference registers reads the SPEF once, after the SDC.
 set sdc [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "constraints/wce_top.sdc"}]
 if {![file exists $sdc]} {
   fail "FLAT_SDC ($sdc) is missing"
 }
-read_parasitics $slices
+set referenced [expr {[info exists ::env(FLAT_REFERENCE)] && $::env(FLAT_REFERENCE) ne ""}]
+if {!$referenced} {
+  read_parasitics $slices
+}
+if {$referenced} {
+  if {![file exists $::env(FLAT_REFERENCE)]} {
+    fail "FLAT_REFERENCE ($::env(FLAT_REFERENCE)) is missing"
+  }
+  set ::wce_top_reference [dict create]
+  set channel [open $::env(FLAT_REFERENCE)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(\S+)\s+(\S+)$} $line -> clock pin]} {
+      dict set ::wce_top_reference $clock $pin
+    } elseif {[string trim $line] ne "" && ![string match #* $line]} {
+      fail "FLAT_REFERENCE line not read: $line"
+    }
+  }
+  close $channel
+  if {![dict size $::wce_top_reference] && $clocks eq "propagated"} {
+    fail "FLAT_REFERENCE ($::env(FLAT_REFERENCE)) names no reference register"
+  }
+  dict for {clock pin} $::wce_top_reference {
+    if {[get_pins -quiet $pin] eq ""} {
+      fail "the reference register pin $pin of $clock is not in the flat design"
+    }
+    puts "reference: $clock from $pin, as the top's own session"
+  }
+}
 read_sdc $sdc
 read_parasitics $slices
+
+# the reference registers that the SDC chose, for a flat session of the same mode and corner
+if {[info exists ::env(FLAT_REFERENCE_OUT)] && $::env(FLAT_REFERENCE_OUT) ne ""} {
+  if {$slice_view eq ""} {
+    fail "FLAT_REFERENCE_OUT needs the top on the slice's Liberty (FLAT_SLICE_LIB)"
+  }
+  set lines {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    lappend lines "$clock $pin"
+  }
+  if {![llength $lines] && $clocks eq "propagated"} {
+    fail "the SDC chose no reference register in $mode at $corner"
+  }
+  set channel [open $::env(FLAT_REFERENCE_OUT) w]
+  puts $channel "# reference registers of the port budgets, wce_top on [file tail $slice_view], $mode at $corner"
+  puts $channel [join $lines \n]
+  close $channel
+  puts "flat_timing: REFERENCE, [llength $lines] reference registers written to $::env(FLAT_REFERENCE_OUT)"
+  exit 0
+}
 check_annotation $out/${mode}_${corner}_unannotated.txt $clocks
 
 # the slice ports, for the paths that cross the boundary
