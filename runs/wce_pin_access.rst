@@ -194,3 +194,22 @@ FF), electrical (1,368 slew pins at SS) and levels. Its clocks and faults checks
 pending file, edited during the run (a stale clocks row, and a drc row that for some seconds held
 a placeholder); a second whole run (09:58 to 10:57, ``--record``) on the finished file ended SIGNOFF OPEN with 24
 checks passed, clocks and faults (8 of 8) among them, and the same open items and figures.
+
+Notes moved from the flow scripts
+---------------------------------
+
+These facts stood in comments of the flow scripts until the comments were cut down to labels.
+
+- ``flow/common/supply_clearance.tcl`` cited the two routes behind the port clearance. The top's
+  detailed route of 2026-12-24 00:09 left 193 violations between port wires and the supply at the
+  west and south edges, and the slice's detailed route of 2026-12-24 04:57 left three shorts
+  between its program pins and the landings of a VSS stack at the first row's rail.
+- ``flow/slice/pins.tcl`` cited the same top route for the pin access bands. With obstructions
+  over the whole outline the pins lay inside them, 528 of the 801 violations lay within 1.2 um of
+  the slices' pin edges, and the global route saw no capacity in the gcells over the pins (730
+  overflowing gcells). With the band over the whole margin, pdngen cut the south row's rails and
+  left its taps unconnected (PSM-0069).
+- ``flow/top/pdn.tcl`` noted that the grid's straps and via stacks left the port wires no room and
+  shorted an M6 pin to a strap. The comment named no run.
+- ``flow/top/cts.tcl`` noted for the register balancing that a quantile lower than 95% left the
+  registers where they were. The comment named no run.

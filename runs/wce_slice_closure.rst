@@ -195,3 +195,11 @@ Not checked or open
   was judged on placement estimates (377.7-435.4 ps at SS) and on the extracted views.
 - Not run here: ``make checks`` beyond the floorplan check (14 of 14 PASS), the clock layer check
   and the SLVT share; flat timing with the top.
+
+Notes moved from the flow scripts
+---------------------------------
+
+``flow/slice/grt.tcl`` noted that the buffer removal of setup repair took the scan enable's
+branches to 255 ps, which is why setup repair after the global route keeps the slew repair's
+buffers (``-skip_buffer_removal``). The comment named no run; the chain-index slew section above
+has the figures of 2026-12-24.

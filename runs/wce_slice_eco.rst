@@ -102,3 +102,11 @@ Open
 - Path searches after repair_design's edits, and on a path found before a cell swap, crashed this
   OpenSTA build (an edge-table assertion); the ECO therefore runs repair_design last and fetches
   paths again after each swap.
+
+Notes moved from the flow scripts
+---------------------------------
+
+``flow/slice/eco_swaps.tcl`` gave the ECO's trial of 2026-12-24 00:36 as its reason. That trial
+left 20 pins over the 75 ps slew limit on ten nets that the detailed route had rerouted beside the
+changed ones, and six of the ten had RVT drivers. This is why the flavour swaps run once more on
+the routed ECO database.

@@ -184,3 +184,21 @@ After pass 8::
 Most shorts lie on M6 and M4, the layers of the slices' pins, which the global route counted as
 overflowing gcells along the slices' edges. Slices 6 and 7 still need a program stage halfway to
 the south edge (Design review S10).
+
+Notes moved from the flow scripts
+---------------------------------
+
+- ``flow/slice/pins.tcl`` (``place_port_registers``): on 2026-12-23 ``rr_valid``'s register
+  stood seven repeaters from its pin, 340 ps from the slice's clock pin to the port at SS, and the
+  top's read arbiter and program ports missed setup behind such arcs. ``rq_ready``, moved beside
+  its buffer in the same way, missed setup by 650 ps on its way from ``rq_valid`` through the read
+  path's state and back to its pin, so the other outputs stay where placement puts them.
+- ``flow/top/floorplan.tcl``: host and control pins spread 36 um either side of the channel mouths
+  lay beside slices 3, 6 and 7, whose edge leaves no track to reach the channel, and overflowed
+  1,008 gcells there in the global route of 2026-12-23 16:08.
+- ``flow/top/setup.tcl`` (``clear_slices``): in the top's global route of 2026-12-23 09:07, slice
+  3's program repeaters, moved sideways into the column channel, took six streams down that channel
+  and overflowed it. Cells moved into the band under the lowest row of slices failed legalisation
+  (DPL-0036, 2026-12-23 15:20). In the tree of 2026-12-23 17:10 the delay buffer at slice 1's clock
+  pin, in the slice's corner, went 82 um north, and its wire back to the pin broke the clock slew
+  limit (107.6 ps at SS), so a cell within 4 um of a slice's east or west edge still goes sideways.

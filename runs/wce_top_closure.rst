@@ -225,3 +225,12 @@ Open, and what went unchecked
 - Leaf clock wire above M4 (33 um in the route of 06:28) had no change of its own.
 - The two dense patches at the head of channel a-b hold most of the router's violations; the
   placement's local density there was not read.
+
+Notes moved from the flow scripts
+---------------------------------
+
+- ``flow/top/grt.tcl``: with the global routes as the parasitics' source, every new repeater was
+  routed at once over the whole grid of 0.57 um gcells. repair_design's first pass took more than
+  15 minutes and had added seven buffers. The comment named no run.
+- ``flow/top/drt.tcl``: the detailed router's later passes cleared few violations each at several
+  minutes apiece, so the full route ends at its 12th pass.

@@ -144,3 +144,24 @@ the slice's constraints keeps it there. The top's wire from slice 2 to the top l
 592 ps through 24 repeaters; the specification's estimate for that route was some 280 um. Design
 review S7 records the fault and its fix: the slice's port budgets reserve the top's longest wire,
 so that the slice's port registers come to their pins. Not run yet.
+
+Notes moved from the flow scripts
+---------------------------------
+
+These comments of ``flow/top/cts.tcl`` named no date.
+
+- ``equalize_slices``: chasing whichever slice pin led after a round let every pin overshoot in
+  turn (9 to 13 buffers on each). Counting the buffers from an assumed 18 ps step left the pins
+  99 ps apart at SS, since a BUFx4 there is some 27 ps.
+- The chain at the clock port: counting its buffers from an assumed 18 ps step overshot by 207 ps,
+  because each BUFx4 of the chain came to some 28 ps at SS (the run of 22:23 above).
+- With the roots of both trees alone on the clock port's driver, the slew at their inputs came to
+  49 ps against the 45 ps limit. One small buffer now stands between them.
+- On the top's tree a slice's reset register came 284.4 ps after the mean arrival at SS, against
+  sign-off's port skew limit of 58.8 ps. It now hangs on the slice's own clock net.
+- On one tree with the clock gates, the gates and their flops came out some 200 ps later than the
+  ungated flops.
+- A comment above the slice tree still described the 17:10 choice, with the slices' pins balanced
+  with the top's flops, and said that the builder's default would put each slice pin about 250 ps
+  early. Since the change under "Balanced with the slices' insertion delay", the script balances
+  the slices' own flops with the top's flops, so that comment was removed.

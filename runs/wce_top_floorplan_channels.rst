@@ -78,3 +78,9 @@ place cells                    48,036           48,117
 =============================  ===============  ===============
 
 Place figures are from the 14:34 and 15:38 UTC runs on the placed abstract of 14:17 UTC.
+
+Notes moved from the flow scripts
+---------------------------------
+
+``scripts/check_floorplan.tcl`` noted that the first cut's 240 x 82.5 um outline gave 51.5% at the
+floorplan, and that 80.2 um gives the required 53%.

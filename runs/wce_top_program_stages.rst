@@ -245,3 +245,13 @@ columns.
 
 The final database (02:15, flow mode, SS, extracted wires) reads WNS -97.3 ps, TNS -10,790.7 ps,
 hold -1.0 ps, 44,847 cells.
+
+Notes moved from the flow scripts
+---------------------------------
+
+- ``flow/top/floorplan.tcl``: global placement inside a region of 40 x 10 um diverged (GPL-0305,
+  2026-12-23 22:22), so the program stages' cells join no fence and the placement stage moves them
+  into their areas after global placement.
+- ``flow/top/setup.tcl`` (``collapse_chains``): in the placement of 2026-12-23 22:44, slice 7's
+  program stream ran 186 um to its port through 17 buffers, 11 of them within 20 um of each other
+  in one channel, at about 24 ps each.

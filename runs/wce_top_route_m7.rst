@@ -105,3 +105,9 @@ every cell between a slice's reset pin and its register to lie within 10 um of t
 on the top placed on 2026-12-23 03:29 (17 reset cells outside the top logic), and fails on trial
 A's placed database, where the registers stand in the fence and repair has strung four repeaters
 on each reset net ("wire8391 lies 132.4 um from its slice's reset pin, over 10.0 um").
+
+Notes moved from the flow scripts
+---------------------------------
+
+``flow/top/floorplan.tcl`` gave the band under the notch's south edge as 10.9 um with the row
+offsets, against 6.0 um with the spare split between the south and north edges.
