@@ -1,8 +1,6 @@
-# Clock tree finishing steps that the tree builder leaves out: the root next to the clock pin,
-# SRAM clock gates beside their macros, and clock drivers sized for the slew of their branches.
+# Clock tree finishing
 
-# hold_root_at_pin PORT: move the cells on PORT's net next to the pin, so the port's own
-# driver sees a short wire; legalisation and clock net repair follow
+# root beside the clock pin
 proc hold_root_at_pin {port} {
   set block [ord::get_db_block]
   set term [$block findBTerm $port]
@@ -19,7 +17,7 @@ proc hold_root_at_pin {port} {
   }
 }
 
-# branch_slew INST PIN: the worst slew, in ps, at the loads of INST's output PIN
+# worst slew at a branch's loads
 proc branch_slew {inst pin} {
   set worst 0.0
   set net [[$inst findITerm $pin] getNet]
@@ -32,14 +30,13 @@ proc branch_slew {inst pin} {
   return $worst
 }
 
-# drive ladders of the clock cells, weakest first
+# clock drive ladders
 set ::clock_ladders {
   ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
   BUF {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 }
 
-# size_clock_drivers TARGET: raise the drive of every clock gate and clock buffer until the
-# branch that it drives meets TARGET ps, or the cell is the largest of its kind
+# clock drivers sized per branch
 proc size_clock_drivers {target} {
   set resized 0
   set short 0
@@ -67,8 +64,7 @@ proc size_clock_drivers {target} {
   puts "clock: $resized drive steps up, $short clock drivers still over $target ps"
 }
 
-# place_gates_at_macros: move each clock gate that clocks a macro beside the macro's clock pin,
-# on the pin's side, so that the gate's strong output drives a short wire
+# clock gates beside their macros
 proc place_gates_at_macros {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -96,7 +92,7 @@ proc place_gates_at_macros {} {
   }
 }
 
-# worst_clock_slew: the worst slew, in ps, on any pin of a clock net
+# worst clock slew
 proc worst_clock_slew {} {
   set worst 0.0
   set where ""
@@ -116,9 +112,9 @@ proc worst_clock_slew {} {
   return [list $worst $where]
 }
 
-# buffer_macro_clocks BUFFER: a BUFFER cell in front of every macro clock pin, beside the pin. The
-# SRAM clock pin loads 25 fF, which a clock gate of the largest size drives at 54 ps at SS, over the
-# 45 ps limit; the gate then drives only the buffer's input.
+# buffers at macro clock pins
+# An SRAM clock pin loads 25 fF, which even the largest clock gate drives at 54 ps at SS, over the
+# 45 ps limit. A buffer beside the pin takes that load off the gate.
 proc buffer_macro_clocks {buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -143,7 +139,7 @@ proc buffer_macro_clocks {buffer} {
       }
       set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
       set name "[$inst getName]/[[$term getMTerm] getName]"
-      # Without explicit names the command stops in odb's name maker.
+      # Names are given, since odb's name maker stops the command otherwise.
       insert_buffer -buffer_cell $buffer -load_pins [get_pins $name] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name macro_clkbuf_$count -net_name macro_clknet_$count
@@ -153,9 +149,7 @@ proc buffer_macro_clocks {buffer} {
   puts "clock: $count macro clock pins buffered with $buffer"
 }
 
-# clock_branches PORT: {root {kind pins} ...} over the tree below PORT. A gated branch is a clock
-# gate and every sink below it, its root the gate's clock pin; a free branch is the registers that
-# one tree net drives outside any gate, its root that net's driver. Pins are the timer's names.
+# gated and free branches below a port
 proc clock_branches {port} {
   set block [ord::get_db_block]
   set branches [dict create]
@@ -195,7 +189,7 @@ proc clock_branches {port} {
   return $branches
 }
 
-# gate_sinks GATE: the register and macro clock pins below a clock gate, through buffers
+# sinks below a clock gate
 proc gate_sinks {gate} {
   set sinks {}
   set pending [list [[$gate findITerm GCLK] getNet]]
@@ -220,7 +214,7 @@ proc gate_sinks {gate} {
   return $sinks
 }
 
-# mean_arrival PINS: the mean latest arrival at PINS, in ps
+# mean latest arrival
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -229,19 +223,18 @@ proc mean_arrival {pins} {
   return [expr {$total / max(1, [llength $pins])}]
 }
 
-# estimate_fresh: placement parasitics, and every delay and arrival computed anew. After edits of
-# the tree, incremental timing can keep stale arrivals on part of it.
+# Every delay is computed anew, since after edits of the tree incremental timing can keep stale
+# arrivals on part of it.
 proc estimate_fresh {} {
   estimate_parasitics -placement
   sta::delays_invalid
 }
 
-# clock_buffer_at CELL PINS NAME INST LOAD: a buffer of CELL beside INST that drives PINS (timer
-# names), of which LOAD is one, as a database pin; its nets are clock nets
+# clock buffer beside an instance
 proc clock_buffer_at {cell pins name inst load} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
-  # The timer's names carry no escapes; some escaped names in a list it did not find.
+  # Escapes are dropped, since the timer misses some escaped names in a list.
   insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap pin $pins {string map {\\ ""} $pin}]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
   foreach term [[$load getNet] getITerms] {
@@ -255,8 +248,7 @@ proc clock_buffer_at {cell pins name inst load} {
   }
 }
 
-# split_free_branches PORT: registers on a tree net that also drives gates or further buffers get a
-# driver of their own, of the net driver's cell, so that each free branch can be delayed alone
+# own driver for each free branch
 proc split_free_branches {port} {
   set block [ord::get_db_block]
   set split 0
@@ -291,9 +283,7 @@ proc split_free_branches {port} {
   puts "clock: $split free branches split from nets that drive gates or buffers"
 }
 
-# lift_gate GATE REACH: hang GATE's clock pin one tree level up, on the input net of the buffer that
-# drives it now, if that buffer's own driver stands within REACH um; a buffer left without loads
-# goes. Returns whether the gate moved.
+# gate one tree level up
 proc lift_gate {gate reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -341,7 +331,7 @@ proc lift_gate {gate reach} {
   return 1
 }
 
-# branch_means PORT: {root {kind pins mean} ...}
+# mean arrival per branch
 proc branch_means {port} {
   set means [dict create]
   dict for {root entry} [clock_branches $port] {
@@ -353,8 +343,8 @@ proc branch_means {port} {
   return $means
 }
 
-# drives_only DRIVER PINS: whether DRIVER's output drives PINS and nothing else that switches; a
-# buffer with its output open (the tree builder's dummy loads) does not count
+# driver of these pins alone
+# Buffers with open outputs are the tree builder's dummy loads and do not count.
 proc drives_only {driver pins} {
   set count 0
   foreach term [[[$driver findITerm Y] getNet] getITerms] {
@@ -370,7 +360,7 @@ proc drives_only {driver pins} {
   return [expr {$count == [llength $pins]}]
 }
 
-# clocks_macro PINS: whether a macro's pin is among PINS
+# macro among the pins
 proc clocks_macro {pins} {
   foreach pin $pins {
     if {[[[[[ord::get_db_block] findITerm $pin] getInst] getMaster] isBlock]} {
@@ -380,12 +370,7 @@ proc clocks_macro {pins} {
   return 0
 }
 
-# balance_branches PORT FRACTION DELAY_CELL STEP REACH ROUNDS: bring every branch's mean arrival
-# near the FRACTION quantile of the branch means. An early branch gets DELAY_CELL buffers in front
-# of its root (a gate's clock pin, or a free branch's driver), STEP ps each at first guess and then
-# at the branch's own measure. A gated branch that clocks a macro and comes more than a step late
-# hangs one tree level up, once, where the level above lies within REACH um. Each round is
-# legalised and measured afresh.
+# branch balancing
 proc balance_branches {port fraction delay_cell step reach rounds} {
   set block [ord::get_db_block]
   split_free_branches $port
@@ -398,7 +383,7 @@ proc balance_branches {port fraction delay_cell step reach rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_fresh
     set means [branch_means $port]
-    # A branch's first buffer also eases the slew at its root, so only later ones give its step.
+    # The first buffer also eases the root's slew, so only later buffers give the step.
     dict for {root entry} $before {
       lassign $entry mean count earlier
       if {[dict exists $means $root] && $count > 0 && $earlier > 0} {
@@ -420,7 +405,7 @@ proc balance_branches {port fraction delay_cell step reach rounds} {
       lassign $entry kind pins mean
       set own_step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $step}]
       if {$target - $mean > $own_step / 2 && ($kind eq "gated" || [drives_only [$block findInst $root] $pins])} {
-        # One buffer on a branch not yet measured; then no more than its measure calls for.
+        # one buffer until the branch is measured
         set count [expr {[dict exists $steps $root] ? min(6, max(1, int(($target - $mean) / $own_step + 0.3))) : 1}]
         set inst [$block findInst [expr {$kind eq "gated" ? [file dirname $root] : $root}]]
         set load [$inst findITerm [expr {$kind eq "gated" ? "CLK" : "A"}]]
@@ -456,7 +441,7 @@ proc balance_branches {port fraction delay_cell step reach rounds} {
   puts "clock: $added delay buffers, [llength $lifted] gates hung one level up"
 }
 
-# report_branch_spread PORT TAG: the quantiles of the register and macro arrivals
+# spread of sink arrivals
 proc report_branch_spread {port tag} {
   set arrivals {}
   dict for {root entry} [clock_branches $port] {

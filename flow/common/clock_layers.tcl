@@ -1,10 +1,8 @@
-# Clock wire length by layer from a routed DEF, split into trunk nets and leaf nets, and the leaf
-# nets' guides on their own layers. A leaf net reaches a register or macro clock pin; every other
-# clock net belongs to the trunk.
+# Clock wire by layer, trunk and leaf nets
 
-# clock_nets: {trunk_names leaf_names} from the database
-# A leaf pin is a register clock pin in the Liberty sense, as the global router counts it: clock
-# gates are sequential to odb, but their CLK pins are not register clocks.
+# trunk and leaf net names
+# Clock gates are sequential to odb, but their CLK pins are not register clocks in the Liberty
+# sense, and the global router counts leaves by Liberty.
 proc clock_nets {} {
   set trunk {}
   set leaf {}
@@ -28,7 +26,7 @@ proc clock_nets {} {
   return [list $trunk $leaf]
 }
 
-# is_register_clock ITERM: whether the Liberty pin of ITERM clocks a register or a macro
+# register or macro clock pin
 proc is_register_clock {term} {
   set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
   set pin [get_pins -quiet $name]
@@ -38,7 +36,7 @@ proc is_register_clock {term} {
   return [get_property $pin is_register_clock]
 }
 
-# def_wire_lengths DEF NAMES: {layer um} summed over the routed wires of the named nets
+# routed wire length by layer
 proc def_wire_lengths {def names} {
   set wanted [dict create]
   foreach name $names {
@@ -78,8 +76,7 @@ proc def_wire_lengths {def names} {
   return [dict map {layer length} $lengths {expr {$length / double($dbu)}}]
 }
 
-# report_clock_layers DEF FILE TRUNK_LAYERS LEAF_LAYERS: the report, and the share of each
-# kind of clock wire that lies off its stated layers
+# clock layer report
 proc report_clock_layers {def file trunk_layers leaf_layers} {
   lassign [clock_nets] trunk leaf
   set channel [open $file w]
@@ -103,7 +100,7 @@ proc report_clock_layers {def file trunk_layers leaf_layers} {
   puts [read [open $file]]
 }
 
-# high_leaf_nets LEAF_LAYERS: the leaf clock nets whose global-route guides reach above LEAF_LAYERS
+# leaf nets with high guides
 proc high_leaf_nets {leaf_layers} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -122,11 +119,9 @@ proc high_leaf_nets {leaf_layers} {
   return $high
 }
 
-# lower_leaf_guides LEAF_LAYERS LAYER_MAP: move the global-route guides of every leaf clock net
-# that reaches above LEAF_LAYERS from each layer of LAYER_MAP ({from to ...}, each pair of one
-# direction) to its partner; the detailed router then follows the moved guides. The router gives
-# leaf nets the signal range, and an incremental route with a narrower signal range keeps the
-# range of nets that it already knows, so the guides are the one handle on a leaf's layers.
+# leaf guides moved down
+# The router gives leaf nets the whole signal range, and an incremental route keeps the range of
+# every net it already knows, so moving the guides is the only way to set a leaf's layers.
 proc lower_leaf_guides {leaf_layers layer_map} {
   set tech [[ord::get_db] getTech]
   set high [high_leaf_nets $leaf_layers]
@@ -158,11 +153,10 @@ proc lower_leaf_guides {leaf_layers layer_map} {
     [llength [high_leaf_nets $leaf_layers]] leaf nets still above [lindex $leaf_layers end]"
 }
 
-# clock_tree_nets PORTS: {trunk leaf}, the clock nets below PORTS as database objects, sorted by
-# the clock layer check's rule (scripts/checks/clock_layers.tcl): a leaf net drives a register or
-# macro clock pin, a trunk net drives only buffers, inverters and clock gates. The router's own
-# rule differs: it counts a clock gate's pin as a register clock and so routes the nets into the
-# gates on the signal layers.
+# trunk and leaf nets below the ports
+# Nets are sorted by the clock layer check's rule (scripts/checks/clock_layers.tcl). The router
+# counts a clock gate's pin as a register clock and so routes the nets into the gates on the signal
+# layers.
 proc clock_tree_nets {ports} {
   set block [ord::get_db_block]
   set pending {}
@@ -212,7 +206,7 @@ proc clock_tree_nets {ports} {
   return [list $trunk $leaf]
 }
 
-# pin_boxes NET: {xMin yMin xMax yMax} of each instance pin of NET, in database units
+# pin boxes of a net
 proc pin_boxes {net} {
   set boxes {}
   foreach term [$net getITerms] {
@@ -222,8 +216,8 @@ proc pin_boxes {net} {
   return $boxes
 }
 
-# pin_cells BOX PIN: {xMin yMin xMax yMax} of each gcell of guide BOX that meets the box PIN. A
-# guide is one gcell wide, so its short side gives the gcell's size.
+# gcells of a guide at a pin
+# A guide is one gcell wide, so its short side gives the gcell's size.
 proc pin_cells {box pin} {
   lassign $pin px1 py1 px2 py2
   if {$px1 > [$box xMax] || [$box xMin] > $px2 || $py1 > [$box yMax] || [$box yMin] > $py2} {
@@ -241,10 +235,9 @@ proc pin_cells {box pin} {
   return $cells
 }
 
-# move_net_guides NET LAYER_MAP STACK: NET's guides move from each layer of LAYER_MAP ({from to
-# ...}) to its partner. Where STACK names layers, the gcells that hold one of NET's pins keep their
-# guides on the old layers too and gain one on every layer of STACK, so that the via stack from
-# the pin reaches the moved wires. Returns the number of guides moved.
+# guides moved to other layers
+# Gcells that hold a pin keep their old guides and gain one on every layer of the stack, so that the
+# via stack from the pin reaches the moved wires.
 proc move_net_guides {net layer_map stack} {
   set tech [[ord::get_db] getTech]
   set pins [expr {[llength $stack] ? [pin_boxes $net] : {}}]
@@ -293,7 +286,7 @@ proc move_net_guides {net layer_map stack} {
   return $moved
 }
 
-# net_guides NET: {layer via box congested on_term} of each guide of NET
+# guides of a net
 proc net_guides {net} {
   set guides {}
   foreach guide [$net getGuides] {
@@ -302,7 +295,7 @@ proc net_guides {net} {
   return $guides
 }
 
-# restore_net_guides NET GUIDES: NET's guides replaced by GUIDES, as net_guides gave them
+# guides put back
 proc restore_net_guides {net guides} {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
@@ -314,9 +307,8 @@ proc restore_net_guides {net guides} {
   }
 }
 
-# guides_joined NET: whether NET's guides form one piece that reaches every pin of NET. Two guides
-# join where their boxes meet on one layer or on adjacent layers; a pin joins the guides on M1 and
-# M2 that meet its box. The detailed router stops on guides that its pins do not reach (DRT-0218).
+# guides joined to every pin
+# The detailed router stops with DRT-0218 on guides that a pin does not reach.
 proc guides_joined {net} {
   set nodes {}
   foreach guide [$net getGuides] {
@@ -359,11 +351,9 @@ proc guides_joined {net} {
   return [expr {[lsearch -exact $reached 0] < 0}]
 }
 
-# place_clock_guides PORTS TRUNK_LAYERS LEAF_LAYERS: each kind of clock net below PORTS onto its
-# own layers by moving its global-route guides, which the detailed router follows. Trunk guides on
-# M2-M4 rise to the trunk layer of the same direction (M2 and M4 to M6, M3 to M5), leaf guides on
-# M5-M6 drop two layers (M5 to M3, M6 to M4); a move of two layers keeps each guide joined to its
-# neighbours, whose layers move alike.
+# clock guides onto their layers
+# Trunk guides rise to the trunk layer of the same direction, and leaf guides drop two layers, so
+# each guide stays joined to its neighbours.
 proc place_clock_guides {ports trunk_layers leaf_layers} {
   lassign [clock_tree_nets $ports] trunk leaf
   set trunk_moved 0
@@ -387,9 +377,9 @@ proc place_clock_guides {ports trunk_layers leaf_layers} {
     $kept trunk nets keep their own, where raised guides would have left a piece apart"
 }
 
-# off_layer_clock_nets DEF PORTS TRUNK_LAYERS LEAF_LAYERS: the clock nets below PORTS whose routed
-# wire in DEF leaves their own layers, by the clock layer check's measure: a segment under the
-# net's layers that is at most 0.5 um long is a via stack's landing, and so is every patch
+# clock nets off their layers
+# As in the clock layer check, a segment of at most 0.5 um under the net's layers, and every patch,
+# counts as a via landing.
 proc off_layer_clock_nets {def ports trunk_layers leaf_layers} {
   lassign [clock_tree_nets $ports] trunk leaf
   set allowed [dict create]
@@ -442,9 +432,7 @@ proc off_layer_clock_nets {def ports trunk_layers leaf_layers} {
   return $off
 }
 
-# reroute_off_layer_clock_nets DEF PORTS TRUNK_LAYERS LEAF_LAYERS: the wires of the clock nets that
-# left their layers go, so that the next detailed route routes them again on their guides.
-# Returns their number.
+# off-layer clock wires removed
 proc reroute_off_layer_clock_nets {def ports trunk_layers leaf_layers} {
   set block [ord::get_db_block]
   set names [off_layer_clock_nets $def $ports $trunk_layers $leaf_layers]

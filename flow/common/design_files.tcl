@@ -1,4 +1,4 @@
-# Prints the RTL file list of a design description (designs/NAME.json), one line.
+# RTL file list of a design
 package require json
 
 set channel [open [lindex $argv 0]]

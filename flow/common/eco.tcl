@@ -1,9 +1,6 @@
-# Procedures of an ECO on a routed database: threshold-flavour swaps, which change no cell outline
-# and no pin shape and so need no new placement or routing, and the record of what changed.
-#
-# The swaps name flavours by the ASAP7 suffix: _L is the LVT twin and _R the RVT twin of one cell.
+# ECO procedures on a routed database
 
-# flavour_twin MASTER TAG: the name of MASTER's twin of flavour TAG (L or R), or "" if the kit has none
+# twin of another flavour
 proc flavour_twin {master tag} {
   if {![regsub {_ASAP7_75t_[LR]$} $master "_ASAP7_75t_$tag" twin] || $twin eq $master} {
     return ""
@@ -14,18 +11,18 @@ proc flavour_twin {master tag} {
   return $twin
 }
 
-# footprint MASTER: the master's name without its flavour, the same for every threshold twin
+# master name without flavour
 proc footprint {master} {
   regsub {_ASAP7_75t_[LR]$} $master {} name
   return $name
 }
 
-# inst_master INST: the master name of an instance given by name
+# master of a named instance
 proc inst_master {inst} {
   get_property [get_cells $inst] ref_name
 }
 
-# swap_flavour INST TAG: the instance becomes its twin of flavour TAG; returns 1 if it changed
+# flavour swap
 proc swap_flavour {inst tag} {
   set twin [flavour_twin [inst_master $inst] $tag]
   if {$twin eq ""} {
@@ -35,7 +32,7 @@ proc swap_flavour {inst tag} {
   return 1
 }
 
-# is_logic INST: a combinational cell or buffer, neither a register, a clock gate nor a macro
+# combinational cell or buffer
 proc is_logic {inst} {
   set master [[ord::get_db] findMaster [inst_master $inst]]
   if {[$master isBlock]} {
@@ -46,7 +43,7 @@ proc is_logic {inst} {
     ![string match DLL* [$master getName]]}]
 }
 
-# path_rvt_cells PATH: the RVT logic cells that PATH passes through, in order
+# RVT cells on a path
 proc path_rvt_cells {path} {
   set cells {}
   foreach point [get_property $path points] {
@@ -63,14 +60,15 @@ proc path_rvt_cells {path} {
   return $cells
 }
 
-# endpoint_slack PIN: the worst setup slack at one endpoint, in the SDC's unit (ps). The pin's own
-# slack serves: path searches through edited logic crashed this OpenSTA build.
+# endpoint setup slack
+# The pin's own slack is read, since path searches through edited logic crash this OpenSTA build.
 proc endpoint_slack {pin} {
   return [get_property $pin slack_max]
 }
 
-# worst_setup_path: the worst setup path that starts at neither test control. The flow's SDC leaves
-# scan_en and test_mode free at the functional clock, which sign-off's modes never time.
+# worst path outside the test controls
+# The flow's SDC leaves scan_en and test_mode free at the functional clock, which the sign-off modes
+# never time.
 proc worst_setup_path {} {
   foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1] {
     if {[get_full_name [get_property $path startpoint]] ni {scan_en test_mode}} {
@@ -80,8 +78,7 @@ proc worst_setup_path {} {
   return ""
 }
 
-# lvt_setup MARGIN MAX_SWAPS: while the worst setup slack is under MARGIN, the RVT cell of the
-# worst path whose LVT twin gains that endpoint the most becomes LVT. Returns the swapped cells.
+# LVT swaps on the worst path
 proc lvt_setup {margin max_swaps} {
   set swapped {}
   while {[llength $swapped] < $max_swaps} {
@@ -117,8 +114,7 @@ proc lvt_setup {margin max_swaps} {
   return $swapped
 }
 
-# port_register_clocks: the clock pins of the registers that a data input reaches or that reach an
-# output, the test controls aside, which the modes hold constant
+# clock pins of port registers
 proc port_register_clocks {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -141,7 +137,7 @@ proc port_register_clocks {} {
   return [dict keys $clocks]
 }
 
-# clock_gate_of PIN: the clock gate that drives PIN's clock through buffers, or ""
+# clock gate of a clock pin
 proc clock_gate_of {pin} {
   set net [get_nets -quiet -of_objects [get_pins $pin]]
   while {$net ne ""} {
@@ -162,8 +158,7 @@ proc clock_gate_of {pin} {
   return ""
 }
 
-# late_port_registers CLOCK CORNER LIMIT: {pin ps} of each port register whose clock arrives more
-# than LIMIT (ps) after the mean arrival of all registers at CORNER, as the port budgets count it
+# late port registers
 proc late_port_registers {clock corner limit} {
   lassign [::clock_arrival::measure $clock] name pins means
   set mean [dict get $means $corner]
@@ -181,8 +176,7 @@ proc late_port_registers {clock corner limit} {
   return $late
 }
 
-# lvt_late_gates CLOCK CORNER LIMIT: the clock gates ahead of late port registers become LVT,
-# which takes some 10 ps out of the gated branch at SS. Returns the swapped gates.
+# LVT clock gates ahead of late port registers
 proc lvt_late_gates {clock corner limit} {
   set swapped {}
   foreach entry [late_port_registers $clock $corner $limit] {
@@ -201,7 +195,7 @@ proc lvt_late_gates {clock corner limit} {
   return $swapped
 }
 
-# slew_violations: {pin slew_ps} of every pin over its slew limit at any corner
+# slew violations
 proc slew_violations {file} {
   report_check_types -max_slew -violators > $file
   set channel [open $file]
@@ -216,7 +210,7 @@ proc slew_violations {file} {
   return $found
 }
 
-# net_driver PIN: the instance that drives PIN's net, or "" for a port
+# driver of a pin's net
 proc net_driver {pin} {
   set net [get_nets -quiet -of_objects [get_pins $pin]]
   if {$net eq ""} {
@@ -229,7 +223,7 @@ proc net_driver {pin} {
   return [get_full_name [get_cells -of_objects $driver]]
 }
 
-# net_worst_slew INST: the worst slew (ps) on the net that INST drives
+# worst slew on a driven net
 proc net_worst_slew {inst} {
   set worst 0.0
   foreach out [get_pins -of_objects [get_cells $inst] -filter "direction==output"] {
@@ -240,8 +234,7 @@ proc net_worst_slew {inst} {
   return $worst
 }
 
-# lvt_slew_drivers FILE TARGET: RVT logic cells that drive nets over the slew limit become LVT
-# where that brings the whole net under TARGET (ps); the rest stay RVT for repair_design.
+# LVT drivers for slew
 proc lvt_slew_drivers {file target} {
   set drivers {}
   foreach entry [slew_violations $file] {
@@ -255,7 +248,7 @@ proc lvt_slew_drivers {file target} {
     swap_flavour $driver L
     lappend swapped $driver
   }
-  # A driver whose net still misses the target returns to RVT: resizing or buffering serves it.
+  # Drivers whose nets still miss the target go back to RVT and are left to resizing or buffering.
   set kept {}
   foreach driver $swapped {
     if {[net_worst_slew $driver] > $target} {
@@ -268,8 +261,8 @@ proc lvt_slew_drivers {file target} {
   return $kept
 }
 
-# net_signatures: for every signal net, its pins with their cells' footprints and places, so that
-# a flavour swap does not count as a change
+# net signatures
+# Pins carry their cells' footprints, so that a flavour swap does not count as a change.
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -290,7 +283,7 @@ proc net_signatures {} {
   return $signatures
 }
 
-# inst_footprints: {name footprint} of every placed cell
+# footprint of every placed cell
 proc inst_footprints {} {
   set found [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -301,7 +294,7 @@ proc inst_footprints {} {
   return $found
 }
 
-# write_swaps FILE NAMES: the swapped cells with their new masters, one a line
+# swap list
 proc write_swaps {file names} {
   set channel [open $file w]
   foreach name $names {
@@ -310,8 +303,8 @@ proc write_swaps {file names} {
   close $channel
 }
 
-# lvt_capture_flop ENDPOINT: the register that captures at ENDPOINT becomes LVT when that gains
-# setup and costs no hold: the LVT flop's shorter setup time pays for a hold buffer's delay
+# LVT capture flop for hold
+# The LVT flop's shorter setup time pays for a hold buffer's delay.
 proc lvt_capture_flop {endpoint} {
   set inst [get_full_name [get_cells -of_objects $endpoint]]
   set master [inst_master $inst]
@@ -329,10 +322,7 @@ proc lvt_capture_flop {endpoint} {
   return ""
 }
 
-# hold_buffers MARGIN CELL SETUP_RESERVE MAX: while the worst hold slack is under MARGIN, a buffer
-# of CELL goes in ahead of the load pin nearest the endpoint on the worst hold path whose setup
-# slack is at least SETUP_RESERVE (ps), the setup time that one buffer takes. The capture flop may
-# first become LVT (lvt_capture_flop). Returns the new buffers and swapped flops.
+# hold buffers with setup reserve
 proc hold_buffers {margin cell setup_reserve max} {
   set block [ord::get_db_block]
   set changed {}
@@ -346,7 +336,7 @@ proc hold_buffers {margin cell setup_reserve max} {
     set endpoint [get_property $path endpoint]
     set flop [lvt_capture_flop $endpoint]
     if {$flop ne ""} {
-      # The swap ends the path object's life: the search starts again.
+      # A swap ends the path object's life, so the search starts again.
       lappend changed $flop
       continue
     }
@@ -381,7 +371,7 @@ proc hold_buffers {margin cell setup_reserve max} {
   return $changed
 }
 
-# barred MASTER: whether the settings' dont_use patterns bar the master from repair
+# barred by dont_use
 proc barred {master} {
   foreach pattern $::dont_use {
     if {[string match $pattern $master]} {
@@ -391,8 +381,7 @@ proc barred {master} {
   return 0
 }
 
-# stronger_twins MASTER: the masters of MASTER's family (same name up to its drive strength) in
-# MASTER's flavour that are wider than MASTER, narrowest first, leaving out cells barred from repair
+# stronger twins, narrowest first
 proc stronger_twins {master} {
   if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_([LR])$} $master -> family size f tag]} {
     return {}
@@ -415,9 +404,8 @@ proc stronger_twins {master} {
   return [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}]
 }
 
-# upsize_slew_drivers FILE TARGET: drivers of nets over the slew limit take the narrowest stronger
-# twin that brings the net under TARGET (ps). Returns the resized cells; the rest are left to
-# repair_design, which buffers long nets.
+# upsized slew drivers
+# Nets that no size serves are left to repair_design, which buffers long nets.
 proc upsize_slew_drivers {file target} {
   set drivers {}
   foreach entry [slew_violations $file] {

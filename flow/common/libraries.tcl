@@ -1,11 +1,11 @@
-# Technology, cell and macro views of the ASAP7 platform, read the same way at both levels.
+# ASAP7 kit views for both levels
 
 set ::platform_dir $::env(FLOW_HOME)/platforms/asap7
 
-# cell groups of the platform's Liberty, with the date in each file name
+# Liberty groups and file dates
 set ::cell_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
-# read_kit_lefs VT_TAGS MACROS: the technology LEF, one cell LEF for each threshold, and the macros
+# kit LEFs
 proc read_kit_lefs {vt_tags macros} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
   foreach tag $vt_tags {
@@ -16,8 +16,8 @@ proc read_kit_lefs {vt_tags macros} {
   }
 }
 
-# read_kit_liberty CORNER KIT_CORNER VT_TAGS MACROS: the cells of one kit corner (SS, TT or FF)
-# into the timing corner CORNER. The macros have a typical view only, which serves every corner.
+# kit Liberty of one corner
+# The macros have a typical view only, which serves every corner.
 proc read_kit_liberty {corner kit_corner vt_tags macros} {
   foreach tag $vt_tags {
     foreach {group date} $::cell_groups {
@@ -38,7 +38,7 @@ proc read_kit_liberty {corner kit_corner vt_tags macros} {
   }
 }
 
-# read_repair_corners VT_TAGS MACROS: setup at SS and hold at SS and FF, in one session
+# setup and hold corners
 proc read_repair_corners {vt_tags macros} {
   source $::platform_dir/liberty_suppressions.tcl
   define_corners slow fast
@@ -46,10 +46,10 @@ proc read_repair_corners {vt_tags macros} {
   read_kit_liberty fast FF $vt_tags $macros
 }
 
-# set_kit_parasitics CLOCK_LAYER: the platform's layer RC, and clock wires estimated on CLOCK_LAYER
+# kit layer RC
 proc set_kit_parasitics {clock_layer} {
   source $::platform_dir/setRC.tcl
 
-  # The platform estimates clock wires at 51 ohm/um; the caller names the layer that carries most of them.
+  # Clock wires are estimated on the caller's layer instead of the platform's 51 ohm/um.
   set_wire_rc -clock -layer $clock_layer
 }

@@ -1,10 +1,6 @@
-# Scan insertion by database edits: every flip-flop becomes its scan twin, clock gates and scan
-# flops take scan_en, and chains are stitched by location once the cells are placed.
-#
-# ASAP7's scan flops (SDFH*) have only QN, so every chain inverts at each stage. No flop here has
-# an asynchronous reset, so each one has a twin with the same data and clock pins.
+# Scan insertion by database edits
 
-# scan_twin MASTER: the name of the scan flop with MASTER's drive and threshold, or "" for none
+# scan twin of a flop
 proc scan_twin {master} {
   if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     return SDFHx${drive}_ASAP7_75t_$vt
@@ -12,7 +8,7 @@ proc scan_twin {master} {
   return ""
 }
 
-# swap_scan_flops: replace each plain flop by its scan twin, keeping name, place and nets
+# flops to scan twins
 proc swap_scan_flops {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -49,7 +45,7 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
-# port_net NAME: the net of a block port, made if the port has none
+# port net, made if missing
 proc port_net {name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $name]
@@ -64,7 +60,7 @@ proc port_net {name} {
   return $net
 }
 
-# connect_scan_enable PORT: the SE pin of every scan flop and clock gate onto PORT's net
+# scan enable onto SE pins
 proc connect_scan_enable {port} {
   set enable [port_net $port]
   set connected 0
@@ -86,7 +82,7 @@ proc connect_scan_enable {port} {
   puts "scan: $connected scan enables joined to $port"
 }
 
-# remove_idle_ties: tie cells whose output no longer drives anything, and their nets
+# idle tie cells removed
 proc remove_idle_ties {} {
   set removed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -111,7 +107,8 @@ proc remove_idle_ties {} {
   puts "scan: $removed idle tie cells removed"
 }
 
-# output_net FLOP: the net on FLOP's QN, made if the output drives nothing
+# QN output net
+# ASAP7's scan flops have only QN, so every chain inverts at each stage.
 proc output_net {flop} {
   set output [$flop findITerm QN]
   set net [$output getNet]
@@ -122,10 +119,9 @@ proc output_net {flop} {
   return $net
 }
 
-# chain_order FLOPS LANE: FLOPS in a serpentine through horizontal lanes about LANE um high.
+# serpentine chain order
 # The lane count is even and the first lane runs west, so a chain starts and ends at the east end.
-# Flops on one clock net then follow each other, in the order in which their net first appears:
-# a link between two clock branches is a hold risk, since gated and free branches differ in latency.
+# Flops of one clock net stay together, since a link between gated and free branches is a hold risk.
 proc chain_order {flops lane} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set placed {}
@@ -165,8 +161,7 @@ proc chain_order {flops lane} {
   return $order
 }
 
-# remove_idle_driver NET: NET, which no port or pin reads any more, with the tie or buffer
-# cells that drove it, back through buffers whose outputs read nothing else
+# idle driver removed
 proc remove_idle_driver {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -176,7 +171,7 @@ proc remove_idle_driver {net} {
       return
     }
   }
-  # Only ties and buffers go: anything else on an idle net is left for the reviewer of the log.
+  # Only ties and buffers go. Any other driver of an idle net stays and is named in the log.
   set drivers {}
   foreach term [$net getITerms] {
     set master [[[$term getInst] getMaster] getName]
@@ -202,8 +197,7 @@ proc remove_idle_driver {net} {
   }
 }
 
-# stitch_chains COUNT LANE: scan flops into COUNT chains of equal length, the chains stacked
-# from south to north, each a serpentine from scan_in[k] to scan_out[k]
+# chains stitched by location
 proc stitch_chains {count lane} {
   set block [ord::get_db_block]
   set flops {}
@@ -234,9 +228,8 @@ proc stitch_chains {count lane} {
       set previous [output_net $flop]
     }
 
-    # The chain's last output drives its scan_out port, which a tie held until now. The old
-    # net keeps its driver, which a written netlist would show as a second driver of the port:
-    # the idle driver cells and the net go.
+    # The port's old net and its tie go, since a written netlist would show them as a second driver
+    # of scan_out.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
     $port disconnect

@@ -1,17 +1,17 @@
-# Procedures that every own stage of either level uses: loading, saving, the run record and pictures.
+# Stage procedures of both levels
 
-# load_stage BUILD NAME SDC: an earlier stage's database with its constraints
+# load a stage
 proc load_stage {build name sdc} {
   read_db $build/$name.odb
   read_sdc $sdc
 }
 
-# save_stage BUILD NAME: this stage's database
+# save a stage
 proc save_stage {build name} {
   write_db $build/$name.odb
 }
 
-# cell_counts: {cells cell_area_um2 slvt_cells} over the standard cells, taps, fill and macros aside
+# cell counts and area
 proc cell_counts {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -32,7 +32,7 @@ proc cell_counts {} {
   return [list $cells $area $slvt]
 }
 
-# utilization_pct: standard cells, taps and macros over the core rows and macros
+# utilization
 proc utilization_pct {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -47,7 +47,7 @@ proc utilization_pct {} {
   return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 }
 
-# record_stage BUILD NAME OVERFLOW: one line of BUILD/runs.txt
+# run record line
 proc record_stage {build name overflow} {
   lassign [cell_counts] cells area slvt
   set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -62,7 +62,7 @@ proc record_stage {build name overflow} {
   puts $line
 }
 
-# save_picture FILE: the layout as a PNG, for the run record
+# layout picture
 proc save_picture {file} {
   if {[catch {save_image -resolution 0.1 $file} message]} {
     puts "save_picture: $message"

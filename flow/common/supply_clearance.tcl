@@ -1,12 +1,6 @@
-# Supply shapes kept clear of port pins. Port wires leave their pins on the pin's layer and the
-# layers next to it, and straps or via stacks of the grid beside a pin leave them no room: the top's
-# detailed route of 2026-12-24 00:09 left 193 violations between port wires and the supply at the
-# west and south edges, and the slice's detailed route of 2026-12-24 04:57 three shorts between
-# its program pins and the landings of a VSS stack at the first row's rail.
+# Supply shapes kept clear of port pins
 
-# port_keepouts DISTANCE LAYERS: {x_min y_min x_max y_max level port} of every signal port's pin box
-# bloated by DISTANCE um, in database units, with the routing level of the layer under the pin's
-# layer; pins on LAYERS only, or on every layer when LAYERS is empty
+# port keep-out boxes
 proc port_keepouts {distance layers} {
   set block [ord::get_db_block]
   set bloat [expr {round($distance * [$block getDbUnitsPerMicron])}]
@@ -29,7 +23,7 @@ proc port_keepouts {distance layers} {
   return $boxes
 }
 
-# overlapping BOX BOXES: the boxes of BOXES that overlap BOX, all as {x_min y_min x_max y_max}
+# overlapping boxes
 proc overlapping {box boxes} {
   lassign $box x1 y1 x2 y2
   set hits {}
@@ -42,7 +36,7 @@ proc overlapping {box boxes} {
   return $hits
 }
 
-# cut_interval LOW HIGH CUTS: the parts of LOW..HIGH outside every {from to} of CUTS
+# interval less its cuts
 proc cut_interval {low high cuts} {
   set parts [list [list $low $high]]
   foreach cut $cuts {
@@ -66,7 +60,7 @@ proc cut_interval {low high cuts} {
   return $parts
 }
 
-# via_layers SBOX: the names of a via's bottom and top metal layers
+# metal layers of a via
 proc via_layers {sbox} {
   set via [$sbox getBlockVia]
   if {$via eq "NULL"} {
@@ -75,7 +69,7 @@ proc via_layers {sbox} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-# via_top_level SBOX: the routing level of a via's top metal layer
+# top routing level of a via
 proc via_top_level {sbox} {
   set via [$sbox getBlockVia]
   if {$via eq "NULL"} {
@@ -84,7 +78,7 @@ proc via_top_level {sbox} {
   return [[$via getTopLayer] getRoutingLevel]
 }
 
-# reaching HITS LEVEL: the keep-outs of HITS that apply at routing level LEVEL
+# keep-outs at one level
 proc reaching {hits level} {
   set kept {}
   foreach hit $hits {
@@ -95,9 +89,9 @@ proc reaching {hits level} {
   return $kept
 }
 
-# clear_port_edges DISTANCE LAYERS: supply vias above M1-M2 and straps off the keep-out of every
-# port pin on LAYERS (every layer if empty). A strap that crosses a keep-out is cut there; a piece
-# left without a via is removed. Returns the ports whose keep-outs held supply shapes.
+# supply shapes off the port keep-outs
+# Port wires leave a pin on its own layer and the layers next to it, and a strap or via stack beside
+# the pin leaves them no room. Straps are cut at a keep-out, and a piece left without a via goes.
 proc clear_port_edges {distance layers} {
   set block [ord::get_db_block]
   set keepouts [port_keepouts $distance $layers]
@@ -167,8 +161,7 @@ proc clear_port_edges {distance layers} {
   return $touched
 }
 
-# remove_unvia_pieces PIECES: each {swire sbox layer} piece that no via of its net lands on is
-# destroyed; returns how many. Vias are binned on a 10 um grid per net and layer first.
+# pieces without a via removed
 proc remove_unvia_pieces {pieces} {
   set bin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set vias [dict create]

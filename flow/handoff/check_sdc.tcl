@@ -1,5 +1,4 @@
-# A hand-off SDC must stand alone: no source command and no path into the project or an installed
-# tool, and it must load in a fresh sta session on the level's netlist.
+# Stand-alone check of a hand-off SDC
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl

@@ -1,5 +1,4 @@
-# Outline, notch, pins by edge and layer, and supply pins of one level's final database, for the
-# integration notes.
+# Integration figures of one level
 
 set level $::env(HANDOFF_LEVEL)
 read_db build/$level/final.odb
@@ -15,7 +14,7 @@ proc um {value} {
 set die [$block getDieArea]
 puts "figure outline $level bbox [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]], [um [$die dx]] x [um [$die dy]] um"
 
-# obstructions and placement blockages that reach the die's edges
+# obstructions at the die's edges
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   puts "figure obstruction $level [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
@@ -25,7 +24,7 @@ foreach blockage [$block getBlockages] {
   puts "figure blockage $level [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
 
-# The notch is the box that the die's obstructions on M1 leave at its north-east corner.
+# notch left by the M1 obstructions
 set notch {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -35,7 +34,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# edge PIN_BOX: the die or notch edge that a pin touches, or inner
+# edge that a pin touches
 proc edge {box} {
   global die notch
   if {[$box xMin] == [$die xMin]} { return west }
@@ -50,7 +49,7 @@ proc edge {box} {
   return inner
 }
 
-# signal pins: count by group (name up to the first digit or bracket), edge and layer, with the span
+# signal pins by group, edge and layer
 set groups {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -79,7 +78,7 @@ dict for {key boxes} $groups {
   puts "figure pins $level $key [llength $boxes] x [um [tcl::mathfunc::min {*}$xs]]-[um [tcl::mathfunc::max {*}$xs]] y [um [tcl::mathfunc::min {*}$ys]]-[um [tcl::mathfunc::max {*}$ys]]"
 }
 
-# supply pins: shapes by net and layer, their widths and the pitch of their lower edges
+# supply pins
 dict for {key boxes} $supply {
   set widths {}
   set starts {}

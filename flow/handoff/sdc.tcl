@@ -1,5 +1,4 @@
-# Stand-alone SDC of one level and mode, written from the final database under the project's
-# constraints with every figure evaluated.
+# Stand-alone SDC of one level and mode
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl
@@ -10,7 +9,7 @@ set mode $::env(HANDOFF_MODE)
 set build build/$level
 set out $::env(HANDOFF_SDC)
 
-# views at SS, with the slice's own view under the top
+# SS views
 read_kit_liberty "" SS {L R SL} {fakeram_256x64}
 if {$level eq "wce_top"} {
   read_liberty $::env(HANDOFF_SLICE_VIEWS)/wce_slice_SS.lib
@@ -18,15 +17,14 @@ if {$level eq "wce_top"} {
 read_db $build/final.odb
 read_spef $build/final.spef
 
-# The port budgets count from the mean arrival of the built tree; write_sdc keeps the reference pin.
+# port budgets on the built tree
 set ::clock_tree_built 1
 set ::env(MODE) $mode
 read_sdc constraints/$level.sdc
 write_sdc -no_timestamp $out
 
-# write_sdc folds equal cell and net derates into one line without a type, which read back also
-# derates every timing check. The project's SDC derates cells and nets only, so each such line
-# is split into the two types again.
+# Untyped derate lines are split into cell and net derates again. write_sdc folds equal derates into
+# one untyped line, which read back also derates every timing check.
 set channel [open $out]
 set lines [split [read -nonewline $channel] "\n"]
 close $channel

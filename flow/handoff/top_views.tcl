@@ -1,6 +1,4 @@
-# Timing view of wce_top at one corner, and at SS its abstract LEF, from the final database.
-# Each corner has a session of its own, and the SDC is the hand-off func SDC without its port
-# drivers: write_timing_model counts a driving cell's delay into every arc.
+# Timing views and abstract of wce_top
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl
@@ -21,8 +19,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name wce_top_$corner $out/wce_top_$corner.lib
 puts "top_views: wrote $out/wce_top_$corner.lib"
 
-# notch_box: {x_min y_min x_max y_max} in um of the obstruction on M1 that holds the die's
-# north-east corner, where the LDPC decoder cluster stands
+# notch box
 proc notch_box {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -38,9 +35,9 @@ proc notch_box {} {
   error "top_views: the database has no notch at the die's north-east corner"
 }
 
-# open_notch FILE NOTCH: every obstruction rectangle of FILE within the die and less the notch, so
-# that the chip can place the decoder cluster there. The notch holds the die's north-east corner. write_abstract_lef -bloat_occupied_layers covers the die's
-# whole bounding box, and the kit's technology LEF has no overlap layer to draw the L with.
+# abstract opened over the notch
+# write_abstract_lef -bloat_occupied_layers covers the whole bounding box, and the kit's technology
+# LEF has no overlap layer to draw the L with, so the obstructions are cut back here.
 proc open_notch {file notch} {
   lassign $notch notch_x1 notch_y1 notch_x2 notch_y2
   set channel [open $file]
@@ -59,7 +56,7 @@ proc open_notch {file notch} {
       lappend out $line
       continue
     }
-    # Pins and straps end 9 nm past the die, and the bloated obstructions with them.
+    # Obstructions are clipped to the die, since pins and straps end 9 nm past it.
     set x1 [expr {max($x1, 0.0)}]
     set y1 [expr {max($y1, 0.0)}]
     set x2 [expr {min($x2, $notch_x2)}]
@@ -69,7 +66,7 @@ proc open_notch {file notch} {
       lappend out $line
       continue
     }
-    # The rectangle less the notch: the parts below, above, west and east of it.
+    # rectangle less the notch
     set parts [list \
       [list $x1 $y1 $x2 [expr {min($y2, $notch_y1)}]] \
       [list $x1 [expr {max($y1, $notch_y2)}] $x2 $y2] \
@@ -92,8 +89,7 @@ proc open_notch {file notch} {
   puts "top_views: $cut obstructions opened over the notch [join $notch { }] um"
 }
 
-# The chip sees the L blocked on every layer that holds a shape, M9 included, and joins the supply
-# at the M9 pins.
+# abstract LEF at SS
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/wce_top.lef
   open_notch $out/wce_top.lef [notch_box]

@@ -1,12 +1,10 @@
-# Timing view of one corner and the abstract LEF of wce_slice, from the placed or final database.
-# Each corner has a session of its own, since with several corners loaded every view takes the slow
-# corner's clock-to-output. The SDC leaves out the port drivers, whose delay would enter every arc.
+# Timing views and abstract LEF of wce_slice
 
 source flow/slice/settings.tcl
 
 set source $::env(SOURCE_STAGE)
 set corner $::env(VIEW_CORNER)
-# The views go to ABSTRACT_DIR (mk/slice.mk names one folder per source stage), or build/wce_slice/abstract.
+# output folders
 set abstract $build/abstract
 if {[info exists ::env(ABSTRACT_DIR)]} {
   set abstract $::env(ABSTRACT_DIR)
@@ -20,7 +18,7 @@ source $::platform_dir/liberty_suppressions.tcl
 read_kit_liberty "" $corner $vt_tags $macros
 read_db $build/$source.odb
 
-# The placed database has no tree yet, so its clock is ideal.
+# ideal clock before the tree
 if {$source ne "place"} {
   set ::clock_tree_built 1
 }
@@ -34,17 +32,15 @@ if {[file exists $build/$source.spef]} {
 }
 
 # The model carries the slice's own insertion delay, not a source latency. write_timing_model sets
-# the SDC's derates aside, and the top derates the delay arcs (clock to output) itself.
+# the SDC's derates aside, and the top derates the clock-to-output arcs itself.
 set_clock_latency -source 0 [all_clocks]
 set view $abstract/wce_slice_$corner.lib
 write_timing_model -library_name wce_slice_$corner $view
 report_checks -path_delay max -digits 1 > $reports/abstract_${source}_$corner.rpt
 
-# Check arcs
-# write_timing_model measures each input's setup and hold at an ideal edge and without derates,
-# and the top derates delay arcs but not check arcs, so the views read the top's paths into the
-# slice better than flat timing does. Each input's setup and hold are measured again with the
-# derates, at the data slews of check_slews and the clock slew that is worse for the check, and
+# check arcs
+# write_timing_model measures setup and hold at an ideal edge without derates, and the top derates
+# no check arcs. The checks are measured again with the derates, over a range of data slews, and
 # replace the model's scalars as tables.
 set check_slews [list 0.0 [expr {$::kit(max_transition_data) / 2}] $::kit(max_transition_data) [expr {2 * $::kit(max_transition_data)}]]
 set clocks [all_clocks]
@@ -65,9 +61,7 @@ unset_input_delay $data_inputs
 set_input_delay 0 -clock [lindex $clocks 0] $data_inputs
 set_clock_uncertainty 0 $clocks
 
-# check_margins CHECK: {{port edge} {margin ...}}, in ps, one margin a slew. With the input at 0
-# and the capture edge at 0 (hold) or one period (setup), the margin is what the slack leaves of
-# the period.
+# check margins per slew
 proc check_margins {check} {
   global check_slews data_inputs clock_ports
   set period [get_property [lindex [all_clocks] 0] period]
@@ -93,7 +87,7 @@ proc check_margins {check} {
   return $margins
 }
 
-# format_values MARGINS: a Liberty values string
+# Liberty values string
 proc format_values {margins} {
   set text {}
   foreach margin $margins {
@@ -102,8 +96,7 @@ proc format_values {margins} {
   return [join $text ", "]
 }
 
-# rewrite_checks FILE SETUP HOLD: the model's scalar setup and hold values replaced by tables over
-# the data pin's slew; an arc that the measurement did not reach fails the view
+# checks as slew tables
 proc rewrite_checks {file setup hold} {
   global check_slews
   set channel [open $file]
@@ -162,21 +155,18 @@ set setup_margins [check_margins setup]
 set hold_margins [check_margins hold]
 rewrite_checks $view $setup_margins $hold_margins
 
-# Clock to output
-# write_timing_model measures each output at an ideal clock edge and keeps its slowest path for
-# both checks. The top derates these arcs itself, so they are measured again without derates: the
-# SS and TT views take the slowest path at the 45 ps clock slew limit, for setup, and the FF view,
-# which the top times hold with, takes the fastest path at an ideal edge. The difference to the
-# model's own measure moves each arc's delay table; an FF view so read is optimistic for setup at
-# FF, which no check binds.
+# clock to output
+# write_timing_model keeps each output's slowest path for both checks. The arcs are measured again
+# without derates, the slowest path at the 45 ps clock slew for SS and TT and the fastest at an
+# ideal edge for FF, and each delay table moves by the difference. The FF view is then optimistic
+# for setup at FF, which no check binds.
 unset_timing_derate
 set data_outputs [all_outputs]
 unset_output_delay $data_outputs
 set_output_delay 0 -clock [lindex $clocks 0] $data_outputs
 set_input_transition 0.0 $data_inputs
 
-# output_arrivals DELAY CLOCK_SLEW: {{port edge} arrival}, in ps, from the output's slack against
-# an output delay of 0: the period less the slack for max, the slack itself for min
+# output arrivals from slack
 proc output_arrivals {delay clock_slew} {
   global data_outputs clock_ports
   set_input_transition $clock_slew $clock_ports
@@ -194,8 +184,7 @@ proc output_arrivals {delay clock_slew} {
   return $arrivals
 }
 
-# shift_outputs FILE SHIFTS: SHIFTS {{port edge} ps} added to every delay of the port's
-# clock-to-output arc in FILE
+# clock-to-output arcs shifted
 proc shift_outputs {file shifts} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
@@ -255,9 +244,7 @@ dict for {key arrival} $measured {
 }
 shift_outputs $view $shifts
 
-# pin_band_edges: {east south}, the inner edges in um of the pin access bands that the floorplan
-# obstructed (flow/slice/pins.tcl): the west edge of the obstructions that reach the die's east
-# edge, and the north edge of those that reach its south edge
+# inner edges of the pin bands
 proc pin_band_edges {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -278,9 +265,9 @@ proc pin_band_edges {} {
   return [list [expr {$east / double($dbu)}] [expr {$south / double($dbu)}]]
 }
 
-# clip_obstructions FILE EAST SOUTH: the abstract's obstructions end at the pin access bands, so
-# that the top sees the pins there free to reach. write_abstract_lef -bloat_occupied_layers covers
-# the whole outline, pins included, on every layer that holds a shape.
+# obstructions clipped at the pin bands
+# write_abstract_lef -bloat_occupied_layers covers the whole outline, pins included, so the
+# obstructions are cut back for the top to reach the pins.
 proc clip_obstructions {file east south} {
   set channel [open $file]
   set lines [split [read $channel] "\n"]
@@ -311,7 +298,7 @@ proc clip_obstructions {file east south} {
   puts "abstract: $clipped obstructions end at the pin bands (east [format_micron $east] um, south [format_micron $south] um)"
 }
 
-# format_micron VALUE: VALUE in um without trailing zeros, on the 1 nm grid
+# um on the 1 nm grid
 proc format_micron {value} {
   set text [format %.3f $value]
   set text [string trimright [string trimright $text 0] .]

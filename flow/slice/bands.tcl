@@ -1,12 +1,11 @@
-# Routed views' source of wce_slice: the detailed route with its pins across the pin access bands.
+# Pins across the pin access bands
 
 source flow/slice/settings.tcl
 
 open_slice_stage drt
 
-# Placement draws every east and south pin from the die's edge to the core's edge, across its band
-# and over its own wire there (flow/slice/place.tcl). The abstract shows the band free wherever a
-# pin falls short, so a short pin stops the stage.
+# Every east and south pin must span its band, since the abstract shows the band free wherever a pin
+# falls short.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -39,6 +38,6 @@ if {[llength $short]} {
 puts "bands: $spanning pins reach from the die's edge to the core's edge"
 
 save_stage $build bands
-# The DEF serves the abstract's cover check (mk/slice.mk).
+# DEF for the abstract cover check
 write_def $build/bands.def
 record_stage $build bands -

@@ -1,6 +1,4 @@
-# Register clock arrivals of wce_slice at one corner, as its timing views carry them: extracted
-# wires, propagated clocks, no derates. SOURCE_STAGE names the database (its SPEF beside it) and
-# VIEW_CORNER the corner (SS, TT or FF).
+# Register clock arrivals of wce_slice
 
 source flow/slice/settings.tcl
 
@@ -16,7 +14,7 @@ unset_timing_derate
 read_spef $build/$source.spef
 
 set arrivals {}
-# flops only: clock gates and SRAMs are not registers here
+# flops only, no gates or SRAMs
 foreach pin [all_registers -clock_pins] {
   if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend arrivals [get_property $pin arrival_max_rise]

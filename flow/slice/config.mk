@@ -1,4 +1,4 @@
-# ORFS synthesis of wce_slice. Everything after synthesis runs in the project's own stages.
+# ORFS synthesis of wce_slice
 
 export DESIGN_NAME = wce_slice
 export DESIGN_NICKNAME = wce_slice
@@ -12,19 +12,18 @@ export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Map at the slow corner, where setup is signed off. LVT comes first, so flops and clock
-# buffers are LVT. SLVT stays out, which keeps its share far under the 25% cap.
+# slow corner, LVT before RVT, no SLVT
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
-# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock.
+# The stock adder map is off, since FAx1 and HAxp5 give slow carry chains at this clock.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # ABC's target leaves room for the 11.3% late derate, uncertainty and setup.
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Unit names stay on the cells, so reports and fences can name them.
+# unit names kept for reports and fences
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 

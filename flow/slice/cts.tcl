@@ -1,4 +1,4 @@
-# Clock tree of wce_slice, and timing repair on it.
+# Clock tree of wce_slice
 
 source flow/slice/settings.tcl
 source flow/common/clock.tcl
@@ -6,19 +6,18 @@ source flow/common/clock.tcl
 open_slice_stage place
 set_dont_use $dont_use
 
-# Each SRAM's clock gate drives a 25 fF clock pin, so it stands beside that pin.
+# SRAM clock gates beside their pins
 place_gates_at_macros
 detailed_placement
 
 # tree
-# LVT buffers, as the flops. One tree takes gates and registers alike: with insertion delays on,
-# the builder puts every clock gate on a tree of its own and pads the register tree to match with
-# chains of delay buffers, which balance the two coarsely.
+# Gates and registers share one tree. With insertion delays on, the builder gives every clock gate a
+# tree of its own and pads the register tree with delay buffers, which balance coarsely.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -no_insertion_delay \
   -sink_clustering_enable -sink_clustering_max_diameter 30
 
-# Each SRAM clock pin gets a strong buffer after its gate.
+# strong buffers at SRAM clock pins
 buffer_macro_clocks BUFx12f_ASAP7_75t_L
 detailed_placement
 
@@ -27,8 +26,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
 
-# OpenSTA does not apply the SDC's clock-path slew limit, so the clock nets are held to it here:
-# the root beside the pin, repeaters on long clock wires, and drivers sized for their branches.
+# clock slew
+# OpenSTA does not apply the SDC's clock-path slew limit, so the clock nets are held to it here.
 hold_root_at_pin clk
 detailed_placement
 estimate_parasitics -placement
@@ -40,8 +39,8 @@ estimate_parasitics -placement
 report_branch_spread clk "before balancing"
 
 # branch balancing
-# Gated branches run three cells deeper than free ones. Early branches wait behind small buffers
-# up to the 90% quantile of the branch means; late SRAM gates move one level up the tree.
+# Gated branches run three cells deeper than free ones. Early branches wait up to the 90% quantile
+# of the branch means, and late SRAM gates move one level up the tree.
 balance_branches clk 0.9 BUFx2_ASAP7_75t_L 20.0 60.0 7
 detailed_placement
 estimate_fresh
@@ -54,13 +53,13 @@ puts [format "cts: worst clock slew %.1f ps at %s" $slew $pin]
 report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build/reports/cts_latency.rpt
 
-# setup first, then hold at SS and FF with a margin for routing
+# setup, then hold with a routing margin
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 0
 detailed_placement
 estimate_parasitics -placement
 
-# Hold buffers and their legalisation cost setup paths some ps; a second setup pass wins them back.
+# setup again after hold buffers
 repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# Detailed routing of wce_slice on M2 to M6, following the global routes.
+# Detailed routing of wce_slice
 
 source flow/slice/settings.tcl
 source flow/common/clock_layers.tcl
@@ -8,8 +8,8 @@ open_slice_stage grt
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 detailed_route -output_drc $build/reports/drt_violations.rpt -droute_end_iter 64 -verbose 1
 
-# The router leaves a guide where its passes over the violations find it cheaper, clock nets too.
-# Those clock nets lose their wires and are routed again on their guides, at most twice.
+# Clock nets that left their guides lose their wires and route again, at most twice. The router's
+# repair passes leave a guide wherever that is cheaper, clock nets included.
 for {set round 1} {$round <= 2} {incr round} {
   write_def $build/drt_clock.def
   set off [reroute_off_layer_clock_nets $build/drt_clock.def clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)]
@@ -21,7 +21,7 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 file delete $build/drt_clock.def
 
-# violations left by the router, one marker a line in its report
+# router violations
 set markers 0
 if {[file exists $build/reports/drt_violations.rpt]} {
   set channel [open $build/reports/drt_violations.rpt]

@@ -1,23 +1,19 @@
-# ECO on the routed wce_slice, timed on the extracted wires of stage bands.
-#
-# Flavour swaps come first, since they change no outline and no pin shape and so need neither
-# placement nor routing. Only new and resized cells move, and only nets whose pins changed or
-# moved are routed again. ECO_PLAN_ONLY = 1 stops before placement and routing.
+# ECO on the routed wce_slice
 
 source flow/slice/settings.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
 source flow/common/supply_clearance.tcl
 
-# margins over the sign-off limits, in ps and percent
+# margins over sign-off limits
 set setup_margin 5.0
 set hold_margin 4.0
 # Nets rerouted beside the changed ones come out longer than estimated, so the slew target keeps 10%.
 set slew_margin 10.0
 set skew_margin 3.0
 
-# The SPEF is read before the SDC: the port budgets follow the register nearest the mean clock
-# arrival, and that is found on the extracted tree, as sign-off finds it.
+# The SPEF is read before the SDC, since the port budgets follow the register nearest the mean clock
+# arrival on the extracted tree, as in sign-off.
 read_repair_corners $vt_tags $macros
 read_db $build/bands.odb
 foreach corner {slow fast} {
@@ -28,11 +24,11 @@ read_sdc $sdc
 set_kit_parasitics $clock_estimate_layer
 set_dont_use $dont_use
 
-# Nets that the repairs change are estimated from their placement; every other net keeps its
-# extracted parasitics. Without a source, repair times new nets by wire-load models (EST-0027).
+# Changed nets are estimated from placement and the rest keep their extraction. Without a source,
+# repair times new nets by wire-load models (EST-0027).
 est::set_parasitics_src placement
 
-# report_state TAG: worst slacks, slew misses and port skew at this point
+# state report
 proc report_state {tag} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -44,10 +40,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 set before [net_signatures]
 set footprints [inst_footprints]
 
-# Every edit from here on is known to the global router, which routes the changed nets again.
+# incremental global route from here
 global_route -start_incremental
 
-# 1. flavour swaps
+# flavour swaps
 set period [get_property [get_clocks core_clk] period]
 set skew_limit [expr {0.05 * $period - $skew_margin}]
 set slew_target [expr {$::kit(max_transition_data) * (1.0 - $slew_margin / 100.0)}]
@@ -56,26 +52,23 @@ lappend swapped {*}[lvt_late_gates core_clk slow $skew_limit]
 lappend swapped {*}[lvt_slew_drivers $build/reports/eco_slew_swaps.rpt $slew_target]
 report_state "after flavour swaps"
 
-# 2. drivers too weak for their nets take a stronger twin: the cell may move a little, its nets'
-# routes stay much the same
+# stronger drivers
 set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
 report_state "after resizing"
 
-# 3. hold: a buffer where the hold path still has setup to spare. BUFx2 LVT adds some 8 ps at FF
-# for 21 ps at SS; the reserve keeps 5 ps of setup after it.
+# hold buffers with setup reserve
+# BUFx2 LVT adds some 8 ps at FF for 21 ps at SS, and the reserve keeps 5 ps of setup after it.
 set hold_cells [hold_buffers $hold_margin BUFx2_ASAP7_75t_L 26.0 6]
 report_state "after hold buffers"
 
-# Larger drivers load their fan-in, and hold buffers sit on paths: setup takes its time back by
-# flavour swaps alone.
+# setup back by flavour swaps
 lappend swapped {*}[lvt_setup $setup_margin 10]
 write_swaps $build/reports/eco_swaps.txt $swapped
 puts "eco: [llength $swapped] flavour swaps, [llength $resized] resized drivers, [llength $hold_cells] hold buffers and flops"
 
-# 4. repair_design buffers the long nets that no driver size serves. It comes last: path searches
-# after its edits crashed this OpenSTA build, so only whole-design figures follow it.
-# The margin stays on the swaps and sizes: repair_design with one would also rebuild nets that
-# meet the limit today.
+# repair_design for long nets
+# It runs last and with no slew margin. Path searches after its edits crash this OpenSTA build, and
+# with a margin it would also rebuild nets that meet the limit.
 repair_design -slew_margin 0 -cap_margin 5
 report_state "after repair_design"
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end \
@@ -89,9 +82,9 @@ if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
   exit
 }
 
-# 5. legalisation: cells whose footprint is unchanged stay where they are. New and resized cells
-# keep a site clear on each side, since a changed neighbour can leave a pin of an untouched net
-# without access (DRT-1231).
+# legalisation
+# Unchanged cells stay. New and resized cells keep a site clear on each side, since a changed
+# neighbour can leave a pin of an untouched net without access (DRT-1231).
 set locked {}
 set moving {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -112,13 +105,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# 6. routing: every net whose pins, footprints or places changed loses its wires and is routed again
+# changed nets lose their wires
 set block [ord::get_db_block]
 set after [net_signatures]
 set rerouted {}
 
-# The program pins on M5 reach into the die to the first row's rail, where the landings of a VSS
-# stack shorted to them. The supply keeps 0.3 um from every M5 pin, and those pins' nets route again.
+# The M5 program pins reach the first row's rail, where VSS stack landings can short them, so the
+# supply keeps 0.3 um from every M5 pin and those nets route again.
 foreach port [clear_port_edges 0.3 $::kit(pin_layer_vertical)] {
   set net [[$block findBTerm $port] getNet]
   if {[$net getWire] ne "NULL"} {
@@ -136,8 +129,7 @@ dict for {name pins} $after {
   }
   lappend rerouted $name
 }
-# Pins that the router has left without access point (DRT-1231) in earlier ECO routes: their nets
-# are routed from scratch.
+# These pins had no access point (DRT-1231) in earlier ECO routes, so their nets route from scratch.
 foreach pin_name {{u_logst/g_bank\[5\].bank_row\[2\]$_DFFE_PP_/SI} {u_asm/write_data\[43\]$_DFFE_PP_/SE}} {
   set term [$block findITerm $pin_name]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
@@ -155,9 +147,8 @@ place_clock_guides clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 
-# The router can stop with DRT-1231 on a net that the ECO did not touch, beside a moved cell. That
-# net then loses its wires too and the route runs again; three such stops end the stage. The error
-# names only its code to Tcl, so the pin is read from the message in this stage's log.
+# A DRT-1231 stop on an untouched net beside a moved cell takes that net's wires too and routes
+# again, three stops at most. Tcl gets only the error code, so the pin is read from the stage's log.
 proc access_error_pin {log} {
   set channel [open $log]
   set text [read $channel]
@@ -204,7 +195,7 @@ puts "eco: $markers violations left"
 
 save_stage $build eco
 
-# timing of the repaired layout, extracted again now that the database is written
+# timing on the new extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef

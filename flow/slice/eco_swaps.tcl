@@ -1,10 +1,4 @@
-# Flavour swaps on the routed ECO database, timed on its extracted wires (eco.spef). A swap changes
-# no outline and no wire, so the database is written again without routing. This runs in a session
-# of its own: path searches after repair_design's edits crashed this OpenSTA build, and the ECO's
-# own session holds such edits.
-#
-# The ECO's trial of 2026-12-24 00:36 left 20 pins over the 75 ps slew limit on ten nets that the
-# detailed route had rerouted beside the changed ones; six had RVT drivers.
+# Flavour swaps on the routed ECO database
 
 source flow/slice/settings.tcl
 source flow/common/eco.tcl
@@ -21,7 +15,7 @@ read_sdc $sdc
 set_kit_parasitics $clock_estimate_layer
 set_dont_use $dont_use
 
-# report_swap_state TAG: worst slacks and slew misses at this point
+# state report
 proc report_swap_state {tag} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -29,7 +23,7 @@ proc report_swap_state {tag} {
 }
 report_swap_state before
 
-# The target is the limit less 2%: the wires are final, so only the limit and a rounding margin count.
+# The wires are final, so the slew target keeps only a rounding margin.
 set target [expr {$::kit(max_transition_data) * 0.98}]
 report_check_types -max_slew -violators > $build/reports/eco_swaps_slew_before.rpt
 set swapped [lvt_slew_drivers $build/reports/eco_swaps_slew_before.rpt $target]

@@ -1,5 +1,4 @@
-# Extracted parasitics of one routed wce_slice database (SOURCE_STAGE), written as its SPEF.
-# Extraction runs in a session of its own, since it drops the router's patches from the wires.
+# Extraction of one routed stage
 
 source flow/slice/settings.tcl
 

@@ -1,4 +1,4 @@
-# Filler and decap cells in the gaps of every row of wce_slice.
+# Filler and decap cells of wce_slice
 
 source flow/slice/settings.tcl
 

@@ -1,11 +1,10 @@
-# Final views of wce_slice: database, DEF and netlist, then extracted parasitics, timing at SS
-# and FF, and the clock layer report. The GDS is streamed from the DEF by the Makefile.
+# Final views of wce_slice
 
 source flow/slice/settings.tcl
 
 open_slice_stage fill
 
-# The database and the DEF are written before extraction, which drops the router's patches.
+# The database and DEF are written first, since extraction drops the router's patches.
 save_stage $build final
 write_def $build/final.def
 write_verilog $build/final.v
@@ -14,7 +13,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 
-# Each corner reads the SPEF itself; read once, fast-corner hold reads a few ps off.
+# Each corner reads the SPEF, since read once it leaves fast-corner hold a few ps off.
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final.spef
 }

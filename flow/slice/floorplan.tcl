@@ -1,4 +1,4 @@
-# Floorplan of wce_slice.
+# Floorplan of wce_slice
 
 source flow/slice/settings.tcl
 source flow/slice/pins.tcl
@@ -24,8 +24,8 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # SRAM row
-# The log banks fill the row from the west in bank order and the two assembly banks close it, so
-# the east end keeps a column of rows for the port registers beside the east pins.
+# Log banks fill the row from the west and the assembly banks close it, which leaves a column of
+# rows at the east end for the port registers.
 set row [sram_row]
 if {[llength $row] != 10} {
   error "floorplan: [llength $row] SRAMs found, 10 expected"
@@ -34,14 +34,15 @@ set master [[lindex $row 0] getMaster]
 set sram_width [expr {[$master getWidth] / double($dbu)}]
 set sram_height [expr {[$master getHeight] / double($dbu)}]
 
-# A pair is an SRAM mirrored about Y, the 10 um pin channel, and an SRAM as drawn, whose pins
-# lie on its west edge. Pairs stand back to back, 2 um apart, which leaves no row between them.
+# SRAM pairs
+# Each pair faces its pins across a 10 um channel, and pairs stand 2 um apart, which leaves no row
+# between them.
 set pin_channel 10.0
 set pair_gap 2.0
 set halo 1.0
 set pair_width [expr {2 * $sram_width + $pin_channel}]
 
-# The row's bottom edge lies on a row boundary, so the rows beneath end cleanly.
+# SRAM row on a row boundary
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set sram_y [expr {$core_bottom + $row_height * floor(($core_top - $core_bottom - $sram_height) / $row_height)}]
 
@@ -54,7 +55,7 @@ foreach {west east} $row pair [list 0 1 2 3 4] {
   place_macro -macro_name [$east getName] -location [list $east_x $sram_y] -orientation R0
 }
 
-# Every pin channel must measure 10 um between the facing pin edges.
+# pin channel check
 foreach {west east} $row {
   set gap [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($dbu)}]
   if {abs($gap - $pin_channel) > $site_width} {
@@ -65,7 +66,7 @@ set row_east [expr {[[[lindex $row end] getBBox] xMax] / double($dbu)}]
 puts [format "floorplan: SRAM row from %.2f to %.2f um at y %.2f um, east column %.2f um wide" \
   [expr {$core_left + $halo}] $row_east $sram_y [expr {$die_width - $core_margin - $row_east - $halo}]]
 
-# taps and end caps; rows within the halo of a macro are cut
+# taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 

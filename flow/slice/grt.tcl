@@ -1,4 +1,4 @@
-# Global routing of wce_slice, and repair on the routed estimates.
+# Global routing of wce_slice
 
 source flow/slice/settings.tcl
 source flow/common/clock.tcl
@@ -7,14 +7,14 @@ source flow/common/clock_layers.tcl
 open_slice_stage cts
 set_dont_use $dont_use
 
-# The router takes the clock range only for clock nets that reach no register or clock gate, so
-# every clock net's guides move to its own layers after the last route (grt_repair.tcl).
+# The router gives the clock range only to clock nets that reach no register or clock gate, so the
+# clock guides move to their own layers after the last route (grt_repair.tcl).
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
-# A larger reserve makes the routes around the chain index's compare logic detour.
+# A larger reserve makes routes detour around the chain index's compare logic.
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
 
-# The tree builder gives its root nets a double-spacing rule, with which the incremental route in
-# setup repair stops with GRT-0228 (an edge usage underflow). Clock nets route at normal spacing.
+# Spacing rules come off the clock nets. With the tree builder's double spacing on its root nets,
+# the incremental route in setup repair stops with GRT-0228 (edge usage underflow).
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
@@ -27,7 +27,7 @@ puts "grt: spacing rule taken off $cleared clock nets"
 set congestion $build/reports/grt_congestion.rpt
 global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
 
-# overflowing gcells, one marker a line in the report
+# overflowing gcells
 proc overflow_count {file} {
   if {![file exists $file]} {
     return 0
@@ -40,10 +40,10 @@ proc overflow_count {file} {
 puts "grt: [overflow_count $congestion] overflowing gcells after the first route"
 estimate_parasitics -global_routing
 
-# repair on routed wires, incremental so that only changed nets are routed again
-# Detailed routes come out longer than these estimates where the chain index's compare and select
-# logic crowds the routing, so the slew target keeps 20% back. Setup repair keeps the buffers that
-# the slew repair put in: its buffer removal took the scan enable's branches to 255 ps.
+# repair on routed wires
+# The slew target keeps 20% back, since detailed routes come out longer where the chain index's
+# logic crowds the routing. Setup repair keeps the slew buffers, since its buffer removal leaves the
+# scan enable's branches far over the limit.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 5
 setup_with_slvt -setup_margin 5 -repair_tns 100 -skip_buffer_removal
@@ -53,15 +53,15 @@ global_route -end_incremental -congestion_report_file $build/reports/grt_congest
 puts "grt: [overflow_count $build/reports/grt_congestion_repair.rpt] overflowing gcells after repair"
 estimate_parasitics -global_routing
 
-# Nets routed again after legalisation come out longer than repair saw them, so a second round
-# repairs them, and clock drivers are sized again on the routed clock wires.
+# second repair round
+# Nets routed again after legalisation come out longer than repair saw them.
 repair_design -slew_margin 20 -cap_margin 5
 setup_with_slvt -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 15 -setup_margin 0
 size_clock_drivers 42
 detailed_placement
 
-# After the resizing, any estimate or repair in this session stops with EST-0104 (inconsistent
-# parasitics state), so the final route and its repair run in a session of their own.
+# The final route and its repair run in a session of their own, since after the resizing any
+# estimate or repair here stops with EST-0104 (inconsistent parasitics state).
 write_db $build/grt_sized.odb
 exec openroad -no_init -no_splash -threads $::env(SLICE_THREADS) -exit flow/slice/grt_repair.tcl >@ stdout 2>@ stderr

@@ -1,4 +1,4 @@
-# Final global route of wce_slice and its repair, run by flow/slice/grt.tcl in a session of its own.
+# Final global route of wce_slice
 
 source flow/slice/settings.tcl
 source flow/common/clock.tcl
@@ -9,7 +9,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.15
 
-# overflowing gcells, one marker a line in the report
+# overflowing gcells
 proc overflow_count {file} {
   if {![file exists $file]} {
     return 0
@@ -32,7 +32,7 @@ repair_timing -hold -hold_margin 15 -setup_margin 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair2.rpt -allow_congestion
 
-# Each incremental route reports the congestion of the whole grid, so the last report counts.
+# Each incremental route reports the whole grid, so the last report counts.
 set overflow [overflow_count $build/reports/grt_congestion_repair2.rpt]
 puts "grt: $overflow overflowing gcells after the final repair"
 

@@ -1,6 +1,4 @@
-# Power grid of wce_slice: M1 and M2 rails on every row, M5 and M6 straps over the whole slice,
-# and M5 straps over each SRAM that meet its M4 supply stripes. The M6 straps are the slice's
-# supply pins, where the top's grid lands from above.
+# Power grid of wce_slice
 
 source flow/slice/settings.tcl
 
@@ -12,7 +10,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Straps keep the platform's widths. At a 5.4 um pitch they take 7% of M5 and 14% of M6 tracks.
+# Straps keep the platform's widths, and at a 5.4 um pitch take 7% of M5 and 14% of M6 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins $::kit(slice_supply_pin_layer)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +20,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their supply stripes run east-west on M4 across the macro.
+# SRAM grid on their M4 stripes
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macros -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}
@@ -30,7 +28,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
-# Every macro's supply pins must reach the grid.
+# grid checks
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -1,5 +1,4 @@
-# Layout pictures of wce_slice for the documents, into doc/images: the placed cells from the placed
-# database (PICTURE_STAGE = place), or the routed slice and its clock tree (PICTURE_STAGE = final).
+# Layout pictures of wce_slice
 
 source flow/slice/settings.tcl
 
@@ -7,7 +6,7 @@ set stage $::env(PICTURE_STAGE)
 set images doc/images
 read_db $build/$stage.odb
 
-# picture FILE OPTIONS: the layout as FILE, with display OPTIONS ({name value ...})
+# picture with display options
 proc picture {file options} {
   set flags {}
   foreach {name value} $options {
@@ -17,7 +16,7 @@ proc picture {file options} {
   puts "pictures: $file"
 }
 
-# The supply straps cover the cells, so they are hidden in every picture.
+# supply hidden in every picture
 set no_supply {"Nets/Power" false "Nets/Ground" false}
 
 if {$stage eq "place"} {

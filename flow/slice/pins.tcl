@@ -1,8 +1,6 @@
-# Pin groups of the slice, by interface. The program stream leaves on the south edge under the
-# assembly banks; every interface to the top, the fill stream, clock, reset and scan enter at the
-# east end, the fill stream level with the assembly banks that it feeds.
+# Pin groups of wce_slice
 
-# port_names PATTERNS: the names of the ports that match any pattern
+# ports matching patterns
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -13,8 +11,7 @@ proc port_names {patterns} {
   return $names
 }
 
-# constrain_edge EDGE FROM TO GROUPS: share the edge segment FROM..TO (um) among the groups,
-# each a list of port patterns, in proportion to their pin counts and in the order given
+# edge shared by pin count
 proc constrain_edge {edge from to groups} {
   set total 0
   foreach group $groups {
@@ -29,7 +26,7 @@ proc constrain_edge {edge from to groups} {
   }
 }
 
-# constrain_slice_pins: the pin regions, from the placed SRAM row
+# pin regions from the SRAM row
 proc constrain_slice_pins {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -37,7 +34,7 @@ proc constrain_slice_pins {} {
   set row [sram_row]
   set assembly [lrange $row end-1 end]
 
-  # Bound the regions by the macros' outlines, 1 um inside the die's corners.
+  # regions bounded by the macros
   set sram_bottom [expr {[[[lindex $row 0] getBBox] yMin] / double($dbu)}]
   set assembly_left [expr {[[[lindex $assembly 0] getBBox] xMin] / double($dbu)}]
   set assembly_right [expr {[[[lindex $assembly 1] getBBox] xMax] / double($dbu)}]
@@ -48,9 +45,9 @@ proc constrain_slice_pins {} {
   constrain_edge right $sram_bottom [expr {$die_top - 1.0}] {{fill_*}}
 }
 
-# place_port_buffers: move the buffer of every signal port to the inside of its pin, 1 um in from
-# the core's edge. The placer pulls port buffers towards their logic, up to 55 um from the pin,
-# and the port net's own wire then broke the 75 ps slew limit at the pin.
+# port buffers inside their pins
+# The placer pulls port buffers towards their logic, and the port net's own wire then breaks the
+# 75 ps slew limit at the pin.
 proc place_port_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -87,9 +84,7 @@ proc place_port_buffers {} {
   puts "place: $moved port buffers moved beside their pins"
 }
 
-# port_cone BUFFER: the cells behind an output port's buffer back to the registers that launch
-# the port: buffers and inverters, at most two levels of other logic (a buffer's output select),
-# and the registers. Nothing is taken past a macro, a clock gate or a third level of logic.
+# output cone back to the registers
 proc port_cone {buffer} {
   set cone {}
   set visited {}
@@ -127,14 +122,10 @@ proc port_cone {buffer} {
   return $cone
 }
 
-# place_port_registers PATTERNS: the registers behind the outputs that match PATTERNS, and their
-# output logic, move beside the port's buffer. A cell behind several ports goes to the mean of
-# their buffers. Global placement leaves them with their sources: on 2026-12-23 rr_valid's register
-# stood seven repeaters from its pin, 340 ps from the slice's clock pin to the port at SS, and the
-# top's read arbiter and program ports missed setup behind such arcs. The output buffers of the
-# read-return and program ports load from registers and from their own port's ready, so their
-# inputs have the whole cycle for that distance. Other outputs stay: rq_ready, moved so, missed
-# setup by 650 ps on its way from rq_valid through the read path's state and back to its pin.
+# port registers beside their buffers
+# Global placement leaves them with their sources, far from the pins. Only outputs whose buffers
+# load from registers and their own port's ready are moved, since only those have the whole cycle
+# for the distance.
 proc place_port_registers {patterns} {
   set block [ord::get_db_block]
   set sums {}
@@ -182,23 +173,18 @@ proc place_port_registers {patterns} {
   puts "place: [dict size $sums] cells behind the outputs moved beside their port buffers, $registers of them registers"
 }
 
-# Pin access bands. The east and south pin edges keep a band as deep as the core's margin in which
-# the slice routes nothing but its pins, which span the band: every other signal layer of the slice
-# is blocked there. The abstract's obstructions then stop at the core's edge on those sides
-# (flow/slice/abstract.tcl), and the top reaches each pin by a via anywhere along its length. With
-# obstructions over the whole outline, the pins lay inside them: the top's detailed route of
-# 2026-12-24 00:09 left 528 of its 801 violations within 1.2 um of the slices' pin edges, and its
-# global route saw no capacity in the gcells over the pins (730 overflowing gcells).
+# pin access bands
+# Only the pins are routed in the east and south bands, so the abstract's obstructions can stop at
+# the core's edge and the top reaches each pin anywhere along its length.
 
-# pin_band_depth MARGIN: the band's depth in um, short of the core's edge by 0.05 um, so that the
-# outer rows' rails on M1 and M2 (0.018 um wide on the core's edge) stay clear of the obstructions:
-# over the whole margin, pdngen cut the south row's rails and left its taps unconnected (PSM-0069).
+# band depth
+# The band stops 0.05 um short of the core's edge, because pdngen cuts the outer rows' rails and
+# leaves their taps unconnected (PSM-0069) when the band covers the whole margin.
 proc pin_band_depth {margin} {
   return [expr {$margin - 0.05}]
 }
 
-# pin_bands DEPTH: {side layer box} of each band, box in database units; side is east or south, and
-# layer the one pin layer that the band leaves open
+# band boxes and open layers
 proc pin_bands {depth} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -208,7 +194,7 @@ proc pin_bands {depth} {
     [list south $::kit(pin_layer_vertical) [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]]]]
 }
 
-# block_pin_bands DEPTH: routing obstructions on every slice signal layer but the pin layer in each band
+# band obstructions
 proc block_pin_bands {depth} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]

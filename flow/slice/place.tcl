@@ -1,4 +1,4 @@
-# Placement of wce_slice.
+# Placement of wce_slice
 
 source flow/slice/settings.tcl
 source flow/slice/pins.tcl
@@ -6,10 +6,9 @@ source flow/slice/pins.tcl
 open_slice_stage scan
 set_dont_use $dont_use
 
-# pins, now that the cells they serve have places
-# Each pin reaches from the die's edge to the core's edge, across the whole access band
-# (flow/slice/pins.tcl). place_pins draws every pin anew, at its default length unless told. The
-# core's edges lie on the site grid, so the lengths are taken from the database.
+# pins
+# place_pins draws every pin anew at its default length, so the lengths that span the access bands
+# are set again from the database.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set east_depth [expr {([[$block getDieArea] xMax] - [[$block getCoreArea] xMax]) / double($dbu)}]
@@ -19,7 +18,7 @@ set_pin_length -hor_length $east_depth -ver_length $south_depth
 place_pins -hor_layers $::kit(pin_layer_horizontal) -ver_layers $::kit(pin_layer_vertical) \
   -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
-# Every switching port gets a buffer of its own, so the top sees one pin load.
+# port buffers
 buffer_ports
 
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
@@ -28,12 +27,12 @@ place_port_registers {rr_* prog_* in_ready}
 detailed_placement
 estimate_parasitics -placement
 
-# slew, capacitance and fanout, then legal places
+# slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 
-# Setup only: hold waits for the clock tree.
+# setup only, hold after the tree
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 check_placement -verbose

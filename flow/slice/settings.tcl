@@ -1,4 +1,4 @@
-# Settings and views that every wce_slice stage shares.
+# Shared settings of wce_slice
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl
@@ -8,8 +8,7 @@ set build $::env(SLICE_BUILD)
 set sdc constraints/wce_slice.sdc
 set_thread_count $::env(SLICE_THREADS)
 
-# Flops and clock buffers are LVT; RVT takes paths with slack. SLVT serves setup repair on the
-# global routes alone (setup_with_slvt).
+# LVT flops and clock buffers, SLVT only in setup repair
 set vt_tags {L R SL}
 set macros {fakeram_256x64}
 
@@ -24,16 +23,16 @@ set min_layer [lindex $::kit(slice_signal_layers) 0]
 set max_layer [lindex $::kit(slice_signal_layers) end]
 set trunk_layer [lindex $::kit(slice_clock_trunk_layers) 0]
 
-# Clock wires are estimated on M3, the middle leaf layer, since most clock wire is leaf wire. On the
-# trunk layer M5 the estimate keeps leaf slews far under their routed figures.
+# Clock wires are estimated on M3, the middle leaf layer, since most clock wire is leaf wire. On M5
+# the estimate keeps leaf slews far under their routed figures.
 set clock_estimate_layer [lindex $::kit(clock_leaf_layers) 1]
 
-# open_slice_stage NAME: an earlier stage's database, timed at SS and FF
+# open a stage at SS and FF
 proc open_slice_stage {name} {
   global build sdc vt_tags macros clock_estimate_layer
   read_repair_corners $vt_tags $macros
 
-  # From the clock tree on, the SDC propagates clocks and counts port budgets from the tree.
+  # propagated clocks from the tree on
   if {$name ni {floorplan pdn scan place}} {
     set ::clock_tree_built 1
   }
@@ -41,7 +40,7 @@ proc open_slice_stage {name} {
   set_kit_parasitics $clock_estimate_layer
 }
 
-# sram_row: the slice's SRAM instances from west to east, log banks first, then assembly banks
+# SRAMs from west to east
 proc sram_row {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -56,7 +55,7 @@ proc sram_row {} {
     lappend found [list $unit_rank $bank $inst]
   }
 
-  # Tcl's sort is stable: banks in order within each unit.
+  # Tcl's sort is stable, so banks stay in order within each unit.
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 $found]]
   set row {}
   foreach entry $sorted {
@@ -69,12 +68,11 @@ proc sram_row {} {
 # The logic band below the SRAM row runs fuller than the core's mean.
 set place_density 0.62
 
-# Cells that repair may not use: the platform's weak and narrow cells, DFFHQx4, which has no scan
-# twin, and SLVT outside setup repair.
+# cells kept from repair
+# DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG* *_ASAP7_75t_SL}
 
-# setup_with_slvt ARGS: repair_timing -setup ARGS with SLVT cells open to it, so that only the
-# paths that still miss take them; buffers for slew and hold stay off SLVT
+# SLVT for setup repair alone
 proc setup_with_slvt {args} {
   unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
   repair_timing -setup {*}$args

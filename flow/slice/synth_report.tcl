@@ -1,4 +1,4 @@
-# Cell counts of the synthesised slice, for the run record.
+# Cell counts after synthesis
 
 source flow/slice/settings.tcl
 

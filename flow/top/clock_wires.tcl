@@ -1,17 +1,11 @@
-# Clock links: each clock buffer that is the only load of another clock buffer stands against it.
-#
-# Trunk wire must lie on M6-M7, and a piece under M6 counts only as a pin landing up to 0.5 um. The
-# global router gives a trunk net M6-M7 with a via stack in each pin's gcell, and where two pins
-# lie in neighbouring gcells the detailed router joins the stacks on M2 or M3 instead. Most such
-# nets are the short links of the leaf, port and slice-pin delay chains, whose buffers
-# legalisation sets in different rows. A link between abutting cells is a landing.
+# Clock links between abutting buffers
 
-# clock_repeater INST: a buffer or inverter of the clock tree that placement may move
+# movable clock repeater
 proc clock_repeater {inst} {
   return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"}]
 }
 
-# link_load INST: the clock repeater that is the only load of INST's clock net, or ""
+# sole clock repeater load
 proc link_load {inst} {
   foreach term [$inst getITerms] {
     if {![$term isOutputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "CLOCK"} {
@@ -31,14 +25,14 @@ proc link_load {inst} {
   return ""
 }
 
-# close_clock_links: every chain of such links is laid out from its head along the head's row,
-# each cell against the one before. A cell whose new place lies in a row and clear of fixed cells
-# and of the chains laid out before is held FIRM through the next legalisation, which moves the
-# other cells out of its way; free_clock_links releases them. Returns the cells held.
+# clock links closed
+# The detailed router joins the via stacks of neighbouring trunk pins on M2 or M3, which counts as
+# wire off the trunk layers unless the cells abut. Each chain is laid out along its head's row, and
+# cells placed clear are held FIRM through the next legalisation.
 proc close_clock_links {} {
   set block [ord::get_db_block]
 
-  # rows by their bottom edge, and the spans taken on each
+  # rows and taken spans
   set rows [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -89,7 +83,7 @@ proc close_clock_links {} {
   return $held
 }
 
-# span_free ROWS TAKEN Y X1 X2: whether X1..X2 on the row at Y lies in a row and overlaps no taken span
+# free span on a row
 proc span_free {rows taken y x1 x2} {
   if {![dict exists $rows $y]} {
     return 0
@@ -113,7 +107,7 @@ proc span_free {rows taken y x1 x2} {
   return 1
 }
 
-# free_clock_links CELLS: the held cells may move again
+# held cells released
 proc free_clock_links {cells} {
   foreach inst $cells {
     $inst setPlacementStatus PLACED

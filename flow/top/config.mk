@@ -1,26 +1,24 @@
-# ORFS synthesis of wce_top, with the eight slices as hardened blocks.
+# ORFS synthesis of wce_top
 
 export DESIGN_NAME = wce_top
 export DESIGN_NICKNAME = wce_top
 export PLATFORM = asap7
 
-# RTL of the top: every file of design.json that the slice does not own, and the package. The
-# slices are hardened blocks, read as a blackbox of their ports (TOP_SLICE_STUB, made from their RTL).
+# top RTL, slices as a blackbox stub
 export VERILOG_FILES = $(TOP_RTL) $(TOP_SLICE_STUB)
 export SYNTH_BLACKBOXES = wce_slice
 export SDC_FILE = constraints/wce_top.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# Map at the slow corner, where setup is signed off. LVT comes first, so flops and clock
-# buffers are LVT; RVT takes the paths with slack.
+# slow corner, LVT before RVT
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 
-# The stock adder map (FAx1, HAxp5) gives slow carry chains at this size.
+# The stock adder map is off, since FAx1 and HAxp5 give slow carry chains at this size.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
-# Module names stay on the cells, so reports and fences can name the top units.
+# module names kept for reports and fences
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 

@@ -1,8 +1,4 @@
-# Clock trees of wce_top: core_clk from the inner corner to the top logic's flops and clock gates
-# and to the eight slices' clock pins, axil_clk to the control port's flops. The builder reads each
-# slice's clock insertion delay from its Liberty and balances the top's flops against the slices'
-# own flops behind it. Port budgets are then read against the built trees, and setup and hold are
-# repaired at SS and FF.
+# Clock trees of wce_top
 
 source flow/top/setup.tcl
 source flow/common/clock.tcl
@@ -10,9 +6,9 @@ source flow/top/leaves.tcl
 source flow/top/clock_wires.tcl
 open_top_stage place
 
-# The planned repeaters are freed for the tree's repairs: kept, their nets and pins stopped
-# repair_timing (ODB-0372, rebuffering a kept net) and repair_design (RSZ-3006, a buffer ahead of a
-# kept pin), where both should pass them by. Buffer removal stays off from here on.
+# planned repeaters released
+# Kept repeaters stop repair_timing (ODB-0372, rebuffering a kept net) and repair_design (RSZ-3006,
+# a buffer ahead of a kept pin). Buffer removal stays off from here on.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match plan* [lindex [split [$inst getName] /] end]]} {
     $inst setDoNotTouch 0
@@ -24,8 +20,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# hold_root_at_port PORT: the cells on PORT's net beside its pin, inside the die. The clock pins
-# sit on the notch's west edge, so the cells go 3 um west of the pin.
+# root cells west of the port
 proc hold_root_at_port {port} {
   set block [ord::get_db_block]
   set term [$block findBTerm $port]
@@ -41,7 +36,7 @@ proc hold_root_at_port {port} {
   }
 }
 
-# slice_clock_pins: the clock pin of every slice
+# slice clock pins
 proc slice_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -52,7 +47,7 @@ proc slice_clock_pins {} {
   return $pins
 }
 
-# clock_arrival PINS: the mean of the latest clock arrivals at PINS, in ps
+# mean clock arrival
 proc clock_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -61,8 +56,8 @@ proc clock_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# mark_clock_buffer NAME: both nets of an inserted clock buffer marked as clock nets. The buffer's
-# name is the one that insert_buffer returns, which adds a number to the name asked for.
+# clock nets of an inserted buffer
+# insert_buffer adds a number to the name asked for, so its returned name is used.
 proc mark_clock_buffer {name} {
   foreach term [[[ord::get_db_block] findInst $name] getITerms] {
     if {[$term getNet] ne "NULL" && [[$term getMTerm] getSigType] eq "SIGNAL"} {
@@ -71,8 +66,7 @@ proc mark_clock_buffer {name} {
   }
 }
 
-# delay_chain PORT COUNT NAME SIDE: COUNT buffers in series, beside the pin, between PORT's net
-# and its loads on one side: the slice tree's root (slices), every other load (top) or all (all)
+# delay chain at a clock port
 proc delay_chain {port count name side} {
   set block [ord::get_db_block]
   for {set step 0} {$step < $count} {incr step} {
@@ -93,7 +87,7 @@ proc delay_chain {port count name side} {
   }
 }
 
-# delay_slice_pin PIN: one more BUFx4 in front of the slice clock pin PIN, beside it
+# delay buffer at a slice clock pin
 proc delay_slice_pin {pin} {
   set slice [lindex [split $pin /] 0]
   set box [[[[ord::get_db_block] findInst $slice] findITerm clk] getBBox]
@@ -104,12 +98,9 @@ proc delay_slice_pin {pin} {
   mark_clock_buffer [get_full_name $buffer]
 }
 
-# equalize_slices PINS STEP: delay buffers in front of each slice clock pin until it meets the
-# pin that came latest within half a step. Each round adds one buffer to every pin still early and
-# measures again, and each pin's step is its last buffer's measured delay, STEP until then. The
-# target stays that first latest arrival: chasing whichever pin led after a round let every pin
-# overshoot in turn (9 to 13 buffers on each). Counting the buffers from an assumed 18 ps step
-# left the pins 99 ps apart at SS, since a BUFx4 here is some 27 ps.
+# slice pins equalized
+# The target stays the first latest arrival, since chasing whichever pin led after a round makes
+# every pin overshoot in turn. Each pin's step is its last buffer's measured delay.
 proc equalize_slices {pins step} {
   set counts {}
   set steps {}
@@ -148,7 +139,7 @@ proc equalize_slices {pins step} {
   }
 }
 
-# driver_of TERM: the instance that drives the net of TERM
+# driver of a pin's net
 proc driver_of {term} {
   foreach other [[$term getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -158,8 +149,7 @@ proc driver_of {term} {
   error "cts: [[$term getNet] getName] has no driver"
 }
 
-# slice_reset_register SLICE: the register that drives the slice's reset pin, back through the
-# inverter behind it (the scan flops have only QN) and any repeaters that repair put on the wire
+# reset register of a slice
 proc slice_reset_register {slice} {
   set inst [driver_of [$slice findITerm rst_n]]
   for {set step 0} {$step < 8 && ![[$inst getMaster] isSequential]} {incr step} {
@@ -180,10 +170,9 @@ proc slice_reset_register {slice} {
   return $inst
 }
 
-# Each slice's reset register stands beside the slice's reset pin, 0.1 um from its clock pin, far
-# from the top logic. On the top's tree it came 284.4 ps after the mean arrival at SS (sign-off's
-# port skew, limit 58.8 ps). It leaves the builder's sinks here and hangs on the slice's own clock
-# net at the pin, behind a delay chain, once the slice tree is built.
+# reset registers off the builder's sinks
+# A slice's reset register stands beside its reset pin, far from the top logic, and comes far too
+# late on the top's tree. It hangs on the slice's own clock net behind a delay chain instead.
 set reset_registers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -194,30 +183,22 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The builder would put the slices on one tree with the clock gates. That tree spans the die to
-# reach the slices, so the gates and their flops come out some 200 ps later than the ungated flops.
-# The slices therefore get a tree of their own from the pin, built after the top logic's.
+# slice pins off the builder's net
+# On one tree with the clock gates, the tree spans the die to reach the slices, and the gates and
+# their flops come out late against the ungated flops. The slices get a tree of their own.
 set slice_pins [slice_clock_pins]
 foreach pin $slice_pins {
   $pin disconnect
 }
 
-# LVT buffers, as the flops; BUFx12f drives each root from its pin. Clock gates are clustered as
-# macros, at most 8 within 40 um.
+# top logic tree
+# Clock gates are clustered as macros, at most 8 within 40 um.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
-# Slice tree: a BUFx12f at the pin drives a net to the eight clock pins. Clock net repair puts
-# repeaters on its long wires, and delay buffers at the nearer pins then bring every slice to the
-# latest one.
-# Each slice's Liberty carries its own insertion delay inside its port arcs: a path into a slice
-# ends that delay after the pin, a path out of it starts that delay after the pin. The top is
-# placed and repaired with the slices' pins and its own flops clocked alike, and the paths both
-# ways close near zero slack there. So the slices' pins are balanced with the top's flops.
-# Balancing the slices' own flops with the top's instead (the tree builder's default for macros)
-# puts each slice pin about 250 ps early, which takes that from every path into a slice.
+# slice tree
 set block [ord::get_db_block]
 set slice_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] slice_clkroot]
 set slice_net [odb::dbNet_create $block slice_clk]
@@ -231,13 +212,13 @@ hold_root_at_port clk
 clear_slices
 detailed_placement
 
-# Port budgets count from the mean arrival at the registers, so the SDC is read again with the trees.
+# Port budgets count from the mean register arrival, so the SDC is read again with the trees.
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_fresh
 
-# The clock slew limit is 45 ps at SS: roots beside their pins, repeaters on long clock wires,
-# and clock drivers sized for their branches, with 5 ps left for routing.
+# clock slew
+# Drivers are sized to 40 ps, which leaves 5 ps of the 45 ps limit for routing.
 hold_root_at_port clk
 hold_root_at_port axil_clk
 detailed_placement
@@ -248,11 +229,10 @@ estimate_fresh
 size_clock_drivers 40
 estimate_fresh
 
-# The top's registers come to within half a step of the 95% quantile of their arrivals, before
-# the slices are balanced against them: clock gates first, whose every leaf is early, then the
-# leaves. Three quarters of them hang on the free branches, which
-# come well before the gated gearbox and write-bus branches, and a lower quantile left them where
-# they were. BUFx4 as in the slices' chains, some 27 ps at SS.
+# register balancing
+# Gates go first, whose every leaf is early, then the leaves. Three quarters of the registers hang
+# on the free branches, which come well before the gated gearbox and write-bus branches, so the
+# target is the 95% quantile. The step is one BUFx4, some 27 ps at SS.
 set leaf_delay_cell BUFx4_ASAP7_75t_L
 report_leaf_spread core_clk "after the builder"
 balance_gates core_clk 0.95 27.0 12
@@ -261,8 +241,7 @@ clear_slices
 detailed_placement
 estimate_fresh
 
-# slice_insertion CORNER: the middle of a slice's clock insertion delay in ps, from its Liberty's
-# min_clock_tree_path and max_clock_tree_path arcs (rising edge) at that corner
+# middle of the slice insertion delay
 proc slice_insertion {corner} {
   global abstract
   set channel [open $abstract/wce_slice_$corner.lib]
@@ -279,11 +258,10 @@ proc slice_insertion {corner} {
   return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
 }
 
-# The earlier side waits for the other: a chain of BUFx4 at the pin delays its whole tree until
-# the mean arrival at the top's flops meets the slices' own flops behind their pins. A slice's port
-# arcs carry its insertion delay, so the slice pins must lead the top's flops by that delay for
-# paths both ways to see the skew of one flat tree; the middle of the slice's range stands for
-# the mean of its registers, as in the slice's own port budgets.
+# top flops against slice flops
+# A slice's port arcs carry its insertion delay, so the slice pins must lead the top's flops by that
+# delay for paths both ways to see the skew of one flat tree. A chain of BUFx4 at the pin delays the
+# earlier side.
 set slice_pin_names {}
 foreach pin $slice_pins {
   lappend slice_pin_names "[[$pin getInst] getName]/clk"
@@ -297,8 +275,8 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 set step_delay 18.0
 
-# Every slice clock pin gets a driver of its own beside it first: without one, the slice net's
-# long-wire repeaters drove the pins well over the 45 ps clock slew limit.
+# Every slice clock pin gets a driver of its own, since the long-wire repeaters alone drive the pins
+# over the 45 ps clock slew limit.
 foreach pin $slice_pin_names {
   delay_slice_pin $pin
 }
@@ -309,16 +287,13 @@ detailed_placement
 estimate_fresh
 set insertion [slice_insertion SS]
 
-# slice_flop_gap: ps by which the slices' own flops, their pins' arrival plus the insertion delay,
-# follow the top's flops
+# gap from top flops to slice flops
 proc slice_flop_gap {} {
   global slice_pin_names flop_pins insertion
   return [expr {[clock_arrival $slice_pin_names] + $insertion - [clock_arrival $flop_pins]}]
 }
 
-# The chain grows one buffer at a time, each step measured on the estimated wires, until the gap
-# lies within half a step. Counting the buffers from an assumed 18 ps step overshot by 207 ps:
-# each BUFx4 of the chain came to some 28 ps at SS.
+# The chain grows one measured buffer at a time, since a count from an assumed step overshoots.
 set gap [slice_flop_gap]
 set side [expr {$gap > 0 ? "top" : "slices"}]
 puts [format "cts: slice insertion %.1f ps; slices' flops %.1f ps after the top's; the chain goes on the %s side" \
@@ -335,16 +310,14 @@ while {abs($gap) > $step / 2 && $count < 60} {
 }
 puts [format "cts: %d delay buffers on the %s side, last step %.1f ps, gap left %.1f ps" $count $side $step $gap]
 
-# The port's driver sees one small buffer, not the roots of both trees: with the roots alone, the
-# slew at their inputs came to 49 ps against the 45 ps limit.
+# The port's driver sees one small buffer, since both tree roots together break the slew limit.
 delay_chain clk 1 clkport all
 detailed_placement
 estimate_fresh
 puts [format "cts: mean clock arrival %.1f ps at the slices' pins (%.1f ps at their flops), %.1f ps at the top's flops" \
   [clock_arrival $slice_pin_names] [expr {[clock_arrival $slice_pin_names] + $insertion}] [clock_arrival $flop_pins]]
 
-# reset_clock_gaps: {slice ps} by which each reset register's clock arrives before the slice's own
-# flops (its clock pin's arrival plus the insertion delay)
+# reset register lead over slice flops
 proc reset_clock_gaps {} {
   global reset_registers insertion
   set gaps {}
@@ -355,7 +328,7 @@ proc reset_clock_gaps {} {
   return $gaps
 }
 
-# delay_reset_clock SLICE REGISTER: one more BUFx4 in front of the register's clock pin, beside it
+# delay buffer at a reset register
 proc delay_reset_clock {slice register} {
   lassign [$register getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -365,11 +338,9 @@ proc delay_reset_clock {slice register} {
   mark_clock_buffer [get_full_name $buffer]
 }
 
-# Reset registers on the slice tree: each one's clock starts at its slice's clock pin, and a chain
-# of BUFx4 grows, one buffer a round and each round measured, until the register's clock meets the
-# slice's own flops within half a step. The reset path then sees the skew of one flat tree, as a
-# path from any top flop into the slice does, and the register stands at the mean arrival of the
-# top's flops, which the chain on the clock port has brought to the slices' flops.
+# reset registers on the slice tree
+# Each chain grows one measured buffer a round until the register's clock meets the slice's own
+# flops, so the reset path sees the skew of one flat tree.
 dict for {slice register} $reset_registers {
   set slice_pin [[[ord::get_db_block] findInst $slice] findITerm clk]
   [$register findITerm CLK] connect [$slice_pin getNet]
@@ -410,11 +381,10 @@ dict for {slice register} $reset_registers {
     $slice $arrival [dict get [reset_clock_gaps] $slice] [expr {$arrival - $top_mean}]]
 }
 
-# axil_clk is the chip clock divided by two with coinciding rising edges, and the control port's
-# registers exchange data with core_clk's. Its own small tree comes far earlier than the balanced
-# core tree, which breaks hold on the crossings from the control port's request registers. A
-# chain of BUFx4 at its port grows, each step measured, until its registers' mean arrival meets
-# the top's flops' within half a step.
+# axil_clk chain
+# axil_clk is the chip clock divided by two with coinciding rising edges. Its small tree comes far
+# earlier than the balanced core tree and breaks hold on the crossings from the control port, so a
+# measured chain of BUFx4 brings its registers to the top's flops.
 set axil_pins {}
 foreach pin [all_registers -clock axil_clk -clock_pins] {
   lappend axil_pins [get_full_name $pin]
@@ -436,9 +406,7 @@ detailed_placement
 estimate_fresh
 puts [format "cts: axil_clk %d delay buffers, its registers %.1f ps before the top's flops" $axil_count $axil_gap]
 
-# The delay buffers on the leaves, pins and reset registers are BUFx4: those whose branch misses
-# 40 ps take a larger size. A larger buffer is faster by a few ps, which the balance above allows
-# for.
+# Delay buffers over 40 ps of branch slew take a larger size, a few ps faster.
 size_clock_drivers 40
 estimate_fresh
 lassign [worst_clock_slew] slew pin
@@ -448,8 +416,8 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build/reports/cts_latency.rpt
 report_leaf_spread core_clk "trees built"
 
-# Slew left by the last moves of placement, then setup, then hold at SS and FF with a margin for
-# routing. Buffer removal stays off: it takes out channel repeaters that the slew limit needs.
+# repair on the trees
+# Buffer removal stays off, since it takes out channel repeaters that the slew limit needs.
 collapse_chains 15.0
 repair_design -slew_margin 10 -cap_margin 10
 clear_slices
@@ -466,7 +434,7 @@ clear_slices
 detailed_placement
 estimate_fresh
 
-# Hold buffers and their legalisation cost setup paths some ps; a second setup pass wins them back.
+# setup again after hold buffers
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 clear_slices
 set links [close_clock_links]

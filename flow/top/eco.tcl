@@ -1,18 +1,16 @@
-# ECO on the routed wce_top, timed on the detailed route's extraction. Flavour swaps first, since
-# they change no outline and no pin shape, then stronger drivers and hold buffers. Only new and
-# resized cells move, and only nets whose pins changed or moved are routed again.
+# ECO on the routed wce_top
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
 
-# margins over the sign-off limits, in ps and percent
+# margins over sign-off limits
 set setup_margin 5.0
 set hold_margin 4.0
 set slew_margin 10.0
 
-# The SPEF is the detailed-routing stage's: extraction in this session reorders the wires that the
-# ECO's route starts from.
+# The detailed route's SPEF is read, since extraction here would reorder the wires that the ECO's
+# route starts from.
 read_top_views
 read_db $build/drt.odb
 foreach corner {slow fast} {
@@ -23,11 +21,10 @@ read_sdc $sdc
 set_kit_parasitics $trunk_layer
 set_dont_use $dont_use
 
-# Nets that the repairs change are estimated from their placement; every other net keeps its
-# extracted parasitics.
+# changed nets estimated from placement
 est::set_parasitics_src placement
 
-# report_state TAG: worst slacks and slew misses at this point
+# state report
 proc report_state {tag} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -37,7 +34,7 @@ report_state before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_before.rpt
 
-# The planned repeaters may take a stronger twin here.
+# planned repeaters released
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
@@ -47,40 +44,41 @@ foreach inst [[ord::get_db_block] getInsts] {
 set before [net_signatures]
 set footprints [inst_footprints]
 
-# Every edit from here on is known to the global router, which routes the changed nets again.
-# The slice master is shown as CORE to it, as in stage grt.
+# incremental global route from here
+# The slice master is shown as CORE to the router, as in stage grt.
 set slice_master [[ord::get_db] findMaster wce_slice]
 $slice_master setType CORE
 global_route -start_incremental
 $slice_master setType BLOCK
 est::set_parasitics_src placement
 
-# 1. flavour swaps
+# flavour swaps
 set slew_target [expr {$::kit(max_transition_data) * (1.0 - $slew_margin / 100.0)}]
 set swapped [lvt_setup $setup_margin 20]
 lappend swapped {*}[lvt_slew_drivers $build/reports/eco_slew_swaps.rpt $slew_target]
 report_state "after flavour swaps"
 
-# 2. stronger drivers
+# stronger drivers
 set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
 report_state "after resizing"
 
-# Larger drivers load their fan-in: setup takes its time back by flavour swaps.
+# setup back by flavour swaps
 lappend swapped {*}[lvt_setup $setup_margin 20]
 write_swaps $build/reports/eco_swaps.txt $swapped
 puts "eco: [llength $swapped] flavour swaps, [llength $resized] resized drivers"
 
-# 3. hold, by the repair's own buffers: the top's paths fall into several groups, which the
-# single-path search of hold_buffers does not take. Path searches after these edits crashed this
-# OpenSTA build, so only whole-design figures follow.
+# hold by repair_timing
+# The top's paths fall into several groups, which the single-path search of hold_buffers misses.
+# Path searches after these edits crash this OpenSTA build, so only whole-design figures follow.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 report_state "after hold repair"
 
-# repair_design stays out: on this database it stopped with RSZ-0074, building a net's tree from
-# global routes that no longer reached its resized driver's pins.
+# repair_design stays out, since here it stops with RSZ-0074, building a net's tree from global
+# routes that no longer reach its resized driver's pins.
 
-# 4. legalisation: unchanged cells stay. New and resized cells keep a site clear on each side, so
-# that the router finds pin access beside them (DRT-1231 on untouched neighbours otherwise).
+# legalisation
+# Unchanged cells stay. New and resized cells keep a site clear on each side, since the router
+# otherwise finds no pin access on untouched neighbours (DRT-1231).
 set locked {}
 set moving {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -105,7 +103,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# 5. routing: every net whose pins, footprints or places changed loses its wires
+# changed nets lose their wires
 set block [ord::get_db_block]
 set after [net_signatures]
 set rerouted {}
@@ -127,10 +125,9 @@ lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
 
-# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not
-# touch, beside a moved cell. That net then loses its wires too and the route runs again; three
-# such stops end the stage. Tcl gets only the error's code, so the pin is read from this stage's
-# log, where mk/top.mk sends the session's output.
+# A DRT-1231 stop on an untouched net beside a moved cell takes that net's wires too and routes
+# again, three stops at most. Tcl gets only the error code, so the pin is read from this stage's
+# log.
 proc access_error_pin {log} {
   flush stdout
   set channel [open $log]
@@ -173,7 +170,7 @@ puts "eco: $markers violations left"
 
 save_stage $build eco
 
-# timing of the repaired layout, extracted again
+# timing on the new extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build/eco.spef

@@ -1,4 +1,4 @@
-# Filler and decap cells in the gaps of every row of wce_top.
+# Filler and decap cells of wce_top
 
 source flow/top/setup.tcl
 open_top_stage eco

@@ -1,5 +1,4 @@
-# Final database of wce_top: supply connections, extracted parasitics, timing at SS and FF on
-# them, and the netlist, DEF and SPEF beside final.odb.
+# Final views of wce_top
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl

@@ -1,7 +1,4 @@
-# Floorplan of wce_top: the L outline, eight slices in four rows, the top-logic fence, and the ports.
-# The die is a 2H x H rectangle whose upper-right quarter (the notch, for the decoder cluster) has
-# no rows and an obstruction on every routing layer, so every tool sees the L as the usable area.
-# Slices keep channels of at most 12 um between them, and their pin groups face the top logic.
+# Floorplan of wce_top
 
 source flow/top/setup.tcl
 
@@ -36,20 +33,18 @@ set slice_master [[ord::get_db] findMaster wce_slice]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
-# Four rows of slices in slots of H/4, three columns in W = 2H. Columns a and c sit flush with the
-# west and east edges, which carry no ports beside them, so the two column channels share all the
-# width that the three slices leave, and they set H. Channels aim 0.2 um under the limit, since
-# each slice moves onto the routing tracks. H lies on a grid of four rows, so every slot starts on
-# a site row.
+# slots and column channels
+# Columns a and c sit flush with the west and east edges, so the two column channels share the width
+# that the three slices leave, and they set H. Channels aim 0.2 um under the limit, since each slice
+# moves onto the routing tracks.
 set channel_target [expr {$channel_limit - 0.2}]
 set height_by_columns [expr {(3 * $slice_width + 2 * $channel_target) / 2}]
 
-# A slot taller than a slice and a channel leaves rows to spare. Each row then sits lower in its
-# slot than the row above by that spare, which holds every row channel at the target, and row 3
-# sits at the bottom of its slot. The band under the notch's south edge, which every net between
-# column c and the top logic crosses, then takes a slot's spare less row 1's offset (10.9 um
-# against 6.0 um with the spare split between the south and north edges), and the south edge keeps
-# three steps for its port buffers. That works while three steps fit in one slot's spare.
+# row offsets
+# Each row sits lower in its slot than the row above by the slot's spare, which holds every row
+# channel at the target. The band under the notch's south edge, which every net between column c and
+# the top logic crosses, then takes a slot's spare less row 1's offset, and the south edge keeps
+# three steps for its port buffers. This holds while three steps fit in one slot's spare.
 set height_by_rows [expr {4 * ($slice_height + 1.5 * $channel_target)}]
 set row_grid [expr {4 * $row_height}]
 set die_height [expr {$row_grid * floor(min($height_by_rows, $height_by_columns) / $row_grid + 1e-9)}]
@@ -68,16 +63,15 @@ foreach channel [list $row_channel $column_channel] {
   }
 }
 
-# row_offset ROW: the height of row ROW's slices above the bottom of their slot, in um
-# Each slice is asked for a point 0.1 um short of its corner and moves up onto its pins' tracks,
-# so the offsets keep that room above the slot's bottom.
+# slice height in its slot
+# Each slice is asked for a point 0.1 um short of its corner and moves up onto its pins' tracks.
 set track_room 0.1
 proc row_offset {row} {
   global row_step track_room
   return [expr {$track_room + (3 - $row) * $row_step}]
 }
 
-# row_mouth LOWER: the middle of the channel above row LOWER, in um
+# middle of a row channel
 proc row_mouth {lower} {
   global row_pitch slice_height
   set top_of_lower [expr {$lower * $row_pitch + [row_offset $lower] + $slice_height}]
@@ -90,8 +84,8 @@ initialize_floorplan -site [$site getName] -die_area [list 0 0 $die_width $die_h
 source $::platform_dir/openRoad/make_tracks.tcl
 
 # notch
-# A placement blockage there would count against the top-logic fence in global placement, which
-# takes every blockage as lying inside every region. Without rows the notch takes no cell anyway.
+# No placement blockage goes there, since global placement counts every blockage against the
+# top-logic fence. Without rows the notch takes no cell anyway.
 set notch [list [expr {$die_width / 2}] [expr {$die_height / 2}] $die_width $die_height]
 lassign $notch notch_left notch_bottom notch_right notch_top
 foreach layer [$tech getLayers] {
@@ -100,7 +94,7 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows above the notch's south edge end at its west edge.
+# rows end at the notch
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] < [dbu $notch_bottom] || [$box xMax] <= [dbu $notch_left]} {
@@ -116,12 +110,10 @@ foreach row [$block getRows] {
 }
 
 # slices
-# Row and column of each slice, counted from the south-west. Column a keeps the slice as drawn,
-# with its pin group on the east; columns b and c mirror it about Y, so their groups face west.
+# Column a keeps the slice as drawn, with its pins east, and columns b and c mirror it about Y.
 set slots {0 {0 0} 1 {0 1} 2 {0 2} 3 {1 0} 4 {1 1} 5 {1 2} 6 {2 0} 7 {3 0}}
 
-# slice_number INST: the channel whose program port the slice drives, directly or through its
-# program stage (u_pstage<n>)
+# slice number by program port
 proc slice_number {inst} {
   set net [[$inst findITerm prog_valid] getNet]
   foreach bterm [$net getBTerms] {
@@ -147,12 +139,9 @@ if {[dict size $slices] != 8} {
   error "floorplan: found [dict size $slices] slices, not 8"
 }
 
-# Each row of slices sits at its offset in the slot, so neighbours keep a full channel between
-# them and every outer edge of the L, the notch's south edge among them, keeps rows for the port
-# buffers. Across, column a starts at the west edge, column c ends at the east edge, and column b
-# lies midway. place_macro moves each slice up or right onto the tracks of its
-# pins, by less than one track pitch, so it is asked for a point 0.1 um short of its corner, and
-# column c for one 0.3 um short of the east edge.
+# slice places
+# place_macro moves each slice up or right onto its pins' tracks by less than a pitch, so it is
+# asked for a point 0.1 um short of its corner, and column c for one 0.3 um short of the east edge.
 set east_room 0.3
 set column_x [list 0.0 [expr {$slice_width + $column_channel - $track_room}] \
   [expr {$die_width - $slice_width - $east_room}]]
@@ -165,25 +154,23 @@ dict for {number inst} $slices {
   $inst setPlacementStatus FIRM
 }
 
-# Cells keep a halo from each slice, which leaves its edge pins free to reach.
+# halo for the slices' edge pins
 set halo_x 1.0
 set halo_y [expr {2 * $row_height}]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Program stages of slices 6 and 7 (Design review S10): each stands in its row channel halfway
-# down, under its slice's program pins. Their cells join no fence: global placement inside a
-# region of 40 x 10 um diverged (GPL-0305, 2026-12-23 22:22), so the placement stage moves them
-# into their areas after global placement.
+# program stages of slices 6 and 7
+# Their cells join no fence, since global placement diverges in a region this small (GPL-0305). The
+# placement stage moves them into their areas afterwards.
 source flow/top/stages.tcl
 foreach number $::program_stages {
   lassign [program_stage_area $block $number [expr {$halo_y + $row_height}]] left bottom right top
   puts [format "floorplan: program stage %d in x %.2f-%.2f um, y %.2f-%.2f um" $number $left $right $bottom $top]
 }
 
-# Top logic at the inner corner, x 2H/3..H, y H/2..H. The fence holds every cell of the netlist
-# but the program stages; repeaters that repair adds later belong to no group and may go into the
-# channels.
+# top-logic fence
+# Repeaters that repair adds later belong to no group and may go into the channels.
 set logic_area [list [expr {$die_height * 2 / 3}] [expr {$die_height / 2}] $die_height $die_height]
 lassign $logic_area logic_left logic_bottom logic_right logic_top
 set region [odb::dbRegion_create $block top_logic]
@@ -201,7 +188,7 @@ foreach inst [$block getInsts] {
 }
 
 # ports
-# track NAME: offset and pitch of the layer's preferred-direction tracks, in um
+# preferred-direction tracks
 proc track {layer_name} {
   global block tech dbu
   set layer [$tech findLayer $layer_name]
@@ -214,13 +201,13 @@ proc track {layer_name} {
   return [list [expr {double($origin) / $dbu}] [expr {double($step) / $dbu}]]
 }
 
-# on_track LAYER VALUE: the nearest track centre
+# nearest track centre
 proc on_track {layer value} {
   lassign [track $layer] origin step
   return [expr {$origin + $step * round(($value - $origin) / $step)}]
 }
 
-# bit_order NAMES: bus bits in index order, buses in name order
+# bus bits in index order
 proc bit_order {names} {
   set keyed {}
   foreach name $names {
@@ -234,7 +221,7 @@ proc bit_order {names} {
   return [lmap entry $sorted {lindex $entry 2}]
 }
 
-# port_names PATTERN...: top ports whose names match any pattern
+# ports matching patterns
 proc port_names {args} {
   global block
   set names {}
@@ -253,9 +240,7 @@ proc port_names {args} {
   return [bit_order $names]
 }
 
-# place_edge_pins NAMES LAYERS SIDE AT FROM TO: pins spread evenly along one edge of the usable area,
-# alternating over the layers. SIDE names that edge (west, east, south or north), AT is its x or y,
-# and FROM..TO the span along it. Each pin reaches 0.4 um inward from the edge.
+# pins spread along an edge
 set pin_length 0.4
 proc place_edge_pins {names layers side fixed from to} {
   global pin_length tech
@@ -304,11 +289,9 @@ proc place_edge_pins {names layers side fixed from to} {
 set horizontal_layers {M4 M6}
 set vertical_layers {M7}
 
-# West edge: host write and read request in the mouth of the channel under slice 6, read data in
-# the channel under slice 7, control and test in the band over slice 7. All three lead east into
-# the top logic. Each group keeps inside its channel, 0.5 um from the slices: pins spread 36 um
-# either side of the mouths lay beside slices 3, 6 and 7, whose edge leaves no track to reach the
-# channel, and overflowed 1,008 gcells there (global route of 2026-12-23 16:08).
+# west edge ports
+# Each group keeps inside its channel mouth, 0.5 um from the slices, since a slice edge beside the
+# pins leaves no track to reach the channel.
 set lower_mouth [row_mouth 1]
 set upper_mouth [row_mouth 2]
 set west_span [expr {$row_channel / 2 - 0.5}]
@@ -322,7 +305,7 @@ place_edge_pins [port_names host_rd_*] $horizontal_layers west 0 \
 place_edge_pins [port_names s_axil_* rst_n scan_en test_mode scan_in* scan_out*] $horizontal_layers west 0 \
   [expr {$north_middle - $north_span}] [expr {$north_middle + $north_span}]
 
-# pin_span INSTS PATTERN: the x range in um of the instances' pins whose names match
+# pin span of instances
 proc pin_span {insts pattern} {
   global dbu
   set low ""
@@ -341,8 +324,7 @@ proc pin_span {insts pattern} {
   return [list $low $high]
 }
 
-# South edge: each column's program ports straight under its slices' program pins, widened where
-# the pins of the column's slices need more room than one slice's group gives.
+# south edge program ports
 set prog_pitch 0.128
 for {set column 0} {$column < 3} {incr column} {
   set patterns {}
@@ -361,7 +343,7 @@ for {set column 0} {$column < 3} {incr column} {
   place_edge_pins $names $vertical_layers south 0 $left $right
 }
 
-# Notch south edge: fill ports of columns b and c, over their column.
+# notch south edge fill ports
 for {set column 1} {$column < 3} {incr column} {
   set patterns {}
   dict for {number slot} $slots {
@@ -374,8 +356,7 @@ for {set column 1} {$column < 3} {incr column} {
   place_edge_pins [port_names {*}$patterns] $vertical_layers north $notch_bottom $left $right
 }
 
-# Notch west edge: clocks at the inner corner, then the fill ports of slices 0 and 3, which are
-# reached down the channel beside them, then those of slices 6 and 7 beside their own rows.
+# notch west edge clocks and fill ports
 set clock_span 2.0
 set dense_pitch 0.25
 place_edge_pins [port_names clk axil_clk] $horizontal_layers east $notch_left \

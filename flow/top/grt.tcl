@@ -1,5 +1,4 @@
-# Global routing of wce_top on M2 to M7, with M7 alone over the slices, whose abstracts block M1 to
-# M6. Clock trunks take M6 and M7, clock leaves M2 to M4.
+# Global routing of wce_top
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
@@ -9,21 +8,19 @@ set tech [[ord::get_db] getTech]
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
 
-# Track reserve for the detailed router where the cells' pins crowd M2 to M4. The long runs through
-# the column channels go on M5 and M7, and a reserve there left channel a-b short of tracks.
+# track reserve on M2-M4 only
+# A reserve on M5-M7, which carry the long channel runs, leaves channel a-b short of tracks.
 set_global_routing_layer_adjustment M2-M4 0.10
 set_global_routing_layer_adjustment M5-M7 0.0
 
-# The installed global router blocks every layer over an instance of a CLASS BLOCK master, whatever
-# the master's obstructions say, and so leaves M7 over the slices unused. The slice master is
-# shown to it as CORE while it builds its grid, and goes back to BLOCK for placement and repair.
+# The slice master is shown as CORE while the router builds its grid, since this global router
+# blocks every layer over a CLASS BLOCK instance and so leaves M7 over the slices unused.
 set slice_master [[ord::get_db] findMaster wce_slice]
 
-# A net reaches M7 over a slice only from a channel, since M6 there is the slice's. The router still
-# took M7 tracks just inside a slice's edge and reached them by M6 across the slice's obstruction,
-# one overflowing gcell a hop, which the detailed router drew as shorts with the slice's M6 supply
-# straps. M7 is therefore blocked 3 um deep along each slice's east and west edges while the
-# router works.
+# M7 strips at the slice edges
+# M7 is blocked 3 um deep along each slice's east and west edges while the router works. Without the
+# strips it takes M7 tracks just inside a slice and reaches them by M6 across the slice's
+# obstruction, which the detailed router draws as shorts with the slice's M6 straps.
 set edge_depth 3.0
 set edge_strips {}
 set m7 [$tech findLayer M7]
@@ -37,7 +34,7 @@ foreach inst [$block getInsts] {
   lappend edge_strips [odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $depth}] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# overflowing gcells, one marker a line in the report
+# overflowing gcells
 proc overflow_count {file} {
   if {![file exists $file]} {
     return 0
@@ -48,8 +45,8 @@ proc overflow_count {file} {
   return $count
 }
 
-# The router writes a congestion report only where it overflows, and the detailed-routing stage
-# reads the last one, so reports of an earlier run go first.
+# Old reports go first, since the router writes one only where it overflows and the next stage reads
+# the last one.
 set congestion $build/reports/grt_congestion.rpt
 file delete -force $congestion $build/reports/grt_congestion_repair.rpt
 $slice_master setType CORE
@@ -58,16 +55,12 @@ $slice_master setType BLOCK
 set overflow [overflow_count $congestion]
 puts "grt: $overflow overflowing gcells after the first route"
 
-# Repair on the global routes' parasitics, each round's moves then routed again. Nets that repair
-# changes are estimated from their placement until then: with the global routes as their source,
-# every new repeater was routed at once, and each such route ran over the whole grid of 0.57 um
-# gcells (more than 15 minutes for repair_design's first pass, which had added seven buffers).
-# Over a route that overflows, the incremental router's last route stops with GRT-0232, so repair
-# runs only on a route without overflow.
+# repair on the global routes
+# New nets are estimated from placement, since with the global routes as their source every new
+# repeater is routed at once over the whole grid. Over a route that overflows, the incremental
+# router's last route stops with GRT-0232, so repair runs only on a route without overflow.
 
-# The incremental router follows every edit of repair from its start, and then routes the nets
-# that changed; legal places for the repairs' cells come before that.
-# route_moves REPORT: the repairs' cells legalised and their nets routed again
+# repair moves legalised and routed
 proc route_moves {report} {
   global slice_master
   clear_slices
@@ -100,7 +93,7 @@ foreach strip $edge_strips {
   odb::dbObstruction_destroy $strip
 }
 
-# Leaf clock nets took the signal range; those that reach M5 to M7 move to M3 and M4.
+# high leaf guides down to M3 and M4
 lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}
 estimate_parasitics -global_routing
 

@@ -1,20 +1,15 @@
-# Leaf balancing of the top's core_clk tree. The tree builder balances gated against free branches
-# coarsely, which spread the registers' arrivals far past the port skew limit. Each leaf net whose
-# registers come early gets a delay buffer between its driver and its registers, one buffer a
-# round, each round measured, until its mean arrival lies within half a step of the target.
+# Leaf balancing of the core_clk tree
 
-# estimate_fresh: placement parasitics, and every delay and arrival computed anew. After buffers
-# go in on the clock tree, incremental timing keeps stale arrivals on part of it, and the
-# balancing then aims at wrong figures.
+# Every delay is computed anew, since after buffers go in on the tree incremental timing keeps stale
+# arrivals on part of it.
 proc estimate_fresh {} {
   estimate_parasitics -placement
   sta::delays_invalid
 }
 
-# leaf_nets CLOCK: {net_name {pin ...}} of every clock net that drives register clock pins of CLOCK,
-# the pins as the timer's objects; clock gates are not registers here, since their own leaves follow
-# them. The database escapes brackets and slashes inside flat names (gen_gbx\[0\].u_gbx\/_0771_)
-# and the timer does not, so names are compared without the escapes.
+# leaf nets of a clock
+# The database escapes brackets and slashes in flat names and the timer does not, so names are
+# compared without the escapes.
 proc leaf_nets {clock} {
   set registers [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -43,7 +38,7 @@ proc leaf_nets {clock} {
   return $leaves
 }
 
-# leaf_arrival PINS: the mean latest arrival at PINS (the timer's pin objects), in ps (the kit's time unit)
+# mean leaf arrival
 proc leaf_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -52,7 +47,7 @@ proc leaf_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-# arrival_quantile LEAVES FRACTION: the arrival below which FRACTION of the leaves' registers lie
+# arrival quantile
 proc arrival_quantile {leaves fraction} {
   set arrivals {}
   dict for {net pins} $leaves {
@@ -64,7 +59,7 @@ proc arrival_quantile {leaves fraction} {
   return [lindex $arrivals [expr {int($fraction * ([llength $arrivals] - 1))}]]
 }
 
-# delay_leaf NET PINS NAME: one buffer of the leaf cell beside NET's driver, between it and PINS (pin objects)
+# delay buffer on a leaf
 proc delay_leaf {net_name pins name} {
   global leaf_delay_cell
   set block [ord::get_db_block]
@@ -85,9 +80,7 @@ proc delay_leaf {net_name pins name} {
   mark_clock_buffer [get_full_name $buffer]
 }
 
-# balance_leaves CLOCK FRACTION STEP ROUNDS: delay buffers on every leaf whose registers' mean
-# arrival lies more than half a step before the FRACTION quantile of all registers' arrivals.
-# STEP is the first guess of one buffer's delay; each leaf's step is then its last buffer's measure.
+# leaf balancing
 proc balance_leaves {clock fraction step rounds} {
   estimate_fresh
   set leaves [leaf_nets $clock]
@@ -132,7 +125,7 @@ proc balance_leaves {clock fraction step rounds} {
     $clock $first $last $latest $target $buffers]
 }
 
-# report_leaf_spread CLOCK TAG: the 0, 5, 50, 95 and 100% quantiles of the registers' arrivals
+# spread of register arrivals
 proc report_leaf_spread {clock tag} {
   set leaves [leaf_nets $clock]
   set figures {}
@@ -142,9 +135,7 @@ proc report_leaf_spread {clock tag} {
   puts "leaves: $tag: $clock register arrivals at 0/5/50/95/100%: [join $figures { / }] ps"
 }
 
-# gate_leaves: {gate {net {pin ...}}} of every clock gate, the gate as its database instance: the
-# leaf nets behind it, through clock buffers and inverters but not through a further gate, each
-# with its registers' clock pins
+# leaves behind each clock gate
 proc gate_leaves {clock} {
   set registers [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -188,7 +179,7 @@ proc gate_leaves {clock} {
   return $gates
 }
 
-# gate_lead LEAVES: the earliest mean arrival among a gate's leaf nets, in ps
+# earliest leaf of a gate
 proc gate_lead {leaves} {
   set earliest 1e9
   dict for {net pins} $leaves {
@@ -197,9 +188,9 @@ proc gate_lead {leaves} {
   return $earliest
 }
 
-# mark_gate_delay GATE: both nets of the delay buffer that now drives GATE's clock pin marked as
-# clock nets. The buffer is found from the pin: the timer names it inside the gate's module, which
-# the flat database does not know by that name.
+# clock nets of a gate's delay buffer
+# The buffer is found from the pin, since the timer names it inside the gate's module, which the
+# flat database does not know.
 proc mark_gate_delay {gate} {
   set net [[$gate findITerm CLK] getNet]
   foreach term [$net getITerms] {
@@ -213,11 +204,10 @@ proc mark_gate_delay {gate} {
   }
 }
 
-# balance_gates CLOCK FRACTION STEP ROUNDS: delay buffers ahead of each clock gate whose every
-# leaf comes more than half a step before the FRACTION quantile of the registers' arrivals. The
-# gate's clock then comes as late as its leaves allow: a delay behind the gate (balance_leaves)
-# leaves the gate's own clock early, and each enable check at the gate loses that delay, since
-# the enables start from registers or from ports budgeted at the registers' mean arrival.
+# gate balancing
+# The delay goes ahead of the gate, not behind it, so the gate's own clock comes late too. Each
+# enable check at the gate would otherwise lose the delay, since the enables start from registers or
+# from ports budgeted at the mean arrival.
 proc balance_gates {clock fraction step rounds} {
   global leaf_delay_cell
   estimate_fresh

@@ -1,7 +1,4 @@
-# Power grid of wce_top: cell rails and M5/M6 straps in the channels and the top logic, and an
-# M8/M9 mesh over the whole L that feeds the rails and, by stacked vias, the slices' M6 pins.
-# Every row's VDD and VSS rail meets an M5 strap pair every 5.4 um: rows whose outer rail would lie
-# on the die's edge or on the notch's edge go first, and the straps reach the rows beside the slices.
+# Power grid of wce_top
 
 source flow/top/setup.tcl
 source flow/common/supply_clearance.tcl
@@ -10,10 +7,10 @@ set block [ord::get_db_block]
 
 # rows
 # The core is the die, so the outer rail of a row at the south or north edge, or under the notch's
-# south edge, lies half outside the die or inside the notch's blockage. No via fits on that half
-# rail (pdngen removed them: 923 VSS pins of row 0 were cut off), so no cell may stand there.
+# south edge, lies half outside the die or in the notch's blockage. No via fits on that half rail,
+# so no cell may stand there.
 
-# routing_blockages LAYER: the obstruction boxes on LAYER, as {x_min y_min x_max y_max}
+# blockage boxes on a layer
 proc routing_blockages {layer} {
   set boxes {}
   foreach obstruction [[ord::get_db_block] getObstructions] {
@@ -25,7 +22,7 @@ proc routing_blockages {layer} {
   return $boxes
 }
 
-# remake_row ROW X_MIN X_MAX NAME: a copy of ROW's sites between X_MIN and X_MAX, returned
+# row copy between two x
 proc remake_row {row x_min x_max name} {
   set site [$row getSite]
   set width [$site getWidth]
@@ -34,8 +31,7 @@ proc remake_row {row x_min x_max name} {
   return [odb::dbRow_create [ord::get_db_block] $name $site $x_min $y [$row getOrient] HORIZONTAL $sites $width]
 }
 
-# trim_edge_rows: rows on the die's south or north edge removed; rows whose top or bottom edge
-# meets a blockage on M1 cut at the blockage's sides. Returns the cut ends as {row x side}.
+# edge rows trimmed
 proc trim_edge_rows {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -71,7 +67,7 @@ proc trim_edge_rows {} {
   return $cuts
 }
 
-# row_spans: {y_min {{x_min x_max} ...}} of every row, in database units
+# row spans
 proc row_spans {} {
   set spans {}
   foreach row [[ord::get_db_block] getRows] {
@@ -81,8 +77,8 @@ proc row_spans {} {
   return $spans
 }
 
-# remove_rowless_cells: taps and end caps that no longer stand in a row. The logic is placed from
-# the scan stage on, so these are the only cells in rows yet.
+# cells left without a row
+# The logic is placed from the scan stage on, so only taps and end caps stand in rows yet.
 proc remove_rowless_cells {} {
   set spans [row_spans]
   set removed 0
@@ -110,8 +106,7 @@ proc remove_rowless_cells {} {
   puts "pdn: $removed cells outside the rows removed"
 }
 
-# cap_row_ends CUTS MASTER: an end cap of MASTER at each cut row end, as the floorplan's tapcell
-# puts one at every other row end
+# end caps at cut row ends
 proc cap_row_ends {cuts master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -144,33 +139,31 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Each M9 strap puts an M7 landing under every slice supply pin it crosses, and those landings
-# block M7 signal tracks over the slices. A pair of 1.6 um straps every 21.6 um keeps that loss
-# near 15% of the tracks.
+# Each M9 strap lands on M7 under every slice supply pin it crosses, which blocks M7 tracks over the
+# slices. A 1.6 um pair every 21.6 um keeps that loss near 15% of the tracks.
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The stock via arrays break cut spacing above M6 and between M8 and M9, so these stacks keep
-# a cut pitch of 0.114 um. A stack under a 1.6 um M9 strap also drew its M7 landing 1.6 um wide,
-# over M7's 0.64 um width limit (M7.W.2): at most four columns of cuts keep the landing under it.
+# The stock via arrays break cut spacing above M6 and between M8 and M9, so the stacks keep a cut
+# pitch of 0.114 um. At most four columns of cuts keep the M7 landing under M7's 0.64 um width limit
+# (M7.W.2).
 set stack_columns 4
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns $stack_columns
 
-# M8 straps run parallel to the M6 straps, so pdngen takes every channel between slices as cut
-# off from the grid when both share one grid. A grid of their own joins them to M9 alone.
+# M8 runs parallel to M6, so on one grid pdngen takes every channel between slices as cut off. A
+# grid of its own joins M8 to M9 alone.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# slices: their M6 supply pins meet the M9 straps by stacked vias.
-# The halo keeps the cell grid's straps off the slices. Across the rows it is 1.0 um, as the rows'
-# own halo. Above and below, the nearest rows start two rows (0.54 um) or more from the slice, and
-# a halo of 1.0 um there stopped the M5 straps short of those rows' rails: a row under a slice then
-# met the grid only in the channels at its ends, up to 245 um away (17.1% of VDD at a west-edge port
-# buffer). At 0.4 um each strap passes the nearest rail by more than a via's half height (0.023 um).
+# slices
+# The halo keeps the cell grid's straps off the slices, 1.0 um across the rows as the rows' own
+# halo. Above and below it is 0.4 um, since the nearest rows start two rows from a slice and a
+# larger halo stops the M5 straps short of their rails. At 0.4 um each strap passes the nearest rail
+# by more than a via's half height (0.023 um).
 set slice_halo_across 1.0
 set slice_halo_along 0.4
 define_pdn_grid -name slices -macro -cells wce_slice -voltage_domains CORE \
@@ -179,21 +172,19 @@ add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch {0.114 0.114} -max_colum
 
 pdngen
 
-# Port edges. Pins stand on M4, M6 and M7 at the west and south edges and at the notch's edges, and
-# the grid's straps and via stacks left port wires no room and shorted an M6 pin to a strap.
-# Supply shapes from the layer under a pin's layer
-# upwards keep 2 um from the pin: at the west edge's M4 pins the M5 straps and their stacks from M3
-# up, at the south edge's M7 pins the M6 straps and their vias. The rails on M1 and M2 stay whole,
-# and so do the M5 straps under the south ports, which feed the rows there.
+# port edges
+# Supply shapes from the layer under a pin's layer upwards keep 2 um from the pin, since straps and
+# stacks beside it leave port wires no room. The M1 and M2 rails stay whole, and so do the M5 straps
+# under the south ports, which feed the rows there.
 set port_clearance 2.0
 
 clear_port_edges $port_clearance {}
 
 # pdngen draws a supply pin wherever a strap meets the die's edge, and the cuts above move some
-# strap ends away from their pins. A pin that no wire of its net touches is cut off from the grid,
-# which stops the IR analysis, so it goes.
+# strap ends away. A pin that no wire touches is cut off from the grid and stops the IR analysis, so
+# it goes.
 
-# touching BOX BOXES: whether any of BOXES touches or overlaps BOX
+# boxes touching
 proc touching {box boxes} {
   lassign $box x1 y1 x2 y2
   foreach other $boxes {
@@ -205,8 +196,7 @@ proc touching {box boxes} {
   return 0
 }
 
-# remove_orphan_pins: every VDD or VSS pin shape that no wire of its net touches on its layer,
-# named and destroyed; returns how many
+# supply pins without a wire
 proc remove_orphan_pins {} {
   set block [ord::get_db_block]
   set bin [expr {10 * [$block getDbUnitsPerMicron]}]

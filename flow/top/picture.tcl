@@ -1,8 +1,5 @@
-# Picture of a wce_top database for the documents: cells, slices and signal wires, without the
-# supply grid, which would hide the rest. PICTURE_ODB names the database, PICTURE_OUT the PNG and
-# PICTURE_VIEW the view: place (cells only), route (cells and signal wires) or clock (clock nets,
-# clock cells, flops and slices). The display controls exist only in the GUI, so the script opens
-# the database and then runs itself again inside a hidden GUI.
+# Picture of a wce_top database
+# The display controls exist only in the GUI, so the script runs itself again in a hidden GUI.
 
 set view $::env(PICTURE_VIEW)
 if {$view ni {place route clock}} {

@@ -1,13 +1,11 @@
-# Placement of wce_top: port buffers, timing-driven global placement of the top logic inside its
-# fence at the inner corner, repair of slew, load and setup with repeaters in the channels, and
-# legalisation.
+# Placement of wce_top
 
 source flow/top/setup.tcl
 open_top_stage scan
 set block [ord::get_db_block]
 
-# Every port that switches gets a buffer of its own, held at its pin while the logic is placed, so
-# that repair sees the long wires behind the buffers and none on the port nets.
+# port buffers held at their pins
+# Repair then sees the long wires behind the buffers and none on the port nets.
 buffer_ports -inputs -outputs
 set pinned {}
 foreach bterm [$block getBTerms] {
@@ -23,17 +21,17 @@ foreach bterm [$block getBTerms] {
 }
 
 # global placement
-# The tree, repair and hold buffers add about a third to the placed cells' local density at the
-# fence's south-west corner, where the slices' buses enter. A target of 0.45 keeps the routed
-# density there near two thirds.
+# The tree, repair and hold buffers add about a third to the local density at the fence's south-west
+# corner, where the slices' buses enter. A target of 0.45 keeps the routed density there near two
+# thirds.
 global_placement -timing_driven -routability_driven -skip_io -density 0.45 -bin_grid_count 256
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
 }
 
-# Legalisation keeps every cell outside a group out of its region, repair's repeaters too. The
-# fences of the top logic and the program stages have placed their cells, so they go before
-# legalisation and repair.
+# groups removed
+# Legalisation keeps every cell outside a group out of its region, repair's repeaters too, so the
+# groups go once global placement has placed their cells.
 set fence {}
 foreach group [$block getGroups] {
   if {[$group getName] eq "top_logic"} {
@@ -49,12 +47,12 @@ foreach group [$block getGroups] {
   }
 }
 
-# The program stages of slices 6 and 7 move into their row channels (Design review S10), clear of
-# the slices' cell halo of two rows and one more row.
+# program stages into their row channels
+# They keep clear of the slices' two-row cell halo and one more row.
 source flow/top/stages.tcl
 place_program_stages 3
 
-# driver_of TERM: the instance that drives the net of TERM
+# driver of a pin's net
 proc driver_of {term} {
   foreach other [[$term getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -64,8 +62,7 @@ proc driver_of {term} {
   error "place: [[$term getNet] getName] has no driver"
 }
 
-# reset_cells SLICE: the slice's reset register and the inverter behind it (the scan flops have
-# only QN), walking back from the slice's reset pin through single-input cells
+# reset register and its inverter
 proc reset_cells {slice} {
   set cells {}
   set inst [driver_of [$slice findITerm rst_n]]
@@ -86,9 +83,9 @@ proc reset_cells {slice} {
   return $cells
 }
 
-# place_reset_registers: each slice's reset register moves beside the slice's reset pin, into the
-# channel. The slice's reset budget leaves no time for a top route, so the long route from the
-# synchroniser lies ahead of the register, which has the whole cycle for it.
+# reset registers beside the slices
+# The slice's reset budget leaves no time for a top route, so the long route from the synchroniser
+# lies ahead of the register, which has the whole cycle for it.
 proc place_reset_registers {} {
   set block [ord::get_db_block]
   set gap [expr {[$block getDbUnitsPerMicron] * 3 / 2}]
@@ -114,8 +111,7 @@ place_reset_registers
 # port registers at the heads of their routes
 source flow/top/repeaters.tcl
 
-# The write bus's copy for slices 2 and 5, with its clock gate, stands where channel b-c meets the
-# row channel under the notch.
+# write bus copy for slices 2 and 5
 set far_slices {u_slice2 u_slice5}
 set head [channel_head $far_slices]
 set copy_cells {}
@@ -132,9 +128,9 @@ foreach name $far_slices {
 }
 move_cells $copy_cells $head 1.0
 
-# The host read port's registers stand at the top logic's west edge, level with the ports. At the
-# ports themselves the upper data word's path from the slices, which has little slack, would take
-# the whole route instead.
+# host read registers at the fence's west edge
+# At the ports themselves, the upper data word's path from the slices, which has little slack, would
+# take the whole route instead.
 set host_ports {}
 foreach bterm [$block getBTerms] {
   if {[string match host_rd_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
@@ -163,7 +159,7 @@ foreach bterm $host_ports {
 }
 move_cells $host_cells $host_area 1.0
 
-# port_ties: tie cells whose every load is a port buffer held at its pin
+# ties of held port buffers
 proc port_ties {pinned} {
   set ties {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -193,8 +189,8 @@ proc port_ties {pinned} {
   return $ties
 }
 
-# A tie cell that holds only ports at a constant stands among their buffers. Repair leaves
-# constant nets alone, so from the fence its wire would reach the edge at several hundred ps of slew.
+# A tie that holds only ports stands among their buffers, since repair leaves constant nets alone
+# and its wire from the fence would reach the edge far over the slew limit.
 dict for {tie loads} [port_ties $pinned] {
   set x 0
   set y 0
@@ -263,12 +259,11 @@ puts "place: [llength $planned] planned repeaters"
 detailed_placement
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout, then legal places. Repair puts repeaters along each route, also
-# over the slices, and clear_slices moves those into the channels. That can stretch a wire again,
-# so a second round repairs what the moves broke. Further rounds only stack repeaters on the
-# nets whose repeaters moved, which makes long chains of small steps.
-# The repeaters that the moves pile up in a channel go again (collapse_chains), and the repair
-# that follows sizes the one kept for the whole crossing.
+# slew repair rounds
+# Repair puts repeaters over the slices too, and clear_slices moves them into the channels, which
+# can stretch a wire again, so a second round repairs what the moves broke. Further rounds only
+# stack repeaters. The piles that the moves leave in a channel go (collapse_chains), and the next
+# repair sizes the repeater kept for the crossing.
 set chain_radius 15.0
 foreach round {1 2} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -278,8 +273,9 @@ foreach round {1 2} {
   estimate_parasitics -placement
 }
 
-# Setup only: hold waits for the clock tree. The first pass may remove repeaters on critical
-# nets, and the slew repair that follows puts back those that the limit needs.
+# setup only, hold after the tree
+# The first pass may remove repeaters on critical nets, and the slew repair after it puts back those
+# that the limit needs.
 repair_timing -setup -repair_tns 100
 clear_slices
 collapse_chains $chain_radius
@@ -290,8 +286,7 @@ clear_slices
 detailed_placement
 estimate_parasitics -placement
 
-# The second pass keeps the repeaters, so the slew repair stands. Its piles go too, and a last
-# slew repair sizes what remains.
+# second setup pass, repeaters kept
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 clear_slices
 collapse_chains $chain_radius

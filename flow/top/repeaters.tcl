@@ -1,25 +1,21 @@
-# Port registers at the heads of their routes, and planned repeaters on the long top wires.
-#
-# Repeater plan, from the kit's layer RC (setRC.tcl): M6 has 11.9 ohm/um and 0.176 fF/um, M7 12.5
-# ohm/um and 0.147 fF/um. A BUFx12f_ASAP7_75t_L (about 0.48 kohm of drive at SS, 2.3 fF of input)
-# meets 67.5 ps of slew at the far end (75 ps less 10%) over at most 145 um of M6 or 155 um of M7,
-# at 0.37 and 0.34 ps/um. Repair sees every wire at the platform's mean 32 ohm/um and strings
-# BUFx3 every 35 um, at about 1.5 ps/um. The plan puts one BUFx12f at the driver and one every
-# 100 um, which leaves room for bends and for stretches on M4 and M5 (about 20 ohm/um).
+# Planned repeaters on the long top wires
+# At the kit's M6 and M7 RC a BUFx12f meets 67.5 ps of slew over at most 145 um of M6 or 155 um of
+# M7, where repair, at the platform's mean RC, strings BUFx3 every 35 um. The 100 um spacing leaves
+# room for bends and for stretches on M4 and M5.
 set ::plan_cell BUFx12f_ASAP7_75t_L
 set ::plan_spacing 100.0
 
-# um_of DBU: a database length in um
+# database units to um
 proc um_of {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# dbu_at UM: an um length in database units
+# um to database units
 proc dbu_at {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# term_driver TERM: the output terminal on TERM's net, or ""
+# driver of a net
 proc term_driver {term} {
   foreach other [[$term getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -29,7 +25,7 @@ proc term_driver {term} {
   return ""
 }
 
-# slice_boxes: {x_min y_min x_max y_max} of every slice, in um
+# slice boxes in um
 proc slice_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,8 +37,7 @@ proc slice_boxes {} {
   return $boxes
 }
 
-# channel_head SLICES: the area {left bottom right top} in um where the column channel that faces
-# the named slices' pin edge meets the row channel above the highest of them
+# channel head beside the slices
 proc channel_head {slices} {
   set block [ord::get_db_block]
   set pin_x {}
@@ -55,7 +50,7 @@ proc channel_head {slices} {
   }
   set edge [lindex $pin_x 0]
 
-  # channel sides: the nearest slice edges left and right of the pin edge
+  # nearest slice edges either side
   set left 0.0
   set right [um_of [[$block getDieArea] xMax]]
   set above [um_of [[$block getDieArea] yMax]]
@@ -82,8 +77,7 @@ proc channel_head {slices} {
   return [list $left $top $right $above]
 }
 
-# move_cells CELLS AREA HALO: the cells, in their order by x, spread over the rows of AREA (um) that
-# lie HALO um inside it; legalisation then puts each on the nearest site
+# cells spread over an area
 proc move_cells {cells area halo} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -110,8 +104,7 @@ proc by_x {a b} {
   return [expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}]
 }
 
-# register_cells TERM: the register that drives TERM's net, the buffers and inverters between, and
-# the clock gate that drives the register's clock, as instances
+# register with its buffers and gate
 proc register_cells {term} {
   set cells {}
   set driver [term_driver $term]
@@ -133,11 +126,8 @@ proc register_cells {term} {
   return {}
 }
 
-# plan_chain DRIVER LOADS CORNERS NEAR: repeaters of plan_cell on the path from the driver terminal
-# to the loads (terminals of one net) through CORNERS ({x y} in um), one at the driver and then one
-# every plan_spacing, none closer than a third of the spacing to the loads. The NEAR terminals of
-# the same net move to the buffer at the driver. The buffers and their nets are kept from repair.
-# Returns the new buffers' names, the one at the driver last.
+# planned repeater chain
+# The buffers and their nets are kept from repair.
 set ::plan_chains 0
 proc plan_chain {driver loads corners {near {}}} {
   global plan_cell plan_spacing
@@ -193,12 +183,12 @@ proc plan_chain {driver loads corners {near {}}} {
   return $names
 }
 
-# term_name TERM: the timer's name of an instance terminal
+# timer name of a terminal
 proc term_name {term} {
   return "[string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]"
 }
 
-# point_at POINTS DISTANCE: the point DISTANCE um along the path through POINTS
+# point along a path
 proc point_at {points distance} {
   for {set index 1} {$index < [llength $points]} {incr index} {
     lassign [lindex $points [expr {$index - 1}]] x1 y1
@@ -212,7 +202,7 @@ proc point_at {points distance} {
   }
 }
 
-# middle AREA: the centre of {left bottom right top}
+# centre of an area
 proc middle {area} {
   lassign $area left bottom right top
   return [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]

@@ -1,8 +1,4 @@
-# Scan insertion at the top: flops to their scan twins, scan_en onto every scan flop and clock
-# gate, a first global placement in the fence, and the top's flops stitched into the eight chains
-# behind the slices: scan_in[k] -> u_slice<k> chains 0 to 3 as the RTL wires them -> the top's
-# flops of group k -> scan_out[k]. The slices' scan inputs keep their synthesised drivers, and
-# only the scan_out ports change theirs.
+# Scan insertion of wce_top
 
 source flow/top/setup.tcl
 source flow/common/scan.tcl
@@ -10,7 +6,7 @@ source flow/common/scan.tcl
 open_top_stage pdn
 set block [ord::get_db_block]
 
-# synchroniser_first_stages PORT: flops whose data input PORT drives, through buffers or not
+# first synchroniser stages of a port
 proc synchroniser_first_stages {port} {
   set block [ord::get_db_block]
   set stages {}
@@ -38,7 +34,7 @@ proc synchroniser_first_stages {port} {
   return $stages
 }
 
-# plain_twin MASTER: the plain flop with the scan flop MASTER's drive and threshold
+# plain twin of a scan flop
 proc plain_twin {master} {
   if {[regexp {^SDFHx(\d+)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     return DFFHQNx${drive}_ASAP7_75t_$vt
@@ -46,7 +42,7 @@ proc plain_twin {master} {
   error "scan: $master is no scan flop"
 }
 
-# restore_plain_flop NAME: the scan flop NAME back to its plain twin, with name, place and nets
+# scan flop back to plain
 proc restore_plain_flop {name} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -72,7 +68,7 @@ proc restore_plain_flop {name} {
   $flop setPlacementStatus $status
 }
 
-# clock_root FLOP: the clock port that reaches FLOP's clock pin through clock gates and buffers
+# clock port of a flop
 proc clock_root {flop} {
   set net [[$flop findITerm CLK] getNet]
   for {set step 0} {$step < 20} {incr step} {
@@ -102,13 +98,12 @@ proc clock_root {flop} {
   error "scan: no clock port reaches [$flop getName]"
 }
 
-# centre BOX: the box's centre, in database units
+# box centre
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# slice_chain_tails: the scan_out[3] pin of each slice, the end of its last chain, by the number
-# of the scan_out port that it drives after synthesis
+# last chain tail of each slice
 proc slice_chain_tails {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -128,8 +123,7 @@ proc slice_chain_tails {} {
   return $pins
 }
 
-# assign_groups FLOPS PINS: FLOPS split into as many equal groups as PINS, nearest pin first.
-# Pairs go by distance, shortest first, and a group takes no more than its share.
+# flops grouped by nearest pin
 proc assign_groups {flops pins} {
   set share [expr {int(ceil(double([llength $flops]) / [dict size $pins]))}]
   set heads {}
@@ -163,8 +157,7 @@ proc assign_groups {flops pins} {
   return $groups
 }
 
-# link_chain CHAIN FLOPS TAIL: the slice pin TAIL through FLOPS in order to scan_out[CHAIN]. The
-# tail pin gets a net of its own into the first flop, and the port moves onto the last flop's output.
+# chain linked to scan_out
 proc link_chain {chain flops tail} {
   set block [ord::get_db_block]
   set port [$block findBTerm "scan_out\[$chain\]"]
@@ -186,16 +179,16 @@ proc link_chain {chain flops tail} {
   remove_idle_driver $port_net
 }
 
-# check_chain_end FLOPS FIRST_STAGES: a chain must not end on a synchroniser's first stage, whose
-# output feeds its second stage alone. The first stages stay plain flops, so none should be here.
+# chain end check
+# A chain must not end on a synchroniser's first stage, whose output feeds its second stage alone.
 proc check_chain_end {flops first_stages} {
   if {[llength $flops] > 0 && [[lindex $flops end] getName] in $first_stages} {
     error "scan: a chain ends on the synchroniser first stage [[lindex $flops end] getName]"
   }
 }
 
-# join_fence GROUP: every standard cell that belongs to no group into GROUP. A swapped flop is a
-# new instance, and without this it would leave the top-logic fence.
+# unfenced cells into the fence
+# A swapped flop is a new instance and would otherwise leave the fence.
 proc join_fence {group} {
   set joined 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -203,7 +196,7 @@ proc join_fence {group} {
     if {[$master isBlock] || [string match *WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
       continue
     }
-    # The program stages' cells stand in their row channels, outside the fence (flow/top/stages.tcl).
+    # program stages stay outside the fence
     if {[$inst getGroup] eq "NULL" && ![string match u_pstage* [$inst getName]]} {
       $group addInst $inst
       incr joined
@@ -213,8 +206,8 @@ proc join_fence {group} {
 }
 
 # swap and scan enable
-# The synchronisers' first stages stay plain flops: a scan input there would be a second signal
-# into a synchroniser, and its output must feed the second stage alone.
+# The synchronisers' first stages stay plain flops, since a scan input there would be a second
+# signal into a synchroniser.
 set first_stages {}
 foreach flop [synchroniser_first_stages rst_n] {
   lappend first_stages [$flop getName]
@@ -228,13 +221,13 @@ connect_scan_enable scan_en
 remove_idle_ties
 join_fence [$block findGroup top_logic]
 
-# A quick placement without timing gives the locations that the chains follow.
+# quick placement for the chains
 global_placement -skip_io -density 0.6
 
 # chains
-# Each chain takes the flops nearest its slice's chain tail. Within a chain, the core_clk flops
-# come first, since they share their clock with the slice, then the axil_clk flops: one crossing
-# between the trees per chain. Lanes of 3 um keep each link a few um long.
+# Each chain runs from its slice's last chain through the top's flops nearest that tail to its
+# scan_out port. The core_clk flops come first, since they share the slice's clock, so each chain
+# crosses between the trees once. Lanes of 3 um keep each link a few um long.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -1,4 +1,4 @@
-# Settings and views that every wce_top stage shares.
+# Shared settings of wce_top
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl
@@ -9,7 +9,7 @@ set abstract $::env(SLICE_ABSTRACT)
 set sdc constraints/wce_top.sdc
 set_thread_count $::env(TOP_THREADS)
 
-# Flops and clock buffers are LVT; RVT takes paths with slack. SLVT is not used.
+# LVT flops and clock buffers, no SLVT
 set vt_tags {L R}
 
 # routing: signals M2-M7, clock trunks M6-M7, clock leaves M2-M4
@@ -17,10 +17,11 @@ set min_layer [lindex $::kit(top_signal_layers) 0]
 set max_layer [lindex $::kit(top_signal_layers) end]
 set trunk_layer [lindex $::kit(top_clock_trunk_layers) 0]
 
-# Cells that repair may not use: the platform's weak and narrow cells, and DFFHQx4, which has no scan twin.
+# cells kept from repair
+# DFFHQx4 has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
 
-# read_top_views: the kit's cells and the slice's abstract, timed at SS for setup and FF for hold
+# kit and slice views at SS and FF
 proc read_top_views {} {
   global vt_tags abstract
   read_repair_corners $vt_tags {}
@@ -28,12 +29,12 @@ proc read_top_views {} {
   read_liberty -corner fast $abstract/wce_slice_FF.lib
 }
 
-# open_top_stage NAME: an earlier stage's database with its views, constraints and wire estimates
+# open a stage
 proc open_top_stage {name} {
   global build sdc trunk_layer dont_use
   read_top_views
 
-  # From the clock tree on, the SDC propagates clocks and counts port budgets from the tree.
+  # propagated clocks from the tree on
   if {$name ni {floorplan pdn scan place}} {
     set ::clock_tree_built 1
   }
@@ -42,25 +43,20 @@ proc open_top_stage {name} {
   set_dont_use $dont_use
 }
 
-# clear_slices: Repair drops buffers along a net's route, also over slices, where no row lies. Each
-# such cell moves straight out across the nearer of the slice's south and north edges that faces
-# free rows, so that legalisation finds it a site nearby. Over a slice the top routes on M7 alone,
-# which runs north-south, so a cell moved east or west pulls its wires across the slice on no
-# layer: in the top's global route of 2026-12-23 09:07, slice 3's program repeaters, moved into
-# the column channel, took six streams down that channel and overflowed it. The east and west
-# edges serve only where neither north nor south has rows. The band under the lowest row of slices
-# holds the program ports' buffers, and cells moved into it as well failed legalisation
-# (DPL-0036, 2026-12-23 15:20), so cells over that row go north. A cell that reaches a slice's
-# east or west edge within 4 um still goes sideways: the delay buffer at slice 1's clock pin, in
-# the slice's corner, went 82 um north, and its wire back to the pin broke the clock slew limit
-# (107.6 ps at SS, tree of 2026-12-23 17:10).
+# repeaters off the slices
+# Repair drops buffers over slices, where no row lies. Each such cell moves out across the slice's
+# nearer north or south edge that faces free rows. Over a slice the top routes on M7 alone, which
+# runs north-south, so a cell moved east or west pulls its wires across the slice on no layer. The
+# band under the lowest row of slices holds the program port buffers, so cells over that row go
+# north. A cell within 4 um of a slice's east or west edge still goes sideways, since a long way
+# north breaks the slew limit on its wire back.
 proc clear_slices {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set gap [expr {[$block getDbUnitsPerMicron] * 3 / 2}]
   set edge_reach [expr {[$block getDbUnitsPerMicron] * 4}]
 
-  # row spans by the row's bottom edge, and the row height
+  # row spans and row height
   set spans {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -68,7 +64,7 @@ proc clear_slices {} {
     set row_height [$box dy]
   }
 
-  # slices, as {x_min y_min x_max y_max}, and the bottom of the lowest row of slices
+  # slice boxes and the lowest slice row
   set slices {}
   set lowest [$die yMax]
   foreach inst [$block getInsts] {
@@ -120,9 +116,7 @@ proc clear_slices {} {
   return $moved
 }
 
-# nearest_free_place SLICES SPANS ROW_HEIGHT DIE BOX PLACES: of the lower-left corners PLACES
-# ({x y ...}) for a cell of BOX's size, the nearest to BOX whose centre lies on a row and off
-# every slice, as {distance x y}, or nothing
+# nearest free place off the slices
 proc nearest_free_place {slices spans row_height die box places} {
   set width [$box getDX]
   set height [$box getDY]
@@ -144,7 +138,7 @@ proc nearest_free_place {slices spans row_height die box places} {
   return $best
 }
 
-# covering BOXES X Y: the first box that holds the point, or nothing
+# first box holding a point
 proc covering {boxes x y} {
   foreach box $boxes {
     lassign $box left bottom right top
@@ -155,7 +149,7 @@ proc covering {boxes x y} {
   return ""
 }
 
-# has_row SPANS ROW_HEIGHT X Y: a row covers the point, so a cell can be placed there
+# row under a point
 proc has_row {spans row_height x y} {
   set bottom [expr {$row_height * ($y / $row_height)}]
   if {![dict exists $spans $bottom]} {
@@ -170,14 +164,11 @@ proc has_row {spans row_height x y} {
   return 0
 }
 
-# collapse_chains RADIUS: clear_slices moves each repeater that repair put over a slice to the
-# nearer row channel, so a long route's repeaters pile up at the channel edges. In the placement of
-# 2026-12-23 22:44, slice 7's program stream ran 186 um to its port through 17 buffers, 11 of them
-# within 20 um of each other in one channel, at about 24 ps each. Along each run of buffers of
-# which every one is the only load of the one before, a buffer that stands within RADIUS um of the
-# last one kept goes, and the kept buffer drives its loads; a later repair_design sizes the kept
-# buffer for its new wire. Only repeaters that repair added are taken: no port buffer, clock
-# buffer, hold buffer, or cell of the netlist.
+# repeater piles collapsed
+# clear_slices moves each repeater over a slice to the nearer row channel, so a long route's
+# repeaters pile up at the channel edges. Along each run of sole-load buffers, a buffer within
+# RADIUS um of the last one kept goes, and a later repair_design sizes the kept one for its new
+# wire. Only repeaters that repair added are taken.
 proc collapse_chains {radius} {
   set block [ord::get_db_block]
   set reach [expr {$radius * [$block getDbUnitsPerMicron]}]
@@ -186,7 +177,7 @@ proc collapse_chains {radius} {
     if {![chain_repeater $inst] || [chain_driver $inst] ne ""} {
       continue
     }
-    # inst heads a run: walk it, keeping a buffer wherever the run has moved RADIUS away
+    # walk a run from its head
     set kept $inst
     set current $inst
     while {[set next [chain_load $current]] ne ""} {
@@ -204,8 +195,7 @@ proc collapse_chains {radius} {
   }
 }
 
-# chain_repeater INST: a buffer that slew or timing repair added (its leaf name is one that repair
-# gives), not a port buffer, not on a clock net and not for hold
+# repeater added by repair
 proc chain_repeater {inst} {
   set leaf [lindex [split [$inst getName] /] end]
   if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] in {FIRM LOCKED}} {
@@ -218,7 +208,7 @@ proc chain_repeater {inst} {
   return [expr {$output ne "" && [[$output getNet] getSigType] eq "SIGNAL"}]
 }
 
-# chain_output INST: the buffer's connected output terminal, or nothing
+# connected output terminal
 proc chain_output {inst} {
   foreach term [$inst getITerms] {
     if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
@@ -228,7 +218,7 @@ proc chain_output {inst} {
   return ""
 }
 
-# chain_load INST: the chain repeater that is the only load of INST's output, or nothing
+# next repeater in a chain
 proc chain_load {inst} {
   set output [chain_output $inst]
   if {$output eq "" || [llength [[$output getNet] getBTerms]] > 0} {
@@ -246,7 +236,7 @@ proc chain_load {inst} {
   return ""
 }
 
-# chain_driver INST: the chain repeater whose only load is INST, or nothing
+# previous repeater in a chain
 proc chain_driver {inst} {
   foreach term [$inst getITerms] {
     if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
@@ -261,7 +251,7 @@ proc chain_driver {inst} {
   return ""
 }
 
-# manhattan A B: the distance between two instances' origins, in database units
+# Manhattan distance of two instances
 proc manhattan {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by

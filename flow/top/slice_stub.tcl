@@ -1,8 +1,7 @@
-# Writes wce_slice's ports as a blackbox module, so the top synthesises without the slice's views.
-# Run as yosys -c; SLICE_RTL lists the slice's files and SLICE_STUB names the output.
+# Blackbox stub of wce_slice for top synthesis
 yosys -import
 
-# The slice's SRAMs and clock gates are kit cells, known here by their Liberty.
+# SRAMs and clock gates known by their Liberty
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 read_liberty -lib $liberty_dir/fakeram_256x64.lib
 read_liberty -lib $liberty_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib

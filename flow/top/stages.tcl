@@ -1,10 +1,8 @@
-# Areas of the program stages of slices 6 and 7 (Design review S10), shared by the floorplan, which
-# fences each stage's cells there, and by scripts/check_channels.tcl, which allows them there.
-# Each stage stands in the row channel of column a nearest to halfway between its slice's program
-# pins and the south edge, under those pins, so that the slice's stream and the port's stream each
-# cross about half the distance.
+# Program stage areas of slices 6 and 7
+# Each stage stands in column a's row channel nearest halfway between its slice's program pins and
+# the south edge, so the slice's stream and the port's stream each cross about half the distance.
 
-# stage_slice BLOCK NUMBER: the slice whose program stream enters u_pstage<NUMBER>
+# slice feeding a program stage
 proc stage_slice {block number} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -20,8 +18,7 @@ proc stage_slice {block number} {
   error "stages: no slice feeds u_pstage$number"
 }
 
-# program_stage_area BLOCK NUMBER HALO: the stage's area {left bottom right top} in um, HALO um
-# clear of the slices above and below it
+# program stage area
 proc program_stage_area {block number halo} {
   set dbu [$block getDbUnitsPerMicron]
   set slice [stage_slice $block $number]
@@ -75,12 +72,11 @@ proc program_stage_area {block number halo} {
   return [list [expr {$centre - $half_width}] [expr {$lower + $halo}] [expr {$centre + $half_width}] [expr {$upper - $halo}]]
 }
 
-# Slices whose program streams pass a stage of the top.
+# slices with a program stage
 set ::program_stages {6 7}
 
-# place_program_stages HALO_ROWS: after global placement, each stage's cells move into the stage's
-# area, HALO_ROWS cell rows clear of the slices. Their order by global placement's x is kept: they fill the area's
-# rows from the south-west, evenly spaced, and legalisation then puts each on the nearest site.
+# program stage cells into their areas
+# Their order by x is kept, filling the rows from the south-west.
 proc place_program_stages {halo_rows} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -114,7 +110,7 @@ proc place_program_stages {halo_rows} {
   }
 }
 
-# dbu_of MICRONS DBU: a length in database units
+# um to database units
 proc dbu_of {microns dbu} {
   return [expr {round($microns * $dbu)}]
 }

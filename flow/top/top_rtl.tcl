@@ -1,4 +1,4 @@
-# Prints the RTL files of wce_top: those of design.json that the slice's design file does not list, after the package.
+# RTL files of wce_top
 package require json
 
 proc design_files {path} {

@@ -1,6 +1,4 @@
-# Worst setup paths of one wce_top stage, for reports/wce_top/: the worst endpoints, the worst path,
-# and the worst path into and out of the slices. STAGE names the database, OUT the excerpt. The
-# first line names the run, from the stage's last line in runs.txt.
+# Worst setup paths of one wce_top stage
 
 source flow/top/setup.tcl
 
@@ -21,7 +19,7 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# last_run STAGE: the stage's last line of runs.txt
+# last runs.txt line of a stage
 proc last_run {stage} {
   global build
   set line ""
