@@ -1,4 +1,4 @@
-# huai-wce: kit settings, then the slice and the top from synthesis to their hand-off views.
+# huai-wce
 
 .DEFAULT_GOAL := all
 
@@ -11,20 +11,20 @@ include mk/handoff.mk
 
 .PHONY: all ci kit check-floorplan signoff clean
 
-# hand-off views of the slice: GDS, netlist, SPEF, LEF and Liberty
+# slice hand-off views
 all: slice-final slice-abstract
 
-# every level from synthesis to GDS, then sign-off; the top's and the hand-off's files add to this target
+# sign-off of every level
 signoff: slice-signoff
 
-# the checks that run on every landing
+# checks on every landing
 ci:
 	bash scripts/ci.sh
 
-# settings derived from the installed kit
+# kit settings
 kit: $(KIT_SETTINGS)
 
-# floorplan and scan targets of the placed slice
+# floorplan and scan targets
 check-floorplan: $(SLICE_BUILD)/place.odb
 	$(SLICE_OPENROAD) scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan.log 2>&1 || (cat $(SLICE_BUILD)/logs/check_floorplan.log; false)
 	grep -E '^(PASS|FAIL|check_floorplan)' $(SLICE_BUILD)/logs/check_floorplan.log

@@ -1,4 +1,4 @@
-# Tools, the kit settings and the content hashes that decide when a stage is redone.
+# Tools, kit settings and content hashes
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -15,8 +15,9 @@ KIT_SETTINGS := scripts/kit/asap7.tcl
 $(KIT_SETTINGS): scripts/kit/derive_kit.tcl
 	sta -no_init -no_splash -exit scripts/kit/derive_kit.tcl
 
-# $(call content_hash,HASH_FILE,INPUTS,SETTINGS) rewrites HASH_FILE only when the contents of the
-# inputs or the settings change. Stages depend on the hash file, so make's date check follows content.
+# $(call content_hash,HASH_FILE,INPUTS,SETTINGS)
+# The hash file changes only with the contents of the inputs or the settings, so make's date check
+# follows content.
 define content_hash
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(2); echo "settings: $(3)"; } > $(1).new

@@ -1,6 +1,4 @@
-# Hand-off sets of both levels under build/handoff/<level>: GDS, LEF, Liberty at SS, TT and FF,
-# netlist, SPEF, a stand-alone SDC for each mode, and a manifest. Every file is read or written
-# from the level's final database and the files beside it.
+# Hand-off sets of both levels
 
 HANDOFF_BUILD ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_BUILD)/logs
@@ -19,22 +17,21 @@ HANDOFF_STA := $(HANDOFF_PIN) sta -no_init -no_splash -threads $(HANDOFF_THREADS
 
 handoff: handoff-wce_slice handoff-wce_top
 
-# make signoff builds both levels first; make handoff alone reads what the last build left and
-# rebuilds nothing.
+# Only make signoff builds both levels first, and make handoff alone rebuilds nothing.
 signoff: handoff
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 handoff-wce_slice: slice-final slice-abstract
 handoff-wce_top: top-gds
 endif
 
-# $(call handoff_inputs,LEVEL): every file the level's set is made from, or the target fails
+# $(call handoff_inputs,LEVEL)
 define handoff_inputs
 	@for file in $(addprefix build/$(1)/,final.odb final.v final.spef final.def final.gds runs.txt); do \
 	  [ -s $$file ] || { echo "handoff: FAIL, $$file is missing"; exit 1; }; \
 	done
 endef
 
-# $(call handoff_sdc,LEVEL,FOLDER): the level's SDC of each mode, written and then loaded in sta
+# $(call handoff_sdc,LEVEL,FOLDER)
 define handoff_sdc
 	for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_SDC=$(2)/$(1)_$$mode.sdc HANDOFF_SLICE_VIEWS=$(HANDOFF_SLICE) \
@@ -51,7 +48,7 @@ define handoff_sdc
 	done
 endef
 
-# $(call handoff_copy,LEVEL,FOLDER): layout, netlist and parasitics as the final stage left them
+# $(call handoff_copy,LEVEL,FOLDER)
 define handoff_copy
 	rm -rf $(2)
 	mkdir -p $(2) $(HANDOFF_LOGS)
@@ -63,8 +60,7 @@ endef
 HANDOFF_ORIGIN_COPY = $(1).gds=final.gds,stream-out-of-final.def $(1).v=final.v,stage-final $(1).spef=final.spef,stage-final-extraction
 HANDOFF_ORIGIN_SDC = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc=flow/handoff/sdc.tcl,constraints/$(1).sdc,MODE=$(mode))
 
-# The slice: its abstract (flow/slice/abstract.tcl, one session a corner, without port drivers),
-# whose obstructions must cover every routed shape but the pins.
+# slice set and cover check
 handoff-wce_slice:
 	$(call handoff_inputs,wce_slice)
 	$(call handoff_copy,wce_slice,$(HANDOFF_SLICE))
@@ -82,7 +78,9 @@ handoff-wce_slice:
 	  $(foreach corner,$(HANDOFF_CORNERS),wce_slice_$(corner).lib=flow/slice/abstract.tcl,final.odb+final.spef,$(corner)) \
 	  $(call HANDOFF_ORIGIN_SDC,wce_slice)
 
-# The top: its views on the slice's handed-over views, from the func SDC less its port drivers.
+# top set
+# The model's SDC is the func SDC without set_driving_cell, since write_timing_model counts a
+# driver's delay into every arc.
 handoff-wce_top: handoff-wce_slice
 	$(call handoff_inputs,wce_top)
 	$(call handoff_copy,wce_top,$(HANDOFF_TOP))
@@ -100,8 +98,7 @@ handoff-wce_top: handoff-wce_slice
 	  $(foreach corner,$(HANDOFF_CORNERS),wce_top_$(corner).lib=flow/handoff/top_views.tcl,final.odb+final.spef+wce_slice_$(corner).lib,$(corner)) \
 	  $(call HANDOFF_ORIGIN_SDC,wce_top)
 
-# The SDC check on a bad input, a copy of the slice's func SDC that sources the project's SDC, and
-# on the slice's own.
+# SDC check cases
 case-handoff-sdc:
 	@[ -s $(HANDOFF_SLICE)/wce_slice_func.sdc ] || { echo "case-handoff-sdc: run make handoff first"; exit 1; }
 	mkdir -p $(CASES_BUILD)
@@ -115,13 +112,11 @@ case-handoff-sdc:
 	    $(HANDOFF_STA) flow/handoff/check_sdc.tcl,\
 	  check_sdc: PASS)
 
-# The top on the slice's views against flat timing, slice pin by slice pin, at SS and FF in func:
-# the views of VIEWS_CHECK_VIEWS, and those of VIEWS_CHECK_BEFORE beside them when it is set. The
-# flat sessions take the longest and are kept in VIEWS_CHECK/flat until VIEWS_CHECK_FRESH=1.
+# slice views against flat timing
 # Flat, the project's SDC counts the port budgets from a mean arrival that takes in the slices'
-# registers, later than the top's own: VIEWS_CHECK_SHIFT gives that shift in ps (setup at SS, hold
-# at SS, hold at FF) for the comparison of the pins whose paths start or end at a top port.
-# VIEWS_CHECK_SDC names another SDC for every session.
+# registers, later than the top's own. VIEWS_CHECK_SHIFT gives that shift in ps (setup at SS, hold
+# at SS, hold at FF) for the pins whose paths start or end at a top port. The flat sessions are kept
+# in VIEWS_CHECK/flat until VIEWS_CHECK_FRESH=1.
 VIEWS_CHECK ?= $(HANDOFF_BUILD)/views_check
 VIEWS_CHECK_VIEWS ?= $(HANDOFF_SLICE)
 VIEWS_CHECK_SDC ?=

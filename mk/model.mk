@@ -1,4 +1,4 @@
-# Protocol models: make model checks the design, make model-faults the checks themselves
+# Protocol models
 
 MODEL_SOURCE := model/murphi
 MODEL_BUILD := build/model
@@ -31,8 +31,8 @@ MODEL_FAULTS := \
   pipeline_fault4:wce_pipeline:FAULT=4,OFFSETS=1 \
   pipeline_fault5:wce_pipeline:FAULT=5,OFFSETS=1,ENTRIES=1,WATERMARK=3
 
-# Generates, compiles and runs one verifier. An override that matches no
-# constant, a missing tool, a crash or a time-out fails the run.
+# one verifier run
+# An override that matches no constant, a missing tool, a crash or a time-out fails the run.
 define MODEL_CHECK
 model_check() { \
   name=$$1; source=$$2; overrides=$$3; expect=$$4; \
@@ -90,7 +90,7 @@ model-faults:
 	done; \
 	[ $$failed -eq 0 ]
 
-# Mutants 25 and 92 of the top's draw, proved equivalent on the slice; the bad case must fail.
+# Mutants 25 and 92 of the top's draw are equivalent on the slice, and the bad case must fail.
 .PHONY: equiv-mutants
 equiv-mutants:
 	sh tests/equiv/run_proof.sh m25 wce_slice 600 tests/equiv/m25_shadow.patch

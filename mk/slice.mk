@@ -1,17 +1,16 @@
-# wce_slice: ORFS synthesis, then the project's own OpenROAD stages, each writing
-# build/wce_slice/<stage>.odb and redone when the content of its inputs changes.
+# wce_slice flow
 
 SLICE_BUILD := build/wce_slice
 SLICE_ORFS := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_ORFS)/results/asap7/wce_slice/base
 SLICE_RTL := $(shell tclsh flow/common/design_files.tcl designs/wce_slice.json)
 
-# Every run stays on its own six cores.
+# six cores of its own
 SLICE_CPUS ?= 0-5
 SLICE_THREADS ?= 6
 SLICE_PIN := taskset -c $(SLICE_CPUS)
 
-# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless make's command line sets it.
+# The platform resets DONT_USE_CELLS unless make's command line sets it. DFFHQx4 has no scan twin.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 SLICE_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/slice/config.mk \
@@ -21,7 +20,7 @@ SLICE_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
 SLICE_OPENROAD := $(SLICE_PIN) openroad -no_init -no_splash -threads $(SLICE_THREADS) -exit
 SLICE_ENV := SLICE_BUILD=$(SLICE_BUILD) SLICE_THREADS=$(SLICE_THREADS) MODE=flow QT_QPA_PLATFORM=offscreen
 
-# Files that every own stage reads.
+# files every stage reads
 SLICE_COMMON := flow/slice/settings.tcl flow/common/stage.tcl flow/common/libraries.tcl \
   constraints/wce_slice.sdc $(KIT_SETTINGS)
 
@@ -46,7 +45,7 @@ $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.hash
 	$(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/synth_report.tcl > $(SLICE_BUILD)/logs/synth_report.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/synth_report.log; false)
 	tail -n 12 $(SLICE_BUILD)/logs/synth_report.log
 
-# own stages: $(call slice_stage,STAGE,INPUT) reads INPUT and writes STAGE.odb
+# $(call slice_stage,STAGE,INPUT,EXTRA)
 define slice_stage
 slice-$(1): $(SLICE_BUILD)/$(1).odb
 
@@ -67,17 +66,18 @@ $(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb,flow/common/clock.tcl))
 $(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/slice/grt_repair.tcl))
 $(eval $(call slice_stage,drt,$(SLICE_BUILD)/grt.odb))
 
-# ECO on the routed database: the routed wires are extracted in a session of their own first, and
-# flow/slice/eco.tcl repairs slack, port skew and slew on them with the least change of placement
-# and wires. Fill reads the ECO's database.
+# ECO on the routed database
+# eco_swaps.tcl runs in a session of its own, since path searches after repair_design's edits crash
+# this OpenSTA build.
 $(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/bands.odb FORCE
 	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/eco.tcl flow/slice/eco_swaps.tcl flow/common/eco.tcl flow/common/supply_clearance.tcl flow/slice/extract.tcl \
 	  flow/common/clock_layers.tcl $(SLICE_COMMON),$(SLICE_THREADS))
 
-# Pins drawn across the pin access bands, over their own routed wires (flow/slice/bands.tcl).
+# pins across the bands
 $(eval $(call slice_stage,bands,$(SLICE_BUILD)/drt.odb))
 
-# The routed wires, extracted in a session of their own: the ECO and the routed views read them.
+# extraction of stage bands
+# Extraction drops the router's patches from the wires, so it runs in a session of its own.
 $(SLICE_BUILD)/extract_bands.hash: $(SLICE_BUILD)/bands.odb FORCE
 	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/extract.tcl $(SLICE_COMMON),$(SLICE_THREADS))
 
@@ -97,19 +97,16 @@ slice-eco: $(SLICE_BUILD)/eco.odb
 $(eval $(call slice_stage,fill,$(SLICE_BUILD)/eco.odb))
 $(eval $(call slice_stage,final,$(SLICE_BUILD)/fill.odb,flow/common/clock_layers.tcl))
 
-# timing views and LEF, one session a corner
-# $(call slice_abstract,TARGET,SOURCE,FOLDER) writes the views of SOURCE.odb into FOLDER:
-# - abstract_place: from placement, with estimated wires;
-# - abstract_routed: from the detailed route with its pins across the bands (stage bands), with
-#   extracted wires. The top is built on these, so that it starts while the slice's ECO, fill and
-#   final extraction run; those change no pin and no obstruction, and only a little of the port timing;
-# - abstract: from the final database. Sign-off and flat timing read these.
+# timing views and LEF
+# Each corner has a session of its own, since with several corners loaded every view takes the slow
+# corner's clock-to-output. The port drivers stay out, since write_timing_model would count their
+# delay into every arc. The top starts on the routed views, which the ECO, fill and final extraction
+# change only a little.
 SLICE_ABSTRACT := $(SLICE_BUILD)/abstract
 SLICE_VIEW_CORNERS := SS TT FF
 SLICE_VIEW_FILES := wce_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),wce_slice_$(corner).lib)
 
-# The routed and final abstracts must cover every routed shape of the slice but its pins
-# (scripts/checks/abstract_cover.py on the stage's DEF).
+# abstract cover check
 SLICE_ABSTRACT_COVER := $(PYTHON_EXE) scripts/checks/abstract_cover.py \
   --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --macro wce_slice
 
@@ -139,8 +136,8 @@ $(eval $(call slice_abstract,slice-abstract,final,$(SLICE_ABSTRACT)))
 slice-clean:
 	rm -rf $(SLICE_BUILD)
 
-# GDS, streamed from the final DEF with the cells' and macros' layouts. The fakeram macros ship no
-# layout, so their cells stay empty.
+# GDS
+# The fakeram macros ship no layout, so their cells stay empty.
 SLICE_VT_TAGS := L R SL
 SLICE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(SLICE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -156,7 +153,7 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb
 
 slice-final: $(SLICE_BUILD)/final.gds
 
-# layout pictures for the documents
+# layout pictures
 .PHONY: slice-pictures
 slice-pictures: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/final.odb
 	for stage in place final; do \
@@ -164,7 +161,7 @@ slice-pictures: $(SLICE_BUILD)/place.odb $(SLICE_BUILD)/final.odb
 	    || { tail -20 $(SLICE_BUILD)/logs/pictures_$$stage.log; exit 1; }; \
 	done
 
-# sign-off of the slice, on the final database
+# slice sign-off
 .PHONY: slice-signoff
 slice-signoff: slice-final
 	$(SLICE_PIN) signoff run signoff/wce_slice.toml

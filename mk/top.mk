@@ -1,5 +1,4 @@
-# wce_top: ORFS synthesis with the slices as blackboxes, then the project's own OpenROAD stages, each
-# writing build/wce_top/<stage>.odb and redone when the content of its inputs changes.
+# wce_top flow
 
 TOP_BUILD := build/wce_top
 TOP_ORFS := $(TOP_BUILD)/orfs
@@ -8,19 +7,17 @@ TOP_RTL := $(shell tclsh flow/top/top_rtl.tcl)
 TOP_SLICE_RTL := $(shell tclsh flow/common/design_files.tcl designs/wce_slice.json)
 TOP_SLICE_STUB := $(TOP_BUILD)/wce_slice_stub.v
 
-# The slice's abstract: LEF and SS, TT and FF Liberty of its detailed route (mk/slice.mk). The
-# slice's ECO, fill and final extraction then run beside the top's first stages; sign-off, flat
-# timing and the GDS read the final views and layout.
+# The top starts on the slice's routed views, and sign-off, flat timing and the GDS read the final
+# ones.
 TOP_SLICE_VIEWS ?= build/wce_slice/abstract_routed
 TOP_SLICE_FILES := $(addprefix $(TOP_SLICE_VIEWS)/,wce_slice.lef wce_slice_SS.lib wce_slice_TT.lib wce_slice_FF.lib)
 
-# The top's runs take twelve cores. They share cores 3-5 with the slice's only while the slice's
-# ECO, fill and final run beside the top's first stages.
+# twelve cores, three shared with the slice
 TOP_CPUS ?= 3-14
 TOP_THREADS ?= 12
 TOP_PIN := taskset -c $(TOP_CPUS)
 
-# DFFHQx4 has no scan twin, and the platform resets DONT_USE_CELLS unless make's command line sets it.
+# The platform resets DONT_USE_CELLS unless make's command line sets it. DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 TOP_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/top/config.mk \
@@ -31,7 +28,7 @@ TOP_OPENROAD := $(TOP_PIN) openroad -no_init -no_splash -threads $(TOP_THREADS) 
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_SLICE_VIEWS) TOP_THREADS=$(TOP_THREADS) MODE=flow \
   QT_QPA_PLATFORM=offscreen
 
-# Files that every own stage reads.
+# files every stage reads
 TOP_COMMON := flow/top/setup.tcl flow/common/stage.tcl flow/common/libraries.tcl constraints/wce_top.sdc \
   $(KIT_SETTINGS) $(TOP_SLICE_FILES)
 
@@ -51,9 +48,9 @@ $(TOP_SLICE_STUB): $(TOP_SLICE_RTL) flow/top/slice_stub.tcl
 $(TOP_BUILD)/synth.hash: FORCE
 	$(call content_hash,$@,$(TOP_RTL) $(TOP_SLICE_RTL) constraints/wce_top.sdc $(KIT_SETTINGS) flow/top/config.mk flow/top/slice_stub.tcl flow/common/synth.tcl,$(TOP_DONT_USE))
 
-# ORFS runs only to its netlist: its own database would need the slice's LEF. The stub is an
-# order-only prerequisite: its content follows the slice's RTL and slice_stub.tcl, which the hash
-# reads, and its date follows the checkout, which would otherwise redo synthesis in a fresh work tree.
+# ORFS runs only to its netlist, since its own database would need the slice's LEF. The stub is
+# order-only, since its date follows the checkout and would redo synthesis in a fresh work tree. The
+# hash follows its content.
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash | $(TOP_SLICE_STUB)
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_RESULTS)/1_*
@@ -61,8 +58,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash | $(TOP_SLICE_STUB)
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 	grep -A 3 "Chip area for top module" $(TOP_ORFS)/reports/asap7/wce_top/base/synth_stat.txt | head -n 4
 
-# own stages: $(call top_stage,STAGE,INPUT,EXTRA) reads INPUT and writes STAGE.odb; EXTRA lists
-# further scripts that the stage sources
+# $(call top_stage,STAGE,INPUT,EXTRA)
 define top_stage
 top-$(1): $(TOP_BUILD)/$(1).odb
 
@@ -86,15 +82,15 @@ $(eval $(call top_stage,eco,$(TOP_BUILD)/drt.odb,flow/common/eco.tcl flow/common
 $(eval $(call top_stage,fill,$(TOP_BUILD)/eco.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/fill.odb,flow/common/clock_layers.tcl))
 
-# The placed top against its floorplan: slots, channels, repeaters only outside the top logic, port edges.
+# floorplan check of the placed top
 TOP_CHECK_ODB ?= $(TOP_BUILD)/place.odb
 
 top-check: $(TOP_CHECK_ODB)
 	$(TOP_ENV) CHECK_ODB=$(TOP_CHECK_ODB) $(TOP_OPENROAD) scripts/check_channels.tcl > $(TOP_BUILD)/logs/check_channels.log 2>&1 || (cat $(TOP_BUILD)/logs/check_channels.log; false)
 	tail -n 4 $(TOP_BUILD)/logs/check_channels.log
 
-# GDS, streamed from the final DEF with the cells' layouts and the slices' own GDS. The slices hold
-# the fakeram macros, which ship no layout, so their cells stay empty.
+# GDS
+# The slices hold the fakeram macros, which ship no layout, so their cells stay empty.
 TOP_VT_TAGS := L R
 TOP_SLICE_GDS := build/wce_slice/final.gds
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -113,7 +109,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
 .PHONY: top-gds top-signoff
 top-gds: $(TOP_BUILD)/final.gds
 
-# sign-off of the top, on the final database, after the slice's own
+# top sign-off after the slice's
 top-signoff: top-gds
 	$(TOP_PIN) signoff run signoff/wce_top.toml --out build/signoff/wce_top
 

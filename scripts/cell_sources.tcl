@@ -1,12 +1,10 @@
-# Cells of one database by where they came from, for the instance count in the README.
-# openroad -exit scripts/cell_sources.tcl with CELLS_ODB set; prints one row a source.
+# Cells of one database by source
 
 read_db $::env(CELLS_ODB)
 set block [ord::get_db_block]
 
-# Sources by the resizer's, the tree builder's and the project's own instance names. The first
-# pattern that matches a cell's last name component wins; what none matches is synthesised logic
-# (scan swaps keep the synthesised names).
+# The first pattern that matches a cell's last name component wins, and the rest is synthesised
+# logic. Scan swaps keep the synthesised names.
 set sources {
   "delay chains"          {*clkdelay* leafdelay* branchdelay* *_rstclk*}
   "clock buffers"         {clkbuf* clkload* macro_clkbuf* freesplit* clock_* cts_*}

@@ -1,6 +1,4 @@
-# Holds a database of wce_top to its floorplan: slice slots and orientation, channels of at most
-# 12 um between slices, cells outside the top logic only as repeaters, nothing in the notch, and
-# each port group on its edge. Run in openroad; CHECK_ODB names the database. Exits 1 on a miss.
+# Floorplan check of a wce_top database
 
 set odb_path $::env(CHECK_ODB)
 set abstract $::env(SLICE_ABSTRACT)
@@ -45,27 +43,26 @@ set fence [list [expr {$die_height * 2 / 3}] [expr {$die_height / 2}] $die_heigh
 set edge_room 1.0
 puts [format "check_channels: die %.3f x %.3f um" $die_width $die_height]
 
-# inside RECT X Y: the point lies in the rectangle
+# point inside a rectangle
 proc inside {rect x y} {
   lassign $rect left bottom right top
   return [expr {$x >= $left - 1e-6 && $x <= $right + 1e-6 && $y >= $bottom - 1e-6 && $y <= $top + 1e-6}]
 }
 
-# overlaps RECT BOX: the rectangle and the instance box share area
+# rectangle and box overlap
 proc overlaps {rect box} {
   lassign $rect left bottom right top
   return [expr {[microns [$box xMin]] < $right - 1e-6 && [microns [$box xMax]] > $left + 1e-6 &&
                 [microns [$box yMin]] < $top - 1e-6 && [microns [$box yMax]] > $bottom + 1e-6}]
 }
 
-# repeater CELL_NAME: the library cell is a buffer or an inverter
+# buffer or inverter cell
 proc repeater {name} {
   set cell [get_lib_cells -quiet */$name]
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 
-# port_behind ITERM: the top port that an output reaches through repeaters or through a program
-# stage, or nothing
+# port behind an output
 proc port_behind {iterm} {
   set net [$iterm getNet]
   for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
@@ -76,7 +73,7 @@ proc port_behind {iterm} {
     set next "NULL"
     foreach load [$net getITerms] {
       set inst [$load getInst]
-      # a program stage of the top (Design review S10) stands for the port it drives
+      # a program stage stands for the port it drives
       if {[$load isInputSignal] && [regexp {^u_pstage(\d+)/} [$inst getName] -> number]} {
         return prog${number}_valid
       }
@@ -94,7 +91,7 @@ proc port_behind {iterm} {
   return ""
 }
 
-# port_tie INST: a tie cell whose every load is a repeater that leads to a port
+# tie that holds only ports
 proc port_tie {inst} {
   if {![string match TIE* [[$inst getMaster] getName]]} {
     return 0
@@ -127,7 +124,7 @@ proc port_tie {inst} {
   return [expr {$loads > 0}]
 }
 
-# slices, numbered by the program port each drives
+# slices by program port
 set slices {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -143,7 +140,7 @@ if {[dict size $slices] != 8} {
   miss "[dict size $slices] slices, not 8"
 }
 
-# Slot of each slice: row and column from the south-west, a quarter of H by a third of W.
+# slot of each slice
 set slots {0 {0 0} 1 {0 1} 2 {0 2} 3 {1 0} 4 {1 1} 5 {1 2} 6 {2 0} 7 {3 0}}
 set row_pitch [expr {$die_height / 4}]
 set column_pitch [expr {$die_width / 3}]
@@ -165,7 +162,7 @@ dict for {number inst} $slices {
   }
 }
 
-# Channels: the gap from each slice to its nearest neighbour east and north whose span it shares.
+# channels to the nearest neighbours
 set channels 0
 dict for {number inst} $slices {
   set box [$inst getBBox]
@@ -199,10 +196,9 @@ if {$channels != 9} {
   miss "$channels channels between slices, not 9"
 }
 
-# Cells: only repeaters, port ties, taps and fill outside the top logic, and none in the notch.
+# cells outside the top logic
 # Legalisation may push a cell of the top logic across its edge, so the area counts 1 um wider on
-# every side.
-# A slice's reset register and the inverter behind it stand beside the slice's reset pin.
+# every side. A slice's reset register and its inverter stand beside the slice's reset pin.
 proc driver_of {term} {
   foreach other [[$term getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -250,8 +246,7 @@ dict for {inst pin} $reset_cells {
   }
 }
 
-# The program stages of slices 6 and 7 stand in their row channels (Design review S10), each cell
-# within its stage's area, which counts 1 um wider on every side like the top logic.
+# program stage cells in their areas
 source flow/top/stages.tcl
 set stage_areas {}
 foreach number $::program_stages {
@@ -301,7 +296,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  # A tie that holds output ports at a constant stands beside their buffers.
+  # port ties beside their buffers
   if {[port_tie $inst]} {
     incr port_ties
     continue
@@ -317,8 +312,7 @@ if {$outside > 10} {
 }
 puts "check_channels: $repeaters repeaters, $port_ties port ties, $reset_placed reset cells and $stage_placed program stage cells outside the top logic"
 
-# Ports: host and control on the west edge, program on the south edge under their column, fill
-# on the notch edges by column, clocks at the inner corner.
+# port groups on their edges
 proc port_centre {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]

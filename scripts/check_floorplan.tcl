@@ -1,8 +1,6 @@
-# Holds the placed slice and the flow's settings to the floorplan and scan targets of the plan.
-# Run in OpenROAD from the project root; CHECK_DB names the database (default: the placed slice).
-# Every check prints PASS or FAIL; any failure, or a check that cannot run, ends with exit 1.
+# Floorplan and scan targets of the placed slice
 
-# The plan's 240 x 82.5 um outline gave 51.5% at the floorplan; 80.2 um gives the required 53%.
+# The 80.2 um height gives the required 53% starting utilization.
 set targets [dict create \
   die_width 240.0 die_height 80.2 outline_tolerance 0.5 \
   start_utilization 53.0 utilization_tolerance 1.0 placed_utilization_max 65.0 \
@@ -12,7 +10,7 @@ set targets [dict create \
 set passed 0
 set failed 0
 
-# check NAME OK DETAIL: count and print one result
+# one result
 proc check {name ok detail} {
   global passed failed
   if {$ok} {
@@ -24,14 +22,14 @@ proc check {name ok detail} {
   }
 }
 
-# finish: the closing line and the exit status
+# closing line and exit status
 proc finish {} {
   global passed failed
   puts "check_floorplan: $passed passed, $failed failed"
   exit [expr {$failed > 0 ? 1 : 0}]
 }
 
-# run NAME BODY: a check that cannot run counts as failed
+# A check that cannot run counts as failed.
 proc run {name body} {
   if {[catch {uplevel 1 $body} message]} {
     check $name 0 "could not run: $message"
@@ -47,7 +45,7 @@ foreach file [list $database $start_database scripts/kit/asap7.tcl flow/slice/se
   }
 }
 
-# flow settings: the kit file and the slice settings, read without opening a design
+# flow settings, without a design
 source scripts/kit/asap7.tcl
 set settings [open flow/slice/settings.tcl]
 set settings_text [read $settings]
@@ -58,12 +56,12 @@ proc um {value} {
   return [expr {$value / double($dbu)}]
 }
 
-# starting utilization, on the floorplan before scan and repair, in a database of its own
+# starting utilization on the floorplan
 set start [odb::dbDatabase_create]
 odb::read_db $start $start_database
 set start_block [[$start getChip] getBlock]
 
-# utilization_pct BLOCK: cells, taps and macros over the core
+# utilization of a block
 proc utilization_pct {block} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -158,7 +156,7 @@ run sram_fixed {
   check sram_fixed [expr {![llength $loose]}] [expr {[llength $loose] ? "not fixed: $loose" : "every SRAM fixed"}]
 }
 
-# keep-outs: no standard cell within the halo of an SRAM
+# no standard cell in an SRAM halo
 run keep_outs {
   set halo [expr {round([dict get $targets halo] * $dbu)}]
   set intruders 0
@@ -179,7 +177,7 @@ run keep_outs {
   check keep_outs [expr {$intruders == 0}] "$intruders cells inside a [dict get $targets halo] um SRAM halo"
 }
 
-# pins: the program stream on the south edge, everything else at the east end
+# pin edges
 run pin_sides {
   set wrong {}
   foreach port [$block getBTerms] {
@@ -217,8 +215,8 @@ run pin_layers {
     [expr {[llength $wrong] ? "[llength $wrong] pin shapes off their layers, first [lindex $wrong 0]" : "signal pins on $::kit(pin_layer_horizontal) and $::kit(pin_layer_vertical), supply pins on [dict get $targets supply_pin_layer]"}]
 }
 
-# scan: every flop a scan flop, every scan enable on scan_en, and four chains that cover them all
-# source_port ITERM: the port that drives ITERM's net through buffers and pairs of inverters
+# scan chains
+# driving port through buffers and inverter pairs
 proc source_port {iterm} {
   set net [$iterm getNet]
   set inversions 0
@@ -250,7 +248,7 @@ proc source_port {iterm} {
   return ""
 }
 
-# reaches_port NET PORT: whether NET drives the output PORT directly or through buffers
+# net reaching an output port
 proc reaches_port {net port} {
   set pending [list $net]
   for {set depth 0} {$depth < 64 && [llength $pending]} {incr depth} {
@@ -272,7 +270,7 @@ proc reaches_port {net port} {
   return 0
 }
 
-# next_scan_inputs NET: the SI pins that NET reaches through buffers and inverters
+# scan inputs reached from a net
 proc next_scan_inputs {net} {
   set found {}
   set pending [list $net]
@@ -371,7 +369,7 @@ run scan_chains {
     $covered [llength $flops] [expr {[llength $faults] ? "; [join $faults {; }]" : ""}]]
 }
 
-# routing layers of the kit settings, which every routing stage uses
+# kit routing layers
 run routing_layers {
   set ok [expr {$::kit(slice_signal_layers) eq [dict get $targets signal_layers] &&
     $::kit(slice_clock_trunk_layers) eq [dict get $targets trunk_layers] &&
@@ -379,7 +377,7 @@ run routing_layers {
     $::kit(slice_supply_pin_layer) eq [dict get $targets supply_pin_layer]}]
   set detail "signals [join $::kit(slice_signal_layers) -], trunks [join $::kit(slice_clock_trunk_layers) -], leaves [join $::kit(clock_leaf_layers) -]"
 
-  # The stages take their layer range from the kit settings.
+  # stage layer ranges from the kit settings
   foreach pattern {{set min_layer [lindex $::kit(slice_signal_layers) 0]} {set max_layer [lindex $::kit(slice_signal_layers) end]}} {
     if {[string first $pattern $settings_text] < 0} {
       set ok 0

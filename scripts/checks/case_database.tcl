@@ -1,5 +1,4 @@
-# A database of a small DEF case under tests/cases, for the checks that read databases.
-# Run in openroad: CASE_DEF, CASE_ODB, and CASE_LEFS for LEF files of the case's own blocks.
+# Database of a small DEF case
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef

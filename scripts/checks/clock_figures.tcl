@@ -1,15 +1,4 @@
-# Clock insertion delay and skew of one level at one corner, from a database after clock tree
-# synthesis. Run in openroad from the project root, one session a corner: CHECK_ODB, CHECK_LEVEL
-# (slice or top), CHECK_CORNER (SS, TT or FF), and CHECK_SPEF for extracted parasitics (otherwise
-# they are estimated from the placement, and the figures are estimates). CHECK_SDC replaces the
-# level's constraints, for the small cases under tests/cases.
-#
-# Insertion delay is the clock arrival at each register clock pin, reported as its least and
-# greatest value; skew is the timer's worst skew of a related launch and capture pair, for setup
-# and for hold, with uncertainty and reconvergence pessimism counted in. The specification sets no
-# figure for either: CHECK_SKEW_MAX_PS (on the setup skew) and CHECK_LATENCY_MAX_PS, where given,
-# are held as limits. A figure that cannot be read fails.
-# Each figure also stands on a line FIGURE name value unit condition.
+# Clock insertion delay and skew of one level and corner
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl
@@ -39,6 +28,7 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 }
 
 # parasitics
+# Without CHECK_SPEF the parasitics, and so the figures, are estimates.
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set source "extracted"
@@ -48,14 +38,14 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set source "estimated from placement"
 }
 
-# latency of each clock, rising edges, from the timer's own report
+# latency of each clock, rising edges
 with_output_to_variable latency_report {
   report_clock_latency -digits 1
 }
 
-# clock_blocks REPORT: {clock text ...}, the report cut at each line that starts with "Clock NAME".
-# Tcl takes a whole expression's greediness from its first quantifier, so one expression that
-# matched block by block ran from the first clock to the last and read only the first.
+# report cut into clock blocks
+# Tcl takes a whole expression's greediness from its first quantifier, so one expression over all
+# blocks would run from the first clock to the last.
 proc clock_blocks {report} {
   set starts [regexp -all -indices -inline -line {^Clock \S+$} $report]
   set blocks {}
@@ -69,7 +59,8 @@ proc clock_blocks {report} {
   return $blocks
 }
 
-# skew_by_clock CHECK: {clock skew ...} of the worst related register pair, setup or hold
+# worst skew of a related pair
+# Uncertainty and reconvergence pessimism are counted in.
 proc skew_by_clock {check} {
   sta::redirect_string_begin
   report_clock_skew -$check -digits 1

@@ -1,16 +1,4 @@
-# Clock wire by layer from a routed database, trunk and leaf nets apart, against the layer rules.
-#
-# The tree is walked from the clock ports through buffers, inverters and clock gates. A leaf net
-# drives at least one sink: a register clock pin, or the clock pin of a macro (an SRAM, or a slice
-# at the top). A net that drives only buffers, inverters and clock-gate inputs is trunk. Trunk wire
-# must lie on M5-M6 in a slice and M6-M7 at the top, leaf wire on M2-M4.
-#
-# Vias are not wire. A segment below the net's layer range that is at most 0.5 um long, and every
-# patch, is the via stack's landing on the way down to a pin (M1 for cells, M4 for SRAMs): it is
-# reported as stub length and is not held to the range. Wire above the range never counts as stub.
-#
-# Run in openroad from the project root: CHECK_ODB, CHECK_LEVEL (slice or top), CHECK_OUT (a folder).
-# Each figure also stands on a line FIGURE name value unit condition.
+# Clock wire by layer against the layer rules
 
 source scripts/kit/asap7.tcl
 
@@ -34,7 +22,7 @@ read_db $odb_path
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# cell roles in the tree, by the kit's cell names
+# cell roles in the tree
 proc role {inst} {
   set master [$inst getMaster]
   set name [$master getName]
@@ -53,7 +41,9 @@ proc role {inst} {
   return other
 }
 
-# tree walk: every net from the clock ports down to the sinks, with its kind
+# tree walk
+# A leaf net drives a register clock pin or a macro's clock pin (an SRAM, or a slice at the top). A
+# net that drives only buffers, inverters and clock-gate inputs is trunk.
 set kinds [dict create]
 set pending {}
 foreach port {clk axil_clk} {
@@ -99,7 +89,7 @@ while {[llength $pending]} {
   dict set kinds [string map {\\ ""} [$net getName]] $kind
 }
 
-# routed wires, read from a DEF of the database
+# routed wires from a DEF
 file mkdir $out
 set def_file $out/clock_layers.def
 write_def $def_file
@@ -108,7 +98,7 @@ set text [read $channel]
 close $channel
 set nets_section [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
 
-# segments NET_STATEMENT: {layer length_um patch} for each wire segment and patch of a routed net
+# segments and patches of a net
 proc segments {statement} {
   global dbu
   set found {}
@@ -132,12 +122,14 @@ proc segments {statement} {
   return $found
 }
 
-# layer_index NAME: position in the stack, for below and above
+# layer position in the stack
 proc layer_index {name} {
   return [lsearch -exact $::kit(routing_layers) $name]
 }
 
 # sums by kind and layer
+# A segment under the net's layers of at most 0.5 um, and every patch, is a via landing on the way
+# to a pin and counts as stub. Wire above the range never counts as stub.
 set wire [dict create]
 set stub [dict create]
 set unrouted {}

@@ -1,10 +1,6 @@
-# Parasitics estimated from a placed database, written as SPEF, for flat timing before the final
-# views exist. Run in openroad from the project root: CHECK_ODB, CHECK_LEVEL (slice or top),
-# CHECK_SPEF, and CHECK_CLOCKS (ideal before the clock tree, propagated after it).
-#
-# The level's constraints are read so that clock nets are known. The estimator leaves out the nets
-# of ideal clocks, so a database with its tree is read with propagated clocks, and its clock nets
-# are estimated on the clock trunk layer. The figures that rest on this SPEF are estimates.
+# Parasitics estimated from a placed database
+# The estimator leaves out the nets of ideal clocks, so a database with its tree is read with
+# propagated clocks.
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl

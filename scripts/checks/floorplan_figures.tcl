@@ -1,10 +1,4 @@
-# Starting utilization of the slice and channel widths of the top, from their floorplan databases.
-# Run in openroad from the project root: CHECK_ODB and CHECK_LEVEL (slice or top).
-#
-# Utilization counts standard cells, taps and macros over the core area, before scan and repair.
-# The target is 53%; a floorplan within one percentage point of it meets it. A channel is the gap
-# from a slice to its nearest neighbour east or north whose span it shares, at most 12 um.
-# Each figure also stands on a line FIGURE name value unit condition.
+# Floorplan figures of the slice and top
 
 set odb_path $::env(CHECK_ODB)
 set level $::env(CHECK_LEVEL)
@@ -32,7 +26,8 @@ proc microns {value} {
 set failures 0
 puts [format "%-28s %10s %16s %s" figure value target verdict]
 
-# slice: starting utilization
+# slice starting utilization
+# Cells, taps and macros over the core area must come within one point of 53%.
 if {$level eq "slice"} {
   set used 0.0
   foreach inst [$block getInsts] {
@@ -51,7 +46,9 @@ if {$level eq "slice"} {
   puts [format "FIGURE wce_slice_start_utilization %.1f %% cells, taps and macros over the core area of %s, before scan" $utilization $odb_path]
 }
 
-# top: channels between slices
+# top channels
+# A channel is the gap from a slice to its nearest neighbour east or north whose span it shares, at
+# most 12 um.
 if {$level eq "top"} {
   set slices {}
   foreach inst [$block getInsts] {

@@ -1,6 +1,4 @@
-# SLVT share of the standard cells of one level, from a database: at most 25%.
-# Run in openroad from the project root with CHECK_ODB. Taps, fill, decaps and macros are not cells here.
-# The share also stands on a line FIGURE name value unit condition, named by the design.
+# SLVT share of one level, at most 25%
 
 set odb_path $::env(CHECK_ODB)
 set limit_pct 25.0

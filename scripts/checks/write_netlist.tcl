@@ -1,8 +1,4 @@
-# The netlist of a database, for the project's own netlist simulations and flat timing.
-# Run in openroad: NETLIST_ODB, NETLIST_FILE.
-#
-# Taps, fill and decaps have no function and no timing view, so they are left out, as the
-# sign-off's own netlist leaves them out.
+# Netlist of a database without taps, fill and decaps
 read_db $::env(NETLIST_ODB)
 
 set physical {}

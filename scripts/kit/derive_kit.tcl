@@ -1,14 +1,10 @@
-# Derives the timing and layer settings of the slice and top from the installed ASAP7 kit.
-#
-# Run in OpenSTA from the project root: sta -no_init -no_splash -exit scripts/kit/derive_kit.tcl
-# It reads the platform's Liberty, technology LEF, wire RC and flow settings, combines them with
-# the specification's targets below, and writes the Tcl file that the SDCs and the flow stages source.
+# Kit settings derived from the installed ASAP7 platform
 
 set platform_dir $env(FLOW_HOME)/platforms/asap7
 set output_file [expr {[info exists env(KIT_SETTINGS)] ? $env(KIT_SETTINGS) : "scripts/kit/asap7.tcl"}]
 set report_file [expr {[info exists env(KIT_REPORT)] ? $env(KIT_REPORT) : "build/kit/derivation.txt"}]
 
-# specification targets
+# design targets
 set target(ocv_pct) 5.0
 set target(aging_pct) 6.0
 set target(typical_only_pct) 10.0
@@ -53,8 +49,8 @@ proc format_number {value} {
   return [format %.3f $value]
 }
 
-# flow settings of the platform: the first assignment of each make variable, continuation lines
-# joined, with $(NAME) expanded from the settings read so far
+# platform make variables
+# The first assignment of each counts, with continuation lines joined.
 set platform_config [string map [list "\\\n" " "] [read_text $platform_dir/config.mk]]
 set platform(PLATFORM_DIR) $platform_dir
 set platform(LIB_MODEL) NLDM
@@ -73,7 +69,7 @@ foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V PLACE_
   }
 }
 
-# slow corner Liberty of the threshold that the port cells use
+# slow corner Liberty of the port cells
 proc slow_liberty {group} {
   global platform target
   set files [concat $platform(WC_NLDM_DFF_LIB_FILE_T) $platform(WC_NLDM_LIB_FILES_T)]
@@ -100,7 +96,7 @@ set kit_max_transition_ps [liberty_attribute $sequential_text default_max_transi
 set kit_voltage [liberty_attribute $sequential_text nom_voltage]
 set kit_temperature [liberty_attribute $sequential_text nom_temperature]
 
-# The derates below are flat percentages; a Liberty with its own OCV tables would count twice.
+# The derates are flat percentages, so a Liberty with OCV tables of its own would count twice.
 if {[regexp {\mocv_} $sequential_text]} {
   fail "[file tail $slow_sequential] carries OCV tables, which the flat derates would count again"
 }
@@ -153,7 +149,7 @@ if {![llength $flop_pins]} {
 set flop_data_cap [get_property [get_lib_pins */$target(port_flop)/D] capacitance]
 set driver_input_cap [get_property [get_lib_pins */$target(port_driver)/[dict get $driver_pins input]] capacitance]
 
-# technology LEF routing layers
+# routing layers of the technology LEF
 set tech_lef [read_text $platform(TECH_LEF)]
 set routing_layers {}
 set current ""
@@ -188,7 +184,7 @@ proc layer_range {from to} {
   return [lrange $routing_layers $first $last]
 }
 
-# Clock trunks take the top layers of a level, one of each direction, and leaves the rest.
+# Clock trunks take a level's top layers, one of each direction, and leaves the rest.
 proc trunk_layers {top count} {
   global layer
   set trunk [lrange [layer_range M1 $top] end-[expr {$count - 1}] end]
@@ -207,8 +203,8 @@ set top_signal [layer_range $platform(MIN_ROUTING_LAYER) $target(top_top_layer)]
 set slice_trunk [trunk_layers $target(slice_top_layer) $target(clock_trunk_layers)]
 set top_trunk [trunk_layers $target(top_top_layer) $target(clock_trunk_layers)]
 set leaf [layer_range $platform(MIN_ROUTING_LAYER) [lindex $slice_signal end-$target(clock_trunk_layers)]]
-# The chip's supply takes the routing layers above the top's signals; the last routing layer of
-# the technology LEF is the bump layer.
+# The chip's supply takes the layers above the top's signals, and the last routing layer is the bump
+# layer.
 set power_layers [lrange $routing_layers [expr {[lsearch -exact $routing_layers $target(top_top_layer)] + 1}] end-1]
 set power_directions {}
 foreach name $power_layers {
@@ -224,7 +220,7 @@ if {$layer($platform(IO_PLACER_H),direction) ne "horizontal" || $layer($platform
   fail "pin layers $platform(IO_PLACER_H) and $platform(IO_PLACER_V) do not run across their edges"
 }
 
-# wire RC of the platform's extraction correlation, per um
+# wire RC per um
 set rc_text [read_text $platform(SET_RC_TCL)]
 foreach name $routing_layers {
   if {[regexp "set_layer_rc -layer $name -resistance (\\S+) -capacitance (\\S+)" $rc_text -> resistance capacitance]} {
@@ -233,7 +229,7 @@ foreach name $routing_layers {
   }
 }
 
-# launching flop at the slow corner: a clock-to-output delay into a short channel
+# launching flop into a short channel
 set channel_um $target(channel_um)
 set pin_layer $platform(IO_PLACER_H)
 set channel_cap [expr {$channel_um * $layer($pin_layer,capacitance)}]
@@ -311,7 +307,7 @@ puts $out "set ::kit(pin_layer_vertical) $platform(IO_PLACER_V)"
 close $out
 puts "derive_kit: wrote $output_file"
 
-# derivation: each setting beside the kit's figure it comes from
+# derivation report
 proc layer_text {names} {
   global layer
   set text {}
