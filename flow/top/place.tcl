@@ -21,9 +21,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # global placement
-# The tree, repair and hold buffers add about a third to the local density at the fence's south-west
-# corner, where the slices' buses enter. A target of 0.45 keeps the routed density there near two
-# thirds.
+# Low target, since tree, repair and hold buffers crowd the fence's south-west corner, where the
+# slices' buses enter, well past what placement sees.
 global_placement -timing_driven -routability_driven -skip_io -density 0.45 -bin_grid_count 256
 foreach inst $pinned {
   $inst setPlacementStatus PLACED
@@ -256,7 +255,7 @@ foreach bterm [concat $host_ports [$block findBTerm host_rd_ready]] {
   }
 }
 
-# port_loads DRIVER: the input terminals on the net of a port buffer's output
+# loads of a port buffer
 proc port_loads {driver} {
   set loads {}
   foreach other [[$driver getNet] getITerms] {
@@ -267,7 +266,7 @@ proc port_loads {driver} {
   return $loads
 }
 
-# slice_boxes: {name {x_min y_min x_max y_max}} of every slice, in um
+# slice outlines in um
 proc slice_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -279,7 +278,7 @@ proc slice_boxes {} {
   return $boxes
 }
 
-# row_channel Y: {low high} of the row channel of column a that holds Y
+# column a row channel around a y
 proc row_channel {y} {
   set low 0.0
   set high 1e9
@@ -298,9 +297,9 @@ proc row_channel {y} {
   return [list $low $high]
 }
 
-# Host request inputs: the ports stand in the row channel under the fence, and repair strings BUFx12f
-# every 30 um along it, at about 1 ps/um. The plan runs each along the channel to the fence's west
-# edge, as the read port's ready.
+# host request inputs
+# Planned along their row channel to the fence's west edge, since repair spaces its buffers too
+# closely for the port budget.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^host_(wr_valid|rreq_)} [$bterm getName]]} {
     continue
@@ -313,9 +312,9 @@ foreach bterm [$block getBTerms] {
   lappend planned {*}[plan_chain $driver [port_loads $driver] [list [list $fence_left $lane]]]
 }
 
-# Scan inputs: each chain's input crosses the die from the north-west corner to its slice. The
-# plan follows the channels, east along the top one, down channel a-b, and for column c along the
-# row channel above the slice and down channel b-c.
+# scan inputs
+# Each crosses the die from the north-west corner, so the plan follows the channels: east along the
+# top one, down channel a-b, and for column c along the row channel above the slice and down b-c.
 set boxes [slice_boxes]
 lassign [dict get $boxes u_slice0] a_left a_bottom a_right a_top
 lassign [dict get $boxes u_slice1] b_left b_bottom b_right b_top
