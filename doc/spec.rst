@@ -1075,6 +1075,55 @@ they enter on the west edge, about 250 um from the top logic, and reach it
 along the horizontal channels through repeaters (an estimate from the
 floorplan, to be confirmed by the early sign-off run).
 
+Long top wires
+~~~~~~~~~~~~~~
+
+Top wires longer than about 100 um run in the channels and over the slices on
+M6 and M7 (11.9 and 12.5 ohm/um, 0.176 and 0.147 fF/um). We plan their
+repeaters instead of leaving them to repair, which takes every wire at the
+kit's mean of 32 ohm/um and ends up with a buffer about every 30 um, at about
+1 ps/um. A stage of driver resistance ``Rd`` and input load ``Cin`` over a
+wire of ``Rw`` and ``Cw`` takes ``t0 + Rd (Cw + Cin) + 0.69 Rw (Cw/2 + Cin)``,
+and its far-end slew combines the driver's with ``2.2 Rw (Cw/2 + Cin)``. With
+67.5 ps of slew allowed (75 ps less 10%), the LVT buffers at SS give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Rd (kohm)
+     - Cin (fF)
+     - Longest span, M6 / M7
+     - Delay at that span, M6 / M7
+   * - BUFx6f
+     - 0.88
+     - 1.16
+     - 130 / 140 um
+     - 0.44 / 0.40 ps/um
+   * - BUFx8
+     - 0.69
+     - 0.82
+     - 140 / 150 um
+     - 0.46 / 0.42 ps/um
+   * - BUFx12f
+     - 0.48
+     - 2.26
+     - 145 / 155 um
+     - 0.37 / 0.34 ps/um
+   * - BUFx16f
+     - 0.38
+     - 2.26
+     - 145 / 155 um
+     - 0.38 / 0.35 ps/um
+
+The plan takes BUFx12f, one at the driver and one every 100 um along the
+route's channels. That is about 70% of the slew-bound span, which leaves room
+for bends and for stretches on M4 or M5. The delay-optimal span, about
+180 um, would break the slew limit. Planned chains serve the write bus to
+columns b and c, the host read port and its ready, the host request inputs
+and the scan inputs. A host input then spends about 100 ps of its 551 ps on
+the 250 um to the top logic.
+
 Slice ports
 ~~~~~~~~~~~
 
