@@ -125,8 +125,26 @@ BUFx6f of about 21 ps each on one net of ``u_rrarb``::
      2    2.0    8.9   20.4 1383.9 v u_rrarb/load_slew20281/Y (BUFx6f_ASAP7_75t_L)
 
 The run was stopped at its global route and the change taken back (commit 80d0810). Why repair
-builds such chains on the lower resistance was not found. A trial that keeps the mean for
-placement and estimates on M6 from the tree on runs on cores 0-2 (branch ``rc-trial``).
+builds such chains on the lower resistance was not found. A trial kept the mean for placement
+and estimated on M6 from the tree on (branch ``rc-trial``, cores 0-2 at 3 threads, 00:07-01:05):
+
+===============================  ==================  ==================
+Stage (WNS, TNS, hold)           run B               trial
+===============================  ==================  ==================
+placement                        -57.7, -1,082.6     -57.7, -1,082.6
+tree                             -139.0, -830.5,     -26.8, -26.8,
+                                 -79.4               -16.7
+global route, after repair       -136.2, -1,321.0,   -97.8, -4,855.3,
+                                 +13.7               +14.6
+===============================  ==================  ==================
+
+The tree stage's repair no longer split the planned chains, and its slack came close, but the
+global route's repair did. There the wires are timed on the layers that the router gave them:
+on ``host_wr_valid``'s chain only one span of four has a guide on M6, the rest lie on M2-M5, and
+repair put a BUFx16f some 20 um after each planned repeater (-75.3 ps); ``scan_in[2]`` came back
+at -97.8 ps. The plan holds
+only where the router keeps the planned nets on M6-M7, which no command of the router sets per
+net; that, and the trial's higher TNS, kept the trial out of the flow.
 
 The route
 ---------
