@@ -154,3 +154,50 @@ with the stage scripts of commit 80d0810 and the comment-only edits merged after
 route from 00:08, then the ECO, fill and final stages and the GDS, each stage's own script run
 as ``mk/top.mk`` runs it (``make`` would have started from the floorplan again, since the stage
 hashes had followed run C).
+
+================================  ==============  ==============================
+Detailed route                    15:09-20:02     00:07-01:12
+================================  ==============  ==============================
+threads                           8               12
+violations after each pass        24,284, 7,611,  17,306, 4,158, 3,173, 179, 20,
+                                  7,049, 1,615,   8, 8, 5, ..., 1
+                                  944, ..., 91
+duration                          2 h 49 min      1 h 05 min
+stage line                        WNS 65.1 ps,    WNS 44.6 ps, hold -31.5 ps,
+                                  hold -31.9 ps   drc 1
+================================  ==============  ==============================
+
+The ECO stage started at 01:12 on the detailed route's extraction::
+
+  eco: before: setup -112.9 ps, hold -15.3 ps, 834 slew misses
+  eco: after resizing: setup -112.9 ps, hold -15.3 ps, 120 slew misses
+  eco: after hold repair: setup -112.9 ps, hold 4.2 ps, 120 slew misses
+  eco: 452 new or resized cells to place
+  eco: 923 nets to route again
+
+Its reroute of 923 nets runs the router's full passes over the whole top (6,591, 1,240, 7,834,
+2,479 violations in its first four, about 15 minutes each) and had not ended when this record was
+written. So that the session could judge the routed top, fill, final, the GDS and sign-off ran
+beside it on cores 0-4 from the detailed route without the ECO stage (a copy with ``drt.odb`` as
+``eco.odb``): fill 02:14, final 02:16 (setup -121.1 ps, TNS -4,267.4 ps, hold -12.3 ps), sign-off
+from 02:16.
+
+On that final database (checks run by hand on core 2):
+
+- ``scripts/checks/clock_layers.tcl``: FAIL, 428 clock nets off their layers, trunk wire off
+  M6-M7 142.1 um on M2, 193.5 on M3, 200.8 on M4 and 244.0 on M5; leaf wire above M4 21.1 um
+  (949 nets and 982.4 um of trunk before). The delay chains' short nets still carry most of it.
+- ``scripts/cell_sources.tcl``: 47,397 standard cells: 21,874 synthesised, 941 planned repeaters,
+  18,350 repair buffers, 3,090 hold buffers, 1,561 port buffers, 676 clock buffers, 905 in delay
+  chains (1,335 before).
+
+Open, and what went unchecked
+-----------------------------
+
+- Setup on the host request inputs (about -120 ps): the planned repeaters lose their gain to
+  repair wherever the router leaves a planned net below M6. Next steps: a routing rule or
+  guides that hold the planned nets on M6-M7, and a faster slice clock net, since the slices'
+  pins at 486 ps set the top's whole insertion (819.5 ps).
+- The clock-gating check of ``host_rd_ready`` moved from -93.7 to about -45 ps and still misses.
+- The ECO stage's result, and a sign-off on it, were not reached in this session.
+- The M6 wire estimate's long buffer chains in placement were not traced.

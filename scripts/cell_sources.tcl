@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 # The first pattern that matches a cell's last name component wins, and the rest is synthesised
 # logic. Scan swaps keep the synthesised names.
 set sources {
-  "delay chains"          {*clkdelay* leafdelay* branchdelay* *_rstclk*}
+  "delay chains"          {*clkdelay* leafdelay* branchdelay* gatedelay* delaybuf* clkport* *_rstclk*}
+  "planned repeaters"     {plan*}
   "clock buffers"         {clkbuf* clkload* macro_clkbuf* freesplit* clock_* cts_*}
   "hold buffers"          {hold* eco_hold*}
   "port buffers"          {input* output*}

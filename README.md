@@ -6,67 +6,78 @@ the newest version of every sector of a 4 KiB unit into one full-unit PROGRAM to
 
 The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs each) and a top
 (`wce_top`), 80 SRAM macros in all, built for ASAP7 at 850 MHz (1.176 ns) with end-of-life aging.
-**It is not signed off.** The slice was rebuilt on 2026-12-24 with one balanced clock tree for
-gates, SRAMs and registers, and its whole sign-off run passes every check but the clock-layer
-target, which is the project's own (see below). The top was rebuilt on the slice's earlier views with a write-bus copy for slices 2 and 5, blocked M7 lanes at the slices' edges and repair after global route; its detailed route of 20:02 leaves 91 router violations, and its ECO, final stages and sign-off did not run, so the top's last sign-off is still that of 08:51 (OPEN on routing, drc, lvs, slack, electrical and levels).
+**It is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, run of 2026-12-24
+23:46 to 2026-12-25 00:14 on its rebuild of 2026-12-24). The top was rebuilt in the session of
+2026-12-24 21:05 on the slice's new views: its detailed route of 00:07-01:12 leaves 1 router
+violation (91 on the build before), but setup misses by about 120 ps on the host request inputs,
+whose long channel wires repair over-buffers (`runs/wce_top_rebuild.rst`).
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
-*`wce_top` after detailed routing (final database of 2026-12-24 08:49, the last top signed off; picture by `flow/top/picture.tcl`): the L outline with the notch for the LDPC decoder cluster at the upper right, eight slices in four rows, the top logic at the inner corner, and the top's M7 routes over the slices.*
+*`wce_top` final database of 2026-12-25 02:16 (detailed route 00:07-01:12, no ECO; picture by `flow/top/picture.tcl`): the L outline with the notch for the LDPC decoder cluster at the upper right, eight slices in four rows, the top logic at the inner corner, and the top's M7 routes over the slices.*
 
 ## Targets and results
 
-The slice's figures come from its rebuild of 2026-12-24 (floorplan 15:16, placement 15:42, tree
-16:03, global route 16:19, detailed route 16:36-18:33, stage bands 18:34, routed views 18:36,
-ECO 18:56, final 19:01, final views 19:03) at commit 0042e30 and its whole sign-off run with
-`--record` at commit 737cd90 (2026-12-24 19:49-20:03, SIGNOFF PASS, 29 checks passed). The top's figures come from its sign-off of 2026-12-24 08:51 on the build of 05:03-08:49 unless a rebuild of 15:09-20:02 (commit 3de20f0) is named. Figures that rest on the SRAMs'
-typical-only model are estimates.
+The slice's figures come from its rebuild of 2026-12-24 (floorplan 15:16 to final 19:01, commit
+0042e30), its views written again on 2026-12-24 at 21:12 (routed) and 23:39 (final) with the present
+`flow/slice/abstract.tcl`, and its whole sign-off run of 2026-12-24 23:46 to 2026-12-25 00:14 at
+commit 1730b90 (SIGNOFF PASS, 30 checks passed; the same figures as the `--record` run of
+2026-12-24 19:49 at 737cd90). The top's figures come from its build of 2026-12-24 22:16 to
+2026-12-25 02:16: placement, tree and global route of run B (commit 1730b90 without its M6 wire
+estimate, which commit 80d0810 took back), then detailed route 00:07-01:12, fill and final without
+the ECO stage (`runs/wce_top_rebuild.rst`). Later commits change comments, documents, the flat
+check and the SDC's `port_reference`, which the flow and sign-off read as before. Figures that
+rest on the SRAMs' typical-only model are estimates.
 
 | Target | Result | Run |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top: -92.6 ps on 355 endpoints (write bus into slice 2) at sign-off 08:51; the rebuild reads -93.7 ps at global route, now on `host_rd_ready` through a clock gate placed 316 ps early in the tree. Fail | slice sign-off 19:49 |
-| Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: -1.0 ps at FF (sign-off 08:51); +13.9 ps at the rebuild's global route. Fail | same runs |
-| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps at SS; clock 38.0 ps at TT). Top: 1,368 pins over at SS (sign-off 08:51); the rebuild repairs slew after global route, not signed off. Fail | same runs |
-| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (556.2 and 331.5 um before). Top: 982.4 um of trunk off M6-M7 (08:49); not measured on the rebuild. Fail | `scripts/checks/clock_layers.tcl` on the slice's final database of 19:01 (`runs/wce_slice_closure.rst`) |
-| Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS, 237.8/256.8/290.4 ps TT, 188.8/205.7/236.7 ps FF (375.3/407.0/476.3 ps at SS before); port skew 24.2 ps at SS against 58.8 ps (55.3 ps before). Top: port skew 41.6 ps at SS (sign-off 08:51); the top's delay chains are not yet cut to the new slice latency. | `flow/slice/clock_arrivals.tcl`; sign-off `clocks` |
+| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top: -121.1 ps in the final stage's own timing, -112.9 ps on the detailed route's extraction, on `host_wr_valid` into `u_hsteer`; the host request inputs, `u_regs/cfg_fill_timeout` and `u_hsteer/rq_*` into slice 2 and `fill4_ready` miss. Fail | slice sign-off 23:46; top final 02:16, ECO stage's first timing |
+| Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: -12.3 ps in the final stage (no hold repair after routing; the ECO stage's hold repair reads +4.2 ps before its reroute). Fail | same runs |
+| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 834 pins over on the detailed route's extraction, 120 after the ECO stage's resizing (not yet rerouted). Fail | same runs |
+| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 780.4 um of trunk off M6-M7 and 21.1 um of leaf off M2-M4 on 428 nets (982.4 um and 949 nets before), mostly the delay chains' short nets. Fail | `scripts/checks/clock_layers.tcl` on the final databases of 19:01 and 02:16 |
+| Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS (375.3/407.0/476.3 ps before); port skew 24.2 ps against 58.8 ps. Top: slice pins at 486.0 ps, the top's registers at 819.5 ps mean (tree stage, SS); 63 of 85 clock gates moved later by 127 delay buffers, 606 leaf delay buffers (1,845 before) | `flow/slice/clock_arrivals.tcl`; sign-off `clocks`; top tree stage 22:51 |
 | SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% | `scripts/checks/slvt_share.tcl` |
-| Static IR drop: 0.8% slice, 1.7% top | slice 0.51% (passes); top VDD 1.325%, VSS 1.368% on the build of 08:49 (passes) | sign-off `ir` |
-| At most 2 mW per SRAM at full rate | worst 1.525 mW on the slice of 05:42; estimate, typical-only SRAM model; not rerun on the rebuilt slice | `scripts/checks/sram_power.py` |
+| Static IR drop: 0.8% slice, 1.7% top | slice 0.51% (passes); top VDD 1.325%, VSS 1.368% on the build of 2026-12-24 08:49 (same grid) | sign-off `ir` |
+| At most 2 mW per SRAM at full rate | worst 1.525 mW (passes); estimate, typical-only SRAM model | `scripts/checks/sram_power.py` of 2026-12-24 23:33 on the power of the slice sign-off of 19:49 |
 | Merge of a unit without fill within 900 cycles | 795 cycles (slice), 798 cycles (top) | sign-off bench, both levels |
 | No append stall caused by a merge | 0 cycles | slice bench |
 | First read beat within 11 cycles, plus one per version skipped | 11 cycles (locked goal `bench_max_read_latency_cycles` at most 11) | top bench `test=latency` |
-| Die area | slice 240 x 80.2 um = 19,248 um2 (goal 18,900-19,500, passes); top bounding box 743.04 x 371.52 um = 276,054 um2 (goal at most 280,000) | sign-off `goals` (slice 19:49); top floorplan |
-| About 216,000 instances in all | 198,288 at synthesis; 333,626 standard cells with eight rebuilt slices and the last top (table below) | `make report-cells` |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 69 router violations (08:24) and 91 on the rebuild (20:02), 0 overflow at its global route; drc and lvs fail on the build of 08:49. Fail | slice sign-off 19:49 |
-| Every scan chain shifts | slice and top PASS on the netlists of 05:42 and 08:49 (4 chains of 1,130-1,131 flops; 8 chains of 5,383-5,390); not rerun on the rebuilt slice | `scripts/checks/scan_flush.py` |
+| Die area | slice 240 x 80.2 um = 19,248 um2 (goal 18,900-19,500, passes); top bounding box 743.04 x 371.52 um = 276,054 um2 (goal at most 280,000) | sign-off `goals`; top floorplan |
+| About 216,000 instances in all | 198,288 at synthesis; 8 x 35,922 + 47,397 = 334,773 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 1 router violation after the detailed route of 00:07-01:12 (91 before), 0 overflow at its global route. Fail | slice sign-off 23:46; top `drt` stage |
+| Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops; check of 23:33); top PASS on the netlists of 2026-12-24 05:42 and 08:49 (8 chains of 5,383-5,390), not rerun | `scripts/checks/scan_flush.py` |
 | No control output unknown after reset | PASS at both levels (RTL, 18 slice and 43 top control outputs) | `scripts/checks/xcheck.py` |
-| Flat timing across both levels | func setup -160.7 ps at SS, hold -1.0 ps at FF on the builds of 05:42 and 08:49; the flat check's port reference is 78.5 ps later than sign-off's (`runs/wce_handoff.rst`). Fail | `make check-flat-timing` |
-| Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 19:49; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
+| Flat timing across both levels | func setup -139.4 ps at SS (all on slice ports), hold +19.0 ps, on the builds of 2026-12-24 05:42 and 08:49 with the top's own reference registers (-160.7 ps before, `runs/wce_flat_reference.rst`); the new top not yet timed flat. Fail | `make check-flat-timing` |
+| Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 23:46; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
 
 ### Instances
 
-Standard cells of each final database by source (`make report-cells`, `scripts/cell_sources.tcl`).
-Synthesis gave 22,174 slice cells and 20,896 top cells (8 x 22,174 + 20,896 = 198,288 against the
-plan's 216,000). The rest are added by the flow.
+Standard cells of each final database by source (`scripts/cell_sources.tcl`, as `make
+report-cells` runs it). Synthesis gave 22,174 slice cells and 20,896 top cells (8 x 22,174 +
+20,896 = 198,288 against the plan's 216,000). The rest are added by the flow.
 
-| Source | slice, final of 2026-12-24 05:42 | slice, final of 2026-12-24 19:01 | top, final of 2026-12-24 08:49 |
-|---|---|---|---|
-| synthesised logic (scan flops included) | 21,317 | 21,247 | 21,819 |
-| repair buffers (placement, global route, ECO) | 10,153 | 10,775 | 18,104 |
-| hold buffers | 2,257 | 2,625 | 2,742 |
-| port buffers | 386 | 386 | 1,561 |
-| clock buffers | 447 | 451 | 689 |
-| clock delay chains | 0 | 438 | 1,335 |
-| standard cells | 34,560 | 35,922 | 46,250 |
-| taps (apart) | 2,793 | 2,793 | 7,336 |
-| fill and decap (apart) | 42,250 | 41,982 | 170,060 |
+| Source | slice, final of 2026-12-24 05:42 | slice, final of 2026-12-24 19:01 | top, final of 2026-12-24 08:49 | top, final of 2026-12-25 02:16 |
+|---|---|---|---|---|
+| synthesised logic (scan flops included) | 21,317 | 21,247 | 21,819 | 21,874 |
+| planned repeaters | 0 | 0 | 0 | 941 |
+| repair buffers (placement, global route, ECO) | 10,153 | 10,775 | 18,104 | 18,350 |
+| hold buffers | 2,257 | 2,625 | 2,742 | 3,090 |
+| port buffers | 386 | 386 | 1,561 | 1,561 |
+| clock buffers | 447 | 451 | 689 | 676 |
+| clock delay chains | 0 | 438 | 1,335 | 905 |
+| standard cells | 34,560 | 35,922 | 46,250 | 47,397 |
+| taps (apart) | 2,793 | 2,793 | 7,336 | 7,336 |
+| fill and decap (apart) | 42,250 | 41,982 | 170,060 | 177,189 |
 
-Eight rebuilt slices and the last top give 8 x 35,922 + 46,250 = 333,626 standard cells. The
+Eight rebuilt slices and the new top give 8 x 35,922 + 47,397 = 334,773 standard cells. The
 repair buffers are the largest addition: the 75 ps slew limit at SS, held with 20% margin at the
-slice's global route, and the long channel wires at the top. The slice's new tree removed none of
-them; it took the tree's own delay chains from the builder's BUFx12f pads to 438 balancing BUFx2
-and raised the hold buffers from 2,257 to 2,625 (cause not found yet). Closure has so far removed
-no class of added cells.
+slice's global route, and the long channel wires at the top, where repair places a buffer about
+every 30 um. The top's new tree cut its delay chains from 1,335 to 905 buffers (clock gates
+delayed ahead of their leaves, 127 buffers, instead of every leaf behind them). The last column
+is counted with the planned repeaters and the gates' and the builder's delay buffers as their own
+sources; the earlier columns counted the builder's few delay buffers as synthesised logic.
+Closure has not yet removed the repair buffers; the slice's hold buffers rose from 2,257 to 2,625 with its new
+tree, cause not found.
 
 ## Build
 
@@ -114,27 +125,6 @@ synthesized top.
 | OpenROAD-flow-scripts | synthesis and the ASAP7 platform |
 | rumur | the protocol models (`make model`); `.ci/run` installs it |
 
-## Test
-
-`make ci` is the test command, and `.ci/run` calls it. It runs sign-off's lock, design, bench,
-coverage and mutant checks at both levels, the slice flow through global placement with its
-floorplan and scan check, and sign-off's early constraint check on the placed slice and on the
-synthesized top.
-
-## Tools
-
-| Tool | Used for |
-|---|---|
-| `signoff` (1.6d) | the project's sign-off command; its configuration is in `signoff/` |
-| OpenROAD | floorplan, power grid, placement, clock tree, routing, abstracts |
-| Yosys (with `read_slang`) | synthesis through OpenROAD-flow-scripts |
-| OpenSTA (`sta`) | kit derivation and flat timing |
-| Verilator | the testbenches |
-| Icarus Verilog | the four-state reset simulation and the scan shift simulation |
-| KLayout | GDS |
-| OpenROAD-flow-scripts | synthesis and the ASAP7 platform |
-| rumur | the protocol models (`make model`); `.ci/run` installs it |
-
 ## Closed and open
 
 The sign-off command `signoff` (1.6d) is the only sign-off; nothing is signed off until it prints
@@ -142,39 +132,48 @@ SIGNOFF PASS. Open items stand in `signoff/pending`, one row each, with their fi
 
 Closed:
 
-- `wce_slice`: SIGNOFF PASS in its whole run of 2026-12-24 19:49 (commit 737cd90). One clock tree
-  now serves gates, SRAMs and registers, balanced branch by branch (`runs/wce_slice_closure.rst`):
-  register arrivals at SS 321.3-385.3 ps against 375.3-476.3 ps, port skew 24.2 ps against
-  55.3 ps, and no data pin over 75 ps (19 before) after the global route's slew repair kept 20%
-  margin. The slice's pins are drawn across the pin access bands in the placement stage.
+- `wce_slice`: SIGNOFF PASS (30 passed) in its whole run of 2026-12-24 23:46 to 2026-12-25 00:14,
+  on the final views written with the present `flow/slice/abstract.tcl`. One clock tree serves
+  gates, SRAMs and registers, balanced branch by branch (`runs/wce_slice_closure.rst`). Scan
+  flush and SRAM power pass on the rebuilt slice.
 - RTL, benches and models: sign-off's design, bench, coverage, mutant and fault checks pass at both
   levels. Mutants 25 and 92 of the top's draw are proved equivalent on the slice
   (`make equiv-mutants`). The reference model accepts a hit or a miss for a read at the last
   PROGRAM beat and one cycle after it, as *Interface*, section Ordering rules allows.
 - Hand-off: `make handoff` writes each level's set with a manifest; the handed-over SDC stands
-  alone. The slice's views carry derated check arcs and are at least as pessimistic as flat timing
-  on the worst paths through the slice pins (`runs/wce_handoff.rst`). `make kit` shows each setting
-  beside the kit figure it comes from.
+  alone. `make kit` shows each setting beside the kit figure it comes from. Flow scripts carry
+  labels and reasons only; their run history moved into the run records.
+- Top routing: the top's detailed route leaves 1 violation (91 before). Its causes were the
+  placement density at the fence's south-west corner (target 0.45 now) and, at the global route,
+  5 congestion iterations, which left a fill-bus net inside slice 4's edge (100 now).
+- Flat timing now counts the port budgets from the top's own reference registers; it read
+  78.5 ps too tight before (`runs/wce_flat_reference.rst`).
 
 Open:
 
-- `wce_top`: not rebuilt on the rebuilt slice. Its rebuild of 15:09-20:02 on the slice's earlier
-  views removed the cause of the M6 shorts (global routes hopping over the slices' M6 obstruction
-  to M7 lanes inside their edges: 0 overflow, against 64 gcells) and of the missing repair after
-  global route (GRT-0232 under overflow, and repair that routed every new repeater through the
-  overflow), and gave the write bus a register copy for slices 2 and 5. Its detailed route leaves
-  91 violations at the head of channel a-b; the ECO stage is in the chain but did not run on it
-  (`runs/wce_top_closure.rst`). Setup at its global route is -93.7 ps on `host_rd_ready` through
-  the host read registers' clock gate.
-- Clock layers at both levels (slice 468.8 um of trunk and 349.1 um of leaf wire off their
-  layers), and flat timing (not rerun on the rebuilt slice).
-- Known weaknesses: the slice's hold buffers rose from 2,257 to 2,625 with the new tree, cause not
-  found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice views still read
-  some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the top's draw is argued
-  from the top's ports only. The reference model lets a merge take any first part of its unit's
-  chain that was visible before its first command beat, as *Interface* leaves that order free.
-  SRAM power and scan were not rerun on the rebuilt slice. No release has been made: `v1.0` waits
-  for a clean-clone `make signoff`.
+- `wce_top` setup, about -120 ps at SS, on the host request inputs into `u_hsteer`: repair puts a
+  buffer about every 30 um on the long channel wires, and the capture registers' clock reads
+  168 ps earlier than the budgets' reference register at SS (the early and late derates on an
+  820 ps insertion, and the registers' place in the tree). Planned repeaters (a BUFx12f every 100 um,
+  *Specification*, section Long top wires) survive only where the router keeps them on M6-M7,
+  which the trials of `runs/wce_top_rebuild.rst` show it does not. The slices' clock pins stand
+  at 486 ps behind a die-wide repeated net, and the top's registers follow them by the slice's
+  insertion, so a faster slice clock net is the next step.
+- `wce_top` hold and slew: the routed database has no hold or slew repair yet; the ECO stage
+  (hold +4.2 ps and 834 slew pins down to 120 before its reroute) was still routing at the
+  session's end.
+- Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
+  780.4 um trunk), from the balancing chains' short nets.
+- Flat timing on the new top, and the top's scan flush, were not rerun.
+- Known weaknesses: the slice's hold buffers rose from 2,257 to 2,625 with its new tree, cause not
+  found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice views still
+  read some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the top's draw is
+  argued from the top's ports only. The reference model lets a merge take any first part of its
+  unit's chain that was visible before its first command beat, as *Interface* leaves that order
+  free. RTL comments in `wce_rdp.sv` and `wce_pstage.sv` still carry figures of earlier runs,
+  since the RTL is frozen. No release has been made: `v1.0` waits for a clean-clone
+  `make signoff`, which takes longer than a session on this machine (slice about 3.5 hours at 6
+  threads, top about 3 hours at 12, sign-off about 1 hour).
 
 ## RTL freeze
 
