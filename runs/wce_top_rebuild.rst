@@ -160,7 +160,7 @@ Detailed route                    15:09-20:02     00:07-01:12
 ================================  ==============  ==============================
 threads                           8               12
 violations after each pass        24,284, 7,611,  17,306, 4,158, 3,173, 179, 20,
-                                  7,049, 1,615,   8, 8, 5, ..., 1
+                                  7,049, 1,615,   8, 8, 5, 5, 2, 1, 1
                                   944, ..., 91
 duration                          2 h 49 min      1 h 05 min
 stage line                        WNS 65.1 ps,    WNS 44.6 ps, hold -31.5 ps,
