@@ -44,7 +44,7 @@ rest on the SRAMs' typical-only model are estimates.
 | First read beat within 11 cycles, plus one per version skipped | 11 cycles (locked goal `bench_max_read_latency_cycles` at most 11) | top bench `test=latency` |
 | Die area | slice 240 x 80.2 um = 19,248 um2 (goal 18,900-19,500, passes); top bounding box 743.04 x 371.52 um = 276,054 um2 (goal at most 280,000) | sign-off `goals`; top floorplan |
 | About 216,000 instances in all | 198,288 at synthesis; 8 x 35,922 + 47,397 = 334,773 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 1 router violation after the detailed route of 00:07-01:12 (91 before), 0 overflow at its global route; lvs passes (1 VDD-VSS short before); drc not yet reported. Fail | slice sign-off 23:46; top `drt` stage and sign-off from 02:16 |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 1 router violation after the detailed route of 00:07-01:12 (91 before), an M6 short of `rr_hit[4]` at slice 4's west pin edge; 0 overflow at its global route; lvs passes (1 VDD-VSS short before); drc not yet reported. Fail | slice sign-off 23:46; top `drt` stage and sign-off from 02:16 |
 | Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops; check of 23:33); top PASS on the netlists of 2026-12-24 05:42 and 08:49 (8 chains of 5,383-5,390), not rerun | `scripts/checks/scan_flush.py` |
 | No control output unknown after reset | PASS at both levels (RTL, 18 slice and 43 top control outputs) | `scripts/checks/xcheck.py` |
 | Flat timing across both levels | func setup -112.5 ps at SS (slice ports -50.8 ps, against -139.4 ps on the builds before), hold +12.8 ps at SS, -15.3 ps at FF, with the top's own reference registers (`runs/wce_flat_reference.rst`). Fail | `make check-flat-timing` from 2026-12-25 02:25 on the finals of 19:01 and 02:16 |
