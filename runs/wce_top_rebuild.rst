@@ -199,5 +199,11 @@ Open, and what went unchecked
   guides that hold the planned nets on M6-M7, and a faster slice clock net, since the slices'
   pins at 486 ps set the top's whole insertion (819.5 ps).
 - The clock-gating check of ``host_rd_ready`` moved from -93.7 to about -45 ps and still misses.
-- The ECO stage's result, and a sign-off on it, were not reached in this session.
+- The ECO stage's reroute was stopped by the kernel for memory at about 03:00, in its fifth pass
+  (2,479 violations after the fourth): its detailed route held 25.6 GB at 12 threads, beside the
+  sign-off (about 8 GB) and the flat check on the same 47 GB machine. The ECO trial of the session
+  before stopped the same way at 22 GB. The stage reroutes with the router's full passes over the
+  whole top for 923 changed nets; it needs fewer threads, or a reroute held to the changed nets'
+  regions, before it can run beside anything else. Its hold and slew repairs are therefore not in
+  any routed database.
 - The M6 wire estimate's long buffer chains in placement were not traced.

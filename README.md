@@ -32,8 +32,8 @@ rest on the SRAMs' typical-only model are estimates.
 | Target | Result | Run |
 |---|---|---|
 | Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top: -113 ps at sign-off on `host_wr_valid` into `u_hsteer` (218 of 15,854 endpoints); the host request inputs, `u_regs/cfg_fill_timeout` and `u_hsteer/rq_*` into slice 2 miss, and `fill4_ready` by 49.6 ps. Fail | slice sign-off 23:46; top sign-off from 2026-12-25 02:16 on the final database without the ECO stage |
-| Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: -15.3 ps at FF on 4 endpoints of `u_wbus` (no hold repair after routing; the ECO stage's hold repair reads +4.2 ps before its reroute). Fail | same runs |
-| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 834 data pins over at SS; clock slew 407.6 ps on 6 pins of `u_wbus/bus_valid[2]`'s branch; the ECO stage's resizing takes the 834 to 120 (not yet rerouted). Fail | same runs |
+| Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: -15.3 ps at FF on 4 endpoints of `u_wbus` (no hold repair after routing; the ECO stage's hold repair read +4.2 ps before its reroute was stopped for memory). Fail | same runs |
+| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 834 data pins over at SS; clock slew 407.6 ps on 6 pins of `u_wbus/bus_valid[2]`'s branch; the ECO stage's resizing took the 834 to 120, but its reroute was stopped for memory. Fail | same runs |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 780.4 um of trunk off M6-M7 and 21.1 um of leaf off M2-M4 on 428 nets (982.4 um and 949 nets before), mostly the delay chains' short nets. Fail | `scripts/checks/clock_layers.tcl` on the final databases of 19:01 and 02:16 |
 | Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS (375.3/407.0/476.3 ps before); port skew 24.2 ps against 58.8 ps. Top: slice pins at 486.0 ps, the top's registers at 819.5 ps mean (tree stage, SS); 63 of 85 clock gates moved later by 127 delay buffers, 606 leaf delay buffers (1,845 before) | `flow/slice/clock_arrivals.tcl`; sign-off `clocks`; top tree stage 22:51 |
 | SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% | `scripts/checks/slvt_share.tcl` |
@@ -159,9 +159,9 @@ Open:
   which the trials of `runs/wce_top_rebuild.rst` show it does not. The slices' clock pins stand
   at 486 ps behind a die-wide repeated net, and the top's registers follow them by the slice's
   insertion, so a faster slice clock net is the next step.
-- `wce_top` hold and slew: the routed database has no hold or slew repair yet; the ECO stage
-  (hold +4.2 ps and 834 slew pins down to 120 before its reroute) was still routing at the
-  session's end.
+- `wce_top` hold and slew: the routed database has no hold or slew repair after routing. The ECO
+  stage repaired both (hold +4.2 ps, 834 slew pins down to 120), but its full reroute of the top
+  held 25.6 GB at 12 threads and the kernel stopped it beside the sign-off.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   780.4 um trunk), from the balancing chains' short nets.
 - The top's scan flush was not rerun; flat timing in shift mode was still running at the session's end.
