@@ -164,7 +164,7 @@ Open:
   held 25.6 GB at 12 threads and the kernel stopped it beside the sign-off.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   780.4 um trunk), from the balancing chains' short nets.
-- The top's scan flush was not rerun; flat timing in shift mode was still running at the session's end.
+- The top's scan flush was not rerun. Flat timing in shift mode passes at SS and misses hold by 15.3 ps at FF.
 - Known weaknesses: the slice's hold buffers rose from 2,257 to 2,625 with its new tree, cause not
   found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice views still
   read some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the top's draw is
