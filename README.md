@@ -36,7 +36,7 @@ rest on the SRAMs' typical-only model are estimates.
 | Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 834 data pins over at SS; clock slew 407.6 ps on 6 pins of `u_wbus/bus_valid[2]`'s branch; the ECO stage's resizing took the 834 to 120, but its reroute was stopped for memory. Fail | same runs |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 780.4 um of trunk off M6-M7 and 21.1 um of leaf off M2-M4 on 428 nets (982.4 um and 949 nets before), mostly the delay chains' short nets. Fail | `scripts/checks/clock_layers.tcl` on the final databases of 19:01 and 02:16 |
 | Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS (375.3/407.0/476.3 ps before); port skew 24.2 ps against 58.8 ps. Top: port skew 35.2 ps at SS (passes), slice pins at 486.0 ps, the top's registers at 819.5 ps mean (tree stage, SS); 63 of 85 clock gates moved later by 127 delay buffers, 606 leaf delay buffers (1,845 before) | `flow/slice/clock_arrivals.tcl`; sign-off `clocks`; top tree stage 22:51 |
-| SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% | `scripts/checks/slvt_share.tcl` |
+| SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% of 47,397 (check of 03:35) | `scripts/checks/slvt_share.tcl` |
 | Static IR drop: 0.8% slice, 1.7% top | slice 0.51% (passes); top 0.68% (passes) | sign-off `ir` |
 | At most 2 mW per SRAM at full rate | worst 1.525 mW (passes); estimate, typical-only SRAM model | `scripts/checks/sram_power.py` of 2026-12-24 23:33 on the power of the slice sign-off of 19:49 |
 | Merge of a unit without fill within 900 cycles | 795 cycles (slice), 798 cycles (top) | sign-off bench, both levels |
@@ -45,7 +45,7 @@ rest on the SRAMs' typical-only model are estimates.
 | Die area | slice 240 x 80.2 um = 19,248 um2 (goal 18,900-19,500, passes); top bounding box 743.04 x 371.52 um = 276,054 um2 (goal at most 280,000) | sign-off `goals`; top floorplan |
 | About 216,000 instances in all | 198,288 at synthesis; 8 x 35,922 + 47,397 = 334,773 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
 | Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 1 router violation after the detailed route of 00:07-01:12 (91 before), an M6 short of `rr_hit[4]` at slice 4's west pin edge; 0 overflow at its global route; drc passes on the deck's sample of 570 windows (no judged rule fails) and lvs passes (6 judged rules and a VDD-VSS short failed before). Fail on routing | slice sign-off 23:46; top `drt` stage and sign-off of 02:16-03:58 |
-| Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops; check of 23:33); top PASS on the netlists of 2026-12-24 05:42 and 08:49 (8 chains of 5,383-5,390), not rerun | `scripts/checks/scan_flush.py` |
+| Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops; check of 23:33); top PASS on the final netlists of 2026-12-24 19:01 and 2026-12-25 02:16 (8 chains, 43,178 scan flops, check of 03:45) | `scripts/checks/scan_flush.py` |
 | No control output unknown after reset | PASS at both levels (RTL, 18 slice and 43 top control outputs) | `scripts/checks/xcheck.py` |
 | Flat timing across both levels | func setup -112.5 ps at SS (slice ports -50.8 ps, against -139.4 ps on the builds before), hold +12.8 ps at SS, -15.3 ps at FF, with the top's own reference registers (`runs/wce_flat_reference.rst`). Fail | `make check-flat-timing` from 2026-12-25 02:25 on the finals of 19:01 and 02:16 |
 | Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 23:46; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
@@ -164,7 +164,7 @@ Open:
   held 25.6 GB at 12 threads and the kernel stopped it beside the sign-off.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   780.4 um trunk), from the balancing chains' short nets.
-- The top's scan flush was not rerun. Flat timing in shift mode passes at SS and misses hold by 15.3 ps at FF.
+- Flat timing in shift mode passes at SS and misses hold by 15.3 ps at FF.
 - Known weaknesses: the slice's hold buffers rose from 2,257 to 2,625 with its new tree, cause not
   found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice views still
   read some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the top's draw is
