@@ -191,6 +191,21 @@ On that final database (checks run by hand on core 2):
   18,350 repair buffers, 3,090 hold buffers, 1,561 port buffers, 676 clock buffers, 905 in delay
   chains (1,335 before).
 
+Sign-off of 02:16-03:58 on that final database (cores 0-4), a second build folder with the slice's
+files linked in::
+
+  SIGNOFF FAIL wce_top (not signed off): 23 passed; failed: drc, lvs, clocks, record; open: routing, slack, electrical, levels
+
+drc and lvs failed only on their stale pending rows ("nothing fails under the pending row ...:
+remove the row"), which were removed. IR 0.68%, port skew 35.2 ps. Routing: the one router
+violation, an M6 short of ``rr_hit[4]`` with slice 4's obstruction at (251.942, 144.976 um).
+Slack: setup -113.0 ps (218 endpoints), output -49.6 ps (``fill4_ready``), hold -15.3 ps at FF
+(4 endpoints of ``u_wbus``). Clocks: 407.6 ps of slew on ``u_wbus/bus_valid[2]``'s branch behind
+``clkload43`` (6 pins), not traced. Record: cell area 7,274.3 um2 against 6,916.8 and power 13.0
+against 116.02 mW of the recorded build. Levels: the folder held no sign-off run of the slice.
+Beside it, on the same final: flat timing func SS -112.5 ps (slice ports -50.8 ps), FF hold
+-15.3 ps, shift SS pass, shift FF -15.3 ps; scan flush PASS (8 chains, 43,178 flops); SLVT 0.0%.
+
 Open, and what went unchecked
 -----------------------------
 
