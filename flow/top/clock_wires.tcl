@@ -28,9 +28,12 @@ proc link_load {inst} {
 # clock links closed
 # The detailed router joins the via stacks of neighbouring trunk pins on M2 or M3, which counts as
 # wire off the trunk layers unless the cells abut. Each chain is laid out along its head's row, and
-# cells placed clear are held FIRM through the next legalisation.
-proc close_clock_links {} {
+# cells placed clear are held FIRM through the next legalisation. A link longer than the reach is a
+# long wire's repeater and stays where it is, since pulled to its driver it leaves the whole wire
+# unbuffered behind the chain.
+proc close_clock_links {{reach 10.0}} {
   set block [ord::get_db_block]
+  set reach_dbu [expr {$reach * [$block getDbUnitsPerMicron]}]
 
   # rows and taken spans
   set rows [dict create]
@@ -64,6 +67,10 @@ proc close_clock_links {} {
     set current $head
     while {[dict exists $followers $current]} {
       set next [dict get $followers $current]
+      if {[manhattan $current $next] > $reach_dbu} {
+        set current $next
+        continue
+      }
       set box [$current getBBox]
       set x [$box xMax]
       set y [$box yMin]

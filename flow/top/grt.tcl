@@ -49,8 +49,11 @@ proc overflow_count {file} {
 # the last one.
 set congestion $build/reports/grt_congestion.rpt
 file delete -force $congestion $build/reports/grt_congestion_repair.rpt
+# Resistance-aware layer assignment lifts the worst tenth of the nets, by slack, to the low-resistance
+# upper layers, where the planned repeaters' spans were derived.
 $slice_master setType CORE
-global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+global_route -resistance_aware -critical_nets_percentage 10 -congestion_iterations 100 \
+  -congestion_report_file $congestion -allow_congestion -verbose
 $slice_master setType BLOCK
 set overflow [overflow_count $congestion]
 puts "grt: $overflow overflowing gcells after the first route"

@@ -9,10 +9,14 @@ proc estimate_fresh {} {
 
 # leaf nets of a clock
 # The database escapes brackets and slashes in flat names and the timer does not, so names are
-# compared without the escapes.
+# compared without the escapes. The slices' clock pins are no leaves: delayed to the top's
+# registers, they would push the top's chain out by the slice's whole insertion.
 proc leaf_nets {clock} {
   set registers [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "wce_slice"} {
+      continue
+    }
     dict set registers [get_full_name $pin] $pin
   }
   set leaves [dict create]

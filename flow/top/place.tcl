@@ -298,8 +298,8 @@ proc row_channel {y} {
 }
 
 # host request inputs
-# Planned along their row channel to the fence's west edge, since repair spaces its buffers too
-# closely for the port budget.
+# Planned along their row channel to the fence's west edge at the short spacing, since repair spaces
+# its buffers too closely for the port budget.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![regexp {^host_(wr_valid|rreq_)} [$bterm getName]]} {
     continue
@@ -309,7 +309,7 @@ foreach bterm [$block getBTerms] {
   lassign [row_channel $pin_y] channel_low channel_high
   set lane [expr {min($channel_high - 1.0, max($channel_low + 1.0, $pin_y))}]
   set driver [$buffer findITerm Y]
-  lappend planned {*}[plan_chain $driver [port_loads $driver] [list [list $fence_left $lane]]]
+  lappend planned {*}[plan_chain $driver [port_loads $driver] [list [list $fence_left $lane]] {} $::plan_short_spacing]
 }
 
 # scan inputs

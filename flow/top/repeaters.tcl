@@ -5,6 +5,10 @@
 set ::plan_cell BUFx12f_ASAP7_75t_L
 set ::plan_spacing 100.0
 
+# The host request inputs are planned at 60 um. The tree stage times them at the platform's mean RC,
+# where a 100 um span breaks the slew limit, and its repair then puts a buffer in every span.
+set ::plan_short_spacing 60.0
+
 # database units to um
 proc um_of {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -129,8 +133,9 @@ proc register_cells {term} {
 # planned repeater chain
 # The buffers and their nets are kept from repair.
 set ::plan_chains 0
-proc plan_chain {driver loads corners {near {}}} {
-  global plan_cell plan_spacing
+proc plan_chain {driver loads corners {near {}} {spacing ""}} {
+  global plan_cell
+  set plan_spacing [expr {$spacing eq "" ? $::plan_spacing : $spacing}]
   set prefix plan[incr ::plan_chains]
   set block [ord::get_db_block]
   set start [[$driver getInst] getLocation]
