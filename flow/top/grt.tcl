@@ -78,7 +78,9 @@ if {$overflow == 0} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   est::set_parasitics_src placement
-  repair_design -slew_margin 10 -cap_margin 10
+  # 20% slew margin, as at the slice: the routed top read its repaired nets 10% over the limit,
+  # above all the spans over a slice, where no repeater can stand.
+  repair_design -slew_margin 20 -cap_margin 10
   route_moves $build/reports/grt_congestion_repair.rpt
   global_route -start_incremental
   est::set_parasitics_src placement
