@@ -2,6 +2,7 @@
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
+source flow/common/eco.tcl
 open_top_stage cts
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -87,6 +88,16 @@ if {$overflow == 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 15 -setup_margin 0
   route_moves $build/reports/grt_congestion_repair.rpt
+
+  # slew on the global routes
+  # Repair judged placement estimates. On the global routes, spans over a slice and wires on M2-M4
+  # read higher, so each driver still over the limit there takes a stronger twin.
+  global_route -start_incremental
+  report_check_types -max_slew -violators > $build/reports/grt_slew_routes.rpt
+  puts "grt: [sta::max_slew_violation_count] slew misses on the global routes"
+  upsize_slew_drivers $build/reports/grt_slew_routes.rpt [expr {$::kit(max_transition_data) * 0.9}]
+  route_moves $build/reports/grt_congestion_repair.rpt
+  puts "grt: [sta::max_slew_violation_count] slew misses after sizing"
   check_placement -verbose
   set overflow [overflow_count $build/reports/grt_congestion_repair.rpt]
   puts "grt: $overflow overflowing gcells after repair"
