@@ -73,3 +73,131 @@ stopped in the detailed route at 05:04. The rebuilt stages gave the same figures
 same SHA-256 as the one that the routed slice came from (``8522eea1...``). The routed database, the final
 files and the views were not touched; the detailed route's log and SPEF were written again. The hash files now follow the present scripts, whose slice stages
 differ from the build's only in comments, so ``make`` would route the slice again.
+
+Run D: 05:08-
+-------------
+
+Synthesis, floorplan, grid and scan gave the same figures as run B (floorplan +97.7 ps, 20,935
+cells). Placement 05:28: -57.7 ps, TNS -1,053.7 ps (run B -57.7, -1,082.6), 1,050 planned
+repeaters (941).
+
+=================================  ===============  ===============
+Tree stage                         run B            run D
+=================================  ===============  ===============
+leaf delay buffers                 606              562
+slices' pins (latest, SS)          486.0 ps         337.3 ps
+delay buffers ahead of the top     13               8
+mean arrival at top registers      819.5 ps         680.8 ps
+``axil_clk`` chain                 20               14
+clock links held                   n/a              413
+stage line                         -139.0 ps, TNS   -103.2 ps, TNS
+                                   -830.5, hold     -239.7, hold
+                                   -79.4            +12.8
+=================================  ===============  ===============
+
+The slices' pins now wait only for the slice clock net, whose repeaters every 60 um across the die
+bring the latest pin to 337.3 ps; the top's registers follow it by the slice's 328.7 ps.
+
+Global route 05:46 (resistance-aware, 20% slew margin in repair): -46.7 ps, TNS -262.4 ps, hold
++14.6 ps, 0 overflow, 49,400 cells. The host request chain kept its six planned BUFx12f (34 ps a
+span, no buffer between them), and the capture register's clock read 145.5 ps before the
+reference's (168.2 ps in run B)::
+
+     1   12.8   17.2   24.1 1331.9 v u_hsteer/plan319_02564/Y (BUFx12f_ASAP7_75t_L)
+     1   12.9   17.5   34.5 1366.4 v u_hsteer/plan319_12563/Y (BUFx12f_ASAP7_75t_L)
+     ...
+     1    9.9   16.3   33.4 1503.0 v u_hsteer/plan319_52559/Y (BUFx12f_ASAP7_75t_L)
+
+On the global routes the stage read 813 slew misses at SS (``grt_electrical.rpt``), the worst
+126.8 ps at ``output1269/A``: port buffers and repeaters behind spans over a slice, repaired on
+placement estimates. A scratch session on that database (cores 0-2) gave each driver still over
+67.5 ps on the global routes its next stronger twin (``upsize_slew_drivers``): 424 of 429 drivers,
+8 misses left, setup and hold unchanged. The detailed route, started at 05:46, was stopped at
+05:50, and the stage does that sizing now (commit e31df68); the global route ran again from 05:50.
+
+Global route again 05:56 (commit e31df68): 813 slew misses on the global routes, 17 after sizing;
+-46.7 ps, TNS -261.6 ps, hold +14.6 ps, 0 overflow, 49,400 cells.
+
+Detailed route 05:56-06:50 (12 threads): 18,237 violations after the first pass, 0 after the last;
+no overflow.
+
+The ECO stage from 06:50, on the detailed route's extraction::
+
+  eco: before: setup -62.6 ps, hold 1.5 ps, 505 slew misses
+  eco: after resizing: setup -62.6 ps, hold 1.5 ps, 93 slew misses
+  eco: after hold repair: setup -62.6 ps, hold 11.2 ps, 93 slew misses
+  eco: 284 new or resized cells to place
+  eco: 568 nets to route again
+
+Slew misses after routing fell from 834 (run B) to 505; hold before the ECO read +1.5 ps (-15.3
+ps at sign-off on run B, on the write-bus copies' broken clock branch). The worst setup class is now
+the read return of the far slices into ``u_rrarb/host_rd_data`` (slices 5, 2 and 1), which read
+-17.1 ps on the global routes and -62.6 ps extracted::
+
+     1   11.8   23.0  672.1 1025.0 v u_slice5/rr_data[15] (wce_slice)
+     ... 13 repeaters of repair, BUFx2 to BUFx6f, 487 ps ...
+     3   10.1   31.6   41.3 1511.8 v wire10898/Y (BUFx4f_ASAP7_75t_L)
+
+Against the global routes, the extracted path's data arrived 22.5 ps later and its capture clock
+22.1 ps earlier: the top's register tree came out faster once routed while the slice pins' clock
+stayed, and the long read-return wires carry coupling that the global routes' estimate leaves out.
+
+The stage's reroute stopped twice with DRT-1231 on flops of ``u_hsteer/link_unit`` beside moved
+cells (07:25, 07:57); each time the script routed that net from scratch and started the detailed
+route again from its first pass.
+
+Trials on cores 0-2 beside the route (3 threads, scratch copies of the stage scripts)
+--------------------------------------------------------------------------------------------
+
+================================================  =========================  =========================
+Trial                                             tree stage                 global route
+================================================  =========================  =========================
+run D (reference)                                 -103.2 ps, TNS -239.7      -46.7 ps, TNS -261.6
+1: slice clock trunk, a BUFx16f at each channel   -90.1 ps, TNS -234.2;      -33.5 ps, TNS -432.7;
+   entry and slice row (place.odb of run D)       slices' pins 272.3 ps,     paths into slice 2 worse
+                                                  top registers 598.0 ps     (``rq_tag`` -31.2 ps)
+2: host write buffer's 269 registers at the       placement -121.5 ps:       stopped
+   ports, their fan-in out of the fence's group   the rest of the ready and
+                                                  beat logic stayed in the
+                                                  fence, so paths ran port
+                                                  -> fence -> register
+E: read returns of columns b and c planned at     -103.2 ps, TNS -239.7      -46.7 ps, TNS -524.7;
+   60 um (300 nets, 2,375 planned repeaters in    (placement -53.1 ps, TNS   read returns off the
+   all)                                           -845.6)                    list; fill inputs of
+                                                                             slices 1 and 4 worse
+                                                                             (``fill1_data[39]``
+                                                                             -40.2 ps)
+================================================  =========================  =========================
+
+None went into the flow: trial 1 moves the miss from the ports into slice 2; trial 2 needs the
+ready and beat logic moved with its registers; trial E crowds the column channels, which the fill
+inputs share. Their changes are ``wce_top_slice_trunk_trial.patch``, ``wce_top_host_write_trial.patch``
+and ``wce_top_read_chains_trial.patch``, each on commit e31df68.
+
+Fill, final and sign-off without the ECO stage
+----------------------------------------------
+
+The ECO stage's third detailed route was stopped by the kernel for memory at about 08:40, in its
+eighth pass (openroad at 28.4 GB at 12 threads, beside the sign-off below), and ``make`` ended
+there. Fill and final ran from the detailed route (a copy of ``drt.odb`` as ``eco.odb``) in a
+second build folder on cores 0-2: fill 08:02, final 08:03 (flow line: -62.6 ps, TNS -4,532.8 ps),
+GDS 08:11. Sign-off from 08:14 on cores 0-2 in that folder, with the slice's own sign-off run
+beside it; on its final database, checks by hand on cores 3-14:
+
+- ``scripts/checks/clock_layers.tcl``: FAIL, 439 clock nets off their layers, 546.0 um of trunk
+  wire off M6-M7, 26.2 um of leaf wire above M4 (780.4 and 21.1 um on run B).
+- ``scripts/checks/scan_flush.py``: PASS, 8 chains, 43,178 scan flops (09:15).
+- ``scripts/checks/slvt_share.tcl``: 0.0% of 49,400 cells.
+- ``scripts/cell_sources.tcl``: 21,873 synthesised, 1,050 planned repeaters, 20,458 repair
+  buffers, 2,924 hold buffers, 1,561 port buffers, 676 clock buffers, 858 in delay chains.
+- Flat timing: func setup -57.5 ps at SS, TNS -3,192.6 ps; hold +12.4 ps at SS.
+
+Sign-off's items so far: routing, lvs, clocks, hold, ir (1.43%; each slice now counts with its own
+run's 13.39 mW), power, placement, macros, bench and gatesim pass; routing and clocks fail only on
+their pending rows, which were removed; slack open at -62.6 ps (242 endpoints) and output -32.7 ps
+(``fill1_ready``); electrical open at 505 slew pins.
+
+Of the 249 endpoints that miss on the detailed route's extraction, 84 are read returns
+(``u_rrarb/host_rd_data`` 69, ``skid_data`` 15), 103 the slices' event counts into ``u_regs``
+(``merges``, ``fill_errors``, ``strays``, ``appends``, ``slice_field``), 25 paths into slice 2, and
+``host_wr_ready`` at -33.4 ps.

@@ -7,14 +7,14 @@ the newest version of every sector of a 4 KiB unit into one full-unit PROGRAM to
 The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs each) and a top
 (`wce_top`), 80 SRAM macros in all, built for ASAP7 at 850 MHz (1.176 ns) with end-of-life aging.
 **It is not signed off.** The slice passes its whole sign-off (SIGNOFF PASS, run of 2026-12-24
-23:46 to 2026-12-25 00:14 on its rebuild of 2026-12-24). The top was rebuilt in the session of
-2026-12-24 21:05 on the slice's new views: its detailed route of 00:07-01:12 leaves 1 router
-violation (91 on the build before), but setup misses by about 120 ps on the host request inputs,
-whose long channel wires repair over-buffers (`runs/wce_top_rebuild.rst`).
+23:46 to 2026-12-25 00:14 on its rebuild of 2026-12-24). The top's build of 2026-12-25 (run D,
+`runs/wce_top_short_insertion.rst`) routes with 0 violations and passes its clocks, hold, drc and
+lvs, but setup misses by 62.6 ps at SS on the read returns of the far slices, and 505 pins exceed
+the data slew limit, since its ECO stage was stopped by the kernel for memory.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
-*`wce_top` final database of 2026-12-25 02:16 (detailed route 00:07-01:12, no ECO; picture by `flow/top/picture.tcl`): the L outline with the notch for the LDPC decoder cluster at the upper right, eight slices in four rows, the top logic at the inner corner, and the top's M7 routes over the slices.*
+*`wce_top` final database of run D, 2026-12-25 08:02 (detailed route 05:56-06:50, no ECO; picture by `flow/top/picture.tcl`): the L outline with the notch for the LDPC decoder cluster at the upper right, eight slices in four rows, the top logic at the inner corner, and the top's M7 routes over the slices.*
 
 ## Targets and results
 
@@ -22,30 +22,30 @@ The slice's figures come from its rebuild of 2026-12-24 (floorplan 15:16 to fina
 0042e30), its views written again on 2026-12-24 at 21:12 (routed) and 23:39 (final) with the present
 `flow/slice/abstract.tcl`, and its whole sign-off run of 2026-12-24 23:46 to 2026-12-25 00:14 at
 commit 1730b90 (SIGNOFF PASS, 30 checks passed; the same figures as the `--record` run of
-2026-12-24 19:49 at 737cd90). The top's figures come from its build of 2026-12-24 22:16 to
-2026-12-25 02:16: placement, tree and global route of run B (commit 1730b90 without its M6 wire
-estimate, which commit 80d0810 took back), then detailed route 00:07-01:12, fill and final without
-the ECO stage (`runs/wce_top_rebuild.rst`). Later commits change comments, documents, the flat
-check and the SDC's `port_reference`, which the flow and sign-off read as before. Figures that
+2026-12-24 19:49 at 737cd90). The top's figures come from run D of 2026-12-25 (`runs/wce_top_short_insertion.rst`):
+synthesis to global route at commit e31df68 (05:08-05:56), detailed route 05:56-06:50, then fill and
+final from the detailed route without the ECO stage (08:02), since the ECO stage's reroute was
+stopped by the kernel for memory; its whole sign-off ran from 08:14 at commit e31df68, with the
+slice's own sign-off run beside it. Figures that
 rest on the SRAMs' typical-only model are estimates.
 
 | Target | Result | Run |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top: -113 ps at sign-off (SIGNOFF FAIL, 23 passed; failed drc and lvs only on stale pending rows since removed, clocks and record; open routing, slack, electrical, levels) on `host_wr_valid` into `u_hsteer` (218 of 15,854 endpoints); the host request inputs, `u_regs/cfg_fill_timeout` and `u_hsteer/rq_*` into slice 2 miss, and `fill4_ready` by 49.6 ps. Fail | slice sign-off 23:46; top sign-off from 2026-12-25 02:16 on the final database without the ECO stage |
-| Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: -15.3 ps at FF on 4 endpoints of `u_wbus` (no hold repair after routing; the ECO stage's hold repair read +4.2 ps before its reroute was stopped for memory). Fail | same runs |
-| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 834 data pins over at SS; clock slew 407.6 ps on 6 pins of `u_wbus/bus_valid[2]`'s branch; the ECO stage's resizing took the 834 to 120, but its reroute was stopped for memory. Fail | same runs |
-| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 780.4 um of trunk off M6-M7 and 21.1 um of leaf off M2-M4 on 428 nets (982.4 um and 949 nets before), mostly the delay chains' short nets. Fail | `scripts/checks/clock_layers.tcl` on the final databases of 19:01 and 02:16 |
-| Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS (375.3/407.0/476.3 ps before); port skew 24.2 ps against 58.8 ps. Top: port skew 35.2 ps at SS (passes), slice pins at 486.0 ps, the top's registers at 819.5 ps mean (tree stage, SS); 63 of 85 clock gates moved later by 127 delay buffers, 606 leaf delay buffers (1,845 before) | `flow/slice/clock_arrivals.tcl`; sign-off `clocks`; top tree stage 22:51 |
-| SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% of 47,397 (check of 03:35) | `scripts/checks/slvt_share.tcl` |
-| Static IR drop: 0.8% slice, 1.7% top | slice 0.51% (passes); top 0.68% (passes) | sign-off `ir` |
+| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top (run D, no ECO): -62.6 ps, 242 of 15,854 endpoints, TNS -4.38 ns, on the read returns of slices 5, 2 and 1 into `u_rrarb/host_rd_data` and the slices' event counts into `u_regs`; `host_wr_valid` into `host_wr_ready` -33.4 ps (-113 ps on run B); output `fill1_ready` -32.7 ps. Fail | slice sign-off 23:46; top sign-off of 2026-12-25 from 08:14 |
+| Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: passes at every corner without hold repair after routing (run B: -15.3 ps at FF on the write-bus copies' broken clock branch) | same runs |
+| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 505 data pins over at SS (77 at TT, 42 at FF), worst 152.4 ps at `output1449/A` (834 on run B); clock slew passes (407.6 ps on run B's write-bus copies). The ECO stage's sizing took the 505 to 93, but its reroute was stopped by the kernel for memory beside the sign-off. Fail | same runs; ECO log of 06:50 |
+| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 546.0 um of trunk off M6-M7 and 26.2 um of leaf off M2-M4 on 439 nets (780.4 um and 21.1 um on run B). Fail | `scripts/checks/clock_layers.tcl` on the final databases of 2026-12-24 19:01 and run D |
+| Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS; port skew 24.2 ps against 58.8 ps. Top (tree stage, SS): slices' pins at 337.3 ps (486.0 ps on run B), the top's registers at 680.8 ps mean (819.5 ps), 8 delay buffers at the root (13), 562 leaf delay buffers (606) | `flow/slice/clock_arrivals.tcl`; sign-off `clocks`; top tree stage of 05:39 |
+| SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% of 49,400 | `scripts/checks/slvt_share.tcl` |
+| Static IR drop: 0.8% slice, 1.7% top | slice 0.51% (passes); top 1.43% (passes; each slice now counts with its own run's 13.39 mW, against none on run B's 0.68%) | sign-off `ir` |
 | At most 2 mW per SRAM at full rate | worst 1.525 mW (passes); estimate, typical-only SRAM model | `scripts/checks/sram_power.py` of 2026-12-24 23:33 on the power of the slice sign-off of 19:49 |
 | Merge of a unit without fill within 900 cycles | 795 cycles (slice), 798 cycles (top) | sign-off bench, both levels |
 | No append stall caused by a merge | 0 cycles | slice bench |
 | First read beat within 11 cycles, plus one per version skipped | 11 cycles (locked goal `bench_max_read_latency_cycles` at most 11) | top bench `test=latency` |
 | Die area | slice 240 x 80.2 um = 19,248 um2 (goal 18,900-19,500, passes); top bounding box 743.04 x 371.52 um = 276,054 um2 (goal at most 280,000) | sign-off `goals`; top floorplan |
-| About 216,000 instances in all | 198,288 at synthesis; 8 x 35,922 + 47,397 = 334,773 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
-| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 1 router violation after the detailed route of 00:07-01:12 (91 before), an M6 short of `rr_hit[4]` at slice 4's west pin edge; 0 overflow at its global route; drc passes on the deck's sample of 570 windows (no judged rule fails) and lvs passes (6 judged rules and a VDD-VSS short failed before). Fail on routing | slice sign-off 23:46; top `drt` stage and sign-off of 02:16-03:58 |
-| Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops; check of 23:33); top PASS on the final netlists of 2026-12-24 19:01 and 2026-12-25 02:16 (8 chains, 43,178 scan flops, check of 03:45) | `scripts/checks/scan_flush.py` |
+| About 216,000 instances in all | 198,288 at synthesis; 8 x 35,922 + 49,400 = 336,776 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
+| Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 0 router violations after the detailed route of 05:56-06:50 (1 on run B), 0 overflow; sign-off's routing and lvs pass | slice sign-off 23:46; top sign-off of run D |
+| Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops); top PASS on run D's final netlist (8 chains, 43,178 scan flops, check of 09:15) | `scripts/checks/scan_flush.py` |
 | No control output unknown after reset | PASS at both levels (RTL, 18 slice and 43 top control outputs) | `scripts/checks/xcheck.py` |
 | Flat timing across both levels | func setup -112.5 ps at SS (slice ports -50.8 ps, against -139.4 ps on the builds before), hold +12.8 ps at SS, -15.3 ps at FF, with the top's own reference registers (`runs/wce_flat_reference.rst`). Fail | `make check-flat-timing` from 2026-12-25 02:25 on the finals of 19:01 and 02:16 |
 | Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 23:46; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
@@ -56,24 +56,26 @@ Standard cells of each final database by source (`scripts/cell_sources.tcl`, as 
 report-cells` runs it). Synthesis gave 22,174 slice cells and 20,896 top cells (8 x 22,174 +
 20,896 = 198,288 against the plan's 216,000). The rest are added by the flow.
 
-| Source | slice, final of 2026-12-24 05:42 | slice, final of 2026-12-24 19:01 | top, final of 2026-12-24 08:49 | top, final of 2026-12-25 02:16 |
-|---|---|---|---|---|
-| synthesised logic (scan flops included) | 21,317 | 21,247 | 21,819 | 21,874 |
-| planned repeaters | 0 | 0 | 0 | 941 |
-| repair buffers (placement, global route, ECO) | 10,153 | 10,775 | 18,104 | 18,350 |
-| hold buffers | 2,257 | 2,625 | 2,742 | 3,090 |
-| port buffers | 386 | 386 | 1,561 | 1,561 |
-| clock buffers | 447 | 451 | 689 | 676 |
-| clock delay chains | 0 | 438 | 1,335 | 905 |
-| standard cells | 34,560 | 35,922 | 46,250 | 47,397 |
-| taps (apart) | 2,793 | 2,793 | 7,336 | 7,336 |
-| fill and decap (apart) | 42,250 | 41,982 | 170,060 | 177,189 |
+| Source | slice, final of 2026-12-24 05:42 | slice, final of 2026-12-24 19:01 | top, final of 2026-12-24 08:49 | top, final of 2026-12-25 02:16 | top, run D final of 2026-12-25 08:02 |
+|---|---|---|---|---|---|
+| synthesised logic (scan flops included) | 21,317 | 21,247 | 21,819 | 21,874 | 21,873 |
+| planned repeaters | 0 | 0 | 0 | 941 | 1,050 |
+| repair buffers (placement, global route, ECO) | 10,153 | 10,775 | 18,104 | 18,350 | 20,458 |
+| hold buffers | 2,257 | 2,625 | 2,742 | 3,090 | 2,924 |
+| port buffers | 386 | 386 | 1,561 | 1,561 | 1,561 |
+| clock buffers | 447 | 451 | 689 | 676 | 676 |
+| clock delay chains | 0 | 438 | 1,335 | 905 | 858 |
+| standard cells | 34,560 | 35,922 | 46,250 | 47,397 | 49,400 |
+| taps (apart) | 2,793 | 2,793 | 7,336 | 7,336 | 7,336 |
+| fill and decap (apart) | 42,250 | 41,982 | 170,060 | 177,189 | 177,369 |
 
-Eight rebuilt slices and the new top give 8 x 35,922 + 47,397 = 334,773 standard cells. The
+Eight rebuilt slices and run D's top give 8 x 35,922 + 49,400 = 336,776 standard cells. The
 repair buffers are the largest addition: the 75 ps slew limit at SS, held with 20% margin at the
 slice's global route, and the long channel wires at the top, where repair places a buffer about
-every 30 um. The top's new tree cut its delay chains from 1,335 to 905 buffers (clock gates
-delayed ahead of their leaves, 127 buffers, instead of every leaf behind them). The last column
+every 30 um. The top's tree cut its delay chains from 1,335 to 905 buffers (clock gates
+delayed ahead of their leaves, 127 buffers, instead of every leaf behind them), and run D's to 858
+(the slices' pins no longer balanced as leaves). Run D's repair buffers rose by 2,108 with the
+global route's 20% slew margin and its sizing on the global routes. The last column
 is counted with the planned repeaters and the gates' and the builder's delay buffers as their own
 sources; the earlier columns counted the builder's few delay buffers as synthesised logic.
 Closure has not yet removed the repair buffers; the slice's hold buffers rose from 2,257 to 2,625 with its new
@@ -143,28 +145,36 @@ Closed:
 - Hand-off: `make handoff` writes each level's set with a manifest; the handed-over SDC stands
   alone. `make kit` shows each setting beside the kit figure it comes from. Flow scripts carry
   labels and reasons only; their run history moved into the run records.
-- Top routing, drc and lvs: the top's detailed route leaves 1 violation (91 before), and sign-off's drc and lvs pass on it. Its causes were the
-  placement density at the fence's south-west corner (target 0.45 now) and, at the global route,
-  5 congestion iterations, which left a fill-bus net inside slice 4's edge (100 now).
-- Flat timing now counts the port budgets from the top's own reference registers; it read
-  78.5 ps too tight before (`runs/wce_flat_reference.rst`).
+- Top routing, lvs and clocks (run D): 0 router violations and 0 overflow; sign-off's routing,
+  lvs, hold and clocks pass. The placement density at the fence's south-west corner (target 0.45)
+  and 100 congestion iterations at the global route took the violations from 91 to 1, and run D
+  to 0. The clock slew of run B (407.6 ps on the write-bus copies) came from the tree stage's
+  last step, which pulled every single-load clock repeater against its driver, long wires' too;
+  links over 10 um now stay where they are.
+- The top's insertion fell from 819.5 to 680.8 ps: leaf balancing no longer delays the slices'
+  clock pins, which set the top's root chain. `host_wr_valid` into `host_wr_ready` went from
+  -113 to -33.4 ps.
+- Flat timing counts the port budgets from the top's own reference registers; it read 78.5 ps
+  too tight before (`runs/wce_flat_reference.rst`).
 
 Open:
 
-- `wce_top` setup, about -120 ps at SS, on the host request inputs into `u_hsteer`: repair puts a
-  buffer about every 30 um on the long channel wires, and the capture registers' clock reads
-  168 ps earlier than the budgets' reference register at SS (the early and late derates on an
-  820 ps insertion, and the registers' place in the tree). Planned repeaters (a BUFx12f every 100 um,
-  *Specification*, section Long top wires) survive only where the router keeps them on M6-M7,
-  which the trials of `runs/wce_top_rebuild.rst` show it does not. The slices' clock pins stand
-  at 486 ps behind a die-wide repeated net, and the top's registers follow them by the slice's
-  insertion, so a faster slice clock net is the next step.
-- `wce_top` hold and slew: the routed database has no hold or slew repair after routing. The ECO
-  stage repaired both (hold +4.2 ps, 834 slew pins down to 120), but its full reroute of the top
-  held 25.6 GB at 12 threads and the kernel stopped it beside the sign-off.
+- `wce_top` setup, -62.6 ps at SS on run D (242 endpoints): the read returns of the far slices
+  into `u_rrarb/host_rd_data` (slices 5, 2, 1), the slices' event counts into `u_regs`, paths into
+  slice 2, and `host_wr_valid` (-33.4 ps). Repair strings BUFx2 to BUFx6f about every 30 um on
+  these 200-390 um channel wires, and the extracted routes read them 22.5 ps slower than the
+  global routes, with the top registers' clock 22.1 ps earlier. Planned chains for the read
+  returns took that class off the global route's miss list in a trial but crowded the column
+  channels that the fill inputs share; a slice clock trunk of BUFx16f cut the insertion by a
+  further 83 ps but moved misses into slice 2; moving the host write buffer to its ports needs
+  its ready and beat logic moved with it (`runs/wce_top_short_insertion.rst`).
+- `wce_top` slew: 505 data pins over 75 ps at SS on run D. The ECO stage sized 412 of them away
+  (93 left) and repaired hold, but its reroute held 28.4 GB at 12 threads and the kernel stopped
+  it beside the sign-off, as in the session before; its two DRT-1231 stops each started the
+  detailed route again from its first pass. It must run alone.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
-  780.4 um trunk), from the balancing chains' short nets.
-- Flat timing in shift mode passes at SS and misses hold by 15.3 ps at FF.
+  546.0 um trunk and 26.2 um leaf), from the balancing chains' short nets.
+- Flat timing: func setup -57.5 ps at SS on run D.
 - Known weaknesses: the slice's hold buffers rose from 2,257 to 2,625 with its new tree, cause not
   found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice views still
   read some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the top's draw is
