@@ -201,3 +201,8 @@ Of the 249 endpoints that miss on the detailed route's extraction, 84 are read r
 (``u_rrarb/host_rd_data`` 69, ``skid_data`` 15), 103 the slices' event counts into ``u_regs``
 (``merges``, ``fill_errors``, ``strays``, ``appends``, ``slice_field``), 25 paths into slice 2, and
 ``host_wr_ready`` at -33.4 ps.
+
+``signoff run --only levels`` in the same folder (09:36): levels passes; it failed only on its
+stale pending row, which was removed. The whole sign-off's drc, which reads 570 windows of the
+top's GDS, had done 100 by 09:34 on its three cores, so its last items were not in hand when this
+record was written.

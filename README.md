@@ -47,7 +47,7 @@ rest on the SRAMs' typical-only model are estimates.
 | Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 0 router violations after the detailed route of 05:56-06:50 (1 on run B), 0 overflow; sign-off's routing and lvs pass | slice sign-off 23:46; top sign-off of run D |
 | Every scan chain shifts | slice PASS on its final netlist of 19:01 (4 chains, 4,521 flops); top PASS on run D's final netlist (8 chains, 43,178 scan flops, check of 09:15) | `scripts/checks/scan_flush.py` |
 | No control output unknown after reset | PASS at both levels (RTL, 18 slice and 43 top control outputs) | `scripts/checks/xcheck.py` |
-| Flat timing across both levels | func setup -112.5 ps at SS (slice ports -50.8 ps, against -139.4 ps on the builds before), hold +12.8 ps at SS, -15.3 ps at FF, with the top's own reference registers (`runs/wce_flat_reference.rst`). Fail | `make check-flat-timing` from 2026-12-25 02:25 on the finals of 19:01 and 02:16 |
+| Flat timing across both levels | func setup -57.5 ps at SS (TNS -3,192.6 ps), hold +12.4 ps at SS and +6.0 ps at FF; shift passes at SS and FF (hold +7.7 ps at FF, -15.3 ps on run B), with the top's own reference registers (`runs/wce_flat_reference.rst`). Fail on func setup | `make check-flat-timing` of 2026-12-25 09:16-09:26 on the slice's final of 2026-12-24 19:01 and run D's top final |
 | Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 23:46; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
 
 ### Instances
@@ -146,7 +146,8 @@ Closed:
   alone. `make kit` shows each setting beside the kit figure it comes from. Flow scripts carry
   labels and reasons only; their run history moved into the run records.
 - Top routing, lvs and clocks (run D): 0 router violations and 0 overflow; sign-off's routing,
-  lvs, hold and clocks pass. The placement density at the fence's south-west corner (target 0.45)
+  lvs, hold, clocks, ir, power and levels pass (levels with the slice's own run beside the top's;
+  its drc, on 570 windows at three cores, had not ended when this was written). The placement density at the fence's south-west corner (target 0.45)
   and 100 congestion iterations at the global route took the violations from 91 to 1, and run D
   to 0. The clock slew of run B (407.6 ps on the write-bus copies) came from the tree stage's
   last step, which pulled every single-load clock repeater against its driver, long wires' too;
@@ -174,7 +175,7 @@ Open:
   detailed route again from its first pass. It must run alone.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   546.0 um trunk and 26.2 um leaf), from the balancing chains' short nets.
-- Flat timing: func setup -57.5 ps at SS on run D.
+- Flat timing: func setup -57.5 ps at SS on run D; hold and shift pass.
 - Known weaknesses: the slice's hold buffers rose from 2,257 to 2,625 with its new tree, cause not
   found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice views still
   read some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the top's draw is
