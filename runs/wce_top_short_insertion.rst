@@ -206,3 +206,21 @@ Of the 249 endpoints that miss on the detailed route's extraction, 84 are read r
 stale pending row, which was removed. The whole sign-off's drc, which reads 570 windows of the
 top's GDS, had done 100 by 09:34 on its three cores, so its last items were not in hand when this
 record was written.
+
+The ECO stage alone (09:17-09:56)
+---------------------------------
+
+The ECO stage was started again by itself on cores 3-14 (its oom_score_adj at 1000, so that the
+sign-off beside it would survive). Its edits repeated those of 06:50 exactly, and so did its route:
+3,387 then 1,030 violations, then the DRT-1231 stop on ``u_hsteer/link_unit[0][248]`` at the third
+pass. The three attempts of the first run read 3,387 -> 1,030 (stop), 4,398 -> 2,040 (stop) and
+5,362 -> ... -> 2,868 -> ... -> 2,138 after its seventh pass, where the kernel stopped it. The
+reroute of 568 changed nets thus runs full passes over the whole top, restarts from its first pass
+at each access-point stop, and had not come below 2,000 violations in eight passes, where the
+detailed route of the same database reached 0 in twelve. It was stopped at 09:56 as not converging.
+Why 568 nets leave thousands of violations was not found; the stops fall on flops of
+``u_hsteer/link_unit`` beside moved cells.
+
+The whole sign-off was started again at 09:57 on cores 0-14 at commit fefcda0 (pending rows
+routing, clocks and levels removed), since its drc had done 183 of 570 windows in 55 minutes on
+three cores.
