@@ -170,9 +170,11 @@ Open:
   further 83 ps but moved misses into slice 2; moving the host write buffer to its ports needs
   its ready and beat logic moved with it (`runs/wce_top_short_insertion.rst`).
 - `wce_top` slew: 505 data pins over 75 ps at SS on run D. The ECO stage sized 412 of them away
-  (93 left) and repaired hold, but its reroute held 28.4 GB at 12 threads and the kernel stopped
-  it beside the sign-off, as in the session before; its two DRT-1231 stops each started the
-  detailed route again from its first pass. It must run alone.
+  (93 left) and repaired hold, but its reroute of the 568 changed nets runs full passes over the
+  whole top (28.4 GB at 12 threads; the kernel stopped it beside the sign-off), starts again from
+  its first pass at each DRT-1231 stop, and stood at 2,138 violations after eight passes; run
+  alone it repeated that course and was stopped as not converging. A reroute held to the changed
+  nets is the next step.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   546.0 um trunk and 26.2 um leaf), from the balancing chains' short nets.
 - Flat timing: func setup -57.5 ps at SS on run D; hold and shift pass.
