@@ -224,3 +224,12 @@ Why 568 nets leave thousands of violations was not found; the stops fall on flop
 The whole sign-off was started again at 09:57 on cores 0-14 at commit fefcda0 (pending rows
 routing, clocks and levels removed), since its drc had done 183 of 570 windows in 55 minutes on
 three cores.
+
+Whole sign-off of run D, 09:57-10:35 on cores 0-14 (commit fefcda0)::
+
+  SIGNOFF OPEN wce_top (not signed off): 28 passed; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt
+
+drc (570 windows), lvs, routing (0 violations), clocks, levels, faults (8 of 8), mutants, ir
+(1.43%), power (120.22 mW) pass; port skew 49.8 ps, clock latency 596.9 ps. Slack: setup -62.6
+ps (242 endpoints, TNS -4.38 ns), output -32.7 ps (``fill1_ready``); electrical: 505 slew pins at
+SS; record: cell area 7,485.8 um2 (6,916.8), power 120.22 mW (116.02), setup -62.6 ps (-92.6).

@@ -10,7 +10,8 @@ The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs ea
 23:46 to 2026-12-25 00:14 on its rebuild of 2026-12-24). The top's build of 2026-12-25 (run D,
 `runs/wce_top_short_insertion.rst`) routes with 0 violations and passes its clocks, hold, drc and
 lvs, but setup misses by 62.6 ps at SS on the read returns of the far slices, and 505 pins exceed
-the data slew limit, since its ECO stage was stopped by the kernel for memory.
+the data slew limit, since its ECO stage's reroute did not converge. Its whole sign-off reads
+SIGNOFF OPEN (28 passed; open: slack, electrical, record, each on its pending row).
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
@@ -25,13 +26,14 @@ commit 1730b90 (SIGNOFF PASS, 30 checks passed; the same figures as the `--recor
 2026-12-24 19:49 at 737cd90). The top's figures come from run D of 2026-12-25 (`runs/wce_top_short_insertion.rst`):
 synthesis to global route at commit e31df68 (05:08-05:56), detailed route 05:56-06:50, then fill and
 final from the detailed route without the ECO stage (08:02), since the ECO stage's reroute was
-stopped by the kernel for memory; its whole sign-off ran from 08:14 at commit e31df68, with the
-slice's own sign-off run beside it. Figures that
+stopped by the kernel for memory and did not converge when run alone; its whole sign-off ran
+2026-12-25 09:57-10:35 at commit fefcda0 on cores 0-14, with the slice's own sign-off run beside it
+(SIGNOFF OPEN, 28 passed; drc, lvs, routing, clocks, levels, faults and mutants pass). Figures that
 rest on the SRAMs' typical-only model are estimates.
 
 | Target | Result | Run |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top (run D, no ECO): -62.6 ps, 242 of 15,854 endpoints, TNS -4.38 ns, on the read returns of slices 5, 2 and 1 into `u_rrarb/host_rd_data` and the slices' event counts into `u_regs`; `host_wr_valid` into `host_wr_ready` -33.4 ps (-113 ps on run B); output `fill1_ready` -32.7 ps. Fail | slice sign-off 23:46; top sign-off of 2026-12-25 from 08:14 |
+| Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top (run D, no ECO): -62.6 ps, 242 of 15,854 endpoints, TNS -4.38 ns, on the read returns of slices 5, 2 and 1 into `u_rrarb/host_rd_data` and the slices' event counts into `u_regs`; `host_wr_valid` into `host_wr_ready` -33.4 ps (-113 ps on run B); output `fill1_ready` -32.7 ps. Fail | slice sign-off 23:46; top sign-off of 2026-12-25 09:57-10:35 |
 | Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: passes at every corner without hold repair after routing (run B: -15.3 ps at FF on the write-bus copies' broken clock branch) | same runs |
 | Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 505 data pins over at SS (77 at TT, 42 at FF), worst 152.4 ps at `output1449/A` (834 on run B); clock slew passes (407.6 ps on run B's write-bus copies). The ECO stage's sizing took the 505 to 93, but its reroute was stopped by the kernel for memory beside the sign-off. Fail | same runs; ECO log of 06:50 |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 546.0 um of trunk off M6-M7 and 26.2 um of leaf off M2-M4 on 439 nets (780.4 um and 21.1 um on run B). Fail | `scripts/checks/clock_layers.tcl` on the final databases of 2026-12-24 19:01 and run D |
@@ -146,8 +148,8 @@ Closed:
   alone. `make kit` shows each setting beside the kit figure it comes from. Flow scripts carry
   labels and reasons only; their run history moved into the run records.
 - Top routing, lvs and clocks (run D): 0 router violations and 0 overflow; sign-off's routing,
-  lvs, hold, clocks, ir, power and levels pass (levels with the slice's own run beside the top's;
-  its drc, on 570 windows at three cores, had not ended when this was written). The placement density at the fence's south-west corner (target 0.45)
+  lvs, drc, hold, clocks, ir, power and levels pass (levels with the slice's own run beside the
+  top's); port skew 49.8 ps against 58.8 ps. The placement density at the fence's south-west corner (target 0.45)
   and 100 congestion iterations at the global route took the violations from 91 to 1, and run D
   to 0. The clock slew of run B (407.6 ps on the write-bus copies) came from the tree stage's
   last step, which pulled every single-load clock repeater against its driver, long wires' too;
