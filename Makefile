@@ -4,6 +4,10 @@
 
 include mk/common.mk
 include mk/slice.mk
+
+# sign-off of every level, the slice's first
+signoff: slice-signoff
+
 -include mk/top.mk
 -include mk/model.mk
 -include mk/checks.mk
@@ -13,9 +17,6 @@ include mk/handoff.mk
 
 # slice hand-off views
 all: slice-final slice-abstract
-
-# sign-off of every level
-signoff: slice-signoff
 
 # checks on every landing
 ci:

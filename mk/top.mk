@@ -62,7 +62,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.hash | $(TOP_SLICE_STUB)
 define top_stage
 top-$(1): $(TOP_BUILD)/$(1).odb
 
-$(TOP_BUILD)/$(1).hash: $(2) FORCE
+$(TOP_BUILD)/$(1).hash: $(2) $(TOP_SLICE_FILES) FORCE
 	$$(call content_hash,$$@,$(2) flow/top/$(1).tcl $(3) $(TOP_COMMON),$(TOP_THREADS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash
@@ -109,8 +109,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_SLICE_GDS)
 .PHONY: top-gds top-signoff
 top-gds: $(TOP_BUILD)/final.gds
 
-# top sign-off after the slice's
-top-signoff: top-gds
+# top sign-off on the slice's final views
+top-signoff: top-gds slice-abstract
 	$(TOP_PIN) signoff run signoff/wce_top.toml --out build/signoff/wce_top
 
 signoff: top-signoff
