@@ -13,6 +13,9 @@ signoff: slice-signoff
 -include mk/checks.mk
 include mk/handoff.mk
 
+# the project's own checks after both sign-offs and the hand-off views
+signoff: checks
+
 .PHONY: all ci kit check-floorplan signoff clean
 
 # slice hand-off views

@@ -34,6 +34,18 @@ report_state before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_before.rpt
 
+# Without a slew or hold miss the routed database stands, since any edit costs a whole detailed route.
+set slew_misses [sta::max_slew_violation_count]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {$slew_misses == 0 && $hold_slack >= 0.0} {
+  puts "eco: no slew or hold miss on the detailed route, no edits"
+  save_stage $build eco
+  file copy -force $build/drt.spef $build/eco.spef
+  record_stage $build eco "drc [detailed_route_num_drvs]"
+  save_picture $build/eco.png
+  exit
+}
+
 # planned repeaters released
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -103,67 +115,38 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# changed nets lose their wires
+# changed nets
 set block [ord::get_db_block]
 set after [net_signatures]
-set rerouted {}
+set changed 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
   }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend rerouted $name
 }
-puts "eco: [llength $rerouted] nets to route again"
+puts "eco: $changed nets changed"
 $slice_master setType CORE
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
 $slice_master setType BLOCK
 lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}
 
+# whole detailed route from the new guides
+# Routing only the changed nets ran full passes over the top, stopped at DRT-1231 on untouched
+# neighbours and did not converge, so every signal and clock wire is routed again, as in stage drt.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: $destroyed nets to route again"
+
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-
-# A DRT-1231 stop on an untouched net beside a moved cell takes that net's wires too and routes
-# again, three stops at most. Tcl gets only the error code, so the pin is read from this stage's
-# log.
-proc access_error_pin {log} {
-  flush stdout
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    return ""
-  }
-  return [lindex $pins end]
-}
-
-proc route_eco {report log} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    set pin_name [access_error_pin $log]
-    if {![string match *DRT-1231* $message] || $pin_name eq ""} {
-      error $message
-    }
-    set term [$block findITerm $pin_name]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "eco: DRT-1231 on $pin_name, which names no connected pin: $message"
-    }
-    set net [$term getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: detailed route stopped on $pin_name (DRT-1231); [$net getName] routed from scratch"
-  }
-  error "eco: detailed route stopped three times on pins without access point"
-}
-file delete -force $build/reports/eco_violations.rpt
-route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
+detailed_route -output_drc $build/reports/eco_violations.rpt -drc_report_iter_step 4 -droute_end_iter 11 -verbose 1
 
 set markers [detailed_route_num_drvs]
 puts "eco: $markers violations left"
