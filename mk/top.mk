@@ -29,7 +29,7 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_SLICE_VIEWS) TOP_THREADS=
   QT_QPA_PLATFORM=offscreen
 
 # files every stage reads
-TOP_COMMON := flow/top/setup.tcl flow/top/layer_rc.tcl flow/common/stage.tcl flow/common/libraries.tcl constraints/wce_top.sdc \
+TOP_COMMON := flow/top/setup.tcl flow/common/stage.tcl flow/common/libraries.tcl constraints/wce_top.sdc \
   $(KIT_SETTINGS) $(TOP_SLICE_FILES)
 
 TOP_STAGES := floorplan pdn scan place cts grt drt eco fill final

@@ -18,7 +18,7 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
-set_top_parasitics
+set_kit_parasitics $trunk_layer
 set_dont_use $dont_use
 
 # changed nets estimated from placement

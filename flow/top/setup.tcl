@@ -29,18 +29,6 @@ proc read_top_views {} {
   read_liberty -corner fast $abstract/wce_slice_FF.lib
 }
 
-# wire estimates
-# Signal layers take R and C per um fitted to the extracted routes of a routed top, since the
-# platform's mean values read bundled M6-M7 buses 40% light and repair spaced their repeaters too
-# far for the slew limit. Clock wires keep the platform's trunk layer, since they route with double
-# spacing.
-proc set_top_parasitics {} {
-  global trunk_layer
-  set_kit_parasitics $trunk_layer
-  source flow/top/layer_rc.tcl
-  set_wire_rc -signal -layer M5
-}
-
 # open a stage
 proc open_top_stage {name} {
   global build sdc trunk_layer dont_use
@@ -51,7 +39,7 @@ proc open_top_stage {name} {
     set ::clock_tree_built 1
   }
   load_stage $build $name $sdc
-  set_top_parasitics
+  set_kit_parasitics $trunk_layer
   set_dont_use $dont_use
 }
 
