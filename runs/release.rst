@@ -1,0 +1,34 @@
+Release build from a clean clone
+================================
+
+The release build runs ``make signoff`` in a fresh clone of the repository, with ``build`` linked
+to an empty folder (``/var/cache/huai-wce/b-rel``), on this machine.
+
+First attempt, 2026-12-25 11:03, commit a9897be
+-----------------------------------------------
+
+``make signoff`` built the top's synthesis first (the prerequisites of ``signoff`` ran in the order
+the included makefiles named them) and then stopped at the top's floorplan::
+
+    [ERROR ORD-0001] build/wce_slice/abstract_routed/wce_slice.lef does not exist.
+    Error: floorplan.tcl, 6 ORD-0001
+    make: *** [mk/top.mk:75: build/wce_top/floorplan.odb] Error 1
+
+The top's stages hashed the slice's routed views but did not name them as prerequisites, so in a
+build folder without them nothing built them; in the working build folders they stood from earlier
+runs. Fix (commit 09c2f83): each top stage's hash depends on the slice's routed views, the top's
+sign-off on the slice's final views, and ``signoff`` runs the slice's sign-off first.
+
+Second attempt, from 2026-12-25 11:06, commit 09c2f83
+-----------------------------------------------------
+
+``make slice-signoff slice-abstract`` on cores 0-5 (the slice's pinned six threads), while the top's
+runs of the day used cores 6-14. The slice repeats its build of 2026-12-24 stage for stage:
+
+========= ===== ======== ========= ========= ======== ===================================
+Stage     End   WNS      TNS       Hold WNS  Cells    Build of 2026-12-24
+========= ===== ======== ========= ========= ======== ===================================
+place     11:18 +0.2 ps  0.0 ps    -23.7 ps  30,989   the same
+cts       11:22 +1.4 ps  0.0 ps    +10.8 ps  34,852   the same
+grt       11:28 +5.7 ps  0.0 ps    +15.0 ps  35,922   the same
+========= ===== ======== ========= ========= ======== ===================================
