@@ -31,4 +31,19 @@ Stage     End   WNS      TNS       Hold WNS  Cells    Build of 2026-12-24
 place     11:18 +0.2 ps  0.0 ps    -23.7 ps  30,989   the same
 cts       11:22 +1.4 ps  0.0 ps    +10.8 ps  34,852   the same
 grt       11:28 +5.7 ps  0.0 ps    +15.0 ps  35,922   the same
+drt       13:23 +29.1 ps 0.0 ps    -11.1 ps  35,922   the same, 9 router violations
+eco       13:40 +5.4 ps  0.0 ps    +7.6 ps   35,922   the same, 0 router violations
+final     13:42 +1.1 ps  0.0 ps    +7.6 ps   35,922   the same
 ========= ===== ======== ========= ========= ======== ===================================
+
+The final netlist and DEF are byte for byte those of the build of 2026-12-24 (SHA-256 of
+``final.v`` and ``final.def``); the SPEF differs only in its date line. The detailed route took
+11:28-13:23 at six threads.
+
+Sign-off of the clone's slice, 13:43-13:57 on cores 0-5: **SIGNOFF PASS** wce_slice, 30 passed;
+not applicable: frozen, antenna, rebuilt, levels. The final views and their abstract cover check
+followed at 13:59 (``abstract_cover: PASS``).
+
+The top is not built in the clone yet: its build (about 3 hours at 12 threads on cores 3-14) and
+sign-off follow in a session of their own, with ``make signoff`` at the release commit, which finds
+the slice's stages current by their content hashes.

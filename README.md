@@ -99,7 +99,7 @@ content of its inputs changes. `FLOW_HOME` must name the OpenROAD-flow-scripts i
 | `make top-check` | the placed top against its slots, channels, program stage areas and port edges |
 | `make checks` | the project's own checks beside sign-off (reset, scan, clock layers, SLVT, SRAM power, IR, flat timing) |
 | `make model`, `make model-faults` | the protocol models, outside CI |
-| `make signoff` | both levels from synthesis to GDS, the hand-off set, then `signoff run` at each |
+| `make signoff` | both levels from synthesis to GDS, `signoff run` at each (the slice's first), the hand-off set, then `make checks`; it fails if a check fails |
 | `make handoff` | the hand-off set of each level from its final database (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, manifest) in `build/handoff/` |
 | `make report-cells` | the standard cells of each level's final database by source |
 | `make equiv-mutants` | the proofs that mutants 25 and 92 of the top's draw are equivalent, and their bad case |
