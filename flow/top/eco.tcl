@@ -145,8 +145,9 @@ foreach net [$block getNets] {
 }
 puts "eco: $destroyed nets to route again"
 
+# Up to 30 passes: at the 12th, the passes still cleared violations at one to two minutes each.
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-detailed_route -output_drc $build/reports/eco_violations.rpt -drc_report_iter_step 4 -droute_end_iter 11 -verbose 1
+detailed_route -output_drc $build/reports/eco_violations.rpt -drc_report_iter_step 4 -droute_end_iter 29 -verbose 1
 
 set markers [detailed_route_num_drvs]
 puts "eco: $markers violations left"
