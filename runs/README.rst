@@ -8,10 +8,12 @@ This folder holds the record of the flow's runs at both levels.
   generated from: level, stage reached, date, setup WNS and TNS, hold WNS,
   global-routing overflow, detailed-routing DRC markers, cell count and area
   or utilization. It is generated and is never edited by hand. The table of
-  2026-12-24 09:30 holds the rebuild of both levels of the night before
-  (slice run 1, top runs 1 to 3) and the rebuild of 2026-12-24 on it (slice
-  runs 2 to 4, top runs 4 to 6, ``wce_pin_access.rst``); the tables of
-  earlier builds are in the repository's history.
+  2026-12-25 afternoon holds the slice's builds, the top's builds of
+  2026-12-24 and 2026-12-25 with run D and its ECO reroute
+  (``wce_top_short_insertion.rst``, ``wce_top_eco_reroute.rst``), run E and
+  trial F (``wce_top_layer_rc.rst``), and the slice of the clean-clone
+  release build (``release.rst``); the tables of earlier builds are in the
+  repository's history.
 
 Run records (``*.rst``)
   A short record of each run that decided something, failed runs included:

@@ -10,8 +10,12 @@ The design is eight identical slices (`wce_slice`, ten `fakeram_256x64` SRAMs ea
 23:46 to 2026-12-25 00:14 on its rebuild of 2026-12-24). The top's build of 2026-12-25 (run D,
 `runs/wce_top_short_insertion.rst`) routes with 0 violations and passes its clocks, hold, drc and
 lvs, but setup misses by 62.6 ps at SS on the read returns of the far slices, and 505 pins exceed
-the data slew limit, since its ECO stage's reroute did not converge. Its whole sign-off reads
-SIGNOFF OPEN (28 passed; open: slack, electrical, record, each on its pending row).
+the data slew limit. Its whole sign-off reads SIGNOFF OPEN (28 passed; open: slack, electrical,
+record, each on its pending row). The ECO stage now routes the whole top again after its edits; on
+run D it took the slew misses to 194 but stopped at its pass limit with 33 router violations, so
+that database is not the signed-off one (`runs/wce_top_eco_reroute.rst`). A clean clone builds the
+slice byte for byte and signs it off (SIGNOFF PASS, `runs/release.rst`); the clone's top build
+and the release follow.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
@@ -35,7 +39,7 @@ rest on the SRAMs' typical-only model are estimates.
 |---|---|---|
 | Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps (passes). Top (run D, no ECO): -62.6 ps, 242 of 15,854 endpoints, TNS -4.38 ns, on the read returns of slices 5, 2 and 1 into `u_rrarb/host_rd_data` and the slices' event counts into `u_regs`; `host_wr_valid` into `host_wr_ready` -33.4 ps (-113 ps on run B); output `fill1_ready` -32.7 ps. Fail | slice sign-off 23:46; top sign-off of 2026-12-25 09:57-10:35 |
 | Hold at SS and FF | slice: +26.4 ps at SS, +7.6 ps at FF (passes). Top: passes at every corner without hold repair after routing (run B: -15.3 ps at FF on the write-bus copies' broken clock branch) | same runs |
-| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 505 data pins over at SS (77 at TT, 42 at FF), worst 152.4 ps at `output1449/A` (834 on run B); clock slew passes (407.6 ps on run B's write-bus copies). The ECO stage's sizing took the 505 to 93, but its reroute was stopped by the kernel for memory beside the sign-off. Fail | same runs; ECO log of 06:50 |
+| Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 505 data pins over at SS (77 at TT, 42 at FF), worst 152.4 ps at `output1449/A` (834 on run B); clock slew passes (407.6 ps on run B's write-bus copies). The ECO stage with a whole reroute (12:55-14:14) read 194 on its own extraction, with 33 router violations left at its pass limit. Fail | same runs; ECO log of 14:14 |
 | Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 546.0 um of trunk off M6-M7 and 26.2 um of leaf off M2-M4 on 439 nets (780.4 um and 21.1 um on run B). Fail | `scripts/checks/clock_layers.tcl` on the final databases of 2026-12-24 19:01 and run D |
 | Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS; port skew 24.2 ps against 58.8 ps. Top (tree stage, SS): slices' pins at 337.3 ps (486.0 ps on run B), the top's registers at 680.8 ps mean (819.5 ps), 8 delay buffers at the root (13), 562 leaf delay buffers (606) | `flow/slice/clock_arrivals.tcl`; sign-off `clocks`; top tree stage of 05:39 |
 | SLVT at most 25% of cells | slice 0.5% of 35,922 cells (3.3 uW of 1,317.8 uW leakage at TT); top 0.0% of 49,400 | `scripts/checks/slvt_share.tcl` |
@@ -170,13 +174,20 @@ Open:
   returns took that class off the global route's miss list in a trial but crowded the column
   channels that the fill inputs share; a slice clock trunk of BUFx16f cut the insertion by a
   further 83 ps but moved misses into slice 2; moving the host write buffer to its ports needs
-  its ready and beat logic moved with it (`runs/wce_top_short_insertion.rst`).
-- `wce_top` slew: 505 data pins over 75 ps at SS on run D. The ECO stage sized 412 of them away
-  (93 left) and repaired hold, but its reroute of the 568 changed nets runs full passes over the
-  whole top (28.4 GB at 12 threads; the kernel stopped it beside the sign-off), starts again from
-  its first pass at each DRT-1231 stop, and stood at 2,138 violations after eight passes; run
-  alone it repeated that course and was stopped as not converging. A reroute held to the changed
-  nets is the next step.
+  its ready and beat logic moved with it (`runs/wce_top_short_insertion.rst`). Wire estimates
+  fitted to the extraction (run E) made the global route read -260.1 ps, with repair's extra
+  repeaters piled at the slices' edges (`runs/wce_top_layer_rc.rst`). The read returns cannot take
+  a pipeline stage, since the first read beat already needs the 11 cycles that the locked goal
+  allows (top bench `test=latency`). For the event counts, a register stage near each slice (an
+RTL change below `rtl-freeze-2`, counting one cycle later) is the candidate not yet tried.
+- `wce_top` slew: 505 data pins over 75 ps at SS on run D. Four attempts: the global route's
+  sizing at a 20% margin (run D: 813 to 17 on the global routes, 505 extracted); the ECO stage
+  rerouting only its 568 changed nets (did not converge: 2,138 violations after eight passes);
+  wire estimates fitted to run D's extraction (run E: every long net read as a bus, -260.1 ps at
+  global route, stopped; `runs/wce_top_layer_rc.rst`); the ECO stage rerouting the whole top
+  (194 pins, 33 router violations left in one spot at column b's edge when its 12-pass limit
+  stopped it; the limit is now 30). The misses lie on buses at minimum pitch over the slices, whose
+  extracted M7 wire reads 0.24 fF/um against the platform's 0.147.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   546.0 um trunk and 26.2 um leaf), from the balancing chains' short nets.
 - Flat timing: func setup -57.5 ps at SS on run D; hold and shift pass.
@@ -187,8 +198,9 @@ Open:
   unit's chain that was visible before its first command beat, as *Interface* leaves that order
   free. RTL comments in `wce_rdp.sv` and `wce_pstage.sv` still carry figures of earlier runs,
   since the RTL is frozen. No release has been made: `v1.0` waits for a clean-clone
-  `make signoff`, which takes longer than a session on this machine (slice about 3.5 hours at 6
-  threads, top about 3 hours at 12, sign-off about 1 hour).
+  `make signoff` (slice about 2.5 hours at 6 threads, top about 3 hours at 12, sign-off about 1
+  hour). The clone's slice is built and signed off (`runs/release.rst`); its top is the next
+  step. The first clone run found that the top's stages did not wait for the slice's views.
 
 ## RTL freeze
 
