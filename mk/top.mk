@@ -76,9 +76,9 @@ $(eval $(call top_stage,pdn,$(TOP_BUILD)/floorplan.odb,flow/common/supply_cleara
 $(eval $(call top_stage,scan,$(TOP_BUILD)/pdn.odb,flow/common/scan.tcl))
 $(eval $(call top_stage,place,$(TOP_BUILD)/scan.odb,flow/top/stages.tcl flow/top/repeaters.tcl))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl flow/top/leaves.tcl flow/top/clock_wires.tcl))
-$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/common/eco.tcl))
+$(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/common/eco.tcl flow/top/spans.tcl))
 $(eval $(call top_stage,drt,$(TOP_BUILD)/grt.odb))
-$(eval $(call top_stage,eco,$(TOP_BUILD)/drt.odb,flow/common/eco.tcl flow/common/clock_layers.tcl))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/drt.odb,flow/common/eco.tcl flow/common/clock_layers.tcl flow/top/spans.tcl))
 $(eval $(call top_stage,fill,$(TOP_BUILD)/eco.odb))
 $(eval $(call top_stage,final,$(TOP_BUILD)/fill.odb,flow/common/clock_layers.tcl))
 

@@ -3,6 +3,7 @@
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
+source flow/top/spans.tcl
 
 # margins over sign-off limits
 set setup_margin 5.0
@@ -72,6 +73,7 @@ report_state "after flavour swaps"
 
 # stronger drivers
 set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
+size_slice_spans
 report_state "after resizing"
 
 # setup back by flavour swaps

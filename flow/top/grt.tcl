@@ -3,6 +3,7 @@
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
+source flow/top/spans.tcl
 open_top_stage cts
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -96,6 +97,7 @@ if {$overflow == 0} {
   report_check_types -max_slew -violators > $build/reports/grt_slew_routes.rpt
   puts "grt: [sta::max_slew_violation_count] slew misses on the global routes"
   upsize_slew_drivers $build/reports/grt_slew_routes.rpt [expr {$::kit(max_transition_data) * 0.9}]
+  size_slice_spans
   route_moves $build/reports/grt_congestion_repair.rpt
   puts "grt: [sta::max_slew_violation_count] slew misses after sizing"
   check_placement -verbose
