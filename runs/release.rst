@@ -47,3 +47,13 @@ followed at 13:59 (``abstract_cover: PASS``).
 The top is not built in the clone yet: its build (about 3 hours at 12 threads on cores 3-14) and
 sign-off follow in a session of their own, with ``make signoff`` at the release commit, which finds
 the slice's stages current by their content hashes.
+
+Top, from 2026-12-25 14:53
+--------------------------
+
+``make signoff`` at commit f33e71f ran the slice's sign-off again (SIGNOFF PASS, 15:06) and
+started the top: synthesis, floorplan 15:07, pdn 15:08, scan 15:09, place 15:26 (-57.7 ps, TNS
+-1,053.7 ps, 39,952 cells, as run D). Commit 783b3f8 (spans over a slice) then changed the
+global-route and ECO stages and the top's makefile, so make was stopped at 15:27 in the tree stage,
+the clone pulled 783b3f8, and ``make top-gds`` went on from the tree stage; the stages before it
+keep their content hashes at 783b3f8.

@@ -54,3 +54,27 @@ Run D with this ECO reads 194 slew pins at SS on its own extraction (505 without
 -64.2 ps and hold +9.0 ps, but 33 router violations, so the signed-off state stays run D's
 database without the ECO (sign-off of 2026-12-25 09:57-10:35). The release build runs the stage
 with the new pass limit.
+
+Spans over a slice (trial T, commit 783b3f8)
+--------------------------------------------
+
+The ECO's 194 misses, read on its database (scratch session, cores 0-2), are the nets that run
+across a slice, from a repair buffer on one side to a port buffer or repeater on the other::
+
+    output1233/A  drv wire35685 (BUFx3_ASAP7_75t_L) at (210.5, 89.1)  load at (211.0, 0.8)   133.2 ps
+    output1220/A  drv wire35612 (BUFx3_ASAP7_75t_L) at (208.5, 88.6)  load at (209.3, 0.5)   132.4 ps
+    wire35781/A   drv wire35782 (BUFx3_ASAP7_75t_L) at (484.2, 93.4)  load at (483.5, 176.3) 135.5 ps
+    wire35996/A   drv wire35997 (BUFx3_ASAP7_75t_L) at (253.2, 92.3)  load at (254.3, 178.2) 130.5 ps
+
+The program stages stand in the channel north of the lowest slice row, and their outputs cross
+that row to the port buffers on the south edge; the other spans cross a slice row between two
+channels. No repeater can stand on the 85 um over the slice, and the ECO's sizing keeps a stronger
+twin only where it meets the target, so these BUFx3 stayed. The new ``flow/top/spans.tcl`` gives
+every buffer whose single load lies across a slice's full height or width BUFx16f, at the global
+route's sizing step and in the ECO stage.
+
+Trial T: the grt stage on a copy of run D's ``cts.odb`` (scratch folder ``b-f``, cores 0-2, 12
+threads, 15:03-15:11): 813 slew misses on the global routes, 961 span drivers upsized, 2 misses
+left after sizing (17 on run D); -46.7 ps, TNS -249.4 ps, hold +14.6 ps, 49,400 cells (run D:
+-46.7 ps, -261.6 ps, +14.6 ps, 49,400). Kept; the effect on the extracted routes is read on the
+release build.
