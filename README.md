@@ -14,8 +14,8 @@ the data slew limit. Its whole sign-off reads SIGNOFF OPEN (28 passed; open: sla
 record, each on its pending row). The ECO stage now routes the whole top again after its edits; on
 run D it took the slew misses to 194 but stopped at its pass limit with 33 router violations, so
 that database is not the signed-off one (`runs/wce_top_eco_reroute.rst`). A clean clone builds the
-slice byte for byte and signs it off (SIGNOFF PASS, `runs/release.rst`); the clone's top build
-and the release follow.
+slice byte for byte and signs it off (SIGNOFF PASS, `runs/release.rst`); the clone's top is
+being built at commit 783b3f8, and its sign-off and the release follow.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
@@ -187,7 +187,10 @@ RTL change below `rtl-freeze-2`, counting one cycle later) is the candidate not 
   global route, stopped; `runs/wce_top_layer_rc.rst`); the ECO stage rerouting the whole top
   (194 pins, 33 router violations left in one spot at column b's edge when its 12-pass limit
   stopped it; the limit is now 30). The misses lie on buses at minimum pitch over the slices, whose
-  extracted M7 wire reads 0.24 fF/um against the platform's 0.147.
+  extracted M7 wire reads 0.24 fF/um against the platform's 0.147, driven by BUFx3 across a slice
+  where no repeater can stand. Since commit 783b3f8 every such driver takes BUFx16f at global
+  route and in the ECO stage (trial T on run D's tree: 2 misses on the global routes after sizing,
+  17 before; `runs/wce_top_eco_reroute.rst`); its extracted figure comes with the release build.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   546.0 um trunk and 26.2 um leaf), from the balancing chains' short nets.
 - Flat timing: func setup -57.5 ps at SS on run D; hold and shift pass.
@@ -199,8 +202,8 @@ RTL change below `rtl-freeze-2`, counting one cycle later) is the candidate not 
   free. RTL comments in `wce_rdp.sv` and `wce_pstage.sv` still carry figures of earlier runs,
   since the RTL is frozen. No release has been made: `v1.0` waits for a clean-clone
   `make signoff` (slice about 2.5 hours at 6 threads, top about 3 hours at 12, sign-off about 1
-  hour). The clone's slice is built and signed off (`runs/release.rst`); its top is the next
-  step. The first clone run found that the top's stages did not wait for the slice's views.
+  hour). The clone's slice is built and signed off (`runs/release.rst`); its top is being built.
+  The first clone run found that the top's stages did not wait for the slice's views.
 
 ## RTL freeze
 
