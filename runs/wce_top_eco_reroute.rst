@@ -78,3 +78,9 @@ threads, 15:03-15:11): 813 slew misses on the global routes, 961 span drivers up
 left after sizing (17 on run D); -46.7 ps, TNS -249.4 ps, hold +14.6 ps, 49,400 cells (run D:
 -46.7 ps, -261.6 ps, +14.6 ps, 49,400). Kept; the effect on the extracted routes is read on the
 release build.
+
+The ECO stage of commit 783b3f8 run on run D's detailed route up to its reroute (scratch copy of
+the script that stops there, cores 0-2, 15:29-15:36): 282 drivers resized as before, 954 span
+drivers upsized, 40 slew misses left on the detailed route's SPEF and the new cells' estimates (93
+without the span rule), setup -57.6 ps (-62.6 ps), hold +11.2 ps after 2 hold buffers, 1,025 new
+or resized cells to place.
