@@ -57,3 +57,14 @@ started the top: synthesis, floorplan 15:07, pdn 15:08, scan 15:09, place 15:26 
 global-route and ECO stages and the top's makefile, so make was stopped at 15:27 in the tree stage,
 the clone pulled 783b3f8, and ``make top-gds`` went on from the tree stage; the stages before it
 keep their content hashes at 783b3f8.
+
+========= ===== ========= ============ ========= ======== ======================================
+Stage     End   WNS       TNS          Hold WNS  Cells    Note
+========= ===== ========= ============ ========= ======== ======================================
+place     15:26 -57.7 ps  -1,053.7 ps  -42.5 ps  39,952   as run D
+cts       15:37 -103.2 ps -239.7 ps    +12.8 ps  45,874   as run D
+grt       15:44 -46.7 ps  -249.4 ps    +14.6 ps  49,400   as trial T: 961 span drivers upsized,
+                                                          2 slew misses on the global routes
+========= ===== ========= ============ ========= ======== ======================================
+
+The detailed route started at 15:51 on cores 3-14.
