@@ -67,4 +67,6 @@ grt       15:44 -46.7 ps  -249.4 ps    +14.6 ps  49,400   as trial T: 961 span d
                                                           2 slew misses on the global routes
 ========= ===== ========= ============ ========= ======== ======================================
 
-The detailed route started at 15:51 on cores 3-14.
+The detailed route ran 15:51-16:45 on cores 3-14 and ended with 1 violation after its 12 passes
+(run D: 0); the span drivers changed the route. The ECO stage that follows routes the whole top
+again with up to 30 passes; it was running when this session ended its work.
