@@ -32,7 +32,7 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) SLICE_ABSTRACT=$(TOP_SLICE_VIEWS) TOP_THREADS=
 TOP_COMMON := flow/top/setup.tcl flow/common/stage.tcl flow/common/libraries.tcl constraints/wce_top.sdc \
   $(KIT_SETTINGS) $(TOP_SLICE_FILES)
 
-TOP_STAGES := floorplan pdn scan place cts grt drt eco fill final
+TOP_STAGES := floorplan pdn scan place cts grt drt eco swap fill final
 
 .PHONY: top top-synth top-check top-clean $(addprefix top-,$(TOP_STAGES))
 
@@ -79,8 +79,9 @@ $(eval $(call top_stage,cts,$(TOP_BUILD)/place.odb,flow/common/clock.tcl flow/to
 $(eval $(call top_stage,grt,$(TOP_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/common/eco.tcl flow/top/spans.tcl))
 $(eval $(call top_stage,drt,$(TOP_BUILD)/grt.odb))
 $(eval $(call top_stage,eco,$(TOP_BUILD)/drt.odb,flow/common/eco.tcl flow/common/clock_layers.tcl flow/top/spans.tcl))
-$(eval $(call top_stage,fill,$(TOP_BUILD)/eco.odb))
-$(eval $(call top_stage,final,$(TOP_BUILD)/fill.odb,flow/common/clock_layers.tcl))
+$(eval $(call top_stage,swap,$(TOP_BUILD)/eco.odb,flow/common/eco.tcl flow/top/slvt.tcl))
+$(eval $(call top_stage,fill,$(TOP_BUILD)/swap.odb))
+$(eval $(call top_stage,final,$(TOP_BUILD)/fill.odb,flow/common/clock_layers.tcl flow/top/slvt.tcl))
 
 # floorplan check of the placed top
 TOP_CHECK_ODB ?= $(TOP_BUILD)/place.odb
@@ -91,7 +92,7 @@ top-check: $(TOP_CHECK_ODB)
 
 # GDS
 # The slices hold the fakeram macros, which ship no layout, so their cells stay empty.
-TOP_VT_TAGS := L R
+TOP_VT_TAGS := L R SL
 TOP_SLICE_GDS := build/wce_slice/final.gds
 TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(TOP_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \

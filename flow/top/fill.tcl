@@ -1,7 +1,7 @@
 # Filler and decap cells of wce_top
 
 source flow/top/setup.tcl
-open_top_stage eco
+open_top_stage swap
 
 set fillers {}
 foreach tag $vt_tags {

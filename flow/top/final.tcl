@@ -2,11 +2,15 @@
 
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
-open_top_stage fill
+source flow/top/slvt.tcl
 
+read_top_views
+read_db $build/fill.odb
+read_slvt_views
 global_connect
 set ::clock_tree_built 1
 read_sdc $sdc
+set_kit_parasitics $trunk_layer
 
 # Extraction keeps the router's wires, so the database and DEF are written first.
 save_stage $build final

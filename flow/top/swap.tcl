@@ -1,0 +1,60 @@
+# SLVT swaps on the routed wce_top
+
+source flow/top/setup.tcl
+source flow/common/eco.tcl
+source flow/top/slvt.tcl
+
+# margins and cap
+# The cap is two fifths of the 25% SLVT limit of the top's cells.
+set setup_margin 5.0
+set hold_margin 4.0
+set rounds 6
+set max_share 10.0
+
+read_top_views
+read_db $build/eco.odb
+read_slvt_views
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set_kit_parasitics $trunk_layer
+
+# state report
+proc report_state {tag} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  puts [format "swap: %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, %d slew misses" $tag $setup $tns $hold [sta::max_slew_violation_count]]
+}
+report_state before
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/swap_setup_before.rpt
+report_power -corner slow > $build/reports/swap_power_before.rpt
+
+lassign [cell_counts] cells
+set max_cells [expr {int($cells * $max_share / 100.0)}]
+set swapped [slvt_setup $setup_margin $rounds $max_cells]
+report_state "after setup swaps"
+
+# The wires are final, so the slew target keeps only a rounding margin.
+set slew_target [expr {$::kit(max_transition_data) * 0.98}]
+set swapped [slvt_slew_drivers $build/reports/swap_slew_before.rpt $slew_target $swapped $max_cells]
+report_state "after slew swaps"
+set swapped [slvt_hold_back $swapped $hold_margin]
+report_state "after hold check"
+
+set channel [open $build/reports/swap_slvt.txt w]
+dict for {inst master} $swapped {
+  puts $channel "$inst $master [inst_master $inst]"
+}
+close $channel
+puts "swap: [dict size $swapped] cells SLVT (cap $max_cells)"
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/swap_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/swap_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/swap_electrical.rpt
+report_power -corner slow > $build/reports/swap_power.rpt
+
+save_stage $build swap
+record_stage $build swap -

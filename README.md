@@ -97,7 +97,7 @@ content of its inputs changes. `FLOW_HOME` must name the OpenROAD-flow-scripts i
 |---|---|
 | `make` | the slice from synthesis to GDS, and its abstract (LEF and SS, TT, FF Liberty) |
 | `make slice-abstract-routed` | the slice's views of its routed database (stage bands), on which the top is built |
-| `make slice-<stage>`, `make top-<stage>` | one level up to one stage: synth, floorplan, pdn, scan, place, cts, grt, drt, eco, fill, final; the slice has bands between drt and eco |
+| `make slice-<stage>`, `make top-<stage>` | one level up to one stage: synth, floorplan, pdn, scan, place, cts, grt, drt, eco, fill, final; the slice has bands between drt and eco, the top swap (SLVT on the paths that miss) between eco and fill |
 | `make kit` | the settings derived from the installed kit, `scripts/kit/asap7.tcl`, and each beside the kit figure it comes from |
 | `make check-floorplan` | the placed slice against its floorplan and scan targets |
 | `make top-check` | the placed top against its slots, channels, program stage areas and port edges |
