@@ -1124,6 +1124,36 @@ columns b and c, the host read port and its ready, the host request inputs
 and the scan inputs. A host input then spends about 100 ps of its 551 ps on
 the 250 um to the top logic.
 
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers are LVT at both levels; synthesis and repair map
+logic to LVT and RVT. SLVT, at most 25% of each level's cells, enters only
+where a path needs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Where SLVT enters
+     - Limit
+   * - ``wce_slice``
+     - setup repair, the only step that may take SLVT cells
+     - the 25% of the targets
+   * - ``wce_top``
+     - stage ``swap`` on the routed database after the ECO: every LVT or RVT
+       logic cell of a setup path under +5 ps, and each driver of a net over
+       98% of the data slew limit that then meets it; cells on a hold path
+       under +4 ps keep their flavour
+     - 10% of the top's cells
+
+SLVT cells share their twins' footprints and pins, so a swap on the routed
+top moves no wire and needs no new route. The top's cap of 10%, two fifths
+of the limit, keeps the swaps to the long channel wires and the read
+arbiter's late select, the paths that the routed top still misses, and
+leaves the rest of the limit to later ECOs. Swapped cells stand in the
+stage's report ``swap_slvt.txt`` with their masters before and after.
+
 Slice ports
 ~~~~~~~~~~~
 
