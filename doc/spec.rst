@@ -1142,7 +1142,7 @@ where a path needs it:
      - the 25% of the targets
    * - ``wce_top``
      - stage ``swap`` on the routed database after the ECO: every LVT or RVT
-       logic cell of a setup path under +5 ps, and each driver of a net over
+       logic cell of a setup path under +10 ps, and each driver of a net over
        98% of the data slew limit that then meets it; cells on a hold path
        under +4 ps keep their flavour
      - 10% of the top's cells

@@ -43,3 +43,14 @@ of spans over a slice on run D, which the span rule of the global-route and ECO 
 What it does not show: the trials ran on run D's database, not on the release build's ECO
 database, and the figures are the flow's OpenSTA on the project's SDC, not sign-off's. The stage's
 result on the release build and its sign-off follow in ``runs/release.rst``.
+
+Run D through fill, final and sign-off
+--------------------------------------
+
+Run D's routed database (its detailed route of 05:56-06:50, as its no-ECO final) through stage swap
+at 3 threads with the slice's routed views (17:41: +5.3 ps, 3,542 SLVT cells), then fill, which
+stopped at first with ``DPL-0050 No fillers found for SLVTN`` (SLVT fillers now stand beside
+the swapped cells, commit 3c30f8b), and final (17:59): setup -1.5 ps, TNS -3.0 ps, on input port
+paths (``host_rreq_unit[23]`` into ``u_hsteer/read_main_unit[23]``, ``fill0_data[12]`` into slice
+0) that the swap stage's reading of the detailed route's extraction put over +5 ps. The stage's
+setup margin is now +10 ps.

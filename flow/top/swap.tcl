@@ -5,8 +5,10 @@ source flow/common/eco.tcl
 source flow/top/slvt.tcl
 
 # margins and cap
+# The setup margin covers the final stage's own extraction, which reads a few port paths some
+# 7 ps worse than the ECO's.
 # The cap is two fifths of the 25% SLVT limit of the top's cells.
-set setup_margin 5.0
+set setup_margin 10.0
 set hold_margin 4.0
 set rounds 6
 set max_share 10.0
