@@ -84,3 +84,28 @@ the script that stops there, cores 0-2, 15:29-15:36): 282 drivers resized as bef
 drivers upsized, 40 slew misses left on the detailed route's SPEF and the new cells' estimates (93
 without the span rule), setup -57.6 ps (-62.6 ps), hold +11.2 ps after 2 hold buffers, 1,025 new
 or resized cells to place.
+
+ECO stage in the release build, 2026-12-25 17:08-18:40
+-------------------------------------------------------
+
+The release clone's ECO stage (commit 783b3f8) on its detailed route (1 violation, M6 spacing
+between a top wire and ``u_slice4`` at x 251.9, y 171.1): before, setup -49.3 ps, hold +2.3 ps,
+150 slew misses on the detailed route's extraction; 5 flavour swaps, 68 drivers resized and every
+one of the 960 span drivers taken from BUFx16f to BUFx24 by the span rule (45 slew misses
+estimated, setup -56.2 ps), 1 hold buffer, 1,029 cells placed, every wire routed again. The
+violations per pass:
+
+    18481 5273 4251 413 211 166 163 155 148 140 79 77 77 36 36 36 32 33 30 30 30 30 30 30 30 30
+
+All 30 lay at x 251.4-252.1, y 140-177 (shorts and spacing on M2, M3 and M6 at ``u_slice4``'s
+west edge), where the whole reroute on run D had stalled at 33. The run was stopped at 18:40, in
+its 26th pass. The span rule at the ECO took every span driver up a size again, since all were
+BUFx16f from the global route; that is a fault of the rule at the ECO, but the reroute on run D,
+without the rule, stalled at the same spot, so the edits' reroute, not the span sizes alone, is the
+cause that stands.
+
+Change (this commit): slew misses alone make no edits at the ECO. Without a hold miss the ECO keeps
+the detailed route and routes the nets of its violations again; stage swap then takes the slew
+drivers that SLVT brings under the limit. On the clone's detailed route, stage swap alone (trial
+at 18:35, 3 threads, on the detailed route's extraction) read setup +10.4 ps, hold +2.3 ps, and 78
+slew misses from 150 (``runs/wce_top_slvt_swap.rst``).
