@@ -109,3 +109,14 @@ the detailed route and routes the nets of its violations again; stage swap then 
 drivers that SLVT brings under the limit. On the clone's detailed route, stage swap alone (trial
 at 18:35, 3 threads, on the detailed route's extraction) read setup +10.4 ps, hold +2.3 ps, and 78
 slew misses from 150 (``runs/wce_top_slvt_swap.rst``).
+
+The nets of the detailed route's violations routed again, 2026-12-25 18:41-19:13
+--------------------------------------------------------------------------------
+
+Commit da01929 kept the clone's detailed route and routed again only the net of its one violation
+(``net18376``, M6 spacing to ``u_slice4`` at x 251.9, y 171.1), after destroying its wire. The
+router's first pass on the routed database read 597 violations, then 594 after its second
+(15 minutes for the first pass at 12 threads); as with the continuation pass on run D's ECO (620),
+a new detailed route on a routed top does not start from the route's own clean state. Stopped at
+19:13. The ECO stage now keeps the detailed route as it is when no hold miss calls for edits; the
+one violation stays open.

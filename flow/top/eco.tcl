@@ -25,40 +25,6 @@ set_dont_use $dont_use
 # changed nets estimated from placement
 est::set_parasitics_src placement
 
-# nets of the detailed route's violations routed again
-# Returns the violations left, or -1 where the route had none.
-proc reroute_marker_nets {report out} {
-  global min_layer max_layer
-  set names {}
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-      if {$name ni $names} {
-        lappend names $name
-      }
-    }
-    close $channel
-  }
-  if {[llength $names] == 0} {
-    return -1
-  }
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco: $destroyed nets of the detailed route's violations to route again: $names"
-  set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-  detailed_route -output_drc $out -droute_end_iter 11 -verbose 1
-  set markers [detailed_route_num_drvs]
-  puts "eco: $markers violations left"
-  return $markers
-}
-
 # state report
 proc report_state {tag} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -71,25 +37,17 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 
 # Slew misses alone make no edits: after sizing, the whole reroute twice stalled at some 30
 # violations at column b's west edge, and stage swap brings slew drivers under the limit with SLVT,
-# which moves no wire. Without a hold miss the detailed route stands, with its violations' nets
-# routed again.
+# which moves no wire. Without a hold miss the detailed route stands as it is, since a new route of
+# even one net there rose to some 600 violations.
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$hold_slack >= 0.0} {
   puts "eco: no hold miss on the detailed route, no edits"
-  set markers [reroute_marker_nets $build/reports/drt_violations.rpt $build/reports/eco_violations.rpt]
   save_stage $build eco
-  if {$markers < 0} {
-    file copy -force $build/drt.spef $build/eco.spef
-    set markers [detailed_route_num_drvs]
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $build/eco.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build/eco.spef
-    }
-  }
-  report_state after
+  file copy -force $build/drt.spef $build/eco.spef
+  # the detailed route's own count, from its report
+  set channel [open $build/reports/drt_violations.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
   record_stage $build eco "drc $markers"
   save_picture $build/eco.png
   exit
