@@ -70,3 +70,33 @@ grt       15:44 -46.7 ps  -249.4 ps    +14.6 ps  49,400   as trial T: 961 span d
 The detailed route ran 15:51-16:45 on cores 3-14 and ended with 1 violation after its 12 passes
 (run D: 0); the span drivers changed the route. The ECO stage that follows routes the whole top
 again with up to 30 passes; it was running when this session ended its work.
+
+Top, from 2026-12-25 17:08
+--------------------------
+
+The clone's ECO stage (commit 783b3f8) ran 17:08-18:40 on cores 3-14 and was stopped in its 26th
+pass at 30 violations, at ``u_slice4``'s west edge (``runs/wce_top_eco_reroute.rst``). A new
+route of only the detailed route's violating net (da01929) read 597 violations after its first
+pass and was stopped at 19:13. From commit b69349d the ECO keeps the detailed route when no hold
+miss calls for edits, and stage swap (0862788, 3fd12aa) puts SLVT on the paths that miss.
+``make top-gds`` at b69349d went on from the ECO stage; the stages before it kept their content
+hashes:
+
+========= ===== ========= ============ ========= ======== ======================================
+Stage     End   WNS       TNS          Hold WNS  Cells    Note
+========= ===== ========= ============ ========= ======== ======================================
+drt       16:45 (+85.3)   (0.0)        (-16.9)   49,400   1 violation; figures without
+                                                          extraction
+eco       19:13 -49.3 ps  -4,338.3 ps  +2.3 ps   49,400   no edits; 150 slew misses on the
+                                                          detailed route's extraction
+swap      19:14 +10.4 ps  0.0 ps       +2.3 ps   49,400   3,895 cells SLVT (7.9%); 78 slew
+                                                          misses
+fill      19:15                                  49,400
+final     19:16 +3.7 ps   0.0 ps       (-7.6)    49,400   the stage's own extraction
+========= ===== ========= ============ ========= ======== ======================================
+
+A probe of sign-off on that final database (``signoff run signoff/wce_top.toml --only
+routing,slack,electrical``, 19:23-19:34, cores 6-14) read setup +10.4 ps and hold +2.4 ps, 78
+data pins over the slew limit at SS (25 at TT, 15 at FF), and routing's one M6 spacing violation
+between ``net18376`` and ``u_slice4`` at x 251.9, y 171.2 um. The pending rows were set from it
+(99be91e: the top's slack row goes, a routing row comes) before ``make signoff`` reached the top.
