@@ -54,3 +54,25 @@ the swapped cells, commit 3c30f8b), and final (17:59): setup -1.5 ps, TNS -3.0 p
 paths (``host_rreq_unit[23]`` into ``u_hsteer/read_main_unit[23]``, ``fill0_data[12]`` into slice
 0) that the swap stage's reading of the detailed route's extraction put over +5 ps. The stage's
 setup margin is now +10 ps.
+
+The sign-off of run D with stage swap at +5 ps (``signoff run signoff/wce_top.toml``, from 18:00 on
+cores 0-2, in a second work tree at 0862788 with fill's SLVT fillers) passed slack in every mode and
+corner; its one slack item that failed was the pending row for the setup miss, which had nothing
+left to hold. lvs, routing, clocks, corners, power and ir passed with the SLVT cells.
+
+Release build
+-------------
+
+On the release clone's detailed route, stage swap at +10 ps (19:14, 12 threads, commit b69349d):
+
+========================= ========= =========== ======== ============ ==============
+State                     Setup WNS TNS         Hold WNS Slew misses  SLVT cells
+========================= ========= =========== ======== ============ ==============
+detailed route, before    -49.3 ps  -4,338.3 ps +2.3 ps  150          0
+after setup swaps         +10.4 ps  0.0         +2.3 ps  136          3,853
+after slew swaps          +10.4 ps  0.0         +2.3 ps  78           3,895 (7.9%)
+========================= ========= =========== ======== ============ ==============
+
+The first round swapped 3,838 cells on 349 paths, the second 15 on one path; 42 of 91 slew drivers
+met the target as SLVT; no swapped cell lay on a hold path under +4 ps. Sign-off's figures on this
+database are in ``runs/release.rst``.
