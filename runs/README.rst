@@ -8,11 +8,12 @@ This folder holds the record of the flow's runs at both levels.
   generated from: level, stage reached, date, setup WNS and TNS, hold WNS,
   global-routing overflow, detailed-routing DRC markers, cell count and area
   or utilization. It is generated and is never edited by hand. The table of
-  2026-12-25 afternoon holds the slice's builds, the top's builds of
+  2026-12-25 evening holds the slice's builds, the top's builds of
   2026-12-24 and 2026-12-25 with run D and its ECO reroute
   (``wce_top_short_insertion.rst``, ``wce_top_eco_reroute.rst``), run E and
-  trial F (``wce_top_layer_rc.rst``), and the slice of the clean-clone
-  release build (``release.rst``); the tables of earlier builds are in the
+  trial F (``wce_top_layer_rc.rst``), run D through stage swap
+  (``wce_top_slvt_swap.rst``), and both levels of the clean-clone release
+  build (``release.rst``); the tables of earlier builds are in the
   repository's history.
 
 Run records (``*.rst``)

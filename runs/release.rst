@@ -100,3 +100,38 @@ routing,slack,electrical``, 19:23-19:34, cores 6-14) read setup +10.4 ps and hol
 data pins over the slew limit at SS (25 at TT, 15 at FF), and routing's one M6 spacing violation
 between ``net18376`` and ``u_slice4`` at x 251.9, y 171.2 um. The pending rows were set from it
 (99be91e: the top's slack row goes, a routing row comes) before ``make signoff`` reached the top.
+
+Sign-off, hand-off and checks, 2026-12-25 19:22-21:02, commits b69349d and 99be91e
+--------------------------------------------------------------------------------------
+
+``make signoff`` in the clone, started at b69349d; the clone pulled 99be91e (pending rows only)
+during the slice's sign-off, before the top's began. Every stage was current by its content hash,
+so the run judged the databases above.
+
+======================= =========== =============================================================
+Step                    Time        Result
+======================= =========== =============================================================
+slice sign-off          19:22-19:41 **SIGNOFF PASS** wce_slice, 30 passed; setup +5.0 ps, hold
+                                    +7.6 ps, power 13.39 mW
+top sign-off            19:41-20:16 **SIGNOFF OPEN** wce_top, 28 passed; open: routing,
+                                    electrical, record. Setup +10.4 ps at SS, hold +2.4 ps at
+                                    FF; 78 slew pins at SS; 1 router violation; drc and lvs pass;
+                                    IR drop 1.43%; power 120.5 mW; port skew 41.7 ps
+make handoff            to 20:21    both sets with their manifests; the SDC checks pass in func
+                                    and shift at both levels; abstract cover passes
+make checks             20:21-21:02 FAIL on check-xcheck (the top's RTL does not compile in
+                                    Icarus 13) and check-clock-layers (slice 317 nets off their
+                                    layers); scan flush, floorplan and clock figures, SLVT share
+                                    (top 7.9%), SRAM power, IR drop and flat timing (func setup
+                                    +5.4 ps at SS, hold +6.7 ps at FF; shift hold +8.5 ps at FF)
+                                    pass
+======================= =========== =============================================================
+
+``make signoff`` exited 1 on ``make checks``. The top's clock layer check, which the target did
+not reach after the slice's miss, was run by hand at 21:03 into its log: 445 nets, 547.8 um of
+trunk wire off M6-M7 and 20.1 um of leaf wire off M2-M4.
+
+The release bars (``signoff run signoff/<level>.toml --release``) were not run: rows stay in
+``signoff/pending``, and an open item fails them. The closure issue allows the release to go on
+from the best routed database after three attempts at a missed target, so ``v1.0`` is tagged on
+the commit that records this run, with the design not signed off.
