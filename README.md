@@ -25,7 +25,9 @@ and the top's M7 routes over the slices.*
 
 ## Targets and results
 
-All figures come from the release build (`runs/release.rst`): a clean clone of the repository
+The tag `v1.0` stands on the commit that records this run; its RTL, constraints, flow and sign-off
+configuration equal those of commit 99be91e, at which the run's last stages ran. All figures come
+from that release build (`runs/release.rst`): a clean clone of the repository
 whose `build` was an empty folder, at commits 09c2f83 to 99be91e, which differ from the release
 commit only in stages that their content hashes named (the top's global route, ECO, swap, fill
 and final, and the pending rows). The slice was built from synthesis 11:06-13:42 at 6 threads;
