@@ -36,7 +36,7 @@ newest_stage = $(shell ls -t $(foreach stage,$(2),$(wildcard $(1)/$(stage).odb))
 CHECK_TARGETS := check-xcheck check-scan check-scan-top check-clock-layers check-floorplan-figures \
   check-clock-figures check-slvt check-sram-power check-ir check-flat-timing
 
-.PHONY: checks $(CHECK_TARGETS) check-flat-timing-placed flat-placed-views check-cases
+.PHONY: checks $(CHECK_TARGETS) check-xcheck-slice check-xcheck-top check-clock-layers-slice check-clock-layers-top check-flat-timing-placed flat-placed-views check-cases
 
 # Every check runs, and the figures of those that ran are gathered; a failed check fails the target.
 checks:
@@ -44,7 +44,7 @@ checks:
 	@mkdir -p $(CHECKS_LOGS)
 	@failed=""; \
 	for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	cat $(CHECKS_LOGS)/*.log | grep '^FIGURE ' > $(CHECKS_BUILD)/figures.txt || true; \
 	echo "checks: figures in $(CHECKS_BUILD)/figures.txt"; \
@@ -54,8 +54,11 @@ checks:
 # four-state reset simulation of both levels
 XCHECK_RESET_CYCLES ?= 16
 
-check-xcheck:
+# One target a level, so that a miss at one level leaves the other's check to run (make -k).
+check-xcheck: check-xcheck-slice check-xcheck-top
+check-xcheck-slice:
 	$(call check_log,xcheck_slice,$(CHECKS_PYTHON) scripts/checks/xcheck.py wce_slice --out $(CHECKS_BUILD)/xcheck --reset-cycles $(XCHECK_RESET_CYCLES))
+check-xcheck-top:
 	$(call check_log,xcheck_top,$(CHECKS_PYTHON) scripts/checks/xcheck.py wce_top --out $(CHECKS_BUILD)/xcheck --reset-cycles $(XCHECK_RESET_CYCLES))
 
 # Scan flush of the slice's four chains: the final netlist, or the latest scan-inserted database until then.
@@ -90,9 +93,11 @@ check-scan-top:
 CLOCK_LAYERS_SLICE_ODB ?= $(CHECKS_SLICE)/final.odb
 CLOCK_LAYERS_TOP_ODB ?= $(CHECKS_TOP)/final.odb
 
-check-clock-layers:
+check-clock-layers: check-clock-layers-slice check-clock-layers-top
+check-clock-layers-slice:
 	$(call check_log,clock_layers_slice,CHECK_ODB=$(CLOCK_LAYERS_SLICE_ODB) CHECK_LEVEL=slice CHECK_OUT=$(CHECKS_BUILD)/clock_layers_slice \
 	  $(CHECKS_OPENROAD) scripts/checks/clock_layers.tcl)
+check-clock-layers-top:
 	$(call check_log,clock_layers_top,CHECK_ODB=$(CLOCK_LAYERS_TOP_ODB) CHECK_LEVEL=top CHECK_OUT=$(CHECKS_BUILD)/clock_layers_top \
 	  $(CHECKS_OPENROAD) scripts/checks/clock_layers.tcl)
 
@@ -233,7 +238,7 @@ CASE_TARGETS := case-xcheck case-scan case-scan-top case-clock-layers case-floor
 check-cases:
 	@failed=""; \
 	for target in $(CASE_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "check-cases: FAIL,$$failed"; exit 1; fi; \
 	echo "check-cases: PASS, every check failed on its bad cases and passed on its good input"

@@ -184,8 +184,9 @@ Open (each on its row in `signoff/pending`):
   fails without a result; it last passed on the RTL of 2026-12-22.
 - Known weaknesses: the top's hold at FF is +2.4 ps, and the sign-off tool's notes on closing (`signoff help closing`)
   report flat hold inside a block 4 to 6 ps worse than the block alone (flat timing here reads
-  +6.7 ps). `make checks` stops a level's check at the first level's miss, so the top's clock
-  layers were run by hand. The slice's hold buffers rose from 2,257 to 2,625 with its new tree,
+  +6.7 ps). In the release run, `make checks` stopped the clock layer check at the slice's miss,
+  so the top's was run by hand; since then each level's X-check and clock layer check is a target
+  of its own, run with `make -k`. The slice's hold buffers rose from 2,257 to 2,625 with its new tree,
   cause not found; the slice's worst data slew is 74.9 ps, 0.1 ps under the limit. The slice
   views still read some pins better than flat timing (`runs/wce_handoff.rst`). Mutant 8 of the
   top's draw is argued from the top's ports only. The reference model lets a merge take any first
