@@ -200,6 +200,43 @@ def run(command, log, timeout):
     return result.returncode
 
 
+# Icarus 13 has no packed array parameters ("sorry: packed array parameters are not supported
+# yet"). The one such parameter, wce_wbus's CHANNEL_SLICES, is flattened in a copy for the
+# simulation, with the same bits: element [c] is bits [c*SLICES +: SLICES]. Any other packed array
+# parameter stops the check.
+PACKED_PARAMETER = re.compile(r"parameter\s+logic\s*\[[^\]]*\]\s*\[")
+FLATTENED = {
+    "rtl/wce_wbus.sv": [
+        ("parameter logic [CHANNELS-1:0][SLICES-1:0]  CHANNEL_SLICES",
+         "parameter logic [CHANNELS*SLICES-1:0]       CHANNEL_SLICES"),
+        ("CHANNEL_SLICES[channel][slice]", "CHANNEL_SLICES[channel*SLICES + slice]"),
+        ("CHANNEL_SLICES[channel]", "CHANNEL_SLICES[channel*SLICES +: SLICES]"),
+    ],
+}
+
+
+def icarus_sources(files, out_dir):
+    """The design files as Icarus reads them: flattened copies where a file has packed array parameters."""
+    sources = []
+    for name in files:
+        text = Path(name).read_text()
+        if not PACKED_PARAMETER.search(text):
+            sources.append(name)
+            continue
+        if name not in FLATTENED:
+            fail(f"{name} has a packed array parameter, which Icarus cannot read and no flattening names")
+        for old, new in FLATTENED[name]:
+            if old not in text:
+                fail(f"{name}: '{old}' not found for flattening")
+            text = text.replace(old, new)
+        if PACKED_PARAMETER.search(text) or re.search(r"CHANNEL_SLICES\[[^\]]*\]\[", text):
+            fail(f"{name}: a packed array parameter is left after flattening")
+        copy = out_dir / f"icarus_{Path(name).name}"
+        copy.write_text(text)
+        sources.append(str(copy))
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0], fromfile_prefix_chars="@")
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -236,7 +273,7 @@ def main():
     image = out_dir / f"xcheck_{args.level}.vvp"
     compile_log = out_dir / f"compile_{args.level}.log"
     command = ["iverilog", "-g2012", "-o", str(image), "-s", f"xcheck_{args.level}",
-               *design["files"], str(sram), str(cells), str(bench)]
+               *icarus_sources(design["files"], out_dir), str(sram), str(cells), str(bench)]
     if run(command, compile_log, SIMULATION_SECONDS) != 0:
         fail(f"iverilog stopped, see {compile_log}")
 
