@@ -12,8 +12,8 @@ reads **SIGNOFF OPEN** (28 passed; open: routing, electrical, record). The top m
 (+10.4 ps at SS) and hold (+2.4 ps at FF) in both modes, with SLVT on 3,895 cells (7.9%) put on
 the paths that missed by stage `swap`; drc and lvs pass. Still open: 78 data pins over the slew
 limit at SS, one M6 spacing violation between a top wire and `u_slice4`'s abstract at its west
-edge, the record of the top's figures, the clock layers at both levels, and the top's reset
-X-check, which Icarus can no longer compile. Each stands in `signoff/pending` with its figure and
+edge, the record of the top's figures, the clock layers at both levels, and in that run the top's
+reset X-check, which Icarus could not compile (the check reads a flattened copy since). Each stands in `signoff/pending` with its figure and
 cause.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
@@ -55,7 +55,7 @@ typical-only model are estimates.
 | About 216,000 instances in all | 198,327 at synthesis (8 x 22,174 + 20,935); 8 x 35,922 + 49,400 = 336,776 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
 | Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 0 overflow at global route, 1 router violation after the detailed route (M6 spacing between `net18376` and `u_slice4`'s obstruction at x 251.9, y 171.2 um); sign-off's drc and lvs pass, routing open on that violation | sign-off of both levels |
 | Every scan chain shifts | slice PASS (4 chains, 4,521 flops); top PASS (8 chains, 43,178 scan flops), on the final netlists | `make checks` (`scan_flush.py`) |
-| No control output unknown after reset | slice PASS (18 control outputs). Top: the check fails, since Icarus 13 stops at `wce_wbus`'s packed array parameter (`CHANNEL_SLICES`, from the write-bus copies of 2026-12-24); its last pass was on the RTL of 2026-12-22. Fail | `make checks` (`xcheck.py`) |
+| No control output unknown after reset | slice PASS (18 control outputs). Top: failed in the release run, since Icarus 13 stops at `wce_wbus`'s packed array parameter (`CHANNEL_SLICES`, from the write-bus copies of 2026-12-24); since commit ff7e57d the check simulates a copy with that parameter flattened bit for bit, and passes (43 control outputs, 0 unknown cycles; run by hand on 2026-12-25 21:10; 200 of 200 cycles unknown with reset held off). Passes after the release | `make checks` (`xcheck.py`) |
 | Flat timing across both levels | func setup +5.4 ps at SS, hold +12.9 ps at SS and +6.7 ps at FF; shift setup +854.2 ps at SS, hold +29.3 ps at SS and +8.5 ps at FF. Passes | `make checks` (`flat_timing.tcl`), release build |
 | Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 23:46; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
 
@@ -180,8 +180,9 @@ Open (each on its row in `signoff/pending`):
   area, power, slack); no `--record` run is made on a top that is not closed.
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   547.8 um trunk and 20.1 um leaf), on the balancing chains' short nets.
-- The top's reset X-check: Icarus 13 stops at `wce_wbus`'s packed array parameter, so the check
-  fails without a result; it last passed on the RTL of 2026-12-22.
+- The top's reset X-check failed in the release run (Icarus 13 stops at `wce_wbus`'s packed array
+  parameter); it passes since commit ff7e57d, which simulates a flattened copy of that
+  parameter, after the tag.
 - Known weaknesses: the top's hold at FF is +2.4 ps, and the sign-off tool's notes on closing (`signoff help closing`)
   report flat hold inside a block 4 to 6 ps worse than the block alone (flat timing here reads
   +6.7 ps). In the release run, `make checks` stopped the clock layer check at the slice's miss,
