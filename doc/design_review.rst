@@ -217,10 +217,11 @@ and they have no fault patch.
        slices' east-end pin groups*, *wce_top: slice interface pins on M6*,
        *wce_top: slice interface pins on the north edge* and *wce_top:
        global route with M7 open over the slices*)
-     - open: the shared write-data bus is built and the top routes, but its
-       detailed route leaves 69 violations after 12 passes, 56 of them M6
-       shorts of top wires with the supply straps of column b's slices
-       (sign-off ``routing`` fails, 2026-12-24 09:58)
+     - open: the shared write-data bus is built and the top routes; the
+       release build's detailed route (2026-12-25 15:51-16:45) leaves 1
+       violation from 69, an M6 spacing between a top wire and ``u_slice4``'s
+       obstruction at its west edge (sign-off ``routing`` open, release
+       build, 2026-12-25 19:41-20:16)
 
    * - S7
      - The slice's port budgets (*Specification*, section Slice ports)
@@ -238,11 +239,11 @@ and they have no fault patch.
        arcs shrink to their registers' clock-to-output.
      - sign-off ``slack`` and ``port_skew`` on the slice; flat timing across
        both levels (``make check-flat-timing``)
-     - open: the constraints are changed (input 760 ps, output 730 ps, the
-       reset 160 ps) and the slice meets setup (+3.8 ps) and port skew
-       (55.3 ps against 58.8 ps) on them (sign-off of 2026-12-24 06:49), but
-       flat timing across both levels misses setup by 160.7 ps at SS
-       (``make check-flat-timing``, 2026-12-24 08:54)
+     - fixed: the constraints are changed (input 760 ps, output 730 ps, the
+       reset 160 ps); the slice meets setup (+5.0 ps) and port skew on them,
+       and flat timing across both levels passes (func setup +5.4 ps at SS,
+       hold +6.7 ps at FF; ``make check-flat-timing`` in the release build,
+       2026-12-25)
    * - S8
      - With the top's route in the slice's budgets (row S7), ``rr_ready``
        has 381 ps inside the slice, but it enters the read path's clock
@@ -287,10 +288,9 @@ and they have no fault patch.
        patches ``s9_one_beat_promised`` (slice ``+test=r1``) and
        ``s9_bus_ignores_ready`` (top ``+test=steer``); sign-off ``slack`` at
        both levels
-     - open on timing: the function passes (sign-off bench, slice run of 2026-12-24 16:53,
-       top run of 2026-12-24 16:41), but the top misses setup by 92.6 ps at SS on 355
-       endpoints, worst from the write bus into slice 2 (sign-off of
-       2026-12-24 08:51)
+     - fixed: the function passes (sign-off bench, slice run of 2026-12-24 16:53,
+       top run of 2026-12-24 16:41), and the top meets setup at SS (+10.4 ps,
+       sign-off of the release build, 2026-12-25 19:41-20:16)
    * - S10
      - The program ports leave the slices' own output registers, and the
        slices' flops take the clock some 340 ps after the top's port
@@ -360,10 +360,9 @@ and they have no fault patch.
        ``merge_cycles`` 798), and the fault run of the same day catches
        every planted fault, ``r8_no_lone_beat`` among them.
      - sign-off ``slack`` at the top; top ``+test=latency``
-     - open on timing: ``+test=latency`` passes (run of 2026-12-24 16:41), but the top
-       misses setup at SS (sign-off of 2026-12-24 08:51). The report kept
-       from that run shows only the worst path, from the write bus into
-       slice 2, so this path's own slack was not read
+     - fixed: ``+test=latency`` passes (11 cycles, sign-off bench of the
+       release build), and the top meets setup at SS (+10.4 ps, sign-off of
+       the release build, 2026-12-25 19:41-20:16)
    * - S12
      - The top's global route of 2026-12-23 09:07 overflows in channel
        a-b. A cut across that channel at mid-height of row 2 (x 215-280 um
