@@ -25,8 +25,11 @@ and the top's M7 routes over the slices.*
 
 ## Targets and results
 
-The tag `v1.0` stands on the commit that records this run; its RTL, constraints, flow and sign-off
-configuration equal those of commit 99be91e, at which the run's last stages ran. All figures come
+The tag `v1.0` stands on the commit that records this run and the documents' final states; its RTL,
+constraints, flow and sign-off configuration equal those of commit 99be91e, at which the run's last
+stages ran. Two project checks changed after the run (the top's X-check reads a flattened copy of
+one parameter, and each level's X-check and clock layer check runs on its own), as the rows below
+say. All figures come
 from that release build (`runs/release.rst`): a clean clone of the repository
 whose `build` was an empty folder, at commits 09c2f83 to 99be91e, which differ from the release
 commit only in stages that their content hashes named (the top's global route, ECO, swap, fill
@@ -55,7 +58,7 @@ typical-only model are estimates.
 | About 216,000 instances in all | 198,327 at synthesis (8 x 22,174 + 20,935); 8 x 35,922 + 49,400 = 336,776 standard cells in the final databases (table below) | `scripts/cell_sources.tcl` |
 | Routing to M6 (slice), M7 (top), 0 DRC, LVS | slice: 0 router violations, drc and lvs pass. Top: 0 overflow at global route, 1 router violation after the detailed route (M6 spacing between `net18376` and `u_slice4`'s obstruction at x 251.9, y 171.2 um); sign-off's drc and lvs pass, routing open on that violation | sign-off of both levels |
 | Every scan chain shifts | slice PASS (4 chains, 4,521 flops); top PASS (8 chains, 43,178 scan flops), on the final netlists | `make checks` (`scan_flush.py`) |
-| No control output unknown after reset | slice PASS (18 control outputs). Top: failed in the release run, since Icarus 13 stops at `wce_wbus`'s packed array parameter (`CHANNEL_SLICES`, from the write-bus copies of 2026-12-24); since commit ff7e57d the check simulates a copy with that parameter flattened bit for bit, and passes (43 control outputs, 0 unknown cycles; run by hand on 2026-12-25 21:10; 200 of 200 cycles unknown with reset held off). Passes after the release | `make checks` (`xcheck.py`) |
+| No control output unknown after reset | slice PASS (18 control outputs). Top: failed in the release run, since Icarus 13 stops at `wce_wbus`'s packed array parameter (`CHANNEL_SLICES`, from the write-bus copies of 2026-12-24); since commit ff7e57d the check simulates a copy with that parameter flattened bit for bit, and passes (43 control outputs, 0 unknown cycles; run by hand on 2026-12-25 21:10; 200 of 200 cycles unknown with reset held off). Passes after the release run | `make checks` (`xcheck.py`) |
 | Flat timing across both levels | func setup +5.4 ps at SS, hold +12.9 ps at SS and +6.7 ps at FF; shift setup +854.2 ps at SS, hold +29.3 ps at SS and +8.5 ps at FF. Passes | `make checks` (`flat_timing.tcl`), release build |
 | Coverage and mutants | slice 99.27% lines, 99.16% branches, mutants 30 of 30, control 20 of 20; top 99.42%, 99.33%, 28 of 30, control 19 of 20; survivors 25 and 92 proved equivalent on the slice, 8 argued from the top's ports | slice sign-off 23:46; top bench 16:41, mutants 17:07; `make equiv-mutants` 18:35 |
 
@@ -181,8 +184,8 @@ Open (each on its row in `signoff/pending`):
 - Clock layers at both levels (slice 468.8 um trunk and 349.1 um leaf wire off their layers, top
   547.8 um trunk and 20.1 um leaf), on the balancing chains' short nets.
 - The top's reset X-check failed in the release run (Icarus 13 stops at `wce_wbus`'s packed array
-  parameter); it passes since commit ff7e57d, which simulates a flattened copy of that
-  parameter, after the tag.
+  parameter); it passes since commit ff7e57d, after the run, which simulates a flattened copy of
+  that parameter.
 - Known weaknesses: the top's hold at FF is +2.4 ps, and the sign-off tool's notes on closing (`signoff help closing`)
   report flat hold inside a block 4 to 6 ps worse than the block alone (flat timing here reads
   +6.7 ps). In the release run, `make checks` stopped the clock layer check at the slice's miss,
