@@ -135,3 +135,18 @@ The release bars (``signoff run signoff/<level>.toml --release``) were not run: 
 ``signoff/pending``, and an open item fails them. The closure issue allows the release to go on
 from the best routed database after three attempts at a missed target, so ``v1.0`` is tagged on
 the commit that records this run, with the design not signed off.
+
+After the run
+-------------
+
+- The top's X-check failed in the run because Icarus 13 cannot read ``wce_wbus``'s packed array
+  parameter ``CHANNEL_SLICES`` (added with the write-bus copies of 2026-12-24, after the check's
+  last pass of 2026-12-22). Commit ff7e57d simulates a copy with that parameter flattened bit for
+  bit; by hand at 21:10, ``xcheck wce_top: PASS, 43 control outputs known in 200 cycles after
+  reset``, and with reset held off 200 of 200 cycles unknown (FAIL), as the check must.
+- ``make checks`` stopped the clock layer check at the slice's miss, so the top's did not run in
+  it; commit 8e04bde makes each level's X-check and clock layer check a target of its own under
+  ``make -k``. Tried on the release slice and run D's top: both levels ran and failed on their own.
+- The design review's rows S6, S7, S9 and S11 take their final states from this run (62b9309).
+- ``v1.0`` is tagged on the commit that holds these records; its RTL, constraints, flow and
+  sign-off configuration equal those of 99be91e.
