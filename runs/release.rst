@@ -150,3 +150,25 @@ After the run
 - The design review's rows S6, S7, S9 and S11 take their final states from this run (62b9309).
 - ``v1.0`` is tagged on the commit that holds these records; its RTL, constraints, flow and
   sign-off configuration equal those of 99be91e.
+
+Slew misses left at the release
+-------------------------------
+
+The 78 pins over the data slew limit at SS in the top's sign-off (``timing/func/SS/max_slew.rpt``)
+lie on 66 nets (7 more pins are ``u_rrarb`` register inputs on the same read-return nets), read
+by their drivers and pin spans in the final database:
+
+============================================ ===== =========================================
+Driver                                       Nets  Span between pins
+============================================ ===== =========================================
+BUFx16f, span drivers across a slice          11   86-90 um
+BUFx12f, planned repeaters (``plan*``)        16   up to 72 um
+``wce_slice`` ``rr_data`` port buffers         9   up to 80 um, to ``u_rrarb``
+BUFx6f, BUFx4f, BUFx3, BUFx2 repair buffers   23   up to 72 um
+============================================ ===== =========================================
+
+None is a driver that the kit's M6-M7 RC puts over the limit at these spans (*Specification*,
+section Long top wires); the nets run at minimum pitch in the channels and over the slices, where
+the extraction reads more coupling than the platform's figures, as run D's fit found
+(``runs/wce_top_layer_rc.rst``). The next step is a repeater or wider spacing on these nets
+before the detailed route, judged at global route, not a later ECO.
