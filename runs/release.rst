@@ -167,8 +167,9 @@ BUFx12f, planned repeaters (``plan*``)        16   up to 72 um
 BUFx6f, BUFx4f, BUFx3, BUFx2 repair buffers   23   up to 72 um
 ============================================ ===== =========================================
 
-None is a driver that the kit's M6-M7 RC puts over the limit at these spans (*Specification*,
-section Long top wires); the nets run at minimum pitch in the channels and over the slices, where
+The BUFx16f and BUFx12f spans lie well within what the kit's M6-M7 RC allows those drivers
+(145-155 um, *Specification*, section Long top wires), and the repair buffers' spans were not
+derived there; the nets run at minimum pitch in the channels and over the slices, where
 the extraction reads more coupling than the platform's figures, as run D's fit found
 (``runs/wce_top_layer_rc.rst``). The next step is a repeater or wider spacing on these nets
 before the detailed route, judged at global route, not a later ECO.
