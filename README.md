@@ -13,8 +13,8 @@ reads **SIGNOFF OPEN** (28 passed; open: routing, electrical, record). The top m
 the paths that missed by stage `swap`; drc and lvs pass. Still open: 78 data pins over the slew
 limit at SS, one M6 spacing violation between a top wire and `u_slice4`'s abstract at its west
 edge, the record of the top's figures, the clock layers at both levels, and in that run the top's
-reset X-check, which Icarus could not compile (the check reads a flattened copy since). Each stands in `signoff/pending` with its figure and
-cause.
+reset X-check, which Icarus could not compile (the check reads a flattened copy since). Each open
+item stands in `signoff/pending` with its figure and cause.
 
 ![wce_top after detailed routing](doc/images/wce_top_route.png)
 
@@ -29,8 +29,7 @@ The tag `v1.0` stands on the commit that records this run and the documents' fin
 constraints, flow and sign-off configuration equal those of commit 99be91e, at which the run's last
 stages ran. Two project checks changed after the run (the top's X-check reads a flattened copy of
 one parameter, and each level's X-check and clock layer check runs on its own), as the rows below
-say. All figures come
-from that release build (`runs/release.rst`): a clean clone of the repository
+say. All figures come from that release build (`runs/release.rst`): a clean clone of the repository
 whose `build` was an empty folder, at commits 09c2f83 to 99be91e, which differ from the release
 commit only in stages that their content hashes named (the top's global route, ECO, swap, fill
 and final, and the pending rows). The slice was built from synthesis 11:06-13:42 at 6 threads;
@@ -46,7 +45,7 @@ typical-only model are estimates.
 | Setup at SS (0.63 V, 100 C) with 5% OCV and the 6% aging derate | slice: +5.0 ps. Top: +10.4 ps (`u_slice5/sts_occupancy[0]` into `u_regs`), output setup +11.3 ps, after stage swap (run D without it: -62.6 ps, 242 endpoints). Passes | sign-off of both levels, release build |
 | Hold at SS and FF | slice: +7.6 ps at FF. Top: +12.9 ps at SS, +2.4 ps at FF (`prog1_ready` into `u_slice1`), shift mode +3.0 ps at FF. Passes | same runs |
 | Max transition at SS: 75 ps data, 45 ps clock | slice: no pin over either limit (worst data 74.9 ps). Top: 78 data pins over at SS (25 at TT, 15 at FF), worst 107.5 ps at `wire36205/A` (505 on run D); the detailed route read 150, and stage swap's SLVT drivers took 72 under the limit; clock slew 35.7 ps at TT, passes. Fail | same runs |
-| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 547.8 um of trunk off M6-M7 and 20.1 um of leaf off M2-M4 on 445 nets. Fail | `make checks` of the release build (slice); `scripts/checks/clock_layers.tcl` on the top's final, run by hand at 20:50, since `make checks` stops the target at the slice's miss |
+| Clock trunks on M5-M6 (slice), M6-M7 (top); leaves on M2-M4 | slice: 468.8 um of trunk wire off M5-M6 and 349.1 um of leaf wire off M2-M4 (317 nets). Top: 547.8 um of trunk off M6-M7 and 20.1 um of leaf off M2-M4 on 445 nets. Fail | `make checks` of the release build (slice); `scripts/checks/clock_layers.tcl` on the top's final, run by hand at 21:03, since `make checks` stopped the target at the slice's miss |
 | Clock insertion and skew | slice register arrivals (views, no derates) 321.3/346.8/385.3 ps min/mean/max at SS; port skew 24.2 ps against 58.8 ps. Top: mean register arrival 597.1 ps at SS, port skew 41.7 ps against 58.8 ps | `flow/slice/clock_arrivals.tcl`; sign-off `clocks` |
 | SLVT at most 25% of cells | slice 0.5% of 35,922 cells; top 7.9% of 49,400 (stage swap's cap is 10%); the top's swaps took its own leakage at SS from 0.625 to 1.04 mW on run D's trial | `make checks` (`slvt_share.tcl`); `runs/wce_top_slvt_swap.rst` |
 | Static IR drop: 0.8% slice, 1.7% top | slice 0.51% (VDD), 0.48% (VSS); top 1.38% (VDD), 1.43% (VSS), each slice counted with its own run's 13.39 mW. Passes | sign-off `ir`; `make checks` |
