@@ -34,9 +34,9 @@ endef
 newest_stage = $(shell ls -t $(foreach stage,$(2),$(wildcard $(1)/$(stage).odb)) 2>/dev/null | head -n 1)
 
 CHECK_TARGETS := check-xcheck check-scan check-scan-top check-clock-layers check-floorplan-figures \
-  check-clock-figures check-slvt check-sram-power check-ir check-flat-timing
+  check-clock-figures check-clock-slew check-slvt check-sram-power check-ir check-flat-timing
 
-.PHONY: checks $(CHECK_TARGETS) check-xcheck-slice check-xcheck-top check-clock-layers-slice check-clock-layers-top check-flat-timing-placed flat-placed-views check-cases
+.PHONY: checks $(CHECK_TARGETS) check-clock-slew-slice check-clock-slew-top check-xcheck-slice check-xcheck-top check-clock-layers-slice check-clock-layers-top check-flat-timing-placed flat-placed-views check-cases
 
 # Every check runs, and the figures of those that ran are gathered; a failed check fails the target.
 checks:
@@ -123,6 +123,16 @@ check-clock-figures:
 	      | grep -v '^\[\(INFO\|WARNING\)' || exit 1; \
 	  done; \
 	done
+
+# Clock slew at SS on each level's final database with its SPEF. Sign-off reads clock pins at the
+# typical corner only, and the timer does not apply the SDC's clock-path slew limit.
+check-clock-slew: check-clock-slew-slice check-clock-slew-top
+check-clock-slew-slice:
+	$(call check_log,clock_slew_slice,CHECK_ODB=$(CHECKS_SLICE)/final.odb CHECK_LEVEL=slice CHECK_SPEF=$(CHECKS_SLICE)/final.spef \
+	  $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl)
+check-clock-slew-top:
+	$(call check_log,clock_slew_top,CHECK_ODB=$(CHECKS_TOP)/final.odb CHECK_LEVEL=top CHECK_SPEF=$(CHECKS_TOP)/final.spef \
+	  $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl)
 
 # SLVT share at each level
 SLVT_STAGE ?= final
@@ -230,7 +240,7 @@ check-flat-timing-placed: flat-placed-views
 
 CASES := tests/cases
 CASES_BUILD := $(CHECKS_BUILD)/cases
-CASE_TARGETS := case-xcheck case-scan case-scan-top case-clock-layers case-floorplan case-clock-figures \
+CASE_TARGETS := case-xcheck case-scan case-scan-top case-clock-layers case-floorplan case-clock-figures case-clock-slew \
   case-slvt case-sram-power case-ir case-flat-timing case-abstract-cover case-handoff-sdc
 
 .PHONY: $(CASE_TARGETS)
@@ -360,6 +370,21 @@ case-clock-figures: $(CASES_BUILD)/clock_figures_no_sinks.odb $(CASES_BUILD)/clo
 	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_CORNER=SS CHECK_SDC=$(CASES)/clock_case.sdc \
 	    $(CHECKS_OPENROAD) scripts/checks/clock_figures.tcl,\
 	  clock_figures: PASS)
+
+# The clean tree's leaf pins read about 59 ps at SS on estimated parasitics.
+case-clock-slew: $(CASES_BUILD)/clock_layers_clean.odb
+	$(call expect_failure,clock slew of the clean tree against 45 ps,\
+	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_SDC=$(CASES)/clock_case.sdc \
+	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl,\
+	  clock pins over 45.0 ps)
+	$(call expect_failure,clock slew with no clock defined,\
+	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_SDC=$(CASES)/no_clock.sdc \
+	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl,\
+	  no pin on a clock network)
+	$(call expect_pass,clock slew of the clean tree against 60 ps,\
+	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SLEW_MAX_PS=60 \
+	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl,\
+	  clock_slew: PASS)
 
 case-slvt: $(CASES_BUILD)/slvt_over.odb $(CASES_BUILD)/slvt_at_limit.odb
 	$(call expect_failure,SLVT share over 25%,\

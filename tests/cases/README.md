@@ -23,6 +23,9 @@ netlist's form cannot turn a case into a silent pass.
 | clock_figures.tcl | clock_figures_no_sinks.def, clock_case.sdc | a clock that reaches no register | the setup skew of core_clk could not be read (a clock block of the timer's report without its skew line) |
 | clock_figures.tcl | clock_layers_clean.def, clock_case.sdc, limit 50 ps | insertion delay about 74 ps at SS | 1 clocks over their limits |
 | clock_figures.tcl | clock_layers_clean.def, clock_case.sdc | the clean tree | PASS |
+| clock_slew.tcl | clock_layers_clean.def, clock_case.sdc | leaf pins at about 59 ps at SS, limit 45 ps | N of 6 clock pins over 45.0 ps |
+| clock_slew.tcl | clock_layers_clean.def, no_clock.sdc | no clock defined | no pin on a clock network |
+| clock_slew.tcl | clock_layers_clean.def, clock_case.sdc, limit 60 ps | the clean tree | PASS |
 | slvt_share.tcl | slvt_over.def | two of four cells SLVT (50%) | SLVT 50.0% of 4 cells, over 25% |
 | slvt_share.tcl | slvt_at_limit.def | one of four cells SLVT (25%) | PASS |
 | sram_power.py | sram_power_over.tsv | one SRAM at 2.202 mW | 1 of 2 SRAMs over 2.0 mW |
