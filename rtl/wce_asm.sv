@@ -38,6 +38,8 @@ module wce_asm
   output logic [63:0] prog_data,
   output logic        prog_cmd,
   output logic        prog_last,
+  input  logic        prog_read_taken,
+  input  logic        prog_program_taken,
 
   // fill stream
   input  logic        fill_valid,
@@ -683,16 +685,20 @@ module wce_asm
   assign prog_cmd  = port_cmd[port_read];
   assign prog_last = port_last[port_read];
 
-  // accepted beats
+  // beats taken by the channel
+  // The top reports the FILL_READ's command beat and the PROGRAM's last beat one cycle after the
+  // channel took them at the program port, which may be behind a program stage of the top. The
+  // fill time-out counts from that edge, and the entry stays in the log until the channel has the
+  // whole PROGRAM.
+  assign fill_read_accepted = prog_read_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_popped       <= 1'b0;
-      fill_read_accepted <= 1'b0;
-      mg_done            <= 1'b0;
+      queue_popped <= 1'b0;
+      mg_done      <= 1'b0;
     end else begin
-      queue_popped       <= queue_pop;
-      fill_read_accepted <= prog_valid && prog_ready && prog_cmd && prog_last;
-      mg_done            <= prog_valid && prog_ready && !prog_cmd && prog_last;
+      queue_popped <= queue_pop;
+      mg_done      <= prog_program_taken;
     end
   end
 

@@ -20,7 +20,11 @@ module wce_pstage (
   input  logic        prog_ready,
   output logic [63:0] prog_data,
   output logic        prog_cmd,
-  output logic        prog_last
+  output logic        prog_last,
+
+  // beats taken by the channel, a cycle later
+  output logic        read_taken,
+  output logic        program_taken
 );
 
   logic [63:0] entry_data [2];
@@ -85,6 +89,17 @@ module wce_pstage (
         slice_ready <= (count_kept != 2'd2);
         prog_valid  <= (count_kept != 2'd0);
       end
+    end
+  end
+
+  // The slice counts its fill time-out and frees its entry from these, not from its own handshake.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_taken    <= 1'b0;
+      program_taken <= 1'b0;
+    end else begin
+      read_taken    <= drain && prog_cmd && prog_last;
+      program_taken <= drain && !prog_cmd && prog_last;
     end
   end
 

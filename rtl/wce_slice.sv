@@ -52,6 +52,8 @@ module wce_slice
   output logic [63:0] prog_data,
   output logic        prog_cmd,
   output logic        prog_last,
+  input  logic        prog_read_taken,
+  input  logic        prog_program_taken,
 
   // decoded fill stream from the channel
   input  logic        fill_valid,
@@ -376,6 +378,8 @@ module wce_slice
     .prog_data        (prog_data),
     .prog_cmd         (prog_cmd),
     .prog_last        (prog_last),
+    .prog_read_taken  (prog_read_taken),
+    .prog_program_taken (prog_program_taken),
     .fill_valid       (fill_valid),
     .fill_ready       (fill_ready),
     .fill_data        (fill_data),

@@ -233,6 +233,10 @@ module wce_top (
   logic [7:6]              slice_prog_cmd;
   logic [7:6]              slice_prog_last;
 
+  // beats taken by the channel at each program port, a cycle later
+  logic [SLICES-1:0]       prog_read_taken;
+  logic [SLICES-1:0]       prog_program_taken;
+
   logic [SLICES-1:0][3:0]  slice_scan_in;
   logic [SLICES-1:0][3:0]  slice_scan_out;
 
@@ -399,7 +403,9 @@ module wce_top (
     .prog_ready  (prog6_ready),
     .prog_data   (prog6_data),
     .prog_cmd    (prog6_cmd),
-    .prog_last   (prog6_last)
+    .prog_last   (prog6_last),
+    .read_taken    (prog_read_taken[6]),
+    .program_taken (prog_program_taken[6])
   );
 
   wce_pstage u_pstage7 (
@@ -414,8 +420,37 @@ module wce_top (
     .prog_ready  (prog7_ready),
     .prog_data   (prog7_data),
     .prog_cmd    (prog7_cmd),
-    .prog_last   (prog7_last)
+    .prog_last   (prog7_last),
+    .read_taken    (prog_read_taken[7]),
+    .program_taken (prog_program_taken[7])
   );
+
+  // ------------------------------------------------------------------
+  // Program ports of slices 0 to 5
+  // ------------------------------------------------------------------
+
+  logic [5:0] port_prog_valid;
+  logic [5:0] port_prog_ready;
+  logic [5:0] port_prog_cmd;
+  logic [5:0] port_prog_last;
+
+  assign port_prog_valid = {prog5_valid, prog4_valid, prog3_valid, prog2_valid, prog1_valid, prog0_valid};
+  assign port_prog_ready = {prog5_ready, prog4_ready, prog3_ready, prog2_ready, prog1_ready, prog0_ready};
+  assign port_prog_cmd   = {prog5_cmd, prog4_cmd, prog3_cmd, prog2_cmd, prog1_cmd, prog0_cmd};
+  assign port_prog_last  = {prog5_last, prog4_last, prog3_last, prog2_last, prog1_last, prog0_last};
+
+  // taken beats, as the program stages of slices 6 and 7 report them
+  for (genvar n = 0; n < 6; n++) begin : gen_prog_taken
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n[n]) begin
+        prog_read_taken[n]    <= 1'b0;
+        prog_program_taken[n] <= 1'b0;
+      end else begin
+        prog_read_taken[n]    <= port_prog_valid[n] && port_prog_ready[n] && port_prog_cmd[n] && port_prog_last[n];
+        prog_program_taken[n] <= port_prog_valid[n] && port_prog_ready[n] && !port_prog_cmd[n] && port_prog_last[n];
+      end
+    end
+  end
 
   // ------------------------------------------------------------------
   // Slices
@@ -459,6 +494,8 @@ module wce_top (
     .prog_data         (prog0_data),
     .prog_cmd          (prog0_cmd),
     .prog_last         (prog0_last),
+    .prog_read_taken   (prog_read_taken[0]),
+    .prog_program_taken (prog_program_taken[0]),
     .fill_valid        (fill0_valid),
     .fill_ready        (fill0_ready),
     .fill_data         (fill0_data),
@@ -509,6 +546,8 @@ module wce_top (
     .prog_data         (prog1_data),
     .prog_cmd          (prog1_cmd),
     .prog_last         (prog1_last),
+    .prog_read_taken   (prog_read_taken[1]),
+    .prog_program_taken (prog_program_taken[1]),
     .fill_valid        (fill1_valid),
     .fill_ready        (fill1_ready),
     .fill_data         (fill1_data),
@@ -559,6 +598,8 @@ module wce_top (
     .prog_data         (prog2_data),
     .prog_cmd          (prog2_cmd),
     .prog_last         (prog2_last),
+    .prog_read_taken   (prog_read_taken[2]),
+    .prog_program_taken (prog_program_taken[2]),
     .fill_valid        (fill2_valid),
     .fill_ready        (fill2_ready),
     .fill_data         (fill2_data),
@@ -609,6 +650,8 @@ module wce_top (
     .prog_data         (prog3_data),
     .prog_cmd          (prog3_cmd),
     .prog_last         (prog3_last),
+    .prog_read_taken   (prog_read_taken[3]),
+    .prog_program_taken (prog_program_taken[3]),
     .fill_valid        (fill3_valid),
     .fill_ready        (fill3_ready),
     .fill_data         (fill3_data),
@@ -659,6 +702,8 @@ module wce_top (
     .prog_data         (prog4_data),
     .prog_cmd          (prog4_cmd),
     .prog_last         (prog4_last),
+    .prog_read_taken   (prog_read_taken[4]),
+    .prog_program_taken (prog_program_taken[4]),
     .fill_valid        (fill4_valid),
     .fill_ready        (fill4_ready),
     .fill_data         (fill4_data),
@@ -709,6 +754,8 @@ module wce_top (
     .prog_data         (prog5_data),
     .prog_cmd          (prog5_cmd),
     .prog_last         (prog5_last),
+    .prog_read_taken   (prog_read_taken[5]),
+    .prog_program_taken (prog_program_taken[5]),
     .fill_valid        (fill5_valid),
     .fill_ready        (fill5_ready),
     .fill_data         (fill5_data),
@@ -759,6 +806,8 @@ module wce_top (
     .prog_data         (slice_prog_data[6]),
     .prog_cmd          (slice_prog_cmd[6]),
     .prog_last         (slice_prog_last[6]),
+    .prog_read_taken   (prog_read_taken[6]),
+    .prog_program_taken (prog_program_taken[6]),
     .fill_valid        (fill6_valid),
     .fill_ready        (fill6_ready),
     .fill_data         (fill6_data),
@@ -809,6 +858,8 @@ module wce_top (
     .prog_data         (slice_prog_data[7]),
     .prog_cmd          (slice_prog_cmd[7]),
     .prog_last         (slice_prog_last[7]),
+    .prog_read_taken   (prog_read_taken[7]),
+    .prog_program_taken (prog_program_taken[7]),
     .fill_valid        (fill7_valid),
     .fill_ready        (fill7_ready),
     .fill_data         (fill7_data),
