@@ -100,8 +100,15 @@ module wce_regs #(
   logic [31:0] read_data;
   logic        irq_level;
 
+  logic        core_ready;
+
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
+
+  // The slave reads the core reset itself as well: core_alive and the acknowledge clear only a
+  // cycle after it asserts, and this side resets one or two cycles later still, so neither may
+  // start an access or answer one once the register file is in reset.
+  assign core_ready = core_rst_n && core_alive;
 
   // A write that is presented waits for its data and goes ahead of a read presented with it.
   always_ff @(posedge axil_clk) begin
@@ -118,11 +125,11 @@ module wce_regs #(
     end else begin
       case (axil_state)
         AXIL_IDLE: begin
-          if (core_alive && s_axil_awvalid && s_axil_wvalid) begin
+          if (core_ready && s_axil_awvalid && s_axil_wvalid) begin
             s_axil_awready <= 1'b1;
             s_axil_wready  <= 1'b1;
             axil_state     <= AXIL_WRITE_ACCEPT;
-          end else if (core_alive && !s_axil_awvalid && s_axil_arvalid) begin
+          end else if (core_ready && !s_axil_awvalid && s_axil_arvalid) begin
             s_axil_arready <= 1'b1;
             axil_state     <= AXIL_READ_ACCEPT;
           end
@@ -146,7 +153,7 @@ module wce_regs #(
         end
 
         AXIL_WAIT: begin
-          if (acknowledge_toggle == request_toggle) begin
+          if (core_ready && (acknowledge_toggle == request_toggle)) begin
             if (request_write) begin
               s_axil_bvalid <= 1'b1;
               axil_state    <= AXIL_WRITE_RESPONSE;
