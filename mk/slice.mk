@@ -5,9 +5,9 @@ SLICE_ORFS := $(SLICE_BUILD)/orfs
 SLICE_RESULTS := $(SLICE_ORFS)/results/asap7/wce_slice/base
 SLICE_RTL := $(shell tclsh flow/common/design_files.tcl designs/wce_slice.json)
 
-# six cores of its own
-SLICE_CPUS ?= 0-5
-SLICE_THREADS ?= 6
+# twelve cores, as the top
+SLICE_CPUS ?= 3-14
+SLICE_THREADS ?= 12
 SLICE_PIN := taskset -c $(SLICE_CPUS)
 
 # The platform resets DONT_USE_CELLS unless make's command line sets it. DFFHQx4 has no scan twin.
