@@ -160,7 +160,11 @@ stage to one ``core_clk`` cycle, and it has no hold relation to either
 clock. The host and fill ports accept nothing until the slices leave reset,
 one ``clk`` cycle after the ``core_clk`` domain (*Interface*, section Clocks
 and reset). A reset drops transfers in flight, and the host must issue again
-any read whose response had not completed.
+any read whose response had not completed. Once the register file is in
+reset, the AXI4-Lite slave raises no ready and gives no response until both
+domains are out of reset, so an access that is in its handshake then is
+dropped, and the master must be reset with the block or give that access
+up.
 
 Timing at the boundary
 ----------------------
@@ -283,20 +287,22 @@ Each channel controller takes the program stream of its slice.
 * The decoder must answer or abandon a request before the slice sends 255
   newer ones, so that a tag is never reused while an answer with it can
   still arrive. A slice sends one FILL_READ per merge attempt.
+* The fill time-out counts from the edge at which the controller takes the
+  FILL_READ's command beat at ``prog<n>_*`` (``prog<n>_valid`` and
+  ``prog<n>_ready`` high), on every channel. The controller may hold
+  ``prog<n>_ready`` low for as long as it needs before that edge, and the
+  decoder must then send each beat within ``FILL_TIMEOUT`` cycles of that
+  edge or of the beat before.
 * A PROGRAM has one command beat and 512 data beats. Sectors flagged in its
-  mask carry unspecified data and must be recorded as unreadable.
+  mask carry zeros and must be recorded as unreadable.
 * A read of the unit from flash that the host starts two or more cycles after
   the last PROGRAM beat was accepted must return the programmed data. A read
   that misses after a merge relies on this (*Interface*, section Ordering
   rules).
-* Channels 6 and 7 only: a read of the unit from flash that the host starts
-  after the PROGRAM's command beat was accepted, and before its last beat
-  was, must also return the programmed data, so the controller orders such a
-  read after the PROGRAM. The program streams of slices 6 and 7 pass a
-  two-entry stage of the block, so their merge can end, and a host read of
-  the unit miss, while up to two last beats of the PROGRAM still wait in the
-  stage for ``prog<n>_ready`` (Design review S13). The command beat leaves
-  at least 510 beats before the merge ends.
+* A merge ends, and the slice stops serving the unit from its log, only
+  after the controller has taken the PROGRAM's last beat at ``prog<n>_*``.
+  This holds on channels 6 and 7 too, whose beats pass a two-entry program
+  stage of the block on the way.
 * A reset of a slice also resets the decoder of its channel, and the slice's
   tag counter restarts at 0.
 
@@ -319,7 +325,9 @@ that the decoder could have corrected.
 
 Before the controller is powered down, software writes ``FLUSH`` with a bit
 for each slice and waits until every bit reads 0, which means each log is
-empty and every unit is in flash.
+empty and every unit is in flash. ``FLUSH[n]`` clears only once the channel
+controller has taken the last beat of the slice's last PROGRAM at
+``prog<n>_*``, on every channel, channels 6 and 7 included.
 
 Host
 ----

@@ -87,10 +87,10 @@ counter and every register, and drops any transfer in flight. It does not
 clear the SRAM contents, which are never read before they are written.
 
 When ``rst_n`` falls, the ``core_clk`` domain can enter reset up to two
-``clk`` cycles before the ``axil_clk`` domain. An AXI4-Lite access that is in
-its handshake then is dropped by the reset, and the slave starts no new
-access while the register file is in reset: ``awready``, ``wready`` and
-``arready`` are low until both domains are out of reset.
+``clk`` cycles before the ``axil_clk`` domain. Once the register file is in
+reset, the AXI4-Lite slave raises none of ``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` until both domains are out of reset,
+so an access that is in its handshake then is dropped with no response.
 
 The slice's own reset (``wce_slice.rst_n``) is synchronous and active low.
 A reset of one slice alone clears that slice as above.
@@ -263,14 +263,15 @@ A command starts with one command beat (``prog<n>_cmd`` = 1):
 FILL_READ has no data beats, so its command beat has ``prog<n>_last`` = 1.
 PROGRAM is followed by 512 data beats (``prog<n>_cmd`` = 0), sector 0 word 0
 first, with ``prog<n>_last`` on the 512th. Data beats of a sector that is
-flagged in the PROGRAM mask carry unspecified data.
+flagged in the PROGRAM mask carry zeros.
 
 The streams of slices 6 and 7 pass a two-entry stage of the top on their way
 to the port (*Specification*, section Top). A beat leaves the port at least
 one cycle after the slice sends it, and up to two beats wait in the stage
-while ``prog<n>_ready`` is low, so the merge in such a slice may end while its
-last PROGRAM beats still wait in the stage. The stream's order and content do
-not change.
+while ``prog<n>_ready`` is low. The stream's order and content do not
+change. The fill time-out and the end of a merge follow the channel's
+handshake at ``prog<n>_*`` on every slice, not the stage's handshake with
+the slice.
 
 Fill stream, one per slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,9 +326,11 @@ The fill of a merge fails, and the merge ends without PROGRAM, on any of:
 - ``last`` on a beat other than a sector's 64th, or a 64th beat without
   ``last``,
 - no fill beat of the current tag within ``FILL_TIMEOUT`` cycles of the
-  FILL_READ command beat being accepted, or of the previous fill beat. A
-  beat accepted exactly ``FILL_TIMEOUT`` edges after that edge is in time,
-  and one a cycle later is not.
+  edge at which the channel takes the FILL_READ command beat at
+  ``prog<n>_*`` (``prog<n>_valid`` and ``prog<n>_ready`` high), on every
+  slice, or of the previous fill beat. A beat accepted exactly ``FILL_TIMEOUT`` edges after
+  that edge is in time, and one a cycle later is not. The beat on the first
+  late edge is dropped and counted as a stray beat.
 
 A reset of a slice also resets the decoder of its channel, so no FILL_READ
 sent before the reset is answered after it. The tag counter restarts at 0.
@@ -438,8 +441,9 @@ Registers
 
 The register file is on ``core_clk``. All registers are 32 bits wide and
 have their reset values in the table. Fields lie in bits 15:0, except in
-``ID``, and every other bit reads 0. In each slice's block, offsets 0x14 to
-0x1C are unmapped.
+``ID``, and every other bit reads 0. Bits outside the fields read 0 and
+ignore writes, a write to an RO register is ignored, and ``WATERMARK`` reads
+back bits 5:0. In each slice's block, offsets 0x14 to 0x1C are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +472,8 @@ have their reset values in the table. Fields lie in bits 15:0, except in
      - ``FILL_TIMEOUT``
      - RW
      - 4096
-     - bits 15:0: fill time-out in ``clk`` cycles
+     - bits 15:0: fill time-out in ``clk`` cycles. 0 acts as 1. A write
+       applies at once, also to an outstanding fill.
    * - 0x010
      - ``FLUSH``
      - RW1S
@@ -494,7 +499,8 @@ have their reset values in the table. Fields lie in bits 15:0, except in
      - ``STATUS<n>``
      - RO
      - 0
-     - bits 5:0 occupancy, bit 8 merge busy, bit 9 fill error, bit 10
+     - bits 5:0 occupancy, bit 8 merge busy (a merge runs, from its start
+       until its entry is freed or its fill fails), bit 9 fill error, bit 10
        flush pending
    * - 0x104 + 0x20 n
      - ``APPENDS<n>``
@@ -522,11 +528,14 @@ have their reset values in the table. Fields lie in bits 15:0, except in
 8+n. A write to ``ERR_ACTION`` for a slice with no fill error does nothing.
 If bits n and 8+n are written together, the retry is taken, since it keeps
 the unit's data. ``ERR_ACTION`` reads 0.
-``WATERMARK`` reads back as written, and the slices take values of 0 or
-above 32 as 32.
+The slices take ``WATERMARK`` values of 0 or above 32 as 32.
 A ``FLUSH`` write sets the bits written as 1 and leaves the others.
 ``FLUSH[n]`` then stays set while slice n's log holds any sector, appended
-before the write or after it.
+before the write or after it. A merged unit stays in the log, and its merge
+stays busy, until the channel has taken its PROGRAM's last beat at
+``prog<n>_*``. ``FLUSH[n]``, ``STATUS<n>`` and ``MERGES<n>`` therefore show
+the merge's end only after that beat, on every slice, slices 6 and 7
+included, whose program stage holds up to two beats.
 ``CTRL.enable`` and ``WATERMARK`` only decide whether a merge starts, so a
 merge that runs when they change runs to its end.
 
@@ -553,19 +562,23 @@ the tail slot, once that slot is linked, and marks the unit's entry as
 merging. From then on new appends of the unit open a younger entry. The
 merge gathers the newest version of each offset from that entry's chain,
 reads the missing sectors from flash with one FILL_READ (none if all eight
-are present), and sends PROGRAM with all eight sectors. Once its last beat
-is accepted and no host read holds the entry, the entry and every slot of
-its chain are freed.
+are present), and sends PROGRAM with all eight sectors. Once the channel
+has taken its last beat at ``prog<n>_*`` and no host read holds the entry,
+the entry and every slot of its chain are freed.
 
 A unit whose eight sectors are in the log leaves within 900 cycles of the
 event that starts its merge (a ``FLUSH`` write reaching the slice, or the
 append that brings occupancy to the watermark), with no host reads in the
-slice, ``prog<n>_ready`` high and no other merge pending.
+slice, ``prog<n>_ready`` high and no other merge pending. At the top's ports
+that event is the ``FLUSH`` write's handshake on ``s_axil_*``, or the last
+host beat of the sector that brings occupancy to the watermark.
 
 If a merge's fill fails, the entry stays merging. ``ERR_ACTION`` bit n makes
 the next merge restart from the same entry, with a new FILL_READ and tag.
 Bit 8+n makes it program the unit at once, with the sectors that were not
-read flagged in the PROGRAM mask, and then free it as usual.
+read flagged in the PROGRAM mask, and then free it as usual. The action
+applies at the next merge start, which needs ``CTRL.enable`` and a trigger
+as above.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -593,16 +606,10 @@ Where requests meet on one unit or resource, the outcome is as follows.
        the merge ends
      - served from the log
    * - read of a unit under merge whose lookup comes after the merge ends
-       (accepted one or two cycles before the last PROGRAM beat, or queued
-       behind another read; for slices 6 and 7, whose program stage adds a
-       cycle, up to three cycles before the last beat at the port, and
-       also while that beat waits in the top's program stage)
+       (accepted one cycle before the last PROGRAM beat is taken at
+       ``prog<n>_*``, or queued behind another read)
      - order free: served from the log, or miss; flash then holds the
-       merged unit, which carries the same data. For slices 6 and 7 a miss
-       can reach the host before the channel controller has accepted the
-       PROGRAM's last beats, which then wait in the program stage; the
-       controller has accepted the PROGRAM's command beat by then
-       (*Integration*, section Channel controller)
+       merged unit, which carries the same data
    * - read accepted at the top at the last PROGRAM beat of a merge that
        included every version of the sector, or one cycle after it
      - order free: hit with the merged version, or miss
@@ -691,7 +698,7 @@ control).
    * - ``cfg_watermark``
      - in
      - 6
-     - ``WATERMARK``, 1 to 32
+     - ``WATERMARK`` (0 and values above 32 act as 32)
    * - ``cfg_fill_timeout``
      - in
      - 16
@@ -718,10 +725,18 @@ control).
      - 1 each
      - one-cycle pulse per event: sector linked, merge done, stray fill
        beat, failed merge
-   * - ``prog_*``, ``fill_*``
-     - 
+   * - ``prog_valid``, ``prog_ready``, ``prog_data``, ``prog_cmd``,
+       ``prog_last``, ``fill_*``
+     -
      -
      - as ``prog<n>_*`` and ``fill<n>_*`` of the top
+   * - ``prog_read_taken``, ``prog_program_taken``
+     - in
+     - 1 each
+     - one-cycle pulse in the cycle after the channel took, at
+       ``prog<n>_*`` of the top, the FILL_READ's command beat or the
+       PROGRAM's last beat; the fill time-out counts from the first, and
+       the merge ends a cycle after the second
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
      - 1, 1, 4, 4
@@ -731,31 +746,35 @@ control).
 The top's ``FLUSH[n]`` reads ``sts_flush_pending`` of slice n.
 
 The ordering rules above hold at the slice ports, with ``rq_*`` in place of
-the host read port and the ``in_linked`` pulse in place of a write's last
-beat. The slice looks a read up in the cycle after ``rq_*`` accepts it, so
-the window around a merge end is narrower than at the top:
+the host read port, the ``in_linked`` pulse in place of a write's last beat,
+and the edge at which ``prog_program_taken`` rises in place of the edge that
+takes the last PROGRAM beat. The slice looks a read up in the cycle after
+``rq_*`` accepts it, so the window around a merge end is narrower than at the
+top:
 
 .. list-table::
    :header-rows: 1
 
    * - Read accepted at ``rq_*``
      - Outcome
-   * - before the edge at which ``prog_*`` takes the last PROGRAM beat
+   * - at or before the edge at which ``prog_program_taken`` rises
      - served from the log
-   * - at that edge or one cycle after it
+   * - one or two cycles after that edge
      - order free: hit with the merged version, or miss
-   * - two or more cycles after it, for a merge that included every version
-       of the sector
+   * - three or more cycles after it, for a merge that included every
+       version of the sector
      - miss
 
 Status counters
 ~~~~~~~~~~~~~~~
 
 The slice keeps no event counter. It drives one registered pulse for each
-event, one ``clk`` cycle after the event; events in consecutive cycles give
-a pulse high in each of those cycles. The top's register file holds the four
-16-bit counters of each slice and adds 1 in every cycle that the slice's
-pulse is high. ``APPENDS<n>``, ``MERGES<n>``, ``STRAYS<n>`` and
+event, and events in consecutive cycles give a pulse high in each of those
+cycles. A pulse comes within three ``clk`` cycles of its event at the slice's
+ports (the ``in_linked`` pulse, the ``prog_program_taken`` pulse, the stray
+or failing fill beat, or the first late edge of a timed-out fill). The top's
+register file holds the four 16-bit counters of each slice and adds 1 in
+every cycle that the slice's pulse is high. ``APPENDS<n>``, ``MERGES<n>``, ``STRAYS<n>`` and
 ``FILL_ERRORS<n>`` read these counters. They clear with the ``core_clk``
 reset and wrap modulo 2^16. A count reaches its register one ``clk`` cycle
 after the pulse.

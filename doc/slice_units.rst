@@ -109,7 +109,8 @@ Assembly ports
      - high from ``mg_start`` until ``mg_done`` or ``mg_fail``
    * - ``mg_done``
      - out
-     - one-cycle pulse: the last PROGRAM beat was accepted
+     - one-cycle pulse, a register of the slice's ``prog_program_taken``:
+       the channel has taken the last PROGRAM beat
    * - ``mg_fail``
      - out
      - one-cycle pulse: the fill failed; no PROGRAM was sent
@@ -122,6 +123,11 @@ Assembly ports
    * - ``cfg_fill_timeout[15:0]``
      - in
      - from ``wce_csr``
+   * - ``prog_read_taken``, ``prog_program_taken``
+     - in
+     - slice ports: one-cycle pulses in the cycle after the channel took the
+       FILL_READ's command beat or the PROGRAM's last beat; the fill
+       time-out counts from the first
 
 Assembly bank A holds offsets 0 to 3 and bank B offsets 4 to 7; row
 ``64 (k mod 4) + w`` holds word ``w`` of offset ``k``. With nothing to fill,

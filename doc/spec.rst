@@ -62,9 +62,9 @@ tail). It marks that entry merging and walks the chain newest-first, one slot
 a cycle, recording for each offset the slot of its newest version. The
 assembly unit copies those sectors into two SRAM banks, reads any missing
 sectors from flash with one FILL_READ, and streams the full unit to the
-channel as a PROGRAM of 512 words. When the last PROGRAM word is accepted and
-no host read holds the entry, the entry and every slot of its chain are freed
-and the tail moves on.
+channel as a PROGRAM of 512 words. When the channel has taken the last
+PROGRAM word at its port and no host read holds the entry, the entry and
+every slot of its chain are freed and the tail moves on.
 
 Read
 ~~~~
@@ -218,7 +218,14 @@ selects, counts and valids (Design review S8).
    * - program stream
      - ``prog_valid`` (out), ``prog_ready`` (in), ``prog_data`` (out, 64),
        ``prog_cmd`` (out), ``prog_last`` (out)
-     - as ``prog<n>_*`` of the top, which they drive directly
+     - as ``prog<n>_*`` of the top, which they drive directly (slices 0 to
+       5) or through a program stage (slices 6 and 7)
+   * - beats taken
+     - ``prog_read_taken`` (in), ``prog_program_taken`` (in)
+     - one-cycle pulses in the cycle after the channel took, at
+       ``prog<n>_*``, the FILL_READ's command beat or the PROGRAM's last
+       beat; from a register of the top (slices 0 to 5) or from the
+       program stage (slices 6 and 7)
    * - fill stream
      - ``fill_valid`` (in), ``fill_ready`` (out), ``fill_data`` (in, 64),
        ``fill_last`` (in), ``fill_err`` (in), ``fill_tag`` (in, 8)
@@ -268,7 +275,7 @@ the command.
 FILL_READ is the command beat alone, with ``prog_last`` = 1. PROGRAM is
 followed by 512 data beats (``prog_cmd`` = 0), sector 0 word 0 first, with
 ``prog_last`` on the 512th. The data beats of a sector flagged in the PROGRAM
-mask carry no data of the unit (the slice sends zeros there).
+mask carry zeros.
 
 Fill stream
 ~~~~~~~~~~~
@@ -546,6 +553,14 @@ within ``FILL_TIMEOUT`` cycles ends the merge with ``mg_fail`` and no
 PROGRAM. No PROGRAM word leaves before the whole fill has arrived without
 fault, so a failed fill never reaches flash.
 
+The unit does not watch its own program port for the beats that matter to
+the merge. The time-out counts from ``prog_read_taken``, and ``mg_done`` is a
+register of ``prog_program_taken``. Both pulses report the channel's
+handshake at the chip's port, which for slices 6 and 7 lies behind the
+program stage. The time-out therefore does not run while a FILL_READ waits
+in the stage, and a merge does not end while its PROGRAM's last beats wait
+there.
+
 With a fill, the timeline is the FILL_READ command, the fill (up to 512
 beats, written into A and B as it arrives, while the present sectors are
 copied from the log in the gaps), then PROGRAM A and B.
@@ -595,8 +610,9 @@ merge busy, the sticky fill error, flush pending, and one registered pulse
 for each append linked, merge done, stray fill beat and failed merge. The
 slice keeps no counter: each count crosses the die on one wire, not 16
 (fix S12).
-``cfg_err_retry`` and ``cfg_err_skip`` clear the fill error and start the
-restart.
+``cfg_err_retry`` and ``cfg_err_skip`` clear the fill error, and the restart
+takes place at the next merge start, which needs ``CTRL.enable`` and a
+trigger.
 
 Top units
 ---------
@@ -666,6 +682,14 @@ A beat passes in one cycle at the earliest, and the stream runs at full rate
 while the port takes a beat every cycle. The command and last flags reset to
 0 and the data entries have no reset. Each stage resets with its slice.
 
+The stage also has two outputs, ``read_taken`` and ``program_taken``,
+registered from its handshake at ``prog<n>_*``: each is high for one cycle
+after the port takes a FILL_READ's command beat or a PROGRAM's last beat.
+They drive the slice's ``prog_read_taken`` and ``prog_program_taken``. For
+slices 0 to 5, whose streams go straight to the port, a register of the top
+forms the same two pulses from the port's handshake and resets with the
+slice.
+
 Registers (``wce_regs``) and reset synchronisers (``wce_rstsync``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -673,6 +697,12 @@ The AXI4-Lite slave runs on ``axil_clk`` and the register file on
 ``core_clk``. The two clocks are synchronous (section Clocks), so the paths
 between them are timed and need no synchronisers. ``rstsync`` holds one
 two-flop reset synchroniser per domain.
+
+The slave's idle and wait states also read the ``core_clk`` reset itself,
+not only the register file's alive flag and acknowledge toggle. Those clear
+a cycle after the reset asserts and the slave's own reset follows one or two
+cycles later, so without the direct term the slave could take or answer an
+access once the register file is in reset.
 
 The register file holds the four 16-bit event counters of each slice:
 appends, merges, stray fill beats and failed fills. Each counter adds 1 in
@@ -876,9 +906,11 @@ A reset of one domain alone does the following.
 * ``core_clk`` domain in reset, ``axil_clk`` domain out. This happens when
   ``rst_n`` falls, for up to two ``clk`` cycles, because the ``core_clk``
   synchroniser samples on every ``clk`` edge and the ``axil_clk`` one on
-  every second. An AXI4-Lite access in its handshake is dropped, and the
-  slave starts no new access: ``s_axil_awready``, ``s_axil_wready`` and
-  ``s_axil_arready`` stay low until both domains are out of reset.
+  every second. The slave raises no ready and gives no response once the
+  register file is in reset: ``s_axil_awready``, ``s_axil_wready``,
+  ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` do not rise
+  until both domains are out of reset. An access in its handshake then is
+  dropped.
 * ``axil_clk`` domain in reset, ``core_clk`` domain out. This happens when
   ``rst_n`` rises, for one or two ``clk`` cycles. The AXI4-Lite port accepts
   nothing and ``s_axil_irq`` is low. The register file, the slices and their
