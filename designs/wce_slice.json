@@ -48,7 +48,7 @@
       "+test=younger",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=7"
+      "+test=stage +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

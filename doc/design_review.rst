@@ -388,40 +388,37 @@ and they have no fault patch.
        run of 2026-12-24 16:41). The route of channel a-b is row S6
    * - S13
      - The program stage of S10 accepts a slice's beat before the channel
-       controller does. A merge in slice 6 or 7 ends, and frees its entry,
-       once its last PROGRAM beat enters the stage, so while
-       ``prog<n>_ready`` is low a host read of the unit can miss, and the host
-       can start its flash read, before the controller has the PROGRAM's last
-       beats. The Integration rule that a flash read started two or more
-       cycles after the last beat returns the programmed data then does not
-       cover that read. Found by reading the stage against the ordering rules
-       of *Interface*. With ``prog6_ready`` held low over the last two
-       beats, the first read of the unit in the top bench that misses is
-       accepted 63 cycles after the port took the 510th data beat, and the
-       reference model, which kept the unit's versions in the log until the
-       last beat crossed the port, rejected that miss.
-     - medium
-     - The rule for channels 6 and 7 extends to reads started after the
-       PROGRAM's command beat was accepted: the controller orders them after
-       the PROGRAM (*Integration*, section Channel controller; *Interface*,
-       section Ordering rules). The command beat leaves at least 510 beats
-       before the merge ends. No cycle or entry of the stage changes. The
-       reference model lets a read of slice 6 or 7 miss from the edge at
-       which the port took all but the last two data beats of the PROGRAM
-       that takes its version.
+       controller does. A merge in slice 6 or 7 ended, and freed its entry,
+       once its last PROGRAM beat entered the stage, so while
+       ``prog<n>_ready`` was low a host read of the unit could miss, and the
+       host could start its flash read, before the controller had the
+       PROGRAM's last beats. The same handshake cleared ``FLUSH[n]``, counted
+       ``MERGES<n>`` and started the fill time-out while the FILL_READ still
+       waited in the stage. Found first by reading the stage against the
+       ordering rules of *Interface*, and again as three failing cases on
+       ``FLUSH``, ``STATUS``, ``MERGES`` and the time-out.
+     - high
+     - The slice takes the two beats that matter to a merge from the
+       channel's handshake at ``prog<n>_*``, reported by the top one cycle
+       later on ``prog_read_taken`` and ``prog_program_taken``: from a
+       register beside the port for slices 0 to 5 and from the program stage
+       for slices 6 and 7 (*Specification*, sections Assembly and Program
+       stages). The fill time-out counts from the first, and the merge ends
+       a cycle after the second, so a read of the unit is served from the
+       log until the channel has the whole PROGRAM, on every slice. The
+       reference model judges slices 6 and 7 as it judges slices 0 to 5.
      - top ``+test=merge``: in slices 6 and 7 a PROGRAM of ten sectors
-       whose command beat waits 640 cycles at the port, longer than a
-       PROGRAM streams, and whose last two beats then wait 300 cycles in the
-       stage; of 39 reads of the unit in each slice, 19 miss while those
-       beats wait, and the run fails if none does. Every run fails a miss
-       whose version the log still holds unless the port has accepted the
-       command beat of the PROGRAM that takes it, and serves the host's
-       flash read after each miss behind that PROGRAM, as the controller
-       orders it: flash must then hold the merged sector or a newer one.
-       A stage of 1,024 entries in place of ``wce_pstage`` fails the first
-       check; a flash read served ahead of the PROGRAM fails the second
-     - fixed in the documents: ``+test=merge`` passes (sign-off bench, top,
-       run of 2026-12-24 16:41)
+       whose command beat waits 640 cycles at the port and whose last two
+       beats then wait 300 cycles in the stage; the run fails if a read of
+       the unit misses while those beats wait, or if none is made then. Top
+       ``+test=registers`` ends with a flush whose last two beats wait 300
+       cycles (``FLUSH[n]``, ``STATUS<n>`` and ``MERGES<n>`` must read as for
+       a running merge on slices 2, 6 and 7) and with FILL_READs held at the
+       port and answered on the first edge after it. Slice ``+test=stage``
+       runs the slice behind a model of the stage. Fault patches
+       ``asm_own_handshake`` and ``pstage_slice_handshake``
+     - fixed: the runs named pass (sign-off bench of both levels, runs of
+       2026-12-26)
 
 The first review left out one finding of its budget reading and held the
 chain-index lookup depth to be the designers' choice. The requirements fix

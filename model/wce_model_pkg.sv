@@ -28,8 +28,9 @@ package wce_model_pkg;
   // A fill failure shows in the status within this many cycles.
   localparam int FAIL_REPORT_CYCLES = 16;
 
-  // The time-out is stated in cycles without a reference edge: a gap this
-  // much shorter must pass, and a silence this much longer must fail.
+  // Slow and silent answers keep this margin from the time-out's exact edge:
+  // a gap this much shorter must pass, and a silence this much longer must
+  // fail. The exact and late answers test the edge itself.
   localparam int TIMEOUT_MARGIN = 8;
 
   // A merge shows its first command beat within this many cycles of its
@@ -44,7 +45,9 @@ package wce_model_pkg;
     FILL_LONG,
     FILL_TIMEOUT,
     FILL_STALE,
-    FILL_SLOW
+    FILL_SLOW,
+    FILL_EXACT,
+    FILL_LATE
   } fill_kind_e;
 
   // merge progress as seen at the ports
@@ -131,7 +134,6 @@ package wce_model_pkg;
     longint      accept_edge;
     longint      link_edge;
     longint      gone_edge;
-    longint      stage_edge;
 
     function new(logic [31:0] unit, int offset, int index, int unsigned content);
       this.unit        = unit;
@@ -142,7 +144,6 @@ package wce_model_pkg;
       this.accept_edge = -1;
       this.link_edge   = -1;
       this.gone_edge   = -1;
-      this.stage_edge  = -1;
     endfunction
   endclass
 
@@ -184,7 +185,6 @@ package wce_model_pkg;
     int unsigned  fill_content[SECTORS];
     int           fill_beats;
     int           beat;
-    longint       stage_edge;
   endclass
 
   class wce_read;
@@ -349,8 +349,8 @@ package wce_model_pkg;
 
       stop = 1'b0;
       foreach (offsets[i]) begin
-        // only a good or slow answer carries the flash contents
-        if (kind == FILL_GOOD || kind == FILL_SLOW) begin
+        // only a good, slow or exact answer carries the flash contents
+        if (kind == FILL_GOOD || kind == FILL_SLOW || kind == FILL_EXACT) begin
           content = flash.read(unit, offsets[i]);
         end else begin
           content = flash.new_content();
@@ -360,7 +360,7 @@ package wce_model_pkg;
           beat.last  = (w == SECTOR_WORDS - 1);
           beat.err   = 1'b0;
           beat.tag   = tag;
-          beat.stray = (kind == FILL_STALE);
+          beat.stray = (kind == FILL_STALE) || (kind == FILL_LATE);
           beat.fault = 1'b0;
           beat.gap   = (gap_max == 0) ? 0 : $urandom_range(gap_max);
           if (i == 0 && w == 0) begin
@@ -368,6 +368,15 @@ package wce_model_pkg;
           end
           if (kind == FILL_SLOW && w == 0) begin
             beat.gap = timeout - TIMEOUT_MARGIN;
+          end
+
+          // Exact answers count from the edge of the command beat or of the previous beat: each
+          // sector's first beat comes FILL_TIMEOUT edges later (in time), or one edge after that.
+          if (kind == FILL_EXACT && w == 0) begin
+            beat.gap = (timeout > 0) ? timeout - 1 : 0;
+          end
+          if (kind == FILL_LATE && i == 0 && w == 0) begin
+            beat.gap = timeout;
           end
           if (i == fault_index && kind == FILL_ERR && w == SECTOR_WORDS - 1) begin
             beat.err   = 1'b1;
@@ -450,8 +459,8 @@ package wce_model_pkg;
     bit link_pulse;
 
     // Reads accepted up to this many cycles after the last PROGRAM beat may
-    // still hit, at the slice and through the top alike (Interface,
-    // Ordering rules).
+    // still hit: 2 at the slice, 1 through the top (Interface, Ordering
+    // rules and the slice's read window).
     int free_grace;
 
     // Through the top the fill-error status is read over AXI4-Lite, which
@@ -460,17 +469,10 @@ package wce_model_pkg;
     int words_per_beat;
     int response_beats;
 
-    // Behind a program stage of the top this many last beats of a PROGRAM
-    // may still wait for prog_ready when the slice ends its merge. The
-    // merge ends in the slice one edge after the port has taken all the
-    // others at the earliest. 0 where the slice drives its port, and the
-    // merge ends at the last beat.
-    int program_stage_entries;
-
-    // Edges from a read's acceptance to the slice's request register: 2
-    // through the top (its read buffer and request register), 0 at the
-    // slice. A read accepted up to this many cycles before the merge ends
-    // in the slice looks the unit up after that end, and may miss
+    // Edges from a read's acceptance to its acceptance at rq_*: 2 through
+    // the top (its read buffer and request register), 0 at the slice. A
+    // read that reaches rq_* at or before the edge of the last PROGRAM beat
+    // is served from the log, and one that reaches it later may miss
     // (Interface, Ordering rules).
     int request_edges;
 
@@ -529,7 +531,6 @@ package wce_model_pkg;
       this.link_pulse     = link_pulse;
       this.free_grace     = free_grace;
       this.report_slack   = 0;
-      this.program_stage_entries = 0;
       this.request_edges  = 0;
       this.words_per_beat = words_per_beat;
       this.response_beats = SECTOR_WORDS / words_per_beat;
@@ -649,10 +650,11 @@ package wce_model_pkg;
       return version.accept_edge >= 0 && version.accept_edge < now;
     endfunction
 
-    // From the edge of its last PROGRAM beat a version may have left the
-    // log, and after the grace it has: order free in between.
+    // A read accepted now reaches rq_* after the last PROGRAM beat that
+    // takes this version, so it may miss the version, and after the grace it
+    // must: order free in between.
     function bit leaving_at(wce_version version, longint now);
-      return version.gone_edge >= 0 && now >= version.gone_edge;
+      return version.gone_edge >= 0 && now + request_edges > version.gone_edge;
     endfunction
 
     function bit gone_at(wce_version version, longint now);
@@ -813,7 +815,6 @@ package wce_model_pkg;
       merge.action     = ACTION_NONE;
       merge.fill_beats = 0;
       merge.beat       = 0;
-      merge.stage_edge = -1;
 
       // A merge takes the versions linked before it started, and the start
       // lies after the previous merge's end and after its trigger could hold.
@@ -896,6 +897,11 @@ package wce_model_pkg;
       kind = channel.request(unit, mask, tag, fill_timeout);
       if (kind == FILL_TIMEOUT || kind == FILL_STALE) begin
         expect_failure(now + fill_timeout - TIMEOUT_MARGIN, now + fill_timeout + FAIL_REPORT_CYCLES);
+      end
+
+      // The late beat's edge ends the fill, and the whole answer comes as strays.
+      if (kind == FILL_LATE) begin
+        expect_failure(now + fill_timeout + 1, now + fill_timeout + FAIL_REPORT_CYCLES);
       end
       return "";
     endfunction
@@ -1026,9 +1032,6 @@ package wce_model_pkg;
         return fail($sformatf("PROGRAM unit %08h beat %0d has last = %0b", merge.unit, merge.beat, last));
       end
       merge.beat++;
-      if (program_stage_entries > 0 && merge.beat == UNIT_WORDS - program_stage_entries) begin
-        merge.stage_edge = now;
-      end
       if (merge.beat == UNIT_WORDS) begin
         finish_merge(now);
       end
@@ -1042,8 +1045,7 @@ package wce_model_pkg;
       wce_version kept[$];
       prefix = merge.candidates[0];
       for (int i = 0; i < prefix.length; i++) begin
-        merge.chain[i].gone_edge  = now;
-        merge.chain[i].stage_edge = merge.stage_edge;
+        merge.chain[i].gone_edge = now;
         recent_gone.push_back(merge.chain[i]);
         void'(chains[merge.unit].versions.pop_front());
       end
@@ -1173,58 +1175,23 @@ package wce_model_pkg;
       end
     endfunction
 
-    // Earliest edge at which the merge that takes this version ended in the
-    // slice, or -1 while it cannot have ended. Without a program stage the
-    // merge ends at the last PROGRAM beat at the port. Behind a stage it
-    // ends when the stage takes the slice's last beat, which is one edge
-    // after the port took all but the stage's last beats at the earliest,
-    // and may come before the port's last beat.
-    function longint merge_end_earliest(wce_version version);
-      int shortest;
-      if (program_stage_entries == 0) begin
-        return version.gone_edge;
-      end
-      if (version.stage_edge >= 0) begin
-        return version.stage_edge + 1;
-      end
-      if (!merge_in(MERGE_PROGRAMMING)) begin
-        return -1;
-      end
-      if (merge.unit != version.unit || merge.stage_edge < 0) begin
-        return -1;
-      end
-      // the version is in every cut that the merge may have taken
-      shortest = UNIT_WORDS;
-      foreach (merge.candidates[i]) begin
-        if (merge.candidates[i].length < shortest) begin
-          shortest = merge.candidates[i].length;
-        end
-      end
-      for (int i = 0; i < shortest; i++) begin
-        if (merge.chain[i] == version) begin
-          return merge.stage_edge + 1;
-        end
-      end
-      return -1;
-    endfunction
-
-    // A read that the log holds a version for may miss once its lookup in
-    // the slice can come after the end of the merge that takes that
-    // version (Interface, Ordering rules: order free). The lookup comes
-    // request_edges after the acceptance: through the top a read accepted
-    // one or two cycles before the last PROGRAM beat. A queued read looks
-    // up after the earlier reads, and before its own first beat. A miss of
-    // a read whose lookup comes before that end still fails.
+    // A read that the log holds a version for may miss once it reaches rq_*
+    // after the last PROGRAM beat that takes that version, request_edges
+    // after its acceptance: through the top a read accepted one cycle
+    // before that beat, at the slice one accepted a cycle after it. A queued
+    // read looks up after the earlier reads, and before its own first beat.
+    // A miss of a read that reached rq_* at or before that beat fails
+    // (Interface, Ordering rules).
     function bit miss_allowed(wce_read read, longint now);
       longint ended;
-      ended = merge_end_earliest(read.required);
+      ended = read.required.gone_edge;
       if (ended < 0) begin
         return 1'b0;
       end
       if (read.queued) begin
         return ended < now;
       end
-      return read.accept_edge + request_edges >= ended;
+      return read.accept_edge + request_edges > ended;
     endfunction
 
     function string describe_read(wce_read read);
@@ -1469,9 +1436,6 @@ package wce_model_pkg;
         slices[n].report_slack = 200;
         slices[n].request_edges = 2;
       end
-      // slices 6 and 7 reach their ports through the two-entry program stage
-      slices[6].program_stage_entries = 2;
-      slices[7].program_stage_entries = 2;
       host_slice     = -1;
       response_slice = -1;
     endfunction

@@ -128,3 +128,7 @@ reason = "the slice has no reset synchroniser or other test logic: its reset com
 [[fault]]
 patch = "tests/bench_faults/s12_stray_pulse_lost.patch"
 fails = "bench:run/test=stale"
+
+[[fault]]
+patch = "tests/bench_faults/asm_own_handshake.patch"
+fails = "bench:run/test=stage,seed=7"

@@ -146,8 +146,8 @@ patch = "tests/bench_faults/latency_extra_stage.patch"
 fails = "bench:run/test=latency"
 
 # The same late lookup must also fail the merge run's reads timed around the last PROGRAM beat:
-# a miss three or four cycles early lies outside the window that Interface, section Ordering
-# rules, leaves free.
+# a miss two cycles early lies outside the window that Interface, section Ordering rules,
+# leaves free.
 [[fault]]
 name = "latency_extra_stage_merge_window"
 patch = "tests/bench_faults/latency_extra_stage.patch"
@@ -164,3 +164,15 @@ fails = "bench:run/test=steer"
 [[fault]]
 patch = "tests/bench_faults/s12_counts_edges.patch"
 fails = "bench:run/test=merge"
+
+[[fault]]
+patch = "tests/bench_faults/asm_own_handshake.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/bench_faults/pstage_slice_handshake.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/bench_faults/axil_core_alive_only.patch"
+fails = "bench:run/test=reset"

@@ -45,6 +45,8 @@ module wce_slice_tb;
   logic [63:0] prog_data;
   logic        prog_cmd;
   logic        prog_last;
+  logic        prog_read_taken;
+  logic        prog_program_taken;
   logic        fill_valid;
   logic        fill_ready;
   logic [63:0] fill_data;
@@ -57,6 +59,60 @@ module wce_slice_tb;
   logic [3:0]  scan_out;
 
   wce_slice dut (.*);
+
+  // program port at the channel, behind the stage with +stage
+  logic        channel_valid;
+  logic        channel_ready;
+  logic [63:0] channel_data;
+  logic        channel_cmd;
+  logic        channel_last;
+
+  // Program stage of slices 6 and 7 (+stage): up to two beats wait between the slice and the
+  // channel, and the slice's ready is a register of the stage's count, as in the top.
+  typedef struct packed {
+    logic [63:0] data;
+    logic        cmd;
+    logic        last;
+  } stage_beat_t;
+
+  bit          through_stage;
+  stage_beat_t stage_beats[$];
+  logic        stage_valid;
+  logic        stage_ready;
+  stage_beat_t stage_head;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_beats.delete();
+    end else begin
+      if (stage_valid && channel_ready) begin
+        void'(stage_beats.pop_front());
+      end
+      if (prog_valid && stage_ready) begin
+        stage_beats.push_back('{prog_data, prog_cmd, prog_last});
+      end
+    end
+    stage_valid <= stage_beats.size() != 0;
+    stage_ready <= rst_n && stage_beats.size() < 2;
+    stage_head  <= (stage_beats.size() != 0) ? stage_beats[0] : '0;
+  end
+
+  assign prog_ready    = through_stage ? stage_ready : channel_ready;
+  assign channel_valid = through_stage ? stage_valid : prog_valid;
+  assign channel_data  = through_stage ? stage_head.data : prog_data;
+  assign channel_cmd   = through_stage ? stage_head.cmd : prog_cmd;
+  assign channel_last  = through_stage ? stage_head.last : prog_last;
+
+  // beats taken by the channel, a cycle later, as the top reports them
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      prog_read_taken    <= 1'b0;
+      prog_program_taken <= 1'b0;
+    end else begin
+      prog_read_taken    <= channel_valid && channel_ready && channel_cmd && channel_last;
+      prog_program_taken <= channel_valid && channel_ready && !channel_cmd && channel_last;
+    end
+  end
 
   typedef struct {
     logic [31:0] unit;
@@ -117,6 +173,10 @@ module wce_slice_tb;
   logic [15:0] merges_counted;
   logic [15:0] strays_counted;
   logic [15:0] fill_errors_counted;
+
+  // merges that the channel had finished by the previous edge and the one before
+  int          merges_previous;
+  int          merges_settled;
 
   // figures
   bit     count_stalls;
@@ -264,27 +324,27 @@ module wce_slice_tb;
     scan_in          = 4'd0;
 
     if (!rst_n) begin
-      in_valid   = 1'b0;
-      in_hdr     = 1'b0;
-      in_data    = 64'd0;
-      rq_valid   = 1'b0;
-      rq_unit    = 32'd0;
-      rq_offset  = 3'd0;
-      rq_tag     = 8'd0;
-      rr_ready   = 1'b0;
-      prog_ready = 1'b0;
-      fill_valid = 1'b0;
-      fill_data  = 64'd0;
-      fill_last  = 1'b0;
-      fill_err   = 1'b0;
-      fill_tag   = 8'd0;
+      in_valid      = 1'b0;
+      in_hdr        = 1'b0;
+      in_data       = 64'd0;
+      rq_valid      = 1'b0;
+      rq_unit       = 32'd0;
+      rq_offset     = 3'd0;
+      rq_tag        = 8'd0;
+      rr_ready      = 1'b0;
+      channel_ready = 1'b0;
+      fill_valid    = 1'b0;
+      fill_data     = 64'd0;
+      fill_last     = 1'b0;
+      fill_err      = 1'b0;
+      fill_tag      = 8'd0;
       return;
     end
     drive_ingress();
     drive_reads();
     drive_fill();
-    rr_ready   = !rr_hold && chance(rr_ready_percent);
-    prog_ready = !prog_hold && chance(prog_ready_percent);
+    rr_ready      = !rr_hold && chance(rr_ready_percent);
+    channel_ready = !prog_hold && chance(prog_ready_percent);
   endfunction
 
   // observation
@@ -318,6 +378,8 @@ module wce_slice_tb;
     merges_counted      = '0;
     strays_counted      = '0;
     fill_errors_counted = '0;
+    merges_previous     = 0;
+    merges_settled      = 0;
   endfunction
 
   // One count per cycle with the pulse high. A pulse follows its event by one
@@ -389,8 +451,8 @@ module wce_slice_tb;
   function void trace();
     slice_status_t now_status;
     now_status = status();
-    if (prog_valid && prog_ready && prog_cmd) begin
-      $display("%0d: command %016h", cycle, prog_data);
+    if (channel_valid && channel_ready && channel_cmd) begin
+      $display("%0d: command %016h", cycle, channel_data);
     end
     if (in_linked) begin
       $display("%0d: linked", cycle);
@@ -416,8 +478,9 @@ module wce_slice_tb;
   endfunction
 
   function void sample();
-    fill_beat_t beat;
-    bit         refused;
+    fill_beat_t         beat;
+    bit                 refused;
+    logic signed [15:0] merges_ahead;
 
     if (!rst_n) begin
       sample_reset();
@@ -432,6 +495,16 @@ module wce_slice_tb;
       return;
     end
     count_events();
+
+    // The merge pulse comes a cycle after the merge end, which follows the channel's edge of the
+    // last PROGRAM beat, so it never runs ahead of the merges finished two edges back.
+    merges_settled  = merges_previous;
+    merges_previous = model.merges;
+    merges_ahead    = 16'(merges_settled) - merges_counted;
+    if (merges_ahead < 0) begin
+      fail($sformatf("merge pulse %0d before the channel took the last PROGRAM beat (%0d merges two edges back)",
+                     merges_counted, merges_settled));
+    end
     if (cycle > cycle_limit) begin
       fail($sformatf("watchdog: the run passed %0d cycles; %s", cycle_limit, model.describe()));
     end
@@ -439,8 +512,8 @@ module wce_slice_tb;
     if (verbose) begin
       trace();
     end
-    if (prog_valid && prog_ready) begin
-      check(model.prog_beat(cycle, prog_data, prog_cmd, prog_last));
+    if (channel_valid && channel_ready) begin
+      check(model.prog_beat(cycle, channel_data, channel_cmd, channel_last));
     end
     if (fill_valid && fill_ready) begin
       beat = model.channel.accepted();
@@ -480,7 +553,7 @@ module wce_slice_tb;
     in_ready_seen  = in_ready;
     refused_cycles = refused ? refused_cycles + 1 : 0;
     count_stall(refused);
-    check(model.tick(cycle, refused, refused_cycles, prog_ready));
+    check(model.tick(cycle, refused, refused_cycles, channel_ready));
     check(model.check_status(cycle, status()));
 
     // the slice takes fill beats at any time outside reset
@@ -653,6 +726,9 @@ module wce_slice_tb;
     int cycles;
     cycles = int'(model.last_end_edge - event_edge);
     $display("merge of %s: %0d cycles from the event to the last PROGRAM beat", what, cycles);
+    if (cycles <= 0) begin
+      fail($sformatf("merge of %s ended before its event, so the case is not exercised", what));
+    end
     if (cycles > 900) begin
       fail($sformatf("merge of %s took %0d cycles, over the 900-cycle bound", what, cycles));
     end
@@ -684,6 +760,10 @@ module wce_slice_tb;
     event_edge = flush_seen_edge;
     wait_merges(1, 5000);
     report_merge_cycles(event_edge, "a unit written in order");
+
+    // The flush clears once the log is empty, which comes after the last
+    // PROGRAM beat, so the next unit waits for it to be taken as its own.
+    wait_quiet(5000);
 
     // flush of a unit with rewrites, so the walk is longer
     unit = 32'h0000_2000;
@@ -1000,19 +1080,22 @@ module wce_slice_tb;
       wait_log_empty(30000);
       wait_quiet(5000);
     end
-    read_at_merge_end();
+    read_at_merge_end(0);
+    read_at_merge_end(1);
     drain_and_finish();
   endtask
 
   // Design review R3, second stage: a read is accepted at the edge of the
-  // last PROGRAM beat, so its lookup hits the entry that the merge end
-  // frees at the next edge, before any pin holds it. The waiting append
-  // then takes the oldest slot, which holds the offset read; only the
-  // check stage's re-read of the valid bits keeps the read off that slot.
-  task automatic read_at_merge_end();
+  // last PROGRAM beat, which must hit, or one edge later, order free. The
+  // merge end follows that beat by a register or two, so one of the two
+  // reads looks up the entry just before it is freed and before any pin
+  // holds it. The waiting append then takes the oldest slot, which holds the
+  // offset read; only the check stage's re-read of the valid bits keeps the
+  // read off that slot.
+  task automatic read_at_merge_end(int delay);
     logic [31:0] unit;
     watermark_setting = 32;
-    unit              = 32'h0005_1000;
+    unit              = 32'h0005_1000 + 32'h100 * delay;
     write_unit(unit);
     for (int u = 1; u < 4; u++) begin
       write_unit(unit + u);
@@ -1024,17 +1107,22 @@ module wce_slice_tb;
       @(sampled);
     end
     prog_hold = 1'b1;
-    while (!(prog_valid && !prog_cmd && prog_last)) begin
+    while (!(channel_valid && !channel_cmd && channel_last)) begin
       @(sampled);
     end
     wait_cycles(4);
 
-    // release it in the cycle that presents the read
+    // release it, and present the read in that cycle or the next
     prog_hold = 1'b0;
+    repeat (delay) begin
+      @(sampled);
+    end
     read_sector(unit, 0);
     @(sampled);
-    if (model.merge_open() || model.reads.size() == 0 || model.reads[$].accept_edge != cycle) begin
-      fail("the read was not accepted at the edge of the last PROGRAM beat, so the case is not exercised");
+    if (model.merge_open() || model.reads.size() == 0 || model.reads[$].accept_edge != cycle
+        || model.last_end_edge != cycle - delay) begin
+      fail($sformatf("the read was not accepted %0d edges after the last PROGRAM beat, so the case is not exercised",
+                     delay));
     end
     wait_reads_idle(5000);
     pulse_flush();
@@ -1055,6 +1143,9 @@ module wce_slice_tb;
 
   // merge one unit with a planned fill fault; returns once it is reported
   task automatic fault_merge(logic [31:0] unit, int offsets[$], fill_kind_e kind, int sector);
+    // A sector written as the previous merge ends may still meet that flush and merge before the
+    // fault is planned, since the flush clears only once the log is empty.
+    wait_quiet(5000);
     foreach (offsets[i]) begin
       write_sector(unit, offsets[i]);
     end
@@ -1310,6 +1401,93 @@ module wce_slice_tb;
     drain_and_finish();
   endtask
 
+  // The channel holds the last PROGRAM beats in the stage. For the channel the merge has not
+  // ended, so the slice keeps its flush, busy and occupancy status and sends no merge pulse.
+  task automatic hold_last_beats(logic [31:0] unit, int waiting, int cycles);
+    logic [15:0] merges_held;
+
+    while (!programming(unit, UNIT_WORDS - waiting)) begin
+      @(sampled);
+    end
+    prog_hold = 1'b1;
+    while (stage_beats.size() != waiting || !stage_beats[waiting - 1].last) begin
+      @(sampled);
+    end
+    merges_held = merges_counted;
+    repeat (cycles) begin
+      @(sampled);
+      if (!channel_valid || !sts_flush_pending || !sts_merge_busy || sts_occupancy != model.live.size()
+          || sts_merge_event || merges_counted != merges_held) begin
+        fail({$sformatf("%0d last beats wait in the stage, but flush pending %0b, merge busy %0b, ",
+                        waiting, sts_flush_pending, sts_merge_busy),
+              $sformatf("occupancy %0d of %0d, merge pulse %0b, %0d merges counted (%0d before)",
+                        sts_occupancy, model.live.size(), sts_merge_event, merges_counted, merges_held)});
+      end
+    end
+    prog_hold = 1'b0;
+  endtask
+
+  // Program stage of slices 6 and 7 (+stage): the channel takes each beat later than the slice
+  // hands it over, and the fill time-out and the merge end follow the channel.
+  task automatic test_stage();
+    logic [31:0] unit;
+    int          offsets[$];
+
+    // last PROGRAM beats held in the stage, two and then one
+    watermark_setting = 32;
+    for (int waiting = 2; waiting > 0; waiting--) begin
+      unit = 32'h000B_0000 + 32'h100 * waiting;
+      write_unit(unit);
+      wait_quiet(5000);
+      pulse_flush();
+      hold_last_beats(unit, waiting, 40);
+      wait_log_empty(5000);
+      wait_quiet(5000);
+    end
+
+    // FILL_READ held in the stage for six time-outs, then answered at the time-out exactly
+    timeout_setting = 50;
+    write_sector(32'h000B_1000, 0);
+    wait_quiet(5000);
+    prog_hold = 1'b1;
+    model.channel.plan_fault(FILL_EXACT, 0);
+    pulse_flush();
+    while (!(stage_valid && stage_head.cmd)) begin
+      @(sampled);
+    end
+    wait_cycles(6 * timeout_setting);
+    if (sts_fill_error || fill_errors_counted != 16'(model.fill_errors)) begin
+      fail("the fill timed out while its FILL_READ waited in the stage");
+    end
+    prog_hold = 1'b0;
+    wait_log_empty(5000);
+    wait_quiet(5000);
+
+    // a time-out of one cycle, with a fill beat at every edge after the command
+    timeout_setting = 1;
+    write_sector(32'h000B_1100, 3);
+    wait_quiet(5000);
+    model.channel.plan_fault(FILL_EXACT, 0);
+    pulse_flush();
+    wait_log_empty(5000);
+    wait_quiet(5000);
+
+    // the first beat one edge after the time-out, so the fill fails and the answer is stray
+    timeout_setting = 20;
+    offsets         = '{0, 1, 2, 4, 5, 6, 7};
+    fault_merge(32'h000B_1200, offsets, FILL_LATE, 0);
+    timeout_setting = 4096;
+    while (!model.channel.idle()) begin
+      @(sampled);
+    end
+    pulse_action(1'b0);
+    wait_log_empty(5000);
+
+    read_at_merge_end(0);
+    read_at_merge_end(1);
+    test_random();
+  endtask
+
   // seeded random mix of appends, reads, flushes, faults and back-pressure
   task automatic test_random();
     model.channel.latency_max   = 20;
@@ -1348,8 +1526,9 @@ module wce_slice_tb;
                           "an append of the tail unit, on a tail slot not yet linked, and during a stream of ",
                           "the unit's sectors; every sector written is programmed or read back exactly once"};
       "r3":       return {"design review R3: read return is held across a merge end while an append waits for ",
-                          "the freed slot, also with the merged unit in another chain entry, and a read is ",
-                          "accepted at the last PROGRAM beat; every returned word matches the model"};
+                          "the freed slot, also with the merged unit in another chain entry, and reads are ",
+                          "accepted at the last PROGRAM beat and one cycle after it; every returned word ",
+                          "matches the model"};
       "r5":       return {"design review R5: fill err, early last, no last at beat 64 and time-out each end ",
                           "the merge with no PROGRAM and hold merges until ERR_ACTION; retry refetches, skip ",
                           "programs the missing offsets flagged in the mask; stray beats are dropped and counted"};
@@ -1364,6 +1543,11 @@ module wce_slice_tb;
                           "after are served"};
       "random":   return {"seeded random appends, reads, flushes, watermarks, fill faults and back-pressure ",
                           "against the reference model, with merges disabled for 300 cycles"};
+      "stage":    return {"program stage of slices 6 and 7 between the port and the channel: last PROGRAM ",
+                          "beats held in the stage keep flush pending, merge busy and occupancy and give no ",
+                          "merge pulse; a FILL_READ held for six time-outs does not time out; fill beats ",
+                          "exactly FILL_TIMEOUT edges after the channel took the command are in time and one ",
+                          "edge later fail; then the reads at the last beat and the seeded random run"};
       default:    return "";
     endcase
   endfunction
@@ -1374,12 +1558,13 @@ module wce_slice_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    through_stage = $test$plusargs("stage") || (test == "stage");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
 
     flash  = new();
-    model  = new("slice", flash, 1'b1, 1, 1);
+    model  = new("slice", flash, 1'b1, 2, 1);
     failed             = 1'b0;
     started            = 1'b0;
     reset_cycles       = 6;
@@ -1429,6 +1614,7 @@ module wce_slice_tb;
       "younger":  test_younger();
       "reset":    test_reset();
       "random":   test_random();
+      "stage":    test_stage();
       default:    fail($sformatf("unknown test %s", test));
     endcase
   end

@@ -272,6 +272,7 @@ module wce_top_tb;
   longint prog_hold_until [8];  // prog<n>_ready stays low before this edge
   bit     prog_hold_armed [8];  // hold once only the program stage's last beats are left
   longint prog_hold_edge  [8];  // edge at which the armed hold began
+  int     prog_hold_beat  [8];  // prog<n>_ready stays low once the port has taken this many PROGRAM data beats, or -1
 
   // One read timed against the last PROGRAM beat of one slice (test=merge)
   int          end_slice;         // slice whose PROGRAM end is timed, or -1
@@ -318,6 +319,8 @@ module wce_top_tb;
   logic [31:0] axil_read_data;
   longint     axil_write_edge;
   int         axil_ready_percent;
+  bit         axil_outside_reset;  // the master is not reset by rst_n and keeps its access through it
+  bit [2:0]   axil_readies_before; // awready, wready and arready as last sampled
 
   // register shadows
   bit         ctrl_enable;
@@ -455,16 +458,17 @@ module wce_top_tb;
 
   // Lengths of the held PROGRAM of Design review S13 (test=merge).
   localparam int HELD_COMMAND_CYCLES = 640;  // command beat waits at the port: more than a PROGRAM
+  localparam int HELD_LAST_BEATS     = 2;    // beats a program stage can hold
   localparam int HELD_LAST_CYCLES    = 300;  // last beats wait in the program stage
   localparam int HELD_READ_GAP       = 12;   // cycles between the polled reads of the unit
 
   // The port of slice n has taken every beat of the PROGRAM in flight but
-  // the last ones that its program stage can hold.
+  // the last ones that a program stage can hold.
   function automatic bit last_beats_left(int n);
     if (!model.slices[n].merge_in(MERGE_PROGRAMMING)) begin
       return 1'b0;
     end
-    return model.slices[n].merge_beat() >= UNIT_WORDS - model.slices[n].program_stage_entries;
+    return model.slices[n].merge_beat() >= UNIT_WORDS - HELD_LAST_BEATS;
   endfunction
 
   // Holds the timed slice's port once END_HOLD_BEATS beats are left, and
@@ -505,6 +509,10 @@ module wce_top_tb;
       if (cycle < prog_hold_until[n]) begin
         prog_ready[n] = 1'b0;
       end
+      if (prog_hold_beat[n] >= 0 && model.slices[n].merge_in(MERGE_PROGRAMMING)
+          && model.slices[n].merge_beat() >= prog_hold_beat[n]) begin
+        prog_ready[n] = 1'b0;
+      end
       fill_valid[n] = 1'b0;
       fill_data[n]  = 64'd0;
       fill_last[n]  = 1'b0;
@@ -537,15 +545,18 @@ module wce_top_tb;
     host_wr_data    = 128'd0;
     host_rreq_valid = 1'b0;
     host_rd_ready   = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      prog_ready[n] = 1'b0;
+      fill_valid[n] = 1'b0;
+    end
+    if (axil_outside_reset) begin
+      return;
+    end
     s_axil_awvalid  = 1'b0;
     s_axil_wvalid   = 1'b0;
     s_axil_arvalid  = 1'b0;
     s_axil_bready   = 1'b0;
     s_axil_rready   = 1'b0;
-    for (int n = 0; n < 8; n++) begin
-      prog_ready[n] = 1'b0;
-      fill_valid[n] = 1'b0;
-    end
   endfunction
 
   function void drive();
@@ -554,6 +565,9 @@ module wce_top_tb;
     scan_in   = 8'd0;
     if (resetting) begin
       drive_idle();
+      if (axil_outside_reset && axil_clk) begin
+        drive_axil();
+      end
       return;
     end
     drive_host_write();
@@ -868,8 +882,10 @@ module wce_top_tb;
   // reset on the second edge of their clocks after rst_n rises, and the
   // slices one clk cycle later.
   function void check_reset_outputs();
-    bit core_quiet;
-    bit axil_quiet;
+    bit       core_quiet;
+    bit       axil_quiet;
+    bit [2:0] axil_readies;
+    string    ready_name;
     core_quiet = !host_wr_ready && !host_rreq_ready && !host_rd_valid;
     for (int n = 0; n < 8; n++) begin
       core_quiet = core_quiet && !prog_valid[n] && !fill_ready[n];
@@ -878,6 +894,16 @@ module wce_top_tb;
     if (resetting && cycle > reset_fall_edge + 6 && !(core_quiet && axil_quiet)) begin
       fail("a port is ready or valid in reset");
     end
+    // The register file resets at the second clk edge after the first one with rst_n low, and
+    // the slave may start no access from then on, though its own domain resets later. A ready
+    // raised before that edge belongs to an access in its handshake, which the reset drops.
+    axil_readies = {s_axil_awready, s_axil_wready, s_axil_arready};
+    if (resetting && cycle > reset_fall_edge + 2 && (axil_readies & ~axil_readies_before) != 3'b000) begin
+      ready_name = s_axil_arready ? "arready" : "awready and wready";
+      fail($sformatf("AXI4-Lite %s rose at edge %0d, %0d edges after the first edge with rst_n low, with the register file in reset",
+                     ready_name, cycle - 1, cycle - 1 - reset_fall_edge));
+    end
+    axil_readies_before = axil_readies;
     if (!resetting && cycle <= reset_rise_edge + 2 && !core_quiet) begin
       fail($sformatf("a core port is ready or valid %0d cycles after rst_n rose", cycle - reset_rise_edge));
     end
@@ -925,6 +951,9 @@ module wce_top_tb;
 
   function void sample();
     check_reset_outputs();
+    if (resetting && started && axil_outside_reset && !axil_clk) begin
+      sample_axil();
+    end
     if (resetting || !started) begin
       return;
     end
@@ -1041,10 +1070,7 @@ module wce_top_tb;
   endtask
 
   // register access, one at a time
-  task automatic axil_access(axil_job_t job);
-    while (axil_owned) begin
-      @(sampled);
-    end
+  function void axil_start(axil_job_t job);
     axil_owned      = 1'b1;
     axil_job        = job;
     aw_done         = 1'b0;
@@ -1054,6 +1080,13 @@ module wce_top_tb;
     r_done          = 1'b0;
     axil_write_edge = -1;
     axil_busy       = 1'b1;
+  endfunction
+
+  task automatic axil_access(axil_job_t job);
+    while (axil_owned) begin
+      @(sampled);
+    end
+    axil_start(job);
     while (axil_busy) begin
       @(sampled);
     end
@@ -1202,7 +1235,9 @@ module wce_top_tb;
     read_active          = 1'b0;
     response_open        = 1'b0;
     write_refused_cycles = 0;
-    axil_busy            = 1'b0;
+    if (!axil_outside_reset) begin
+      axil_busy = 1'b0;
+    end
     for (int t = 0; t < 256; t++) begin
       tag_busy[t] = 1'b0;
     end
@@ -1813,6 +1848,8 @@ module wce_top_tb;
     for (int pass = 0; pass < 2; pass++) begin
       fault_with_younger_entry(pass == 1);
     end
+    stage_flush_slices();
+    stage_fill_slices();
     drain_and_finish();
   endtask
 
@@ -1918,22 +1955,19 @@ module wce_top_tb;
 
   // Interface, Ordering rules: a read of a unit under merge is served from
   // the log if its lookup in the slice comes before the merge ends, and is
-  // order free (hit or miss) if it comes after: for a read accepted one or
-  // two cycles before the last PROGRAM beat, or queued behind another read.
-  // Behind the program stage of slices 6 and 7 the merge ends in the slice
-  // before the port's last beat. A read accepted at that beat or one cycle
-  // after it is order free too, and one accepted two cycles after it must
-  // miss.
+  // order free (hit or miss) if it comes after: for a read accepted one
+  // cycle before the last PROGRAM beat at the port, or queued behind another
+  // read. A read accepted at that beat or one cycle after it is order free
+  // too, and one accepted two cycles after it must miss.
   //
   // In slice n, full units are flushed one by one, each with a read of one
   // of its sectors. Seven reads are accepted from END_EARLY_MAX edges before
   // the PROGRAM's last beat at the port to END_LATE_MAX edges after it, with
   // no other read outstanding. An eighth is accepted END_QUEUED_EARLY edges
-  // before it,
-  // behind a hit of the unit whose beats wait for host_rd_ready, so that
-  // its lookup comes after the merge ends. The reference model judges each
-  // response. A read that lands on another edge, no miss among the reads
-  // accepted one or two cycles before the beat, or a queued read that hits,
+  // before it, behind a hit of the unit whose beats wait for host_rd_ready,
+  // so that its lookup comes after the merge ends. The reference model
+  // judges each response. A read that lands on another edge, a hit of the
+  // read accepted one cycle before the beat, or a queued read that hits,
   // leaves the case untested.
   task automatic reads_at_program_end(int n);
     string outcomes;
@@ -1946,13 +1980,13 @@ module wce_top_tb;
     for (int early = END_EARLY_MAX; early >= -END_LATE_MAX; early--) begin
       timed_read(n, early, 1'b0, outcome);
       outcomes = {outcomes, $sformatf(" %0d %s", early, response_kind(outcome))};
-      if (early >= 1 && early <= 2 && outcome == 0) begin
+      if (early == 1 && outcome == 0) begin
         window_misses++;
       end
     end
     $display("slice %0d: reads accepted N edges before the last PROGRAM beat (negative: after it):%s", n, outcomes);
     if (window_misses == 0) begin
-      fail($sformatf("slice %0d: no read accepted one or two cycles before the last PROGRAM beat missed, so the window is not exercised", n));
+      fail($sformatf("slice %0d: the read accepted one cycle before the last PROGRAM beat hit, so the window is not exercised", n));
     end
 
     timed_read(n, END_QUEUED_EARLY, 1'b1, outcome);
@@ -2016,11 +2050,12 @@ module wce_top_tb;
   // HELD_COMMAND_CYCLES, longer than the PROGRAM takes to stream, so a stage
   // that could hold it all would let the merge end before the command beat
   // crossed. Then the port takes every beat but the stage's last two, and
-  // prog<n>_ready stays low for HELD_LAST_CYCLES more: the merge ends in the
-  // slice with those beats in the stage. Reads of the unit, one every
-  // HELD_READ_GAP cycles from the flush on, hit until the entry is freed and
-  // miss after; each miss must follow the command beat at the port, and the
-  // host's flash read after it must return the merged sector.
+  // prog<n>_ready stays low for HELD_LAST_CYCLES more, so those beats wait
+  // in the stage and the merge may not end. Reads of the unit, one every
+  // HELD_READ_GAP cycles from the flush on, hit through the hold and may
+  // miss only once the entry is freed; each miss must follow the command
+  // beat at the port, and the host's flash read after it must return the
+  // merged sector.
   int          poll_offset;
   longint      poll_next_edge;
 
@@ -2040,6 +2075,7 @@ module wce_top_tb;
     int          misses_before;
     int          held_before;
     int          reads_before;
+    int          hold_reads;
 
     axil_write(REG_WATERMARK, 32);
     unit = unit_in_slice(32'h0084_0000, n);
@@ -2074,13 +2110,18 @@ module wce_top_tb;
     prog_hold_armed[n] = 1'b1;
     prog_hold_until[n] = 0;
     deadline           = cycle + 2 * UNIT_WORDS + HELD_LAST_CYCLES;
+    hold_reads = -1;
     while (prog_hold_armed[n] || cycle < prog_hold_until[n]) begin
       if (cycle > deadline) begin
         fail($sformatf("slice %0d: the port did not reach the PROGRAM's last beats", n));
       end
+      if (!prog_hold_armed[n] && hold_reads < 0) begin
+        hold_reads = poll_offset;
+      end
       poll_unit(unit, n);
       @(sampled);
     end
+    hold_reads = poll_offset - hold_reads;
     if (!(last_beats_left(n) && prog_valid[n])) begin
       fail($sformatf("slice %0d: the PROGRAM's last beats did not wait at the port through the hold", n));
     end
@@ -2095,15 +2136,245 @@ module wce_top_tb;
     end
     wait_reads_idle(1000);
     $display("held PROGRAM of slice %0d: command beat held %0d cycles at the port, last %0d beats held %0d cycles from edge %0d",
-             n, HELD_COMMAND_CYCLES, model.slices[n].program_stage_entries, HELD_LAST_CYCLES, prog_hold_edge[n]);
-    $display("held PROGRAM of slice %0d: %0d reads of the unit, %0d misses with the PROGRAM in flight, %0d flash reads served after them",
-             n, poll_offset - reads_before, held_misses - misses_before, flash_reads_held - held_before);
-    // no such miss would leave the case untested
-    if (held_misses == misses_before) begin
-      fail($sformatf("slice %0d: no read of unit %08h missed while its PROGRAM's last beats waited, so the case is not exercised",
+             n, HELD_COMMAND_CYCLES, HELD_LAST_BEATS, HELD_LAST_CYCLES, prog_hold_edge[n]);
+    $display("held PROGRAM of slice %0d: %0d reads of the unit, %0d through the hold, %0d misses with the PROGRAM in flight, %0d flash reads served after them",
+             n, poll_offset - reads_before, hold_reads, held_misses - misses_before, flash_reads_held - held_before);
+    // The slice keeps the unit until the channel has taken the last beat, so every read of the
+    // hold is served from the log.
+    if (held_misses != misses_before) begin
+      fail($sformatf("slice %0d: %0d reads of unit %08h missed while its PROGRAM's last beats waited at prog%0d_*",
+                     n, held_misses - misses_before, unit, n));
+    end
+    if (hold_reads < 1) begin
+      fail($sformatf("slice %0d: no read of unit %08h while its PROGRAM's last beats waited, so the case is not exercised",
                      n, unit));
     end
     flush_and_wait(5000);
+  endtask
+
+  // Integration, Software: FLUSH[n] reads 0 only once every unit of slice n is in flash. A full
+  // unit is flushed, and prog<n>_ready falls once the port has taken the command beat and all
+  // data beats but the last STAGE_HELD_BEATS, which then wait in the program stage of slices 6
+  // and 7 or at the port of the others. Through the hold FLUSH[n], STATUS<n> and MERGES<n> must
+  // read as for a merge that still runs, and FLUSH[n] may clear only after the port has taken
+  // the last beat.
+  localparam int STAGE_HELD_BEATS  = 2;
+  localparam int STAGE_READ_DELAY  = 40;
+  localparam int STAGE_HOLD_CYCLES = 300;
+
+  task automatic flush_with_last_beats_held(int n);
+    logic [31:0] unit;
+    logic [31:0] data;
+    int          merges_before;
+    longint      hold_edge;
+    longint      deadline;
+    string       what;
+
+    flush_and_wait(20000);
+    axil_write(REG_WATERMARK, 32);
+    unit = unit_in_slice(32'h00D0_0000, n);
+    write_unit(unit);
+    wait_writes_idle(4000);
+    wait_cycles(100);
+    merges_before     = model.slices[n].merges;
+    prog_hold_beat[n] = UNIT_WORDS - STAGE_HELD_BEATS;
+    axil_write(REG_FLUSH, 32'h1 << n);
+
+    // the port takes all but the last beats
+    deadline = cycle + MERGE_START_CYCLES + 2 * UNIT_WORDS;
+    while (!(model.slices[n].merge_in(MERGE_PROGRAMMING) && model.slices[n].merge_beat() == prog_hold_beat[n])) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the port did not take %0d PROGRAM data beats", n, prog_hold_beat[n]));
+      end
+      @(sampled);
+    end
+    hold_edge = cycle;
+    wait_cycles(STAGE_READ_DELAY);
+    if (!prog_valid[n] || prog_cmd[n] || prog_last[n]) begin
+      fail($sformatf("slice %0d: PROGRAM beat %0d does not wait at the port, so the case is not exercised", n, prog_hold_beat[n] + 1));
+    end
+
+    // registers while the last beats wait
+    what = $sformatf("slice %0d with the PROGRAM's last %0d beats not taken at prog%0d_*", n, STAGE_HELD_BEATS, n);
+    expect_register(slice_register(n, 2), 32'hFFFF, merges_before, {"MERGES of ", what});
+    expect_register(slice_register(n, 0), 32'h0000_073F, 32'h0000_0508,
+                    {"STATUS (8 sectors, merge busy, flush pending) of ", what});
+    while (cycle < hold_edge + STAGE_HOLD_CYCLES) begin
+      expect_register(REG_FLUSH, 32'h1 << n, 32'h1 << n, {"FLUSH of ", what});
+    end
+
+    // FLUSH[n] clears only after the port took the last beat
+    prog_hold_beat[n] = -1;
+    deadline          = cycle + 2000;
+    data              = 32'h1 << n;
+    while (data[n]) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: FLUSH[%0d] still set 2000 cycles after prog%0d_ready rose", n, n, n));
+      end
+      axil_read(REG_FLUSH, data);
+      if (!data[n] && model.slices[n].merges == merges_before) begin
+        fail($sformatf("slice %0d: FLUSH[%0d] read 0 before the PROGRAM's last beat was taken at prog%0d_*", n, n, n));
+      end
+    end
+    wait_cycles(SLOT_FREE_CYCLES + SETTLE_CYCLES);
+    expect_register(slice_register(n, 0), 32'h0000_073F, 32'h0, $sformatf("STATUS%0d after the PROGRAM ended at the port", n));
+    expect_register(slice_register(n, 2), 32'hFFFF, model.slices[n].merges, $sformatf("MERGES%0d after the PROGRAM ended at the port", n));
+  endtask
+
+  // slice 2 first, whose port has no program stage
+  task automatic stage_flush_slices();
+    flush_with_last_beats_held(2);
+    flush_with_last_beats_held(6);
+    flush_with_last_beats_held(7);
+  endtask
+
+  // Interface, Fill stream: the fill time-out counts from the edge at which the channel takes the
+  // FILL_READ at prog<n>_*. One sector of a unit of slice n is flushed with prog<n>_ready low,
+  // so the FILL_READ waits at the port, for slices 6 and 7 behind their program stage, for far
+  // longer than FILL_TIMEOUT. No fill error may follow, and once the port takes the command the
+  // decoder answers and the unit is programmed.
+  localparam int STAGE_FILL_TIMEOUT = 50;
+  localparam int STAGE_FILL_WAIT    = 300;
+
+  task automatic fill_read_waits_at_port(int n);
+    logic [31:0] unit;
+    int          merges_before;
+    int          timeout_before;
+    logic [7:0]  irq_before;
+    longint      deadline;
+    string       what;
+
+    flush_and_wait(20000);
+    timeout_before = timeout_value;
+    irq_before     = irq_enable;
+    axil_write(REG_WATERMARK, 32);
+    axil_write(REG_FILL_TIMEOUT, STAGE_FILL_TIMEOUT);
+    axil_write(REG_IRQ_ENABLE, 32'hFF);
+    unit = unit_in_slice(32'h00D1_0000, n);
+    write_sector(unit, 0);
+    wait_writes_idle(2000);
+    wait_cycles(100);
+    merges_before      = model.slices[n].merges;
+    prog_hold_until[n] = cycle_limit;
+    axil_write(REG_FLUSH, 32'h1 << n);
+
+    // the FILL_READ waits at the port
+    deadline = cycle + MERGE_START_CYCLES + 200;
+    while (!(prog_valid[n] && prog_cmd[n] && prog_last[n])) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: no FILL_READ at the port within %0d cycles of the flush", n, MERGE_START_CYCLES + 200));
+      end
+      @(sampled);
+    end
+    wait_cycles(STAGE_FILL_WAIT);
+    what = $sformatf("slice %0d with FILL_TIMEOUT %0d and its FILL_READ held %0d cycles at prog%0d_*",
+                     n, STAGE_FILL_TIMEOUT, STAGE_FILL_WAIT, n);
+    expect_register(REG_IRQ_STATUS, 32'h1 << n, 32'h0, {"IRQ_STATUS of ", what});
+    if (s_axil_irq) begin
+      fail({"interrupt high for ", what});
+    end
+    expect_register(slice_register(n, 4), 32'hFFFF, model.slices[n].fill_errors, {"FILL_ERRORS of ", what});
+
+    // the channel takes the FILL_READ, and the unit is programmed
+    prog_hold_until[n] = 0;
+    deadline           = cycle + MERGE_START_CYCLES + 4 * UNIT_WORDS;
+    while (model.slices[n].merges == merges_before) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the unit was not programmed after its FILL_READ left the port", n));
+      end
+      @(sampled);
+    end
+    wait_cycles(SETTLE_CYCLES);
+    expect_register(REG_IRQ_STATUS, 32'h1 << n, 32'h0, {"IRQ_STATUS after the fill of ", what});
+    axil_write(REG_FILL_TIMEOUT, timeout_before);
+    axil_write(REG_IRQ_ENABLE, irq_before);
+  endtask
+
+  // FILL_TIMEOUT 1 with prog<n>_ready high, and the decoder answers from the edge after the port
+  // took the FILL_READ, one beat an edge. Each beat comes exactly FILL_TIMEOUT edges after the
+  // event before it, so every one is in time.
+  task automatic fill_answered_every_edge(int n);
+    logic [31:0] unit;
+    int          merges_before;
+    int          timeout_before;
+    int          latency_before;
+    int          gap_before;
+    int          beats;
+    longint      read_edge;
+    longint      first_edge;
+    longint      last_edge;
+    longint      deadline;
+    string       what;
+
+    flush_and_wait(20000);
+    timeout_before = timeout_value;
+    latency_before = model.slices[n].channel.latency_max;
+    gap_before     = model.slices[n].channel.gap_max;
+    model.slices[n].channel.latency_max = 0;
+    model.slices[n].channel.gap_max     = 0;
+    axil_write(REG_WATERMARK, 32);
+    axil_write(REG_FILL_TIMEOUT, 1);
+    unit = unit_in_slice(32'h00D2_0000, n);
+    write_sector(unit, 0);
+    wait_writes_idle(2000);
+    wait_cycles(100);
+    merges_before = model.slices[n].merges;
+    axil_write(REG_FLUSH, 32'h1 << n);
+
+    // the FILL_READ and the seven sectors of its answer
+    read_edge  = -1;
+    first_edge = -1;
+    last_edge  = -1;
+    beats      = 0;
+    deadline   = cycle + MERGE_START_CYCLES + 2 * UNIT_WORDS;
+    while (beats < 7 * SECTOR_WORDS) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: %0d fill beats of %0d within %0d cycles of the flush", n, beats, 7 * SECTOR_WORDS,
+                       MERGE_START_CYCLES + 2 * UNIT_WORDS));
+      end
+      @(sampled);
+      if (prog_valid[n] && prog_ready[n] && prog_cmd[n] && prog_last[n]) begin
+        read_edge = cycle;
+      end
+      if (fill_valid[n] && fill_ready[n]) begin
+        if (beats == 0) begin
+          first_edge = cycle;
+        end
+        last_edge = cycle;
+        beats++;
+      end
+    end
+    // an answer that starts late or pauses leaves the case untested
+    if (read_edge < 0 || first_edge != read_edge + 1 || last_edge != first_edge + beats - 1) begin
+      fail($sformatf("slice %0d: FILL_READ taken at edge %0d, fill beats from edge %0d to %0d, so the case is not exercised",
+                     n, read_edge, first_edge, last_edge));
+    end
+    wait_cycles(FAIL_REPORT_CYCLES);
+    what = $sformatf("slice %0d with FILL_TIMEOUT 1 and its %0d fill beats on every edge from the edge after prog%0d_* took the FILL_READ",
+                     n, beats, n);
+    expect_register(REG_IRQ_STATUS, 32'h1 << n, 32'h0, {"IRQ_STATUS of ", what});
+    expect_register(slice_register(n, 4), 32'hFFFF, model.slices[n].fill_errors, {"FILL_ERRORS of ", what});
+
+    deadline = cycle + MERGE_START_CYCLES + 2 * UNIT_WORDS;
+    while (model.slices[n].merges == merges_before) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the unit was not programmed after its fill", n));
+      end
+      @(sampled);
+    end
+    axil_write(REG_FILL_TIMEOUT, timeout_before);
+    model.slices[n].channel.latency_max = latency_before;
+    model.slices[n].channel.gap_max     = gap_before;
+  endtask
+
+  // slice 3 first, whose port has no program stage
+  task automatic stage_fill_slices();
+    fill_read_waits_at_port(3);
+    fill_read_waits_at_port(7);
+    fill_read_waits_at_port(6);
+    fill_answered_every_edge(3);
+    fill_answered_every_edge(6);
+    fill_answered_every_edge(7);
   endtask
 
   // A flush reaches slice n while a rewrite of its only unit is in flight.
@@ -2273,6 +2544,7 @@ module wce_top_tb;
   // are offered in the first cycle after.
   task automatic test_reset();
     logic [31:0] data;
+    axil_reset_entry();
     for (int n = 0; n < 8; n++) begin
       model.slices[n].channel.latency_max = 6;
     end
@@ -2301,6 +2573,120 @@ module wce_top_tb;
     drain_and_finish();
   endtask
 
+  // Interface, Clocks and reset: AXI4-Lite accesses at reset entry. The master is not reset by
+  // rst_n, keeps its request presented until the handshake, and takes every response at once.
+  // With F the first clk edge with rst_n low, the register file resets at F+2 and the slave's
+  // own domain two or three edges later. check_reset_outputs fails a ready that rises from F+2
+  // on; a read taken just before must go unanswered, or be answered with its register's value.
+  localparam int AXIL_RESET_CYCLES = 8;
+  localparam int AXIL_DROP_CYCLES  = 20;
+
+  // F between axil_clk edges, and a read of ID taken at F+1, after a read of WATERMARK has left
+  // its value in the slave's read data.
+  task automatic read_taken_before_reset();
+    logic [31:0] data;
+    axil_job_t   job;
+    longint      taken_edge;
+
+    axil_read(REG_WATERMARK, data);
+    wait_cycles(4);
+    job.write         = 1'b0;
+    job.read          = 1'b1;
+    job.write_address = 12'd0;
+    job.data          = 32'd0;
+    job.strobe        = 4'h0;
+    job.read_address  = REG_ID;
+
+    // The next edge is an axil_clk edge X, arready rises at X+2 and the read is taken at X+4.
+    // rst_n falls just after X+2, so F is X+3.
+    while (axil_clk) begin
+      @(sampled);
+    end
+    axil_start(job);
+    wait_cycles(2);
+    fork
+      assert_reset(AXIL_RESET_CYCLES);
+    join_none
+
+    taken_edge = -1;
+    do begin
+      @(sampled);
+      if (ar_done && taken_edge < 0) begin
+        taken_edge = cycle;
+      end
+    end while (axil_busy && (resetting || cycle < reset_rise_edge + AXIL_DROP_CYCLES));
+
+    if (taken_edge != reset_fall_edge + 1) begin
+      fail($sformatf("the read of ID was taken at edge %0d, not at edge %0d just after the first edge with rst_n low, so the case is not exercised",
+                     taken_edge, reset_fall_edge + 1));
+    end
+    if (!axil_busy && axil_read_data != ID_VALUE) begin
+      fail($sformatf("a read of ID taken at edge %0d, one edge after the first edge with rst_n low, was answered %08h (WATERMARK read before it: %08h)",
+                     taken_edge, axil_read_data, data));
+    end
+
+    // the master gives up the read that the reset dropped
+    axil_busy  = 1'b0;
+    axil_owned = 1'b0;
+    expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a read dropped by the reset");
+  endtask
+
+  // F on an axil_clk edge, and a read of ID or a write of WATERMARK presented just after it. The
+  // slave may take it only once both domains are out of reset, and then serves it.
+  task automatic access_presented_at_reset(bit write);
+    axil_job_t job;
+    longint    deadline;
+
+    job.write         = write;
+    job.read          = !write;
+    job.write_address = REG_WATERMARK;
+    job.data          = 32'h0000_0011;
+    job.strobe        = 4'hF;
+    job.read_address  = REG_ID;
+
+    // the edge after next is an axil_clk edge, and rst_n falls just before it
+    @(sampled);
+    while (!axil_clk) begin
+      @(sampled);
+    end
+    fork
+      assert_reset(AXIL_RESET_CYCLES);
+    join_none
+    axil_start(job);
+    wait_cycles(2);
+    if (cycle != reset_fall_edge + 1 || !axil_clk || !(write ? (s_axil_awvalid && s_axil_wvalid) : s_axil_arvalid)) begin
+      fail($sformatf("the %s is not presented just after the first edge with rst_n low (edge %0d), so the case is not exercised",
+                     write ? "write" : "read", reset_fall_edge));
+    end
+
+    deadline = cycle + AXIL_RESET_CYCLES + 200;
+    while (axil_busy) begin
+      if (cycle > deadline) begin
+        fail($sformatf("the %s presented at reset entry was not served after the reset", write ? "write" : "read"));
+      end
+      @(sampled);
+    end
+    axil_owned = 1'b0;
+    if (!write && axil_read_data != ID_VALUE) begin
+      fail($sformatf("the read of ID presented at reset entry was answered %08h", axil_read_data));
+    end
+    if (write) begin
+      expect_register(REG_WATERMARK, 32'h3F, 32'h11, "WATERMARK after a write presented at reset entry");
+    end
+  endtask
+
+  task automatic axil_reset_entry();
+    int ready_percent;
+    ready_percent      = axil_ready_percent;
+    axil_ready_percent = 100;
+    axil_outside_reset = 1'b1;
+    read_taken_before_reset();
+    access_presented_at_reset(1'b0);
+    access_presented_at_reset(1'b1);
+    axil_outside_reset = 1'b0;
+    axil_ready_percent = ready_percent;
+  endtask
+
   // seeded random mix of writes, reads, flushes, faults and back-pressure
   task automatic test_random();
     axil_write(REG_IRQ_ENABLE, 32'hFF);
@@ -2314,6 +2700,21 @@ module wce_top_tb;
       answer_errors();
     join_none
     random_traffic(300, 32'h00A0_0000, 40);
+    drain_and_finish();
+  endtask
+
+  task automatic test_stage_flush();
+    stage_flush_slices();
+    drain_and_finish();
+  endtask
+
+  task automatic test_stage_fill();
+    stage_fill_slices();
+    drain_and_finish();
+  endtask
+
+  task automatic test_axil_reset();
+    axil_reset_entry();
     drain_and_finish();
   endtask
 
@@ -2341,7 +2742,8 @@ module wce_top_tb;
                            "of the read return full"};
       "registers": return {"AXI4-Lite map: reset values, strobes, unmapped addresses, write beside read, ",
                            "watermark 0 and 40, CTRL enable, fill-error interrupt with retry and skip ",
-                           "(ERR_ACTION skip mask), failed merges with a younger entry in every slice"};
+                           "(ERR_ACTION skip mask), failed merges with a younger entry in every slice; ",
+                           "then the runs stage_flush and stage_fill"};
       "merge":     return {"merge latency from the FLUSH write or the watermark header: at most 900 cycles; ",
                            "a merge waits for an append of its unit in flight (design review R2); 33 ",
                            "sectors link into the entry just freed, one a slot; 72 single-sector merges one ",
@@ -2353,10 +2755,22 @@ module wce_top_tb;
                            "in every slice reads accepted from 4 cycles before the last PROGRAM beat to 2 after it, and one ",
                            "queued behind a hit and accepted 6 cycles before it, hit where the lookup precedes the ",
                            "merge end, are order free after it and miss from 2 cycles after the beat (Interface, Ordering rules)"};
-      "reset":     return {"asynchronous reset in mid-traffic: outputs quiet in reset, domains leave reset in ",
-                           "order, host and register accesses in the first cycle after are served"};
+      "reset":     return {"the run axil_reset; then asynchronous reset in mid-traffic: outputs quiet in reset, ",
+                           "domains leave reset in order, host and register accesses in the first cycle after are served"};
       "random":    return {"seeded random host writes, reads, flushes, fill faults, interrupts and ",
                            "back-pressure against the reference model"};
+      "stage_flush": return {"in slices 2, 6 and 7 a flushed full unit whose last 2 PROGRAM beats wait 300 cycles ",
+                             "at the port, behind the program stage in slices 6 and 7: 40 cycles in, MERGES<n> is ",
+                             "unchanged and STATUS<n> shows 8 sectors, merge busy and flush pending, FLUSH[n] reads ",
+                             "1 through the hold and 0 only after the port took the last beat (Integration, Software)"};
+      "stage_fill":  return {"fill time-out from the port's FILL_READ handshake (Interface, Fill stream), in ",
+                             "slices 3, 6 and 7: with FILL_TIMEOUT 50 a FILL_READ held 300 cycles at the port sets ",
+                             "no fill error and the unit is programmed once it leaves; with FILL_TIMEOUT 1 a ",
+                             "7-sector answer on every edge from the edge after the port took the FILL_READ is in time"};
+      "axil_reset":  return {"AXI4-Lite at reset entry, with a master that rst_n does not reset (Interface, Clocks ",
+                             "and reset): no ready rises from the register file's reset on; a read of ID taken one ",
+                             "edge after rst_n's first edge is dropped or answered with ID; a read or a write presented ",
+                             "just after that edge is served after the reset"};
       default:     return "";
     endcase
   endfunction
@@ -2413,10 +2827,13 @@ module wce_top_tb;
       prog_hold_until[n] = 0;
       prog_hold_armed[n] = 1'b0;
       prog_hold_edge[n]  = -1;
+      prog_hold_beat[n]  = -1;
     end
     axil_busy            = 1'b0;
     axil_owned           = 1'b0;
     axil_ready_percent   = 70;
+    axil_outside_reset   = 1'b0;
+    axil_readies_before  = 3'b000;
     axil_write_edge      = -1;
     ctrl_enable          = 1'b1;
     watermark_value      = 24;
@@ -2465,6 +2882,9 @@ module wce_top_tb;
       "merge":     test_merge();
       "reset":     test_reset();
       "random":    test_random();
+      "stage_flush": test_stage_flush();
+      "stage_fill":  test_stage_fill();
+      "axil_reset":  test_axil_reset();
       default:     fail($sformatf("unknown test %s", test));
     endcase
   end

@@ -52,11 +52,15 @@ RUNS.update({
     's9_bus_ignores_ready': 'top +test=steer',
     's12_counts_edges': 'top +test=merge',
     's12_stray_pulse_lost': 'slice +test=stale',
+    'asm_own_handshake': 'slice +test=stage; top +test=registers',
+    'pstage_slice_handshake': 'top +test=registers',
+    'axil_core_alive_only': 'top +test=reset',
 })
 
 os.makedirs(OUT, exist_ok=True)
 M, C, A, R, I, S = 'rtl/wce_mwalk.sv', 'rtl/wce_cidx.sv', 'rtl/wce_asm.sv', 'rtl/wce_rdp.sv', 'rtl/wce_ingr.sv', 'rtl/wce_slice.sv'
 G = 'rtl/wce_regs.sv'
+P = 'rtl/wce_pstage.sv'
 
 patch('r1_level_trigger', 'Design review R1 undone: only occupancy at the watermark or a flush starts a merge, not a stall.',
       [(M, 'assign trigger = merge_level || wait_slot || wait_entry;', 'assign trigger = merge_level;')])
@@ -151,3 +155,18 @@ patch('s12_counts_edges', 'Design review S12 undone in part: the register file c
 
 patch('s12_stray_pulse_lost', 'Design review S12 undone in part: the slice drives no stray pulse, so the top counts no stray fill beat.',
       [('rtl/wce_csr.sv', '      sts_stray_event      <= fill_stray;\n', "      sts_stray_event      <= 1'b0;\n")])
+
+patch('asm_own_handshake', 'Program stage undone in the slice: the fill time-out and the merge end follow the slice\'s own handshake, ahead of the channel behind a program stage.',
+      [(A, '  assign fill_read_accepted = prog_read_taken;\n', ''),
+       (A, "      queue_popped <= 1'b0;\n      mg_done      <= 1'b0;\n",
+           "      queue_popped       <= 1'b0;\n      fill_read_accepted <= 1'b0;\n      mg_done            <= 1'b0;\n"),
+       (A, '      mg_done      <= prog_program_taken;\n',
+           '      fill_read_accepted <= prog_valid && prog_ready && prog_cmd && prog_last;\n'
+           '      mg_done            <= prog_valid && prog_ready && !prog_cmd && prog_last;\n')])
+
+patch('pstage_slice_handshake', 'Program stage reports the slice\'s handshake: read_taken and program_taken follow the beats the stage takes from slice 6 or 7, not the ones the channel takes at the port.',
+      [(P, '      read_taken    <= drain && prog_cmd && prog_last;\n      program_taken <= drain && !prog_cmd && prog_last;\n',
+           '      read_taken    <= accept && slice_cmd && slice_last;\n      program_taken <= accept && !slice_cmd && slice_last;\n')])
+
+patch('axil_core_alive_only', 'AXI4-Lite slave at reset entry: its idle and wait states read core_alive alone, which clears a cycle after the register file enters reset.',
+      [(G, '  assign core_ready = core_rst_n && core_alive;\n', '  assign core_ready = core_alive;\n')])
