@@ -90,9 +90,11 @@ model-faults:
 	done; \
 	[ $$failed -eq 0 ]
 
-# Mutants 25 and 92 of the top's draw are equivalent on the slice, and the bad case must fail.
+# Mutants 26 and 92 of the top's draw are equivalent on the slice, mutant 92 with the program
+# port reports that the top drives for slices 0 to 5, and each bad case must fail.
 .PHONY: equiv-mutants
 equiv-mutants:
-	sh tests/equiv/run_proof.sh m25 wce_slice 600 tests/equiv/m25_shadow.patch
+	sh tests/equiv/run_proof.sh m26 wce_slice 600 tests/equiv/m26_shadow.patch
 	sh tests/equiv/run_proof.sh m92 wce_slice 600 tests/equiv/m92_shadow.patch
-	! sh tests/equiv/run_proof.sh bad_m25 wce_slice 600 tests/equiv/m25_shadow.patch tests/equiv/bad_m25_bit4_always.patch
+	! sh tests/equiv/run_proof.sh bad_m26 wce_slice 600 tests/equiv/m26_shadow.patch tests/equiv/bad_m26_bit4_always.patch
+	! sh tests/equiv/run_proof.sh bad_m92 wce_slice 600 tests/equiv/m92_shadow.patch tests/equiv/bad_m92_kept_after_done.patch

@@ -1478,13 +1478,13 @@ module wce_top_tb;
     end
   endtask
 
-  // Mutant 25 of the top's draw, the free-entry pointer of a chain index with bit 4 set where
+  // Mutant 26 of the top's draw, the free-entry pointer of a chain index with bit 4 set where
   // entry 17 is valid (u_cidx.free_entry), changes no output of its slice, so no test can catch
   // it. The pointer then differs only while all 32 entries are valid, and free_found is low in
   // exactly those cycles. Every use of the pointer but lk_entry waits for free_found, and
   // lk_entry writes only the entry field of the slot that waits for its link, which the link
   // cycle writes again; every read of an entry field waits for the slot's linked bit.
-  // tests/equiv/run_proof.sh proves this on the slice with m25_shadow.patch, which keeps the
+  // tests/equiv/run_proof.sh proves this on the slice with m26_shadow.patch, which keeps the
   // mutant's pointer and entry fields beside the true ones and asserts that they agree wherever
   // they are read.
   //
@@ -1610,6 +1610,10 @@ module wce_top_tb;
     for (int n = 0; n < 8; n++) begin
       stalled_responses(n);
     end
+    flush_and_wait(20000);
+    for (int n = 0; n < 8; n++) begin
+      reads_beside_copy(n);
+    end
     drain_and_finish();
   endtask
 
@@ -1675,6 +1679,68 @@ module wce_top_tb;
       fail($sformatf("slice %0d: the host held %0d beats back for only %0d cycles, so the return FIFO was not kept full",
                      n, beats, held_cycles));
     end
+  endtask
+
+  // Reads beside a merge copy: each bank of the log store serves one request a cycle, and a copy
+  // read takes it before a host read. In slice n a full unit is flushed while the host reads two
+  // sectors of another unit of the log back to back. The copy sweeps the banks at one word a
+  // cycle, and the host, with host_rd_ready in COPY_READY_PERCENT of cycles, at about half that,
+  // so the two sweeps keep meeting on a bank. A host read granted beside the copy would return a
+  // word of the copied sector, and the model checks every word. The copy ends about when the port
+  // has taken half the PROGRAM, and fewer than COPY_BEATS_MIN host beats before that leave the
+  // case untested.
+  localparam int COPY_READY_PERCENT = 25;
+  localparam int COPY_BEATS_MIN     = 48;
+
+  task automatic reads_beside_copy(int n);
+    logic [31:0] copied_unit;
+    logic [31:0] read_unit;
+    int          merges_before;
+    int          reads;
+    int          beats;
+    bit          copy_over;
+    longint      deadline;
+
+    axil_write(REG_WATERMARK, 32);
+    copied_unit = unit_in_slice(32'h0063_0000 + 32'h1000 * n, n);
+    read_unit   = unit_in_slice(32'h0063_0100 + 32'h1000 * n, n);
+    write_unit(copied_unit);
+    write_sector(read_unit, 2);
+    write_sector(read_unit, 5);
+    wait_writes_idle(5000);
+
+    // the flush merges the copied unit first, as the oldest entry
+    merges_before    = model.slices[n].merges;
+    rd_ready_percent = COPY_READY_PERCENT;
+    reads            = 0;
+    beats            = 0;
+    copy_over        = 1'b0;
+    axil_write(REG_FLUSH, 32'h1 << n);
+    deadline = cycle + 4000;
+    while (model.slices[n].merges == merges_before) begin
+      if (cycle > deadline) begin
+        fail($sformatf("slice %0d: the flushed unit not merged by edge %0d", n, deadline));
+      end
+      if (!read_active && read_jobs.size() == 0) begin
+        read_sector(read_unit, (reads % 2 == 0) ? 2 : 5);
+        reads++;
+      end
+      @(sampled);
+      if (host_rd_valid && host_rd_ready && !copy_over) begin
+        beats++;
+      end
+      if (model.slices[n].merge_in(MERGE_PROGRAMMING) && model.slices[n].merge_beat() >= UNIT_WORDS / 2) begin
+        copy_over = 1'b1;
+      end
+    end
+    wait_reads_idle(5000);
+    rd_ready_percent = 100;
+    $display("slice %0d: %0d reads beside the merge copy, %0d host beats before the port took half the PROGRAM",
+             n, reads, beats);
+    if (beats < COPY_BEATS_MIN) begin
+      fail($sformatf("slice %0d: only %0d host beats while the merge copied, so the case is not exercised", n, beats));
+    end
+    flush_and_wait(10000);
   endtask
 
   // Design review R8, misses queued in one slice: with host_rd_ready low, QUEUED_MISSES one-word
@@ -2451,13 +2517,16 @@ module wce_top_tb;
   endtask
 
   // Mutant 92 of the top's draw, the assembly unit's merge_active cleared one cycle after each
-  // start (u_asm.merge_active), changes no output of its slice, so no test can catch it. The
+  // start (u_asm.merge_active), changes no output of the top, so no test can catch it. The
   // flag reaches only merge_start and mg_busy. Both flags, true and mutated, stand only while
   // the walker is in RUN and never in the cycle of mg_start, and the walker reads mg_busy only
   // in IDLE, so both give the same merge_start and the same walker start. That rests on the
-  // assembly unit's beats, fill and done or fail pulses lying within its merge_active window.
-  // tests/equiv/run_proof.sh proves all of it on the slice with m92_shadow.patch. A merge flag
-  // that stays up would stop these merges.
+  // assembly unit's beats, fill, the channel's reports of the taken FILL_READ and last PROGRAM
+  // beat, and the done or fail pulses lying within its merge_active window. The reports are
+  // slice inputs, and left free they could pulse with no PROGRAM sent and part the two flags, so
+  // the proof takes them as the top drives them for slices 0 to 5, a register of the handshake
+  // at prog<n>_*. tests/equiv/run_proof.sh proves all of it on the slice with m92_shadow.patch.
+  // A merge flag that stays up would stop these merges.
   //
   // Single-sector units at a watermark of 1 merge one by one until every
   // slice has counted more than 64 appends and merges, and then 70 stray
@@ -2739,7 +2808,9 @@ module wce_top_tb;
                            "in every slice 8 misses queued behind host_rd_ready low leave at one beat every ",
                            "two cycles at most once it rises; in every slice 8 hits and 4 misses back to back ",
                            "with host_rd_ready at 15% end each response at its last beat, with every buffer ",
-                           "of the read return full"};
+                           "of the read return full; in every slice a flushed full unit is copied while the host ",
+                           "reads two sectors of another unit at host_rd_ready 25%, and every word read beside ",
+                           "the copy is that sector's own"};
       "registers": return {"AXI4-Lite map: reset values, strobes, unmapped addresses, write beside read, ",
                            "watermark 0 and 40, CTRL enable, fill-error interrupt with retry and skip ",
                            "(ERR_ACTION skip mask), failed merges with a younger entry in every slice; ",
