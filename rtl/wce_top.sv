@@ -236,6 +236,13 @@ module wce_top (
   // beats taken by the channel at each program port, a cycle later
   logic [SLICES-1:0]       prog_read_taken;
   logic [SLICES-1:0]       prog_program_taken;
+  logic [5:0]              port_read_taken;
+  logic [5:0]              port_program_taken;
+  logic [7:6]              stage_read_taken;
+  logic [7:6]              stage_program_taken;
+
+  assign prog_read_taken    = {stage_read_taken, port_read_taken};
+  assign prog_program_taken = {stage_program_taken, port_program_taken};
 
   logic [SLICES-1:0][3:0]  slice_scan_in;
   logic [SLICES-1:0][3:0]  slice_scan_out;
@@ -404,8 +411,8 @@ module wce_top (
     .prog_data   (prog6_data),
     .prog_cmd    (prog6_cmd),
     .prog_last   (prog6_last),
-    .read_taken    (prog_read_taken[6]),
-    .program_taken (prog_program_taken[6])
+    .read_taken    (stage_read_taken[6]),
+    .program_taken (stage_program_taken[6])
   );
 
   wce_pstage u_pstage7 (
@@ -421,8 +428,8 @@ module wce_top (
     .prog_data   (prog7_data),
     .prog_cmd    (prog7_cmd),
     .prog_last   (prog7_last),
-    .read_taken    (prog_read_taken[7]),
-    .program_taken (prog_program_taken[7])
+    .read_taken    (stage_read_taken[7]),
+    .program_taken (stage_program_taken[7])
   );
 
   // ------------------------------------------------------------------
@@ -443,11 +450,11 @@ module wce_top (
   for (genvar n = 0; n < 6; n++) begin : gen_prog_taken
     always_ff @(posedge clk) begin
       if (!slice_rst_n[n]) begin
-        prog_read_taken[n]    <= 1'b0;
-        prog_program_taken[n] <= 1'b0;
+        port_read_taken[n]    <= 1'b0;
+        port_program_taken[n] <= 1'b0;
       end else begin
-        prog_read_taken[n]    <= port_prog_valid[n] && port_prog_ready[n] && port_prog_cmd[n] && port_prog_last[n];
-        prog_program_taken[n] <= port_prog_valid[n] && port_prog_ready[n] && !port_prog_cmd[n] && port_prog_last[n];
+        port_read_taken[n]    <= port_prog_valid[n] && port_prog_ready[n] && port_prog_cmd[n] && port_prog_last[n];
+        port_program_taken[n] <= port_prog_valid[n] && port_prog_ready[n] && !port_prog_cmd[n] && port_prog_last[n];
       end
     end
   end
