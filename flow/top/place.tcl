@@ -107,8 +107,78 @@ proc place_reset_registers {} {
 }
 place_reset_registers
 
+# cells that form a register's data input, the register first
+proc input_cone {register} {
+  set cells [list $register]
+  set driver [driver_of [$register findITerm D]]
+  if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+    return $cells
+  }
+  lappend cells $driver
+  foreach term [$driver getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [llength [[$term getNet] getBTerms]] > 0} {
+      continue
+    }
+    set inst [driver_of $term]
+    if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# taken registers beside the program pins
+# Slices 0 to 5 get their two taken pulses from registers of the port's handshake. They stand below
+# the slice's program pins, which the slice's own stream and prog_ready pass anyway, and not in the
+# top-logic fence, from where both routes would cross the die.
+proc place_taken_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set halo [expr {3.0 * $row_height / $dbu}]
+  set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+  foreach slice [$block getInsts] {
+    if {![[$slice getMaster] isBlock]} {
+      continue
+    }
+    set cells {}
+    foreach pin {prog_read_taken prog_program_taken} {
+      set register [driver_of [$slice findITerm $pin]]
+      set output_cells {}
+      while {[regexp {^(INV|BUF)} [[$register getMaster] getName]]} {
+        lappend output_cells $register
+        set register [driver_of [$register findITerm A]]
+      }
+      if {![string match "port_*_taken*" [$register getName]]} {
+        continue
+      }
+      lappend cells {*}[input_cone $register] {*}$output_cells
+    }
+    if {$cells eq {}} {
+      continue
+    }
+    set slice_box [$slice getBBox]
+    set pin_box [[$slice findITerm prog_valid] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set top [expr {[$slice_box yMin] / double($dbu) - $halo}]
+    set bottom $core_bottom
+    foreach other [$block getInsts] {
+      if {![[$other getMaster] isBlock] || $other eq $slice} {
+        continue
+      }
+      set box [$other getBBox]
+      if {[$box xMax] > [$slice_box xMin] && [$box xMin] < [$slice_box xMax] && [$box yMax] <= [$slice_box yMin]} {
+        set bottom [expr {max($bottom, [$box yMax] / double($dbu) + $halo)}]
+      }
+    }
+    move_cells $cells [list [expr {$x - 4.0}] $bottom [expr {$x + 4.0}] $top] 0.0
+    puts [format "place: %d taken-register cells of %s below its program pins at x %.2f um" [llength $cells] [$slice getName] $x]
+  }
+}
+
 # port registers at the heads of their routes
 source flow/top/repeaters.tcl
+place_taken_registers
 
 # write bus copy for slices 2 and 5
 set far_slices {u_slice2 u_slice5}
