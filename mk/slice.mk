@@ -70,7 +70,7 @@ $(eval $(call slice_stage,drt,$(SLICE_BUILD)/grt.odb))
 # eco_swaps.tcl runs in a session of its own, since path searches after repair_design's edits crash
 # this OpenSTA build.
 $(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/bands.odb FORCE
-	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/eco.tcl flow/slice/eco_swaps.tcl flow/common/eco.tcl flow/common/supply_clearance.tcl flow/slice/extract.tcl \
+	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/eco.tcl flow/common/clock.tcl flow/slice/eco_swaps.tcl flow/common/eco.tcl flow/common/supply_clearance.tcl flow/slice/extract.tcl \
 	  flow/common/clock_layers.tcl $(SLICE_COMMON),$(SLICE_THREADS))
 
 # pins across the bands

@@ -1,6 +1,7 @@
 # ECO on the routed wce_slice
 
 source flow/slice/settings.tcl
+source flow/common/clock.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
 source flow/common/supply_clearance.tcl
@@ -42,6 +43,13 @@ set footprints [inst_footprints]
 
 # incremental global route from here
 global_route -start_incremental
+
+# clock drivers on the extracted tree
+# The timer does not apply the SDC's clock-path slew limit, and the tree's estimate at the clock
+# tree stage reads some branches lower than the extraction does, so the drivers of branches over
+# the limit step up here, ahead of the setup and hold repair.
+size_clock_drivers [expr {$::kit(max_transition_clock) - 3.0}]
+report_state "after clock drivers"
 
 # flavour swaps
 set period [get_property [get_clocks core_clk] period]
