@@ -9,10 +9,10 @@ registers and ordering rules are in *Interface*. Sizes, budgets and the
 floorplan are derived in *Specification*.
 
 Unless a line says otherwise, the figures below are read from the final
-databases of the last full build: the top's of 2026-12-24 08:49 and the
-slice's of 2026-12-24 05:42 (stage ``final`` in each level's run record),
-by ``flow/handoff/figures.tcl``. Figures that rest on the SRAMs'
-typical-only model are marked as estimates.
+databases of the build of 2026-12-26, the top's of 17:41 and the slice's of
+14:27 (stage ``final`` in each level's run record), and from their sign-off
+runs. Figures that rest on the SRAMs' typical-only model are marked as
+estimates.
 
 Outline
 -------
@@ -76,7 +76,7 @@ and the south edge and the notch's south edge use M7 (vertical).
      - south
      - M7
      - 544
-     - x 195.78 to 543.14 um, under each slice's program pins
+     - x 183.36 to 559.33 um, under each slice's program pins
    * - ``fill<n>_*``, n = 1, 2, 4, 5
      - notch south (y 185.76 um)
      - M7
@@ -90,7 +90,7 @@ and the south edge and the notch's south edge use M7 (vertical).
 
 The slice's own pins face the top logic and concern the chip only through
 the slice's GDS and LEF. They stand on M4 along its east edge (316 pins) and
-on M5 along its south edge (68 program pins, x 199.54 to 226.73 um). A pin
+on M5 along its south edge (70 program pins, x 183.31 to 223.75 um). A pin
 access band 0.49 um deep runs along each of the two edges, and in it every
 signal layer but the pin's own is obstructed (east: M1, M2, M3, M5, M6;
 south: M1 to M4 and M6). The slice's LEF ends its obstructions at the bands,
@@ -129,12 +129,12 @@ to any cell is budgeted at 2.5%, shared between the levels.
      - Run
    * - top grid, M9 to the slices' pins and the top's cells
      - 1.7%
-     - 1.325%, 1.368% (estimate)
-     - top sign-off of 2026-12-24 08:51
+     - 1.378%, 1.423% (estimate)
+     - top sign-off of 2026-12-26
    * - slice, its M6 pins to its cells
      - 0.8%
-     - 0.700%, 0.493% (estimate)
-     - slice sign-off of 2026-12-24 06:49
+     - 0.548%, 0.526% (estimate)
+     - slice sign-off of 2026-12-26
 
 The drops are estimates, since the workload's power includes the SRAMs'
 typical-only model.
@@ -201,8 +201,9 @@ clock arrival at its registers. The chip must meet them.
      - BUFx2_ASAP7_75t_R, 10 fF
 
 In ``shift`` mode the other ports keep the same outside delays against the
-scan clock. The block is not signed off: the top's setup, hold and slew
-checks and its routing are open (see the project's README).
+scan clock. The block is not signed off. Setup and hold pass in both modes,
+and the top's clock skew at its port registers, data slew, routing and LVS
+are open (section Not checked and the project's README).
 
 Hand-off set
 ------------
@@ -269,10 +270,10 @@ on each final database:
    make check-clock-layers CLOCK_LAYERS_TOP_ODB=path/to/final.odb
 
 The output is in ``build/checks/check_logs/clock_layers_slice.log`` and
-``clock_layers_top.log``. The checks of 2026-12-24 08:30 to 09:24 read the
-slice's trunk at 3,805.2 um on M5 and M6 with 556.2 um off them, and the
-top's at 7,238.9 um on M6 and M7 with 982.4 um off them; the leaves lie on
-M2 to M4 but for 331.5 um (slice) and 39.4 um (top).
+``clock_layers_top.log``. On the build of 2026-12-26 they read the slice's
+trunk at 3,374.2 um on M5 and M6 with 494.4 um off them, and the top's at
+9,060.2 um on M6 and M7 with 555.5 um off them; the leaves lie on M2 to M4
+but for 340.1 um (slice) and 20.8 um (top).
 
 Channel controller
 ------------------
@@ -349,13 +350,19 @@ Not checked
 
 * The LEF and GDS have not been placed or routed in a chip, and no chip-level
   DRC, LVS or antenna check has been run. The LEFs carry no antenna figures.
-* The block's own routing and LVS are open: 69 router violations and one
-  VDD-to-VSS short through two M6 wires over slice 4 (top sign-off of
-  2026-12-24 08:51).
+* The block's own routing and LVS are open: 11 router violations at slice
+  4's north-west corner, three of them M2 shorts between top nets, which
+  LVS reads as shorts (top sign-off of 2026-12-26).
+* The top's taken registers of slices 0 to 5 arrive 191.2 ps from the mean
+  clock arrival of the port registers at SS (limit 58.8 ps), and 100 data
+  pins exceed the 75 ps slew limit at SS (top sign-off of 2026-12-26).
+* Clock slew at SS exceeds 45 ps on 9 slice and 52 top clock pins (worst
+  49.6 and 67.7 ps), read by the project's ``clock_slew.tcl``, since
+  sign-off reads clock pins at TT only.
 * The top's Liberty has not been compared with flat timing at the chip, and
   the slice's views are written in ``func`` mode alone, so their arcs in
   ``shift`` mode rest on that mode's check arcs (flat timing in ``shift``
-  passed on 2026-12-24 08:54).
+  passed on 2026-12-26 18:32).
 * A view's clock-to-output arc has one delay for setup and hold. The
   slice's SS and TT views take the slowest path to each output at the
   45 ps clock slew limit, and its FF view the fastest at an ideal edge, so

@@ -8,15 +8,11 @@ This folder holds the record of the flow's runs at both levels.
   generated from: level, stage reached, date, setup WNS and TNS, hold WNS,
   global-routing overflow, detailed-routing DRC markers, cell count and area
   or utilization. It is generated and is never edited by hand. The table of
-  2026-12-26 holds the slice's builds, the top's builds of 2026-12-24 and
-  2026-12-25 with run D (``wce_top_short_insertion.rst``), run D through stage
-  swap (``wce_top_slvt_swap.rst``), both levels of the clean-clone release
-  build (``release.rst``), and the runs n1 to n3 from the release build's tree
-  (``wce_top_long_net_slew.rst``; their build folder's record from 22:28 on,
-  since the folder began as a copy of the release build's). The build folders
-  of run D's ECO reroute, run E and trial F are gone; their rows stand in the
-  table of commit 0352769, and the tables of earlier builds are in the
-  repository's history.
+  2026-12-26 holds the build of both levels on a new machine after the
+  program-stage repairs (``wce_program_stage_repair.rst``), the top's first
+  tries from placement included. The tables of earlier builds are in the
+  repository's history (the release build's and runs n1 to n3 in commit
+  44a7428, run D's ECO reroute, run E and trial F in commit 0352769).
 
 Run records (``*.rst``)
   A short record of each run that decided something, failed runs included:
