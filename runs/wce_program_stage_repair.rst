@@ -189,3 +189,9 @@ nets, 494.4 um off M5-M6 and 340.1 um of leaf wire off M2-M4); scan flush passes
 43,186 scan flops), flat timing passes in both modes at SS and FF (func setup +5.4 ps, hold
 +4.0 ps at FF), SLVT share passes (8.6%), clock figures pass, and the reset X-check passes at
 both levels. ``make handoff`` was not run.
+
+A probe with the re-keyed rows, ``signoff run signoff/wce_top.toml --only
+clocks,electrical,lvs,routing,record`` on cores 3-14, 18:35-18:55: OPEN electrical (7 of 13),
+OPEN lvs (6 of 7), OPEN clocks (10 of 13), OPEN routing (4 of 13), PASS record (2 of 2). Every
+other check passed in the whole run above, so a whole run on this database should read SIGNOFF
+OPEN; none was made.
