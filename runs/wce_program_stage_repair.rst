@@ -45,10 +45,10 @@ bench has a ``+stage`` mode and ``+test=stage`` in place of random seed 7. The t
 mutants moved: 104 (``wce_logst`` bank compare) survived and is now caught by the ``r8`` run's
 reads beside a copy; 26 (the former 25) and 92 are proved equivalent again (``make
 equiv-mutants``), 92 with the slice's taken inputs driven as the top drives them for slices 0 to 5.
+The figures below are of ``signoff run --only lock,design,bench,coverage,mutants`` at each level.
 
 =================================== ============================ ============================
-``signoff --only lock,design,bench,  slice                        top
-coverage,mutants``
+Item                                slice                        top
 =================================== ============================ ============================
 bench                               15 of 15                     16 of 16
 coverage, lines and branches        99.26%, 99.16%               99.43%, 99.33%
