@@ -4,6 +4,7 @@ source flow/top/setup.tcl
 source flow/common/clock.tcl
 source flow/top/leaves.tcl
 source flow/top/clock_wires.tcl
+source flow/common/eco.tcl
 open_top_stage place
 
 # planned repeaters released
@@ -19,6 +20,47 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# channel a-b's mouth kept clear
+# Channel a-b's buses turn east into the top logic at the north-west corner of the upper slice in
+# column b. Repeaters in the rows at that corner take the tracks that the turning wires need, and
+# the detailed route left shorts against the slice's obstruction there. A hard blockage keeps cells
+# 1.5 um west, 4.5 um east and 3.3 um north of the corner; legalisation moves those already there.
+proc block_channel_mouth {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slices {}
+  set west_edge 1e12
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices $inst
+      set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    }
+  }
+  # column b: the westmost slice edge east of column a
+  set column_b 1e12
+  foreach inst $slices {
+    set x [[$inst getBBox] xMin]
+    if {$x > $west_edge} {
+      set column_b [expr {min($column_b, $x)}]
+    }
+  }
+  set upper ""
+  foreach inst $slices {
+    set box [$inst getBBox]
+    if {[$box xMin] == $column_b && ($upper eq "" || [$box yMax] > [[$upper getBBox] yMax])} {
+      set upper $inst
+    }
+  }
+  set box [$upper getBBox]
+  set x [$box xMin]
+  set y [$box yMax]
+  odb::dbBlockage_create $block [expr {$x - 3 * $dbu / 2}] $y [expr {$x + 9 * $dbu / 2}] [expr {$y + 33 * $dbu / 10}]
+  puts [format "cts: cells kept off %.2f-%.2f x %.2f-%.2f um at the north-west corner of %s" \
+    [expr {($x - 3 * $dbu / 2) / double($dbu)}] [expr {($x + 9 * $dbu / 2) / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {($y + 33 * $dbu / 10) / double($dbu)}] [$upper getName]]
+}
+block_channel_mouth
 
 # root cells west of the port
 proc hold_root_at_port {port} {
@@ -180,6 +222,61 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set reset_registers [$inst getName] $register
     [$register findITerm CLK] disconnect
     puts "cts: [$register getName] resets [$inst getName]; its clock waits for the slice tree"
+  }
+}
+
+# port registers beside the slices
+# A port register that feeds one slice and stands within 15 um below that slice's bottom edge, at
+# its program pins, would be the top tree's farthest sink: the builder's branch to it came some
+# 250 ps after the mean, against sign-off's port skew limit of 5% of the period. It hangs on that
+# slice's clock net behind a measured chain instead, as the reset registers do.
+proc slice_fed_by {inst} {
+  set slices {}
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      set other [$load getInst]
+      if {![$load isInputSignal] || $other eq $inst} {
+        continue
+      }
+      if {[[$other getMaster] isBlock]} {
+        if {$other ni $slices} {
+          lappend slices $other
+        }
+      } elseif {[regexp {^(INV|BUF)} [[$other getMaster] getName]]} {
+        foreach slice [slice_fed_by $other] {
+          if {$slice ni $slices} {
+            lappend slices $slice
+          }
+        }
+      } else {
+        return {}
+      }
+    }
+  }
+  return $slices
+}
+
+set slice_port_registers {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach pin [port_register_clocks] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set slices [slice_fed_by $inst]
+  if {[llength $slices] != 1} {
+    continue
+  }
+  set slice [lindex $slices 0]
+  set box [$slice getBBox]
+  lassign [$inst getLocation] x y
+  if {$x >= [$box xMin] && $x <= [$box xMax] && $y < [$box yMin] && $y > [$box yMin] - 15 * $dbu} {
+    dict lappend slice_port_registers [$slice getName] $inst
+    [$inst findITerm CLK] disconnect
+    puts "cts: [$inst getName] feeds [$slice getName] at its program pins; its clock waits for the slice tree"
   }
 }
 
@@ -381,6 +478,75 @@ dict for {slice register} $reset_registers {
     $slice $arrival [dict get [reset_clock_gaps] $slice] [expr {$arrival - $top_mean}]]
 }
 
+# port registers on the slice tree
+# Each slice's chain grows one measured buffer a round until its port registers meet the top's
+# flops' mean, which sign-off's port skew counts from.
+proc slice_port_gaps {} {
+  global slice_port_registers flop_pins
+  set mean [clock_arrival $flop_pins]
+  set gaps {}
+  dict for {slice registers} $slice_port_registers {
+    set pins {}
+    foreach register $registers {
+      lappend pins [string map {\\ ""} [$register getName]]/CLK
+    }
+    dict set gaps $slice [expr {$mean - [clock_arrival $pins]}]
+  }
+  return $gaps
+}
+
+proc delay_port_registers {slice registers} {
+  set pins {}
+  foreach register $registers {
+    lappend pins [string map {\\ ""} [$register getName]]/CLK
+  }
+  lassign [[lindex $registers 0] getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name ${slice}_portclk -net_name ${slice}_portclk_net]
+  mark_clock_buffer [get_full_name $buffer]
+}
+
+dict for {slice registers} $slice_port_registers {
+  set slice_pin [[[ord::get_db_block] findInst $slice] findITerm clk]
+  foreach register $registers {
+    [$register findITerm CLK] connect [$slice_pin getNet]
+  }
+}
+estimate_fresh
+set port_steps {}
+dict for {slice registers} $slice_port_registers {
+  dict set port_steps $slice $step_delay
+}
+set gaps [slice_port_gaps]
+for {set round 0} {$round < 40} {incr round} {
+  set grown 0
+  dict for {slice registers} $slice_port_registers {
+    if {[dict get $gaps $slice] > [dict get $port_steps $slice] / 2} {
+      delay_port_registers $slice $registers
+      incr grown
+    }
+  }
+  if {$grown == 0} {
+    break
+  }
+  estimate_fresh
+  set next [slice_port_gaps]
+  dict for {slice gap} $next {
+    set change [expr {[dict get $gaps $slice] - $gap}]
+    if {$change > 1.0} {
+      dict set port_steps $slice $change
+    }
+  }
+  set gaps $next
+}
+detailed_placement
+estimate_fresh
+dict for {slice gap} [slice_port_gaps] {
+  puts [format "cts: %s port registers %+.1f ps from the top's flops' mean" $slice [expr {-$gap}]]
+}
+
 # axil_clk chain
 # axil_clk is the chip clock divided by two with coinciding rising edges. Its small tree comes far
 # earlier than the balanced core tree and breaks hold on the crossings from the control port, so a
@@ -416,6 +582,40 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1 > $build/reports/cts_latency.rpt
 report_leaf_spread core_clk "trees built"
 
+# port registers against the top's flops
+proc report_port_spread {} {
+  global flop_pins
+  set mean [clock_arrival $flop_pins]
+  set limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  foreach pin [port_register_clocks] {
+    set object [get_pins $pin]
+    set master [get_property [get_cells -of_objects $object] ref_name]
+    if {$master eq "wce_slice" || [string match ICG* $master]} {
+      continue
+    }
+    set arrival [get_property $object arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    incr count
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > $limit} {
+      incr over
+    }
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin $pin
+    }
+  }
+  puts [format "cts: %d port registers, worst %+.1f ps at %s from the top's flops' mean %.1f ps, %d over %.1f ps" \
+    $count $worst $worst_pin $mean $over $limit]
+}
+report_port_spread
+
 # repair on the trees
 # Buffer removal stays off, since it takes out channel repeaters that the slew limit needs.
 collapse_chains 15.0
@@ -443,6 +643,7 @@ free_clock_links $links
 check_placement -verbose
 estimate_fresh
 
+report_port_spread
 save_stage $build cts
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/cts_setup.rpt

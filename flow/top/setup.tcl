@@ -48,8 +48,9 @@ proc open_top_stage {name} {
 # nearer north or south edge that faces free rows. Over a slice the top routes on M7 alone, which
 # runs north-south, so a cell moved east or west pulls its wires across the slice on no layer. The
 # band under the lowest row of slices holds the program port buffers, so cells over that row go
-# north. A cell within 4 um of a slice's east or west edge still goes sideways, since a long way
-# north breaks the slew limit on its wire back.
+# north. A cell within 4 um of a slice's east, west or south edge still goes that way, since a long
+# way north breaks the slew limit on its wire back: a buffer that repair puts at a program pin
+# otherwise doubles its net across the slice and back.
 proc clear_slices {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -95,7 +96,7 @@ proc clear_slices {} {
     set sides [list [expr {$left - $gap - $width}] [$box yMin] [expr {$right + $gap}] [$box yMin]]
     set best [nearest_free_place $slices $spans $row_height $die $box $sides]
     if {$best eq "" || [lindex $best 0] > $edge_reach} {
-      if {$bottom <= $lowest} {
+      if {$bottom <= $lowest && [$box yMin] - $bottom > $edge_reach} {
         set best [nearest_free_place $slices $spans $row_height $die $box $north]
       } else {
         set best [nearest_free_place $slices $spans $row_height $die $box [concat $south $north]]
