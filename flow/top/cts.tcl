@@ -25,7 +25,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Channel a-b's buses turn east into the top logic at the north-west corner of the upper slice in
 # column b. Repeaters in the rows at that corner take the tracks that the turning wires need, and
 # the detailed route left shorts against the slice's obstruction there. A hard blockage keeps cells
-# 1.5 um west, 4.5 um east and 3.3 um north of the corner; legalisation moves those already there.
+# off the first 2.7 um of rows above the slice's halo, from 1.8 um west to 4.5 um east of the
+# corner; legalisation moves those already there. It stops short of taps and end caps, which
+# check_placement would count inside it.
 proc block_channel_mouth {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -53,12 +55,33 @@ proc block_channel_mouth {} {
     }
   }
   set box [$upper getBBox]
-  set x [$box xMin]
-  set y [$box yMax]
-  odb::dbBlockage_create $block [expr {$x - 3 * $dbu / 2}] $y [expr {$x + 9 * $dbu / 2}] [expr {$y + 33 * $dbu / 10}]
-  puts [format "cts: cells kept off %.2f-%.2f x %.2f-%.2f um at the north-west corner of %s" \
-    [expr {($x - 3 * $dbu / 2) / double($dbu)}] [expr {($x + 9 * $dbu / 2) / double($dbu)}] \
-    [expr {$y / double($dbu)}] [expr {($y + 33 * $dbu / 10) / double($dbu)}] [$upper getName]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # first row above the slice's two-row halo
+  set bottom [$block getDieArea]
+  set bottom [$bottom yMax]
+  foreach row [$block getRows] {
+    set y [[$row getBBox] yMin]
+    if {$y >= [$box yMax] + 2 * $row_height && $y < $bottom} {
+      set bottom $y
+    }
+  }
+  set left [expr {[$box xMin] - 18 * $dbu / 10}]
+  set right [expr {[$box xMin] + 9 * $dbu / 2}]
+  set top [expr {$bottom + 10 * $row_height}]
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+      set left [expr {max($left, [$cell xMax])}]
+    }
+  }
+  odb::dbBlockage_create $block $left $bottom $right $top
+  puts [format "cts: cells kept off %.3f-%.3f x %.3f-%.3f um at the north-west corner of %s" \
+    [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$top / double($dbu)}] [$upper getName]]
 }
 block_channel_mouth
 
