@@ -3,12 +3,12 @@
 source flow/top/setup.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
-source flow/top/spans.tcl
 
 # margins over sign-off limits
-set setup_margin 5.0
 set hold_margin 4.0
-set slew_margin 10.0
+# BUFx2 LVT adds some 8 ps at FF for 21 ps at SS, and the reserve keeps 5 ps of setup after it.
+set setup_reserve 26.0
+set hold_cell BUFx2_ASAP7_75t_L
 
 # The detailed route's SPEF is read, since extraction here would reorder the wires that the ECO's
 # route starts from.
@@ -33,28 +33,42 @@ proc report_state {tag} {
 }
 report_state before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $build/reports/eco_hold_before.rpt
 
-# Slew misses alone make no edits: after sizing, the whole reroute twice stalled at some 30
-# violations at column b's west edge, and stage swap brings slew drivers under the limit with SLVT,
-# which moves no wire. Without a hold miss the detailed route stands as it is, since a new route of
-# even one net there rose to some 600 violations.
+# signal nets in the detailed route's violations
+proc violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    error "eco: $report is missing"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni {VDD VSS} && $name ni $names} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+set drt_nets [violation_nets $build/reports/drt_violations.rpt]
+
+# Slew misses alone make no edits: stage swap brings slew drivers under the limit with SLVT, which
+# moves no wire.
+set block [ord::get_db_block]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-if {$hold_slack >= 0.0} {
-  puts "eco: no hold miss on the detailed route, no edits"
+if {$hold_slack >= 0.0 && [llength $drt_nets] == 0} {
+  puts "eco: no hold miss and no router violation on the detailed route, no edits"
   save_stage $build eco
   file copy -force $build/drt.spef $build/eco.spef
-  # the detailed route's own count, from its report
-  set channel [open $build/reports/drt_violations.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  record_stage $build eco "drc $markers"
+  record_stage $build eco "drc 0"
   save_picture $build/eco.png
   exit
 }
+puts "eco: hold [format %.1f $hold_slack] ps; [llength $drt_nets] nets in the detailed route's violations: $drt_nets"
 
 # planned repeaters released
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
   }
@@ -71,37 +85,72 @@ global_route -start_incremental
 $slice_master setType BLOCK
 est::set_parasitics_src placement
 
-# flavour swaps
-set slew_target [expr {$::kit(max_transition_data) * (1.0 - $slew_margin / 100.0)}]
-set swapped [lvt_setup $setup_margin 20]
-lappend swapped {*}[lvt_slew_drivers $build/reports/eco_slew_swaps.rpt $slew_target]
-report_state "after flavour swaps"
-
-# stronger drivers
-set resized [upsize_slew_drivers $build/reports/eco_slew_sizes.rpt $slew_target]
-size_slice_spans
-report_state "after resizing"
-
-# setup back by flavour swaps
-lappend swapped {*}[lvt_setup $setup_margin 20]
-write_swaps $build/reports/eco_swaps.txt $swapped
-puts "eco: [llength $swapped] flavour swaps, [llength $resized] resized drivers"
-
-# hold by repair_timing
-# The top's paths fall into several groups, which the single-path search of hold_buffers misses.
-# Path searches after these edits crash this OpenSTA build, so only whole-design figures follow.
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-report_state "after hold repair"
-
-# repair_design stays out, since here it stops with RSZ-0074, building a net's tree from global
-# routes that no longer reach its resized driver's pins.
+# hold buffers at the failing pins
+# Each round takes every endpoint under the margin, and puts one buffer at the load pin nearest the
+# endpoint that keeps the setup reserve, placed at that pin, since a slice pin's instance location
+# is the slice's corner.
+proc top_hold_buffers {margin cell reserve rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Names are read off every path first, since a slack query ends the path objects' life.
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
+      set loads {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+          lappend loads [get_full_name $pin]
+        }
+      }
+      lappend found [list [get_property $path slack] [get_full_name [get_property $path endpoint]] $loads]
+    }
+    set chosen_pins {}
+    foreach entry $found {
+      lassign $entry slack endpoint loads
+      set chosen ""
+      foreach name [lreverse $loads] {
+        if {[get_property [get_pins $name] slack_max] >= $reserve} {
+          set chosen $name
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        puts [format "eco: hold %.1f ps at %s, no load pin keeps %.1f ps of setup" $slack $endpoint $reserve]
+        continue
+      }
+      if {$chosen ni $chosen_pins} {
+        lappend chosen_pins $chosen
+        puts [format "eco: hold %.1f ps at %s, buffer ahead of %s" $slack $endpoint $chosen]
+      }
+    }
+    if {[llength $chosen_pins] == 0} {
+      break
+    }
+    foreach name $chosen_pins {
+      set term [sta::sta_to_db_pin [get_pins $name]]
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list $x $y] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net]
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  puts "eco: $inserted hold buffers"
+  return $inserted
+}
+top_hold_buffers $hold_margin $hold_cell $setup_reserve 3
+report_state "after hold buffers"
 
 # legalisation
-# Unchanged cells stay. New and resized cells keep a site clear on each side, since the router
-# otherwise finds no pin access on untouched neighbours (DRT-1231).
+# Unchanged cells stay. New cells keep a site clear on each side, since the router otherwise finds
+# no pin access on untouched neighbours (DRT-1231).
 set locked {}
 set moving {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -114,6 +163,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "eco: [llength $moving] new or resized cells to place"
 if {[llength $moving] > 0} {
+  clear_slices
   set_placement_padding -instances [get_cells $moving] -left 1 -right 1
   detailed_placement
   set_placement_padding -instances [get_cells $moving] -left 0 -right 0
@@ -123,40 +173,73 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# changed nets
-set block [ord::get_db_block]
+# nets routed again: the changed ones and those of the detailed route's violations
 set after [net_signatures]
-set changed 0
+set rerouted {}
 dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  lappend rerouted $name
+}
+foreach name $drt_nets {
+  if {$name ni $rerouted} {
+    lappend rerouted $name
   }
 }
-puts "eco: $changed nets changed"
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $rerouted] nets to route again: $rerouted"
 $slice_master setType CORE
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -allow_congestion
 $slice_master setType BLOCK
 lower_leaf_guides $::kit(clock_leaf_layers) {M5 M3 M6 M4 M7 M3}
-
-# whole detailed route from the new guides
-# Routing only the changed nets ran full passes over the top, stopped at DRT-1231 on untouched
-# neighbours and did not converge, so every signal and clock wire is routed again, as in stage drt.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: $destroyed nets to route again"
-
-# Up to 30 passes: at the 12th, the passes still cleared violations at one to two minutes each.
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(top_clock_trunk_layers) -]
-detailed_route -output_drc $build/reports/eco_violations.rpt -drc_report_iter_step 4 -droute_end_iter 29 -verbose 1
 
+# A DRT-1231 stop on an untouched net beside a moved cell takes that net's wires too and routes
+# again, three stops at most. Tcl gets only the error code, so the pin is read from the stage's log.
+proc access_error_pin {log} {
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  return [lindex $pins end]
+}
+
+proc route_eco {report log} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -drc_report_iter_step 4 -droute_end_iter 20 -verbose 1} message]} {
+      return
+    }
+    flush stdout
+    set pin_name [access_error_pin $log]
+    if {![string match *DRT-1231* $message] || $pin_name eq ""} {
+      error $message
+    }
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "eco: DRT-1231 on $pin_name, which names no connected pin: $message"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: detailed route stopped on $pin_name (DRT-1231); [$net getName] routed from scratch"
+  }
+  error "eco: detailed route stopped three times on pins without access point"
+}
+file delete -force $build/reports/eco_violations.rpt
+route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
+
+# The router's own count is used, since its report lists at most 10,000 markers of each type.
 set markers [detailed_route_num_drvs]
 puts "eco: $markers violations left"
 
