@@ -52,14 +52,15 @@ proc violation_nets {report} {
 }
 set drt_nets [violation_nets $build/reports/drt_violations.rpt]
 
-# Slew misses alone make no edits: stage swap brings slew drivers under the limit with SLVT, which
-# moves no wire. Router violations make none either: an ECO route on the routed top, of only the
-# changed nets and the violation net, rose to some 600 violations in its first pass and stopped on a
-# pin without access point (DRT-1231), and a whole route takes as long as stage drt.
+# Slew misses make no edits: stage swap brings slew drivers under the limit with SLVT, which moves
+# no wire. Router violations get no ECO route: one on the routed top, of only the changed nets and a
+# violation net, rose to some 600 violations in its first pass and stopped on a pin without access
+# point (DRT-1231), and a whole route takes as long as stage drt. A run shorted to a supply stack
+# moves by a metal edit below.
 set block [ord::get_db_block]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {[llength $drt_nets] > 0} {
-  puts "eco: [llength $drt_nets] nets in the detailed route's violations, left as routed: $drt_nets"
+  puts "eco: [llength $drt_nets] nets in the detailed route's violations: $drt_nets"
 }
 
 # hold by flavour
@@ -107,6 +108,296 @@ proc hold_by_flavour {margin reserve rounds} {
   return $swapped
 }
 
+# M7 runs moved off supply stacks
+# The detailed route can leave a net's M7 run over a slice on the edge column of a stack from the
+# slice's M6 straps to M9, shorted to the supply at every strap, and its later passes do not clear
+# it. Such a run moves to the nearest M7 track whose span holds no other M6 or M7 shape within
+# 40 nm; its M6 end stubs shorten or grow along their own rows, and no other layer changes.
+# The decoder cannot return a patch's rectangle to Tcl, so patches are read from the wire's own
+# codes (14, then three operands), in the same order.
+proc wire_ops {net {strict 1}} {
+  set wire [$net getWire]
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set ops {}
+  set layer ""
+  while {1} {
+    set op [$dec next]
+    if {$op == 12} {
+      break
+    }
+    switch -- $op {
+      0 {
+        set layer [[$dec getLayer] getName]
+        lappend ops [list PATH $layer [$dec getWireType]]
+      }
+      4 {
+        lappend ops [list POINT $layer {*}[$dec getPoint]]
+      }
+      5 {
+        lappend ops [list POINT $layer {*}[$dec getPoint_ext]]
+      }
+      7 {
+        set via [$dec getTechVia]
+        lappend ops [list TECH_VIA [$via getName]]
+        set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+      }
+      8 {
+        if {[llength $patches] == 0} {
+          error "eco: [$net getName] has more patches than patch codes"
+        }
+        lappend ops [list RECT {*}[lindex $patches 0]]
+        set patches [lrange $patches 1 end]
+      }
+      9 {
+        lappend ops [list ITERM [$dec getITerm]]
+      }
+      default {
+        if {$strict} {
+          error "eco: [$net getName] holds wire code $op, which the M7 move does not handle"
+        }
+        # other nets' codes only bound the search: a branch or short starts a new path
+        if {$op in {1 2 3}} {
+          set layer [[$dec getLayer] getName]
+          lappend ops [list PATH $layer ""]
+        } elseif {$op == 6} {
+          set via [$dec getVia]
+          set layer [expr {$layer eq [[$via getBottomLayer] getName] ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+        }
+      }
+    }
+  }
+  return $ops
+}
+
+proc write_wire_ops {net ops} {
+  set tech [[ord::get_db] getTech]
+  set enc [odb::dbWireEncoder]
+  $enc begin [$net getWire]
+  foreach op $ops {
+    switch -- [lindex $op 0] {
+      PATH {
+        $enc newPath [$tech findLayer [lindex $op 1]] [lindex $op 2]
+      }
+      POINT {
+        $enc addPoint {*}[lrange $op 2 end]
+      }
+      TECH_VIA {
+        $enc addTechVia [$tech findVia [lindex $op 1]]
+      }
+      RECT {
+        $enc addRect {*}[lrange $op 1 4]
+      }
+      ITERM {
+        $enc addITerm [lindex $op 1]
+      }
+    }
+  }
+  $enc end
+}
+
+# M6 and M7 shapes of other nets in a box: signal wires of nets whose pins span it, and supply wires
+proc m67_shapes {block skip box} {
+  lassign $box bx0 by0 bx1 by1
+  set shapes {}
+  foreach net [$block getNets] {
+    if {$net eq $skip} {
+      continue
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox xMax] < $bx0 || [$sbox xMin] > $bx1 || [$sbox yMax] < $by0 || [$sbox yMin] > $by1} {
+            continue
+          }
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+          } else {
+            set layers [list [[$sbox getTechLayer] getName]]
+          }
+          foreach layer $layers {
+            if {$layer in {M6 M7}} {
+              lappend shapes [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+          }
+        }
+      }
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set terms [$net getTermBBox]
+    if {[$terms xMax] < $bx0 || [$terms xMin] > $bx1 || [$terms yMax] < $by0 || [$terms yMin] > $by1} {
+      continue
+    }
+    set last ""
+    foreach op [wire_ops $net 0] {
+      switch -- [lindex $op 0] {
+        PATH {
+          set last ""
+        }
+        POINT {
+          lassign $op kind layer x y
+          if {$layer in {M6 M7}} {
+            if {$last ne ""} {
+              lassign $last lx ly
+              lappend shapes [list $layer [expr {min($x, $lx) - 16}] [expr {min($y, $ly) - 16}] \
+                [expr {max($x, $lx) + 16}] [expr {max($y, $ly) + 16}]]
+            }
+            # via pads at any point
+            lappend shapes [list $layer [expr {$x - 50}] [expr {$y - 50}] [expr {$x + 50}] [expr {$y + 50}]]
+          }
+          set last [list $x $y]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc box_clear {shapes layer box spacing} {
+  lassign $box x0 y0 x1 y1
+  foreach shape $shapes {
+    lassign $shape l sx0 sy0 sx1 sy1
+    if {$l eq $layer && $sx0 < $x1 + $spacing && $sx1 > $x0 - $spacing && $sy0 < $y1 + $spacing && $sy1 > $y0 - $spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# x span of a net's M6 wire along row y through x
+proc m6_span {ops x y} {
+  set low $x
+  set high $x
+  set last ""
+  foreach op $ops {
+    if {[lindex $op 0] eq "PATH"} {
+      set last ""
+      continue
+    }
+    if {[lindex $op 0] ne "POINT"} {
+      continue
+    }
+    lassign $op kind layer px py
+    if {$layer eq "M6" && $last ne "" && $py == $y && [lindex $last 1] == $y} {
+      set a [expr {min($px, [lindex $last 0])}]
+      set b [expr {max($px, [lindex $last 0])}]
+      if {$a <= $x && $b >= $x} {
+        set low [expr {min($low, $a)}]
+        set high [expr {max($high, $b)}]
+      }
+    }
+    set last [list $px $py]
+  }
+  return [list $low $high]
+}
+
+proc move_supply_shorted_runs {block report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  # markers: net, layer, box
+  set markers {}
+  foreach {match supply name x0 y0 x1 y1 layer} [regexp -all -inline \
+    {srcs: net:(VSS|VDD) net:(\S+)\s+bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $text] {
+    if {$layer eq "M7"} {
+      dict lappend markers $name [list $x0 $x1]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set tracks {}
+  lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
+  set moved {}
+  dict for {name spans} $markers {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: violation net $name is not in the database"
+    }
+    set ops [wire_ops $net]
+    # vertical M7 runs under the markers
+    set runs {}
+    set last ""
+    foreach op $ops {
+      if {[lindex $op 0] eq "PATH"} {
+        set last ""
+        continue
+      }
+      if {[lindex $op 0] ne "POINT"} {
+        continue
+      }
+      lassign $op kind layer x y
+      if {$layer eq "M7" && $last ne "" && [lindex $last 0] == $x} {
+        foreach span $spans {
+          if {$x >= [lindex $span 0] * $dbu - 20 && $x <= [lindex $span 1] * $dbu + 20} {
+            lappend runs [list $x [expr {min($y, [lindex $last 1])}] [expr {max($y, [lindex $last 1])}]]
+            break
+          }
+        }
+      }
+      set last [list $x $y]
+    }
+    foreach run [lsort -unique $runs] {
+      lassign $run old low high
+      set shapes [m67_shapes $block $net [list [expr {$old - 4000}] [expr {$low - 1000}] [expr {$old + 4000}] [expr {$high + 1000}]]]
+      set best ""
+      for {set k 1} {$k <= 60 && $best eq ""} {incr k} {
+        foreach new [list [expr {$old - $k * $step}] [expr {$old + $k * $step}]] {
+          set clear [box_clear $shapes M7 [list [expr {$new - 16}] [expr {$low - 50}] [expr {$new + 16}] [expr {$high + 50}]] 40]
+          # M6 stubs at both ends: only the part beyond the net's own M6 there is new
+          foreach y [list $low $high] {
+            lassign [m6_span $ops $old $y] span_low span_high
+            if {$new < $span_low} {
+              set stub [list [expr {$new - 50}] [expr {$y - 16}] [expr {$span_low + 16}] [expr {$y + 16}]]
+            } elseif {$new > $span_high} {
+              set stub [list [expr {$span_high - 16}] [expr {$y - 16}] [expr {$new + 50}] [expr {$y + 16}]]
+            } else {
+              continue
+            }
+            set clear [expr {$clear && [box_clear $shapes M6 $stub 40]}]
+          }
+          if {$clear} {
+            set best $new
+            break
+          }
+        }
+      }
+      if {$best eq ""} {
+        puts "eco: no free M7 track within 60 of $name's run at x [expr {$old / double($dbu)}] um"
+        continue
+      }
+      set edited {}
+      foreach op $ops {
+        if {[lindex $op 0] eq "POINT" && [lindex $op 1] in {M6 M7} && [lindex $op 2] == $old && \
+          [lindex $op 3] >= $low && [lindex $op 3] <= $high} {
+          lset op 2 $best
+        }
+        lappend edited $op
+      }
+      set ops $edited
+      puts [format "eco: %s's M7 run from y %.3f to %.3f um moved from x %.3f to %.3f um" $name \
+        [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [expr {$old / double($dbu)}] [expr {$best / double($dbu)}]]
+    }
+    write_wire_ops $net $ops
+    lappend moved $name
+  }
+  return $moved
+}
+set moved_runs [move_supply_shorted_runs $block $build/reports/drt_violations.rpt]
+
 set swapped {}
 if {$hold_slack < $hold_margin} {
   set swapped [hold_by_flavour $hold_margin $setup_reserve 3]
@@ -115,11 +406,24 @@ write_swaps $build/reports/eco_swaps.txt $swapped
 report_state "after hold swaps"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $build/reports/eco_hold.rpt
 
-# The wires stand as routed, so the detailed route's SPEF still holds.
+# The wires stand as routed but for the moved runs, whose length changes by less than a micron a
+# run, so the detailed route's SPEF still serves the next stage; stage final extracts again.
 save_stage $build eco
 file copy -force $build/drt.spef $build/eco.spef
+
+# markers left: the detailed route's, less those of the moved nets
 set channel [open $build/reports/drt_violations.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $channel]]
+set markers 0
+foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [read $channel]] {
+  set left 1
+  foreach name $moved_runs {
+    if {[string first "net:$name" $sources] >= 0} {
+      set left 0
+    }
+  }
+  incr markers $left
+}
 close $channel
+puts "eco: $markers of the detailed route's violations left"
 record_stage $build eco "drc $markers"
 save_picture $build/eco.png

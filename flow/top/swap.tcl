@@ -34,6 +34,64 @@ report_state before
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/swap_setup_before.rpt
 report_power -corner slow > $build/reports/swap_power_before.rpt
 
+# hold at slice inputs by the slice's clock branch
+# A hold miss at a slice input whose data path holds no LVT cell for stage eco to slow takes SLVT on
+# the buffer at the slice's clock pin and those above it that drive nothing else, which brings the
+# slice's registers earlier, with the reset and port registers that hang on its pin. A swap stays
+# only if the design's worst hold rises; the setup swaps below see its cost.
+proc slice_clock_branch {slice} {
+  set cells {}
+  set net [[[[ord::get_db_block] findInst $slice] findITerm clk] getNet]
+  while {$net ne "NULL"} {
+    set loads 0
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        set driver [$term getInst]
+      } elseif {[$term getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ($loads != 1 && $cells ne {}) || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend cells [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+proc hold_by_slice_clock {margin} {
+  set swapped {}
+  set slices {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {[get_property $cell ref_name] eq "wce_slice" && [get_full_name $cell] ni $slices} {
+      lappend slices [get_full_name $cell]
+    }
+  }
+  foreach slice $slices {
+    foreach inst [slice_clock_branch $slice] {
+      set before [expr {[sta::worst_slack_cmd min] * 1e12}]
+      set master [inst_master $inst]
+      if {$before >= $margin || ![string match *_ASAP7_75t_L $master] || ![swap_flavour $inst SL]} {
+        continue
+      }
+      set after [expr {[sta::worst_slack_cmd min] * 1e12}]
+      if {$after > $before} {
+        dict set swapped $inst $master
+        puts [format "swap: %s drives %s's clock pin, SLVT: worst hold %.1f -> %.1f ps" $inst $slice $before $after]
+      } else {
+        replace_cell [get_cells $inst] [lindex [get_lib_cells */$master] 0]
+        puts [format "swap: %s drives %s's clock pin, SLVT gives worst hold %.1f ps against %.1f, put back" $inst $slice $after $before]
+      }
+    }
+  }
+  return $swapped
+}
+set clock_swaps [hold_by_slice_clock $hold_margin]
+report_state "after slice clock swaps"
+
 lassign [cell_counts] cells
 set max_cells [expr {int($cells * $max_share / 100.0)}]
 set swapped [slvt_setup $setup_margin $rounds $max_cells]
@@ -46,6 +104,7 @@ report_state "after slew swaps"
 set swapped [slvt_hold_back $swapped $hold_margin]
 report_state "after hold check"
 
+set swapped [dict merge $swapped $clock_swaps]
 set channel [open $build/reports/swap_slvt.txt w]
 dict for {inst master} $swapped {
   puts $channel "$inst $master [inst_master $inst]"
