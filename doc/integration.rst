@@ -9,9 +9,9 @@ registers and ordering rules are in *Interface*. Sizes, budgets and the
 floorplan are derived in *Specification*.
 
 Unless a line says otherwise, the figures below are read from the final
-databases of the build of 2026-12-26, the top's of 17:41 and the slice's of
-14:27 (stage ``final`` in each level's run record), and from their sign-off
-runs. Figures that rest on the SRAMs' typical-only model are marked as
+databases of the build of 2026-12-26 and 27, the top's of 2026-12-27 00:09
+(commit daa182d) and the slice's of 2026-12-26 14:27 (stage ``final`` in
+each level's run record), and from their sign-off runs. Figures that rest on the SRAMs' typical-only model are marked as
 estimates.
 
 Outline
@@ -130,7 +130,7 @@ to any cell is budgeted at 2.5%, shared between the levels.
    * - top grid, M9 to the slices' pins and the top's cells
      - 1.7%
      - 1.378%, 1.423% (estimate)
-     - top sign-off of 2026-12-26
+     - top sign-off of 2026-12-27
    * - slice, its M6 pins to its cells
      - 0.8%
      - 0.548%, 0.526% (estimate)
@@ -201,16 +201,19 @@ clock arrival at its registers. The chip must meet them.
      - BUFx2_ASAP7_75t_R, 10 fF
 
 In ``shift`` mode the other ports keep the same outside delays against the
-scan clock. The block is not signed off. Setup and hold pass in both modes,
-and the top's clock skew at its port registers, data slew, routing and LVS
-are open (section Not checked and the project's README).
+scan clock. The block is not signed off. Setup, hold and the clock skew at its port
+registers pass in both modes; data slew at the spans over the slices is open
+(section Not checked and the project's README).
 
 Hand-off set
 ------------
 
 ``make handoff`` writes each level's set under ``build/handoff/<level>/``
 from the level's final database and the files beside it, and stops if any
-of them is missing. It rebuilds no flow stage.
+of them is missing. It rebuilds no flow stage. The set of the build above
+was written on 2026-12-27 at 00:22 by the flow at commit daa182d; the
+slice's LEF, Liberty and netlist carry its inputs ``prog_read_taken`` and
+``prog_program_taken``.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +275,8 @@ on each final database:
 The output is in ``build/checks/check_logs/clock_layers_slice.log`` and
 ``clock_layers_top.log``. On the build of 2026-12-26 they read the slice's
 trunk at 3,374.2 um on M5 and M6 with 494.4 um off them, and the top's at
-9,060.2 um on M6 and M7 with 555.5 um off them; the leaves lie on M2 to M4
-but for 340.1 um (slice) and 20.8 um (top).
+8,554.6 um on M6 and M7 with 493.0 um off them; the leaves lie on M2 to M4
+but for 340.1 um (slice) and 23.3 um (top).
 
 Channel controller
 ------------------
@@ -350,19 +353,15 @@ Not checked
 
 * The LEF and GDS have not been placed or routed in a chip, and no chip-level
   DRC, LVS or antenna check has been run. The LEFs carry no antenna figures.
-* The block's own routing and LVS are open: 11 router violations at slice
-  4's north-west corner, three of them M2 shorts between top nets, which
-  LVS reads as shorts (top sign-off of 2026-12-26).
-* The top's taken registers of slices 0 to 5 arrive 191.2 ps from the mean
-  clock arrival of the port registers at SS (limit 58.8 ps), and 100 data
-  pins exceed the 75 ps slew limit at SS (top sign-off of 2026-12-26).
-* Clock slew at SS exceeds 45 ps on 9 slice and 52 top clock pins (worst
-  49.6 and 67.7 ps), read by the project's ``clock_slew.tcl``, since
+* 48 data pins exceed the 75 ps slew limit at SS, worst 135.7 ps, on the
+  spans over ``u_slice4`` (top sign-off of 2026-12-27).
+* Clock slew at SS exceeds 45 ps on 9 slice and 53 top clock pins (worst
+  49.6 and 66.2 ps), read by the project's ``clock_slew.tcl``, since
   sign-off reads clock pins at TT only.
 * The top's Liberty has not been compared with flat timing at the chip, and
   the slice's views are written in ``func`` mode alone, so their arcs in
   ``shift`` mode rest on that mode's check arcs (flat timing in ``shift``
-  passed on 2026-12-26 18:32).
+  passed on 2026-12-27 at 01:06).
 * A view's clock-to-output arc has one delay for setup and hold. The
   slice's SS and TT views take the slowest path to each output at the
   45 ps clock slew limit, and its FF view the fastest at an ideal edge, so
