@@ -124,12 +124,21 @@ check-clock-figures:
 	  done; \
 	done
 
-# Clock slew at SS on each level's final database with its SPEF. Sign-off reads clock pins at the
-# typical corner only, and the timer does not apply the SDC's clock-path slew limit.
+# Clock slew on each level's final database with its SPEF: the slice at every corner in both
+# modes, the top at SS in func mode. Sign-off reads clock pins at the typical corner only, and the
+# timer does not apply the SDC's clock-path slew limit.
 check-clock-slew: check-clock-slew-slice check-clock-slew-top
 check-clock-slew-slice:
-	$(call check_log,clock_slew_slice,CHECK_ODB=$(CHECKS_SLICE)/final.odb CHECK_LEVEL=slice CHECK_SPEF=$(CHECKS_SLICE)/final.spef \
-	  $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl)
+	@mkdir -p $(CHECKS_LOGS)
+	@failed=0; \
+	for run in func:SS func:TT func:FF shift:SS shift:TT shift:FF; do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=clock_slew_slice_$${mode}_$$corner; \
+	  [ $$run = func:SS ] && log=clock_slew_slice; \
+	  CHECK_ODB=$(CHECKS_SLICE)/final.odb CHECK_LEVEL=slice CHECK_SPEF=$(CHECKS_SLICE)/final.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl 2>&1 | tee $(CHECKS_LOGS)/$$log.log \
+	    | grep -v '^\[\(INFO\|WARNING\)' || failed=1; \
+	done; \
+	exit $$failed
 check-clock-slew-top:
 	$(call check_log,clock_slew_top,CHECK_ODB=$(CHECKS_TOP)/final.odb CHECK_LEVEL=top CHECK_SPEF=$(CHECKS_TOP)/final.spef \
 	  $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl)
@@ -381,6 +390,10 @@ case-clock-slew: $(CASES_BUILD)/clock_layers_clean.odb
 	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_SDC=$(CASES)/no_clock.sdc \
 	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl,\
 	  no pin on a clock network)
+	$(call expect_failure,clock slew in a mode the SDC has not,\
+	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_SDC=$(CASES)/clock_case.sdc CHECK_MODE=capture \
+	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl,\
+	  CHECK_MODE func or shift)
 	$(call expect_pass,clock slew of the clean tree against 60 ps,\
 	  env CHECK_ODB=$(CASES_BUILD)/clock_layers_clean.odb CHECK_LEVEL=slice CHECK_SDC=$(CASES)/clock_case.sdc CHECK_SLEW_MAX_PS=60 \
 	    $(CHECKS_OPENROAD) scripts/checks/clock_slew.tcl,\

@@ -1,4 +1,4 @@
-# Worst slew on the clock network of one level, at SS by default
+# Worst slew on the clock network of one level, at SS in func mode by default
 
 source scripts/kit/asap7.tcl
 source flow/common/libraries.tcl
@@ -13,11 +13,15 @@ set limit $::kit(max_transition_clock)
 if {[info exists ::env(CHECK_SLEW_MAX_PS)] && $::env(CHECK_SLEW_MAX_PS) ne ""} {
   set limit $::env(CHECK_SLEW_MAX_PS)
 }
-set ::env(MODE) func
+set mode func
+if {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne ""} {
+  set mode $::env(CHECK_MODE)
+}
+set ::env(MODE) $mode
 set ::clock_tree_built 1
 
-if {![file exists $odb_path] || $level ni {slice top} || $corner ni {SS TT FF}} {
-  puts "clock_slew: FAIL, needs CHECK_ODB (an existing database), CHECK_LEVEL slice or top, CHECK_CORNER SS, TT or FF"
+if {![file exists $odb_path] || $level ni {slice top} || $corner ni {SS TT FF} || $mode ni {func shift}} {
+  puts "clock_slew: FAIL, needs CHECK_ODB (an existing database), CHECK_LEVEL slice or top, CHECK_CORNER SS, TT or FF, CHECK_MODE func or shift"
   exit 1
 }
 
@@ -67,16 +71,17 @@ foreach entry $slews {
   }
 }
 
-puts [format "%-50s %10s   (%s, %s parasitics, limit %.1f ps)" pin slew $corner $source $limit]
+puts [format "%-50s %10s   (%s, %s mode, %s parasitics, limit %.1f ps)" pin slew $corner $mode $source $limit]
 foreach entry [lrange $slews 0 9] {
   lassign $entry name slew
   puts [format "%-50s %7.1f ps %s" $name $slew [expr {$slew > $limit ? "OVER" : ""}]]
 }
 lassign [lindex $slews 0] worst_pin worst_slew
-puts [format "FIGURE wce_%s_clock_slew_max_%s %.1f ps worst of %d clock network pins at %s, func mode, %s parasitics, %s" \
-  $level $corner $worst_slew [llength $slews] $worst_pin $source $odb_path]
+set key [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+puts [format "FIGURE wce_%s_clock_slew_max_%s %.1f ps worst of %d clock network pins at %s, %s mode, %s parasitics, %s" \
+  $level $key $worst_slew [llength $slews] $worst_pin $mode $source $odb_path]
 if {$over} {
-  puts [format "clock_slew: FAIL, %d of %d clock pins over %.1f ps, worst %.1f ps at %s" $over [llength $slews] $limit $worst_slew $worst_pin]
+  puts [format "clock_slew: FAIL, %d of %d clock pins over %.1f ps at %s in %s mode, worst %.1f ps at %s" $over [llength $slews] $limit $corner $mode $worst_slew $worst_pin]
   exit 1
 }
-puts [format "clock_slew: PASS, %d clock pins within %.1f ps, worst %.1f ps at %s" [llength $slews] $limit $worst_slew $worst_pin]
+puts [format "clock_slew: PASS, %d clock pins within %.1f ps at %s in %s mode, worst %.1f ps at %s" [llength $slews] $limit $corner $mode $worst_slew $worst_pin]
