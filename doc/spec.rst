@@ -1439,6 +1439,13 @@ or west end (columns b and c) of the slice. The SRAM clock pins hang on the
 register tree, not a macro tree of their own, so that the macros and their
 data registers see the same insertion delay.
 
+Clock pins are held to 45 ps at every corner. On the routed slice, stage
+``split`` gives each clock buffer that stays over 42 ps at its largest size a
+copy on the same input net, half-way to the farther half of its loads, which
+it then drives; the copy keeps the branch's depth. The stage routes and
+extracts the edit before the ECO reads it, and the ECO sizes clock drivers on
+that extraction.
+
 Power and IR drop
 -----------------
 

@@ -24,7 +24,7 @@ SLICE_ENV := SLICE_BUILD=$(SLICE_BUILD) SLICE_THREADS=$(SLICE_THREADS) MODE=flow
 SLICE_COMMON := flow/slice/settings.tcl flow/common/stage.tcl flow/common/libraries.tcl \
   constraints/wce_slice.sdc $(KIT_SETTINGS)
 
-SLICE_STAGES := floorplan pdn scan place cts grt drt bands eco fill final
+SLICE_STAGES := floorplan pdn scan place cts grt drt bands split eco fill final
 
 .PHONY: slice slice-synth slice-abstract-placed slice-abstract-routed slice-abstract slice-clean $(addprefix slice-,$(SLICE_STAGES))
 
@@ -66,11 +66,32 @@ $(eval $(call slice_stage,cts,$(SLICE_BUILD)/place.odb,flow/common/clock.tcl))
 $(eval $(call slice_stage,grt,$(SLICE_BUILD)/cts.odb,flow/common/clock_layers.tcl flow/slice/grt_repair.tcl))
 $(eval $(call slice_stage,drt,$(SLICE_BUILD)/grt.odb))
 
-# ECO on the routed database
+# clock branch split on the routed database, then its extraction
+SLICE_SPLIT_FILES := flow/slice/split.tcl flow/common/clock.tcl flow/common/clock_layers.tcl flow/common/eco.tcl \
+  flow/slice/clock_split.tcl flow/slice/eco_route.tcl
+$(SLICE_BUILD)/split.hash: $(SLICE_BUILD)/bands.odb $(SLICE_BUILD)/bands.spef FORCE
+	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb $(SLICE_BUILD)/bands.spef $(SLICE_SPLIT_FILES) $(SLICE_COMMON),$(SLICE_THREADS))
+
+$(SLICE_BUILD)/split.odb: $(SLICE_BUILD)/split.hash
+	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
+	$(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/split.tcl > $(SLICE_BUILD)/logs/split.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/split.log; false)
+	grep -h "^split: " $(SLICE_BUILD)/logs/split.log
+	grep -h "^split " $(SLICE_BUILD)/runs.txt | tail -n 1
+
+$(SLICE_BUILD)/extract_split.hash: $(SLICE_BUILD)/split.odb FORCE
+	$(call content_hash,$@,$(SLICE_BUILD)/split.odb flow/slice/extract.tcl $(SLICE_COMMON),$(SLICE_THREADS))
+
+$(SLICE_BUILD)/split.spef: $(SLICE_BUILD)/extract_split.hash
+	mkdir -p $(SLICE_BUILD)/logs
+	$(SLICE_ENV) SOURCE_STAGE=split $(SLICE_OPENROAD) flow/slice/extract.tcl > $(SLICE_BUILD)/logs/extract_split.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/extract_split.log; false)
+
+slice-split: $(SLICE_BUILD)/split.odb
+
+# ECO on the split database
 # eco_swaps.tcl runs in a session of its own, since path searches after repair_design's edits crash
 # this OpenSTA build.
-$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/bands.odb FORCE
-	$(call content_hash,$@,$(SLICE_BUILD)/bands.odb flow/slice/eco.tcl flow/common/clock.tcl flow/slice/eco_swaps.tcl flow/common/eco.tcl flow/common/supply_clearance.tcl flow/slice/extract.tcl \
+$(SLICE_BUILD)/eco.hash: $(SLICE_BUILD)/split.odb FORCE
+	$(call content_hash,$@,$(SLICE_BUILD)/split.odb flow/slice/eco.tcl flow/common/clock.tcl flow/slice/eco_route.tcl flow/slice/eco_swaps.tcl flow/common/eco.tcl flow/common/supply_clearance.tcl flow/slice/extract.tcl \
 	  flow/common/clock_layers.tcl $(SLICE_COMMON),$(SLICE_THREADS))
 
 # pins across the bands
@@ -85,7 +106,7 @@ $(SLICE_BUILD)/bands.spef: $(SLICE_BUILD)/extract_bands.hash
 	mkdir -p $(SLICE_BUILD)/logs
 	$(SLICE_ENV) SOURCE_STAGE=bands $(SLICE_OPENROAD) flow/slice/extract.tcl > $(SLICE_BUILD)/logs/extract_bands.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/extract_bands.log; false)
 
-$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash $(SLICE_BUILD)/bands.spef
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/eco.hash $(SLICE_BUILD)/split.spef
 	mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports $(SLICE_BUILD)/images
 	$(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/eco.tcl > $(SLICE_BUILD)/logs/eco.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/eco.log; false)
 	$(SLICE_ENV) $(SLICE_OPENROAD) flow/slice/eco_swaps.tcl > $(SLICE_BUILD)/logs/eco_swaps.log 2>&1 || (tail -40 $(SLICE_BUILD)/logs/eco_swaps.log; false)

@@ -4,18 +4,18 @@ wce_slice,bench_cycles,10139
 wce_slice,bench_merge_cycles,795
 wce_slice,bench_power_from_ns,628
 wce_slice,bench_power_to_ns,4380
-wce_slice,cell_area_um2,4832.45
+wce_slice,cell_area_um2,4834.22
 wce_slice,core_area_um2,18899.1
 wce_slice,die_area_um2,19248
 wce_slice,excepted_endpoints,0
 wce_slice,exceptions,2
-wce_slice,hold_slack_ns,0.007935
+wce_slice,hold_slack_ns,0.009276
 wce_slice,period_ns,1.176
-wce_slice,power_mw,13.359
-wce_slice,setup_slack_ns,0.004783
+wce_slice,power_mw,13.3969
+wce_slice,setup_slack_ns,0.005111
 wce_slice,synth_cells,22304
 wce_slice,timed_endpoints,20118
-wce_slice,wire_length_um,266366
+wce_slice,wire_length_um,266420
 wce_top,bench_cycles,10607
 wce_top,bench_merge_cycles,798
 wce_top,bench_power_from_ns,33

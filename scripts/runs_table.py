@@ -13,9 +13,9 @@ import os
 import re
 import sys
 
-# Stages in flow order. The slice runs bands and its ECO after the detailed route (eco_slew was a
+# Stages in flow order. The slice runs bands, split and its ECO after the detailed route (eco_slew was a
 # trial of 2026-12-24 that its runs.txt records); the top runs trim there, and swap after its ECO.
-STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "bands", "eco", "eco_slew", "trim", "reroute", "reroute_drc", "swap", "fill", "final"]
+STAGES = ["synth", "floorplan", "pdn", "scan", "place", "cts", "grt", "drt", "bands", "split", "eco", "eco_slew", "trim", "reroute", "reroute_drc", "swap", "fill", "final"]
 
 # flow/slice/synth_report.tcl
 SYNTH_LINE = re.compile(

@@ -5,6 +5,7 @@ source flow/common/clock.tcl
 source flow/common/clock_layers.tcl
 source flow/common/eco.tcl
 source flow/common/supply_clearance.tcl
+source flow/slice/eco_route.tcl
 
 # margins over sign-off limits
 set setup_margin 5.0
@@ -16,9 +17,9 @@ set skew_margin 3.0
 # The SPEF is read before the SDC, since the port budgets follow the register nearest the mean clock
 # arrival on the extracted tree, as in sign-off.
 read_repair_corners $vt_tags $macros
-read_db $build/bands.odb
+read_db $build/split.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/bands.spef
+  read_spef -corner $corner $build/split.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -91,31 +92,10 @@ if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
 }
 
 # legalisation
-# Unchanged cells stay. New and resized cells keep a site clear on each side, since a changed
-# neighbour can leave a pin of an untouched net without access (DRT-1231).
-set locked {}
-set moving {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $footprints $name] && [dict get $footprints $name] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    lappend moving [string map {\\ ""} $name]
-  }
-}
-puts "eco: [llength $moving] new or resized cells to place"
-set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-detailed_placement
-set_placement_padding -instances [get_cells $moving] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_changed_cells $footprints eco
 
 # changed nets lose their wires
 set block [ord::get_db_block]
-set after [net_signatures]
 set rerouted {}
 
 # The M5 program pins reach the first row's rail, where VSS stack landings can short them, so the
@@ -127,16 +107,7 @@ foreach port [clear_port_edges 0.3 $::kit(pin_layer_vertical)] {
   }
   lappend rerouted [$net getName]
 }
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend rerouted $name
-}
+lappend rerouted {*}[unroute_changed_nets $before]
 # These pins had no access point (DRT-1231) in earlier ECO routes, so their nets route from scratch.
 foreach pin_name {{u_logst/g_bank\[5\].bank_row\[2\]$_DFFE_PP_/SI} {u_asm/write_data\[43\]$_DFFE_PP_/SE}} {
   set term [$block findITerm $pin_name]
@@ -155,50 +126,9 @@ place_clock_guides clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers
 
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 
-# A DRT-1231 stop on an untouched net beside a moved cell takes that net's wires too and routes
-# again, three stops at most. Tcl gets only the error code, so the pin is read from the stage's log.
-proc access_error_pin {log} {
-  set channel [open $log]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    return ""
-  }
-  return [lindex $pins end]
-}
+route_eco $build/reports/eco_violations.rpt $build/logs/eco.log eco
 
-proc route_eco {report log} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
-      return
-    }
-    flush stdout
-    set pin_name [access_error_pin $log]
-    if {![string match *DRT-1231* $message] || $pin_name eq ""} {
-      error $message
-    }
-    set term [$block findITerm $pin_name]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "eco: DRT-1231 on $pin_name, which names no connected pin: $message"
-    }
-    set net [$term getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: detailed route stopped on $pin_name (DRT-1231); [$net getName] routed from scratch"
-  }
-  error "eco: detailed route stopped three times on pins without access point"
-}
-route_eco $build/reports/eco_violations.rpt $build/logs/eco.log
-
-set markers 0
-if {[file exists $build/reports/eco_violations.rpt]} {
-  set channel [open $build/reports/eco_violations.rpt]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
+set markers [marker_count $build/reports/eco_violations.rpt]
 puts "eco: $markers violations left"
 
 save_stage $build eco
