@@ -8,13 +8,14 @@ This folder holds the record of the flow's runs at both levels.
   generated from: level, stage reached, date, setup WNS and TNS, hold WNS,
   global-routing overflow, detailed-routing DRC markers, cell count and area
   or utilization. It is generated and is never edited by hand. The table of
-  2026-12-27 holds the build of both levels on a new machine after the
-  program-stage repairs (``wce_program_stage_repair.rst``), the top's first
-  tries from placement included, the top's new layout and its ECO trials
-  (``wce_top_relayout.rst``), and the top's stages from eco on again with the
-  reroute of slow long nets (``wce_top_reroute.rst``). The tables of earlier builds are in the
-  repository's history (the release build's and runs n1 to n3 in commit
-  44a7428, run D's ECO reroute, run E and trial F in commit 0352769).
+  2026-12-28 holds the whole build of both levels on a new machine from
+  committed files: the slice with its new stage split
+  (``wce_slice_clock_split.rst``), and the top, whose stages repeat those of
+  the build before. The tables of earlier builds are in the repository's
+  history (the build of 2026-12-26 and 27 with the program-stage repairs, the
+  top's new layout and its reroute in commit cc5e79c; the release build's
+  and runs n1 to n3 in commit 44a7428, run D's ECO reroute, run E and trial F
+  in commit 0352769).
 
 Run records (``*.rst``)
   A short record of each run that decided something, failed runs included:
@@ -41,7 +42,8 @@ stage. ``scripts/runs_table.py`` reads every ``build/*/runs.txt`` and writes
    python3 scripts/runs_table.py
 
 A run is a sequence of stages in flow order (synth, floorplan, pdn, scan,
-place, cts, grt, drt, fill, final). A stage at or before the previous line's
+place, cts, grt, drt, then the slice's bands, split and eco or the top's eco,
+reroute, reroute_drc and swap, then fill and final). A stage at or before the previous line's
 stage starts a new run, because the flow restarts from the stage whose inputs
 changed. A row gives the timing, cells and utilization of the stage that the
 run reached, and the latest overflow and DRC count that the run recorded.

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set sources {
   "delay chains"          {*clkdelay* leafdelay* branchdelay* gatedelay* delaybuf* clkport* *_rstclk*}
   "planned repeaters"     {plan*}
-  "clock buffers"         {clkbuf* clkload* macro_clkbuf* freesplit* clock_* cts_*}
+  "clock buffers"         {clkbuf* clkload* macro_clkbuf* freesplit* clocksplit* clock_* cts_*}
   "hold buffers"          {hold* eco_hold*}
   "port buffers"          {input* output*}
   "repair buffers"        {place* wire* load* split* rebuffer* max_cap* max_length* gate* eco_*}

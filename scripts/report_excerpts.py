@@ -140,6 +140,7 @@ def main():
     short = LEVEL_SHORT[level]
     check_log(level, "clock_layers.txt", f"clock_layers_{short}.log")
     check_log(level, "scan_flush.txt", f"scan_{short}.log")
+    check_log(level, "clock_slew.txt", f"clock_slew_{short}.log")
     print(f"report_excerpts: reports/{level} written")
 
 
