@@ -9,9 +9,9 @@ registers and ordering rules are in *Interface*. Sizes, budgets and the
 floorplan are derived in *Specification*.
 
 Unless a line says otherwise, the figures below are read from the final
-databases of the build of 2026-12-26 and 27, the top's of 2026-12-27 06:57
-(commit ced8c91) and the slice's of 2026-12-26 14:27 (stage ``final`` in
-each level's run record), and from their sign-off runs. Figures that rest on the SRAMs' typical-only model are marked as
+databases of the build of 2026-12-27, the top's of 23:30 (its flow files as
+at commit ced8c91) and the slice's of 23:23 (commit 26a22e7) (stage
+``final`` in each level's run record), and from their sign-off runs. Figures that rest on the SRAMs' typical-only model are marked as
 estimates.
 
 Outline
@@ -129,12 +129,12 @@ to any cell is budgeted at 2.5%, shared between the levels.
      - Run
    * - top grid, M9 to the slices' pins and the top's cells
      - 1.7%
-     - 1.38%, 1.42% (estimate)
-     - top sign-off of 2026-12-27
+     - 1.38%, 1.43% (estimate)
+     - top sign-off of 2026-12-28
    * - slice, its M6 pins to its cells
      - 0.8%
      - 0.548%, 0.526% (estimate)
-     - slice sign-off of 2026-12-26
+     - slice sign-off of 2026-12-27
 
 The drops are estimates, since the workload's power includes the SRAMs'
 typical-only model.
@@ -211,7 +211,7 @@ Hand-off set
 ``make handoff`` writes each level's set under ``build/handoff/<level>/``
 from the level's final database and the files beside it, and stops if any
 of them is missing. It rebuilds no flow stage. The set of the build above
-was written on 2026-12-27 at 07:07 by the flow at commit ced8c91; the
+was written on 2026-12-28 at 00:43 by the flow at commit 26a22e7; the
 slice's LEF, Liberty and netlist carry its inputs ``prog_read_taken`` and
 ``prog_program_taken``.
 
@@ -355,14 +355,15 @@ Not checked
   DRC, LVS or antenna check has been run. The LEFs carry no antenna figures.
 * 19 data pins exceed the 75 ps slew limit at SS, worst 96.3 ps, at
   ``u_slice4``'s west edge and on spans over the slices (top sign-off of
-  2026-12-27).
-* Clock slew at SS exceeds 45 ps on 9 slice and 53 top clock pins (worst
-  49.6 and 66.2 ps), read by the project's ``clock_slew.tcl``, since
-  sign-off reads clock pins at TT only.
+  2026-12-28).
+* Clock slew at SS exceeds 45 ps on 53 top clock pins (worst 66.2 ps),
+  read by the project's ``clock_slew.tcl``, since sign-off reads clock pins
+  at TT only. The slice's clock pins are within 45 ps at SS, TT and FF in
+  both modes (worst 41.5 ps, build of 2026-12-27).
 * The top's Liberty has not been compared with flat timing at the chip, and
   the slice's views are written in ``func`` mode alone, so their arcs in
   ``shift`` mode rest on that mode's check arcs (flat timing in ``shift``
-  passed on 2026-12-27 at 07:24).
+  passed on 2026-12-28 at 00:49).
 * A view's clock-to-output arc has one delay for setup and hold. The
   slice's SS and TT views take the slowest path to each output at the
   45 ps clock slew limit, and its FF view the fastest at an ideal edge, so

@@ -26,11 +26,11 @@ wce_top,core_area_um2,276054
 wce_top,die_area_um2,276054
 wce_top,excepted_endpoints,8
 wce_top,exceptions,4
-wce_top,hold_slack_ns,0.004002
+wce_top,hold_slack_ns,0.003389
 wce_top,max_delays_ns,1.176
 wce_top,period_ns,1.176
-wce_top,power_mw,120.618
-wce_top,setup_slack_ns,0.010239
+wce_top,power_mw,120.922
+wce_top,setup_slack_ns,0.007237
 wce_top,synth_cells,21199
 wce_top,timed_endpoints,33245
 wce_top,wire_length_um,806056
