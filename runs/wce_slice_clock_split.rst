@@ -99,3 +99,24 @@ setup and -1.0 ps of hold: that session's estimate on the stale parasitics, not 
 saved database. Stage final's line reads -6.3 ps on the flow constraints, on ``scan_en`` and
 ``rst_n`` paths into ``u_smeta`` that time ``scan_en`` at the functional clock, which neither
 sign-off mode does (func holds it at 0).
+
+Sign-off
+--------
+
+Slice, ``signoff run signoff/wce_slice.toml --record`` (2026-12-27 23:27 to 2026-12-28 00:04,
+cores 0-2): **SIGNOFF PASS** wce_slice, 29 passed (faults 17 of 17); setup +5.1 ps (output
+``rr_tag[5]``), hold +9.3 ps at FF, 13.40 mW; its own ``clocks`` check reads 36.2 ps at TT.
+
+Top, on the slice's final views. The first run (2026-12-27 23:39 to 2026-12-28 00:26, cores
+3-14) started before the slice's run had written its report, and read::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail wce_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL wce_top (not signed off): 28 passed; failed: levels; open: electrical
+
+The slice's GDS was the one its own run judged (same SHA-256 in its report). The second run
+(00:29-01:15), with the slice's PASS in place: **SIGNOFF OPEN** wce_top, 29 passed; open:
+electrical (19 data pins over 75 ps at SS, worst 96.3 ps, as on the views before). Setup +7.2 ps
+at SS (``u_slice5/rr_valid`` to ``u_rrarb/grant_active``) and hold +3.4 ps at FF
+(``prog1_ready`` to ``u_slice1/prog_ready``), against +10.2 and +4.0 ps on the slice's views of
+2026-12-26; flat timing (``make check-flat-timing``): func setup +6.4 ps at SS, hold +6.2 ps at FF.
