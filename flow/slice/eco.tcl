@@ -127,9 +127,11 @@ place_clock_guides clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 
 route_eco $build/reports/eco_violations.rpt $build/logs/eco.log eco
+set off [route_clock_layers $rerouted $build/eco_clock.def $build/reports/eco_violations.rpt $build/logs/eco.log eco]
 
 set markers [marker_count $build/reports/eco_violations.rpt]
 puts "eco: $markers violations left"
+puts "eco: changed clock nets off their layers: [llength $off] [join $off]"
 
 save_stage $build eco
 

@@ -88,3 +88,35 @@ proc marker_count {report} {
   }
   return $markers
 }
+
+# changed clock nets onto their layers
+# The router's repair passes leave a guide wherever that is cheaper, clock nets included, so a
+# changed clock net that left its layers loses its wire and routes again, at most twice, as in
+# stage drt. Only nets of this edit are taken, so the rest of the tree keeps stage drt's wires.
+proc route_clock_layers {changed def report log tag} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach name $changed {
+    dict set names [string map {\\ ""} $name] $name
+  }
+  set off {}
+  for {set round 0} {$round <= 2} {incr round} {
+    write_def $def
+    set off [lmap name [off_layer_clock_nets $def clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)] {
+      expr {[dict exists $names $name] ? $name : [continue]}
+    }]
+    puts "$tag: round $round, [llength $off] changed clock nets off their layers"
+    if {[llength $off] == 0 || $round == 2} {
+      break
+    }
+    foreach name $off {
+      set net [$block findNet [dict get $names $name]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_eco $report $log $tag
+  }
+  file delete $def
+  return $off
+}

@@ -40,8 +40,10 @@ global_route -end_incremental -congestion_report_file $build/reports/split_conge
 place_clock_guides clk $::kit(slice_clock_trunk_layers) $::kit(clock_leaf_layers)
 set_routing_layers -signal $min_layer-$max_layer -clock [join $::kit(slice_clock_trunk_layers) -]
 route_eco $build/reports/split_violations.rpt $build/logs/split.log split
+set off [route_clock_layers $rerouted $build/split_clock.def $build/reports/split_violations.rpt $build/logs/split.log split]
 set markers [marker_count $build/reports/split_violations.rpt]
 puts "split: [llength $added] clock buffers added, $markers violations left"
+puts "split: changed clock nets off their layers: [llength $off] [join $off]"
 
 save_stage $build split
 record_stage $build split "drc $markers"
