@@ -80,7 +80,8 @@ Open
 The split with the change stays one net over the bands figure (320 against 319), so the ask is
 not met. Stage eco, fill, final, both sign-offs and the hand-off set have not been run on it in
 this session; the signed-off layout is still that of the build of 2026-12-27 (flow files as at
-commit 26a22e7). Each reroute round costs about 25 minutes of detailed route at 12 threads on
-three cores, most of it on the nine router markers that stage bands leaves and no round clears.
+commit 26a22e7). The split's three detailed routes (its first and two rounds) took 166 minutes
+at 12 threads on three cores, each with pin access again (7 to 14 minutes) and 64 passes on the
+router's markers, of which no pass cleared the last nine.
 Left for the next runs: the join of the two stacked tree buffers' pins (a routed stub from each
 pin to the trunk in place of a join on M3) and the M5 jog of the leaf net.
