@@ -3,7 +3,7 @@ wce_slice: changed clock nets routed again in stages split and eco (2026-12-28)
 
 Runs: the slice built again on a new machine from commit 7bd27c4 with the change below, synthesis
 09:37 to stage bands 11:20 on cores 3-14 at 12 threads, then stage split 11:37-14:23 on cores 0-2
-at 12 threads. The top's stages from its floorplan to its final database ran beside it
+at 12 threads and stage eco 14:40-14:52 on cores 3-14 at 12 threads. The top's stages from its floorplan to its final database ran beside it
 (11:37-14:33, cores 3-14, top flow files as at commit ced8c91, on the slice's views of stage
 bands). The clock layer figures are those of ``scripts/checks/clock_layers.tcl`` on each
 database (the check of ``make check-clock-layers-slice``, run with ``CHECK_ODB`` set to the
@@ -74,12 +74,32 @@ are off their layers because of the split:
 - ``freesplit_15_net16692``: a jog of 0.10 um on M5 at (232.43, 12.59-12.68) um between two M4
   tracks, which no reroute of the net alone removed.
 
+Stage eco with the change
+-------------------------
+
+Stage eco ran on the new split (14:40-14:52, cores 3-14 at 12 threads). Its log::
+
+  eco: 21 nets to route again
+  eco: round 0, 1 changed clock nets off their layers
+  eco: round 1, 0 changed clock nets off their layers
+  eco: 0 violations left
+
+Run record line: setup +2.6 ps, hold +9.0 ps, 0 markers, 35,910 cells (2026-12-27: +3.5 and
++9.3 ps). The eco database reads 321 clock nets off their layers, 493.7 um of trunk wire and
+340.3 um of leaf wire (M5 6.4 um). The one net more than the split is ``freesplit_16_net16693``,
+a leaf net that the stage did not change: its wire differs from the split's, and it now has a
+0.14 um jog on M5 at (231.13, 24.78-24.92) um. The detailed router's repair passes in an ECO route
+take up neighbouring nets, clock nets among them, so a rule that looks only at the stage's
+changed nets misses them. The next change: compare every clock net off its layers after the route
+with the set before the stage, and route again each one that the stage's route put off.
+
 Open
 ----
 
 The split with the change stays one net over the bands figure (320 against 319), so the ask is
-not met. Stage eco, fill, final, both sign-offs and the hand-off set have not been run on it in
-this session; the signed-off layout is still that of the build of 2026-12-27 (flow files as at
+not met, and stage eco adds one more net that it did not change (above). Fill, final, both
+sign-offs and the hand-off set have not been run with the change in this session; the
+signed-off layout is still that of the build of 2026-12-27 (flow files as at
 commit 26a22e7). The split's three detailed routes (its first and two rounds) took 166 minutes
 at 12 threads on three cores, each with pin access again (7 to 14 minutes) and 64 passes on the
 router's markers, of which no pass cleared the last nine.

@@ -92,7 +92,8 @@ proc marker_count {report} {
 # changed clock nets onto their layers
 # The router's repair passes leave a guide wherever that is cheaper, clock nets included, so a
 # changed clock net that left its layers loses its wire and routes again, at most twice, as in
-# stage drt. Only nets of this edit are taken, so the rest of the tree keeps stage drt's wires.
+# stage drt. Only nets of this edit are taken; the repair passes can also move a neighbouring
+# clock net off its layers, which this does not catch.
 proc route_clock_layers {changed def report log tag} {
   set block [ord::get_db_block]
   set names [dict create]
