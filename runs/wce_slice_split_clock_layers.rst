@@ -3,7 +3,8 @@ wce_slice: changed clock nets routed again in stages split and eco (2026-12-28)
 
 Runs: the slice built again on a new machine from commit 7bd27c4 with the change below, synthesis
 09:37 to stage bands 11:20 on cores 3-14 at 12 threads, then stage split 11:37-14:23 on cores 0-2
-at 12 threads and stage eco 14:40-14:52 on cores 3-14 at 12 threads. The top's stages from its floorplan to its final database ran beside it
+at 12 threads, stage eco 14:40-14:52 and stages fill and final 14:53-14:56 on cores 3-14 at 12
+threads. The top's stages from its floorplan to its final database ran beside it
 (11:37-14:33, cores 3-14, top flow files as at commit ced8c91, on the slice's views of stage
 bands). The clock layer figures are those of ``scripts/checks/clock_layers.tcl`` on each
 database (the check of ``make check-clock-layers-slice``, run with ``CHECK_ODB`` set to the
@@ -93,12 +94,33 @@ take up neighbouring nets, clock nets among them, so a rule that looks only at t
 changed nets misses them. The next change: compare every clock net off its layers after the route
 with the set before the stage, and route again each one that the stage's route put off.
 
+Fill and final with the change
+------------------------------
+
+Stages fill and final ran on it (14:53-14:56, cores 3-14): 35,910 cells; the final stage's own
+line reads -6.9 ps of setup on the paths from ``scan_en`` and ``rst_n``, which sign-off does not
+time (2026-12-27: -6.3 ps). The final database reads 321 clock nets off their layers, 493.7 um of
+trunk wire and 340.3 um of leaf wire, the same as the eco database. ``make
+check-clock-slew-slice`` on it with its SPEF (14:58-14:59, cores 0-2): 0 of 7,680 clock pins over
+45 ps in both modes, worst 41.5 ps at SS, 36.2 ps at TT, 35.5 ps at FF, the same as the build of
+2026-12-27.
+
+======================  ====  ==================  ==================
+database                nets  trunk off M5-M6     leaf off M2-M4
+======================  ====  ==================  ==================
+bands                   319   494.4 um            340.1 um
+split                   320   493.7 um            340.1 um
+eco                     321   493.7 um            340.3 um
+final                   321   493.7 um            340.3 um
+final of 2026-12-27     322   495.8 um            344.8 um
+======================  ====  ==================  ==================
+
 Open
 ----
 
 The split with the change stays one net over the bands figure (320 against 319), so the ask is
-not met, and stage eco adds one more net that it did not change (above). Fill, final, both
-sign-offs and the hand-off set have not been run with the change in this session; the
+not met, and stage eco adds one more net that it did not change (above). Neither sign-off has
+been recorded and the hand-off set has not been written with the change in this session; the
 signed-off layout is still that of the build of 2026-12-27 (flow files as at
 commit 26a22e7). The split's three detailed routes (its first and two rounds) took 166 minutes
 at 12 threads on three cores, each with pin access again (7 to 14 minutes) and 64 passes on the

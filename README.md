@@ -198,12 +198,14 @@ Open (each on its row in `signoff/pending`):
 - Clock layers at both levels (slice 495.8 um trunk and 344.8 um leaf wire off their layers, top
   493.0 um trunk and 23.3 um leaf (405 nets)), on the balancing chains' short nets and pin landings.
   Stages split and eco at this commit route each changed clock net off its layers again, at most
-  twice, as stage drt does (`route_clock_layers`). Built with it to stage eco
+  twice, as stage drt does (`route_clock_layers`). Built with it to stage final
   (2026-12-28): 320 nets off their layers against 319 on the bands database, the split's two new
   pieces being a 0.54 um join on M3 of two tree buffers' input pins and a 0.10 um M5 jog on a leaf
   net; stage eco then reads 321, one more on a leaf net that its route took up without changing
-  its pins (`runs/wce_slice_split_clock_layers.rst`). The slice's figures above are of the flow as
-  at commit 26a22e7; stages fill and final and both sign-offs have not been run with the change.
+  its pins, and the final database 321 (493.7 um trunk, 340.3 um leaf wire off their layers),
+  with clock slew unchanged (worst 41.5 ps at SS)
+  (`runs/wce_slice_split_clock_layers.rst`). The slice's figures above are of the flow as at
+  commit 26a22e7; neither sign-off has been recorded with the change.
 - Known weaknesses: the slice's worst setup at sign-off is +5.1 ps and its hold +9.3 ps; the top's
   setup is +7.2 ps and its hold at FF +3.4 ps on the slice's views of this build (+10.2 and
   +4.0 ps on those of 2026-12-26), after SLVT on five buffers of `u_slice2`'s clock branch brought
