@@ -115,12 +115,20 @@ final                   321   493.7 um            340.3 um
 final of 2026-12-27     322   495.8 um            344.8 um
 ======================  ====  ==================  ==================
 
+Slice sign-off with the change
+------------------------------
+
+``signoff run signoff/wce_slice.toml -j 12`` on that final database (14:59-15:06, cores 3-14,
+without ``--record``): SIGNOFF PASS wce_slice, 30 passed (not applicable: frozen, antenna,
+rebuilt, levels); setup +2.6 ps, hold +9.0 ps, 13.40 mW (2026-12-27: +5.1 ps, +9.3 ps, 13.40 mW).
+
 Open
 ----
 
 The split with the change stays one net over the bands figure (320 against 319), so the ask is
-not met, and stage eco adds one more net that it did not change (above). Neither sign-off has
-been recorded and the hand-off set has not been written with the change in this session; the
+not met, and stage eco adds one more net that it did not change (above). The slice's sign-off
+passes with the change but was not recorded; the top's sign-off on the slice's new views and the
+hand-off set were not run in this session; the
 signed-off layout is still that of the build of 2026-12-27 (flow files as at
 commit 26a22e7). The split's three detailed routes (its first and two rounds) took 166 minutes
 at 12 threads on three cores, each with pin access again (7 to 14 minutes) and 64 passes on the
