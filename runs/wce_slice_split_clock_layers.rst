@@ -6,7 +6,9 @@ Runs: the slice built again on a new machine from commit 7bd27c4 with the change
 at 12 threads, stage eco 14:40-14:52 and stages fill and final 14:53-14:56 on cores 3-14 at 12
 threads. The top's stages from its floorplan to its final database ran beside it
 (11:37-14:33, cores 3-14, top flow files as at commit ced8c91, on the slice's views of stage
-bands). The clock layer figures are those of ``scripts/checks/clock_layers.tcl`` on each
+bands). Stages split to final ran with the slice's flow files as at commit 25ac740; commit 319fd9f
+changed only a comment in ``flow/slice/eco_route.tcl``, which stages split and eco hash, so a
+build at a later commit does those stages again. The clock layer figures are those of ``scripts/checks/clock_layers.tcl`` on each
 database (the check of ``make check-clock-layers-slice``, run with ``CHECK_ODB`` set to the
 database).
 
