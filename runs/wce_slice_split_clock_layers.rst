@@ -124,13 +124,26 @@ Slice sign-off with the change
 without ``--record``): SIGNOFF PASS wce_slice, 30 passed (not applicable: frozen, antenna,
 rebuilt, levels); setup +2.6 ps, hold +9.0 ps, 13.40 mW (2026-12-27: +5.1 ps, +9.3 ps, 13.40 mW).
 
+Top sign-off on the slice's new views
+-------------------------------------
+
+The slice's final views written by hand with the commands of ``make slice-abstract`` (one
+session a corner, then the abstract cover check) and the top's GDS merged by hand with those of
+``make top-gds``, since make would have redone the slice's stages split to final after commit
+319fd9f. Then ``signoff run signoff/wce_top.toml -j 12`` on the top's final database of
+14:33 (15:34-16:28, cores 3-14, without ``--record``): SIGNOFF OPEN wce_top, 30 passed; open:
+electrical, the same 19 data pins over 75 ps at SS (worst 96.3 ps at ``u_slice4/fill_tag[4]``),
+7 at TT and 5 at FF, on the row ``wce_top:electrical:slew/*``. Setup +6.8 ps, hold +3.4 ps,
+120.9 mW (2026-12-28 00:29 run: +7.2 ps, +3.4 ps, 120.9 mW).
+
 Open
 ----
 
 The split with the change stays one net over the bands figure (320 against 319), so the ask is
 not met, and stage eco adds one more net that it did not change (above). The slice's sign-off
-passes with the change but was not recorded; the top's sign-off on the slice's new views and the
-hand-off set were not run in this session; the
+passes with the change and the top's reads SIGNOFF OPEN on electrical only, as before; neither
+was recorded, and the hand-off set and ``make checks`` were not run on this layout in this
+session; the
 signed-off layout is still that of the build of 2026-12-27 (flow files as at
 commit 26a22e7). The split's three detailed routes (its first and two rounds) took 166 minutes
 at 12 threads on three cores, each with pin access again (7 to 14 minutes) and 64 passes on the

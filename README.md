@@ -206,7 +206,8 @@ Open (each on its row in `signoff/pending`):
   with clock slew unchanged (worst 41.5 ps at SS)
   (`runs/wce_slice_split_clock_layers.rst`). The slice's figures above are of the flow as at
   commit 26a22e7. The slice's sign-off with the change reads SIGNOFF PASS (setup +2.6 ps, hold
-  +9.0 ps, not recorded); the top's has not been run on the slice's new views.
+  +9.0 ps) and the top's on the slice's new views SIGNOFF OPEN on electrical only (setup +6.8 ps,
+  hold +3.4 ps), neither recorded.
 - Known weaknesses: the slice's worst setup at sign-off is +5.1 ps and its hold +9.3 ps; the top's
   setup is +7.2 ps and its hold at FF +3.4 ps on the slice's views of this build (+10.2 and
   +4.0 ps on those of 2026-12-26), after SLVT on five buffers of `u_slice2`'s clock branch brought
